@@ -1,0 +1,251 @@
+=================================
+Onehunga-BF beamformer: datasheet
+=================================
+
+1. Design
+=========
+
+Onehunga-BF is the beamformer of a 3D imaging sonar. For each frequency bin
+it turns a 32 x 32 plane of complex element samples into a 32 x 32 grid of
+beams with near-field (Fresnel) focusing. The transform is separable, so it
+is done as Bluestein chirp-z transforms along the rows and then along the
+columns. Four identical lane partitions do the arithmetic in lockstep, one
+row or one column each. The top level holds every memory that lanes share,
+the crossbar between lanes and banks, the element loader, the beam output,
+the pass sequencer and the AXI4-Lite registers. The design is built in IHP
+SG13G2 and runs at 160 MHz.
+
+A forward pass multiplies each of 32 samples by a quadratic-phase
+pre-weight, transforms 64 points (the 32 samples and 32 zeros) and
+multiplies the spectrum by the bin's kernel spectrum. An inverse pass
+transforms the 64 samples back and multiplies the first 32 outputs by the
+post-weight. The four passes of one bin are listed in the following table.
+
++------+-------------------+---------------------------------+-------------------------------------+
+| Pass | Lane function     | Reads                           | Writes                              |
++======+===================+=================================+=====================================+
+| P1   | forward, rows     | element store, row y, 32 samples| plane A, row y, 64 samples          |
++------+-------------------+---------------------------------+-------------------------------------+
+| P2   | inverse, rows     | plane A, row y, 64 samples      | plane B, row y, first 32 outputs    |
++------+-------------------+---------------------------------+-------------------------------------+
+| P3   | forward, columns  | plane B, column u, 32 samples   | plane A, column u, 64 samples       |
++------+-------------------+---------------------------------+-------------------------------------+
+| P4   | inverse, columns  | plane A, column u, 64 samples   | plane B, column u, first 32 outputs |
++------+-------------------+---------------------------------+-------------------------------------+
+
+Each pass is 8 rounds of 4 frames, one frame per lane, and a frame is 64
+cycles at one sample per cycle per lane. The beam output drains plane B in
+beam order after P4.
+
+4. Number format and arithmetic
+===============================
+
+This section defines every operation of the data path bit for bit. The
+reference model and the RTL both follow it, and the testbench compares them
+exactly.
+
+4.1 Samples
+-----------
+
+The internal I/Q width W is the package parameter ``IQ_WIDTH`` (16, accepted
+from 10 to 16). A complex sample is a pair of W-bit two's complement
+integers. At the top ports and in every memory a component is a 16-bit
+field, and a W-bit value occupies its upper W bits with zeros below. Within
+a 32-bit sample, I is in bits 15 to 0 and Q in bits 31 to 16. Within a
+64-bit word, the even-indexed sample is in bits 31 to 0. On a lane port a
+sample is 2W bits wide, with I in bits W-1 to 0 and Q in bits 2W-1 to W.
+
+Rounding is always half up: ``round(v, r) = (v + 2**(r-1)) >> r`` for
+r > 0 with an arithmetic shift, and ``v`` for r = 0. ``sat(v, n)`` clamps
+v to the range of an n-bit signed integer.
+
+4.2 Input alignment and frame bound
+-----------------------------------
+
+Each lane input sample is shifted right by ``in_shift`` (0 to 31) with
+rounding: ``a = round(x, in_shift)`` for each component. The frame bound is
+the sum of ``|a_I| + |a_Q|`` over the valid samples of the frame (32 in a
+forward frame, 64 in an inverse frame). The frame shift s is the smallest
+value in 0 to 7 for which the bound is less than ``2**(W-1+s)``, and 7 when
+none is.
+
+4.3 Weights from the sine table
+-------------------------------
+
+Each lane holds a 512-entry quarter-wave table in one 256 x 32 macro. Word
+a holds entry a in bits 15 to 0 and entry 511 - a in bits 31 to 16. Entries
+are signed 16-bit values written by software, normally
+``floor(32767 * sin(2*pi*(i + 0.5)/2048) + 0.5)``.
+
+A phase p is a 32-bit unsigned number of turns scaled by 2^32. Its bits 31
+to 30 are the quadrant q and bits 29 to 21 the index i. With
+``S = T[i]`` and ``C = T[511 - i]`` (both sign-extended to 17 bits), the
+weight w = (w_I, w_Q) is:
+
++---+------------+------------+
+| q | w_I        | w_Q        |
++===+============+============+
+| 0 | C          | S          |
++---+------------+------------+
+| 1 | -S         | C          |
++---+------------+------------+
+| 2 | -C         | -S         |
++---+------------+------------+
+| 3 | S          | -C         |
++---+------------+------------+
+
+The negations are exact in 17 bits. One table read at word
+``i < 256 ? i : 511 - i`` gives both S and C.
+
+4.4 Phase generation
+--------------------
+
+A frame's phase for sample n (0 to 31) is
+``p(n) = c0 + c1*n + c2*n*n`` modulo 2^32, computed by accumulation:
+``p(0) = c0``, ``d(0) = c1 + c2``, ``p(n+1) = p(n) + d(n)``,
+``d(n+1) = d(n) + 2*c2``, all modulo 2^32. Forward frames use the pre
+coefficients and inverse frames the post coefficients, each loaded into the
+lane's shadow registers and taken over at ``pass_start``.
+
+4.5 Complex multiplication
+--------------------------
+
+The product of a sample x and a 17-bit weight w (or a kernel value widened
+to 16 bits with zeros below and sign-extended to 17) is, for each
+component, ``round(x_I*w_I - x_Q*w_Q, 15)`` and
+``round(x_I*w_Q + x_Q*w_I, 15)``, each computed exactly and then
+saturated.
+
+- Pre-weight (forward frames, samples 0 to 31): the result is saturated to
+  W + 1 bits. The extra integer bit carries a rotated full-scale sample
+  such as 30000 + j30000 at -45 degrees without clipping. Samples 32 to 63
+  of a forward frame are zero.
+- Kernel (forward frames, outputs 0 to 63): the transform output times the
+  kernel sample of the same index, saturated to W bits.
+- Post-weight (inverse frames, outputs 0 to 31): the transform output times
+  the post-weight for output index k = n, saturated to W bits. Outputs 32
+  to 63 of an inverse frame are dropped.
+
+4.6 The 64-point transform
+--------------------------
+
+The forward transform is the radix-2^2 decimation-in-frequency transform
+``X[k] = sum x[n] * exp(-j*2*pi*n*k/64)``, split as 64 = 4 x 4 x 4. Its
+input has W + 1 bits per component. Butterflies and the multiplications by
+-j are exact, and each of the six radix-2 stages adds one bit, so stage t
+(1 to 6) holds W + 1 + t bits. Rounding happens only in the two twiddle
+multiplications:
+
+1. First radix-4 step. For n = 16*n1 + m (n1 in 0..3, m in 0..15) and k1
+   in 0..3, ``Y1[k1][m] = sum over n1 of x[16*n1 + m] * (-j)**(n1*k1)``,
+   exact at W + 3 bits. Then ``Z1[k1][m] = twiddle(Y1[k1][m], m*k1, 64)``.
+2. Second radix-4 step on each of the four 16-point groups. For
+   m = 4*m1 + m2 and k2 in 0..3,
+   ``Y2[k1][k2][m2] = sum over m1 of Z1[k1][4*m1 + m2] * (-j)**(m1*k2)``,
+   exact at W + 5 bits. Then
+   ``Z2[k1][k2][m2] = twiddle(Y2[k1][k2][m2], m2*k2, 16)``.
+3. Last radix-4 step, exact at W + 7 bits:
+   ``X[k1 + 4*k2 + 16*k3] = sum over m2 of Z2[k1][k2][m2] * (-j)**(m2*k3)``.
+
+``twiddle(v, e, N)`` multiplies v by the constant
+``c = floor(16384*cos(2*pi*e/N) + 0.5)``,
+``s = floor(-16384*sin(2*pi*e/N) + 0.5)`` as
+``(round(v_I*c - v_Q*s, 14), round(v_I*s + v_Q*c, 14))``, saturated to the
+width of its input.
+
+The inverse transform swaps I and Q at the input and at the output of the
+forward transform, which is exact and needs no other hardware.
+
+The transform's output X (W + 7 bits) is scaled by the frame shift s of
+4.2: ``sat(round(X, s), W)``. The shift is applied at the output because
+in an inverse frame the bound is complete only at the frame's last input
+sample, when every stage has already passed part of that frame. The partial
+sums of any stage never exceed the bound, so the shift loses no value
+beyond the rounding of the twiddles.
+
+4.7 Exponents
+-------------
+
+A lane reports s on ``out_exp`` with every output sample of the frame. The
+top keeps a 6-bit exponent per row or column of each plane, in which a
+stored value v with exponent e stands for v * 2^e:
+
+- P1, row y: ``eA[y] = s``.
+- P2, row y: ``eB[y] = eA[y] + s``.
+- P3, column u: every sample of the column comes from a row r of plane B.
+  With ``E = max over r of eB[r]``, the top sends
+  ``in_shift = min(E - eB[r], 31)`` with the sample, and the column's
+  exponent is ``eA[u] = E + s``.
+- P4, column u: ``eB[u] = eA[u] + s``.
+- Drain: with ``E = max over u of eB[u]``, each beam of column u is sent
+  as ``round(v, min(E - eB[u], 31))``, and ``beam_exp`` is E.
+
+4.8 Coefficients
+----------------
+
+The sequencer computes each bin's coefficients from the registers, the bin
+index b and the header's focus range R, for each axis a (0 rows, 1
+columns). With ``g = BIN_BASE + b*BIN_STEP`` (unsigned, 21 bits) and
+``mul(c) = (c*g) >> 16`` (c signed 32-bit, arithmetic shift, kept modulo
+2^32):
+
++-------------+------------------------------------------------------------------+
+| Coefficient | Value                                                            |
++=============+==================================================================+
+| pre c0      | 0                                                                |
++-------------+------------------------------------------------------------------+
+| pre c1      | mul(PRE_C1[a])                                                   |
++-------------+------------------------------------------------------------------+
+| pre c2      | mul(PRE_C2[a]) + (R == 0 ? 0 : trunc(mul(FRESNEL_K[a]) / R))     |
++-------------+------------------------------------------------------------------+
+| post c0     | 0                                                                |
++-------------+------------------------------------------------------------------+
+| post c1     | mul(POST_C1[a])                                                  |
++-------------+------------------------------------------------------------------+
+| post c2     | mul(POST_C2[a])                                                  |
++-------------+------------------------------------------------------------------+
+
+The division truncates toward zero, with the dividend a signed 32-bit value
+and R unsigned. Sums are modulo 2^32.
+
+With ``PRE_C2 = POST_C2 = -delta/2`` turns, ``PRE_C1 = -theta0`` and the
+kernel spectrum of axis a set to the 64-point transform of
+``h[m] = exp(-j*2*pi*c2*m*m)`` (m from -31 to 31, wrapped), scaled to a
+magnitude of at most 1, the four passes compute the chirp-z transform with
+start angle theta0 and step delta, plus the focusing term.
+
+5. Lane timing
+==============
+
+The lane is a fixed-latency pipeline with no stall. Cycles below are
+counted at the lane pins from cycle t, in which the first input sample of a
+frame is presented with ``in_valid``. The constants are in the package
+``onehunga_pkg``.
+
+- ``pass_start`` is presented at least one cycle before the first sample of
+  the pass and after the last input sample of the previous pass. It takes
+  ``pass_mode`` and copies the shadow coefficients of that direction (pre
+  for a forward pass, post for an inverse pass) into the active set. Each
+  frame carries its direction through the pipeline, so the outputs of an
+  inverse frame still use the post set after a later forward pass has
+  started.
+- A forward frame presents samples 0 to 31 in cycles t to t + 31, and
+  ``in_valid`` is low in cycles t + 32 to t + 63. An inverse frame presents
+  64 samples in cycles t to t + 63. The next frame starts at t + 64 or
+  later. ``in_shift`` comes with each sample.
+- Output sample k is presented in cycle ``t + LANE_LATENCY + k`` with
+  ``out_valid``, for k from 0 to 63 in a forward frame and 0 to 31 in an
+  inverse frame. ``out_first`` marks k = 0, and ``out_exp`` holds the frame
+  shift during the whole output frame. ``LANE_LATENCY`` is even.
+- In a forward frame, kernel sample k is presented with ``kern_valid`` in
+  cycle ``t + LANE_KERNEL_OFFSET + k``.
+- A sine table write presented on the cfg port in cycle c uses the table
+  port in the same internal cycle as the pre-weight read of sample n of a
+  forward frame when ``c = t + LANE_TABLE_PRE_OFFSET + n``, and as the
+  post-weight read of output k of an inverse frame when
+  ``c = t + LANE_TABLE_POST_OFFSET + k``. The top sends table writes only in
+  other cycles. ``LANE_TABLE_POST_OFFSET - LANE_TABLE_PRE_OFFSET`` is 32
+  modulo 64, so the reads of a forward frame and of an inverse frame that
+  start a multiple of 64 cycles apart interleave.
+- Coefficient writes (``cfg_addr`` 0x100 to 0x105) go to the shadow
+  registers and may come in any cycle.

@@ -1,0 +1,44 @@
+// ============================================================================
+// sram_256x32.sv  256x32 single-port SRAM with read capture
+// ============================================================================
+
+module sram_256x32 (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [7:0]  address,
+  input  logic [31:0] write_data,
+  output logic [31:0] read_data
+);
+
+  logic [31:0] macro_dout;
+
+  // Macro
+  RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (enable),
+    .A_WEN       (enable & write),
+    .A_REN       (enable & ~write),
+    .A_ADDR      (address),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (macro_dout),
+    .A_BM        ({32{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (8'd0),
+    .A_BIST_DIN  (32'd0),
+    .A_BIST_BM   (32'd0)
+  );
+
+  // Capture at the macro pins
+  // The read path takes most of the period, so the word is registered
+  // every cycle with nothing between the macro and the register.
+  always_ff @(posedge clk) begin
+    read_data <= macro_dout;
+  end
+
+endmodule
