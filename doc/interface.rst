@@ -186,3 +186,337 @@ The sine table window at 0x1000 to 0x13FF takes word a at offset 4a and is
 write-only. The kernel store window at 0x8000 to 0xBFFF holds, for bin b,
 axis a and word w (0 to 31), the 64-bit word at byte offset
 ``8*(64*b + 32*a + w)``, read and written as two 32-bit halves.
+
+
+4. Element input
+================
+
+The element input carries each bin as one header beat followed by 512
+sample beats. A beat transfers at a ``clk`` edge at which ``elem_valid``
+and ``elem_ready`` are both high. The two beat formats are given in the
+following table.
+
++----------+-------------+----------------------------------------------------------+
+| Beat     | elem_header | elem_data                                                |
++==========+=============+==========================================================+
+| header   | 1           | bits 4:0 bin index b, bits 31:16 focus range R           |
+|          |             | (unsigned), other bits ignored                           |
++----------+-------------+----------------------------------------------------------+
+| sample   | 0           | bits 31:0 even element, bits 63:32 odd element, each     |
+|          |             | with I in bits 15:0 and Q in bits 31:16                  |
++----------+-------------+----------------------------------------------------------+
+
+Sample beat k of a bin (k from 0 to 511) carries the elements (y, x) and
+(y, x + 1) with y = k div 16 and x = 2(k mod 16), so the beats run through
+the 32 x 32 plane in row-major order and x is the row axis. The core uses
+the upper W bits of each 16-bit component and ignores the bits below.
+
+The loader counts the sample beats that follow a header. The outcome of
+every beat is given in the following table.
+
++----------+------------------------------+----------------------------------------+
+| Beat     | Condition                    | Outcome                                |
++==========+==============================+========================================+
+| header   | no bin open                  | opens bin b with focus range R         |
++----------+------------------------------+----------------------------------------+
+| header   | a bin open with 0 to 511     | the partial bin is discarded,          |
+|          | sample beats                 | HEADER_ERROR is set, and the header    |
+|          |                              | opens a new bin                        |
++----------+------------------------------+----------------------------------------+
+| sample   | a bin open with fewer than   | stored, and the 512th completes the    |
+|          | 512 sample beats             | bin                                    |
++----------+------------------------------+----------------------------------------+
+| sample   | no bin open                  | dropped, and ORPHAN_ERROR is set       |
++----------+------------------------------+----------------------------------------+
+
+A bin is closed by its 512th sample beat and by a core reset, so any beat
+after the 512th that is not a header is dropped as an orphan. Two headers
+in a row are the second row of the table with no sample beats, and only
+the second header's bin is loaded.
+
+The element store holds two bins. A buffer is free again once P1 of its
+bin has read it. ``elem_ready`` follows these rules:
+
+- It is low while the core is in reset and while both buffers hold
+  complete bins.
+- Otherwise it is high in at least one of every two cycles, and it never
+  depends on ``elem_valid``, ``elem_header`` or ``elem_data``.
+- It is high in the first cycle after a core reset ends, as section 7
+  states.
+
+The same rules apply to orphan beats, which are taken and dropped.
+
+P1 of a complete bin starts only while ENABLE is set. With ENABLE low the
+loader fills both buffers and then holds ``elem_ready`` low. When ENABLE is
+set, the buffered bins start in the order in which they arrived.
+
+5. Beam output
+==============
+
+The beam output sends each bin as 512 beats in beam order. Beat j (0 to
+511) carries the beams (v, u) and (v, u + 1) with v = j div 16 and
+u = 2(j mod 16). Beam (v, u) has index 32v + u, where u lies along the row
+axis (element x, axis 0 of the registers) and v along the column axis
+(element y, axis 1). The fields of a beat are given in the following
+table.
+
++------------------+--------------------------------------------------------------+
+| Port             | Content                                                      |
++==================+==============================================================+
+| beam_data[31:0]  | beam (v, u), I in bits 15:0 and Q in bits 31:16              |
++------------------+--------------------------------------------------------------+
+| beam_data[63:32] | beam (v, u + 1), same format                                 |
++------------------+--------------------------------------------------------------+
+| beam_bin         | bin index b from the bin's header                            |
++------------------+--------------------------------------------------------------+
+| beam_exp         | block exponent E of the drain, the same for all 512 beats of |
+|                  | the bin                                                      |
++------------------+--------------------------------------------------------------+
+| beam_last        | high on beat 511 only                                        |
++------------------+--------------------------------------------------------------+
+
+Each component is a W-bit value in the upper W bits of its 16-bit field,
+with zeros below, and a beam value d stands for d * 2^E. The values are
+exactly those of the drain in section 4.7 of the Onehunga-BF beamformer
+datasheet. Bins leave in the order of their headers.
+
+A beat transfers at a ``clk`` edge at which ``beam_valid`` and
+``beam_ready`` are both high. Once ``beam_valid`` is high, it stays high
+and every beam output stays stable until the beat transfers. A core reset
+is the only exception, because it drops ``beam_valid`` at once and loses
+the rest of the bin, so that bin ends without ``beam_last``. The drain
+sends up to one beat per cycle, and with ``beam_ready`` low it waits for as
+long as needed without losing data.
+
+6. Control clock
+================
+
+The AXI4-Lite ports belong to ``ctl_clk``, which is ``clk`` divided by
+two inside the block. Its rising edges are the ``clk`` edges that end a
+cycle with ``ctl_phase`` high. The block samples the AXI inputs only at
+those edges and changes its AXI outputs only just after them. A master
+clocked by ``clk`` must therefore hold its AXI outputs for two cycles and
+can take a handshake only at an edge that ends a cycle with ``ctl_phase``
+high.
+
+The divider and ``ctl_phase`` keep running through either reset alone.
+They stop only while both resets are asserted together, with ``ctl_phase``
+low. After that hold ends, ``ctl_phase`` is low in the first cycle and high
+in the second, so the first ``ctl_clk`` edge is the second ``clk`` edge
+after the hold.
+
+7. Resets
+=========
+
+Both resets are active low. Each pin passes two synchronizer stages on
+``clk``, so assertion and release are synchronous to ``clk``. A level
+sampled at edge n is in force in the cycle that ends at edge n + 2. If a
+reset pin is sampled low at edge n and first sampled high again at edge
+m, its reset is in force in the cycles that end at edges n + 2 to m + 1.
+A reset pin must be held low for at least two ``clk`` cycles. In
+``test_mode`` the synchronizers are bypassed. The effect of each reset is
+given in the following table.
+
++-----------------+------------------------------------+------------------------------------+-----------+
+| Resets asserted | Core                               | Registers and AXI                  | Divider   |
++=================+====================================+====================================+===========+
+| rst_n alone     | Core state cleared, including the  | Registers keep their values and    | runs      |
+|                 | loader, the buffered bins and the  | register accesses work as usual.   |           |
+|                 | bins in flight, which are lost.    | Accesses to the sine and kernel    |           |
+|                 | elem_ready and beam_valid are low. | windows that are outstanding when  |           |
+|                 | BUSY, P1_BIN and BIN_COUNT read 0  | the reset starts, or that arrive   |           |
+|                 | and CORE_RESET reads 1.            | during it, complete with SLVERR.   |           |
++-----------------+------------------------------------+------------------------------------+-----------+
+| axi_rst_n alone | Every bin whose P1 has started is  | Registers return to their reset    | runs      |
+|                 | finished and drained with the      | values. No AXI transfer is         |           |
+|                 | coefficients latched at its start. | accepted and every AXI valid       |           |
+|                 | No new bin starts until ENABLE is  | output is low. Transactions        |           |
+|                 | set again. The loader keeps taking | outstanding when the reset starts  |           |
+|                 | beats until both buffers are full. | are dropped without a response.    |           |
++-----------------+------------------------------------+------------------------------------+-----------+
+| both together   | as for rst_n alone                 | as for axi_rst_n alone             | held,     |
+|                 |                                    |                                    | ctl_phase |
+|                 |                                    |                                    | low       |
++-----------------+------------------------------------+------------------------------------+-----------+
+
+The kernel store and the sine tables keep their contents through every
+reset, and the contents are unknown after power-up. A write that
+completes with SLVERR may or may not have been performed, so software
+repeats it. The error flags record no event while the control reset is in
+force.
+
+With m the edge at which a reset pin is first sampled high again, the
+first cycle after the reset ends is the cycle that ends at edge m + 2.
+What can transfer in and after that cycle is given in the following
+table. A transfer there is performed normally.
+
++------------------+--------------------------------------------------------------+
+| Reset that ended | First transfers                                              |
++==================+==============================================================+
+| rst_n            | elem_ready is high in the cycle that ends at edge m + 2, so  |
+|                  | a beat transfers at that edge if elem_valid is high, and a   |
+|                  | header taken there opens a bin. Sine and kernel window       |
+|                  | accesses accepted at a ctl_clk edge at or after m + 2 are    |
+|                  | performed normally. beam_valid stays low until the first bin |
+|                  | drains.                                                      |
++------------------+--------------------------------------------------------------+
+| axi_rst_n        | axi_awready, axi_wready and axi_arready are high at the      |
+|                  | first ctl_clk edge at or after m + 2, so a write or read     |
+|                  | presented there is accepted.                                 |
++------------------+--------------------------------------------------------------+
+| both together    | The element input is as for rst_n. ctl_phase is low in the   |
+|                  | cycle that ends at edge m + 2 and high in the next, so the   |
+|                  | first ctl_clk edge is m + 3, where the AXI ready outputs are |
+|                  | high.                                                        |
++------------------+--------------------------------------------------------------+
+
+When the two pins are released at different edges, each domain follows its
+own row, and the divider starts with the first release.
+
+8. Register fields
+==================
+
+The fields of the registers of section 3 and their reset values are
+given in the following table. RW fields and the W1C flags return to their
+reset values on a control reset. The RO status fields follow the core and
+are cleared by a core reset. Unlisted bits read 0 and ignore writes.
+
++------------------+-------+---------------+--------+--------------+------------+
+| Register         | Bits  | Field         | Access | Reset        | Cleared by |
++==================+=======+===============+========+==============+============+
+| ID               | 31:0  | ID            | RO     | 0x4F42_0001  | none       |
++------------------+-------+---------------+--------+--------------+------------+
+| CTRL             | 0     | ENABLE        | RW     | 0            | axi_rst_n  |
++------------------+-------+---------------+--------+--------------+------------+
+| STATUS           | 0     | BUSY          | RO     | 0            | rst_n      |
++------------------+-------+---------------+--------+--------------+------------+
+| STATUS           | 1     | HEADER_ERROR  | W1C    | 0            | axi_rst_n  |
++------------------+-------+---------------+--------+--------------+------------+
+| STATUS           | 2     | ORPHAN_ERROR  | W1C    | 0            | axi_rst_n  |
++------------------+-------+---------------+--------+--------------+------------+
+| STATUS           | 3     | CORE_RESET    | RO     | 1 during a   | none       |
+|                  |       |               |        | core reset   |            |
++------------------+-------+---------------+--------+--------------+------------+
+| STATUS           | 12:8  | P1_BIN        | RO     | 0            | rst_n      |
++------------------+-------+---------------+--------+--------------+------------+
+| BIN_COUNT        | 31:0  | BIN_COUNT     | RO     | 0            | rst_n      |
++------------------+-------+---------------+--------+--------------+------------+
+| BIN_BASE         | 15:0  | BIN_BASE      | RW     | 0            | axi_rst_n  |
++------------------+-------+---------------+--------+--------------+------------+
+| BIN_STEP         | 15:0  | BIN_STEP      | RW     | 0            | axi_rst_n  |
++------------------+-------+---------------+--------+--------------+------------+
+| PRE_C1, PRE_C2,  | 31:0  | value         | RW     | 0            | axi_rst_n  |
+| FRESNEL_K,       |       |               |        |              |            |
+| POST_C1,         |       |               |        |              |            |
+| POST_C2, both    |       |               |        |              |            |
+| axes             |       |               |        |              |            |
++------------------+-------+---------------+--------+--------------+------------+
+
+BUSY is high while any bin lies between the start of its P1 and the
+transfer of its last beat. P1_BIN holds the bin index of the last P1
+started. BIN_COUNT counts ``beam_last`` transfers and wraps at 2^32. A
+flag set by the loader in the same cycle as a write of 1 to it stays set.
+
+9. AXI access
+=============
+
+The slave takes one transaction at a time on each of the write and read
+channels. After the AW and W handshakes, ``axi_awready`` and
+``axi_wready`` stay low until the B handshake, and after the AR handshake
+``axi_arready`` stays low until the R handshake. Address bits 1:0 are
+ignored. The responses are given in the following table.
+
++------------------------+--------------------------+-----------------+-------------------+
+| Address                | Content                  | Read            | Write             |
++========================+==========================+=================+===================+
+| offsets listed in      | registers                | OKAY            | OKAY              |
+| section 3              |                          |                 |                   |
++------------------------+--------------------------+-----------------+-------------------+
+| 0x1000 to 0x13FF       | sine table, word a at    | SLVERR, data 0  | OKAY              |
+|                        | 0x1000 + 4a              |                 |                   |
++------------------------+--------------------------+-----------------+-------------------+
+| 0x8000 to 0xBFFF       | kernel store             | OKAY            | OKAY              |
++------------------------+--------------------------+-----------------+-------------------+
+| every other address,   | none                     | DECERR, data 0  | DECERR, no effect |
+| unlisted register      |                          |                 |                   |
+| offsets included       |                          |                 |                   |
++------------------------+--------------------------+-----------------+-------------------+
+
+During a core reset the sine and kernel windows answer SLVERR as stated in
+section 7. Register accesses and kernel accesses complete within 16
+``ctl_clk`` cycles of the handshake. A sine table write completes within
+1,024 ``clk`` cycles because it waits for a free table cycle (section 10).
+
+A sine table word carries entry a in bits 15:0 and entry 511 - a in bits
+31:16, and the top writes it into the tables of all four lanes in the same
+cycle. In the kernel window the half at byte offset ``8*(64*b + 32*a + w)``
+holds kernel sample 2w of bin b and axis a, and the half at that offset
+plus 4 holds sample 2w + 1. Each sample has I in bits 15:0 and Q in bits
+31:16.
+
+Register writes honour each byte strobe, and a byte with its strobe low
+keeps its value. In the W1C flags, a 1 clears the flag only when the
+strobe of byte 0 is set. Writes to the sine and kernel windows ignore the
+strobes and write all 32 bits.
+
+10. Ordering
+============
+
+Requests can meet on one address or resource in the cases of the
+following table, which gives the outcome of each or states that the order
+is free.
+
++--------------------------------+------------------------------------------------+
+| Requests that meet             | Outcome                                        |
++================================+================================================+
+| AXI kernel write and a lane    | Every lane read after the write's slot uses    |
+| read of the same word          | the new half. Which bin or pass first sees it  |
+|                                | is free. Results are exact only when software  |
+|                                | writes the kernels of bins that are not in     |
+|                                | flight. The two halves of a word are written   |
+|                                | by separate writes, so a read between them     |
+|                                | sees one new and one old sample.               |
++--------------------------------+------------------------------------------------+
+| AXI sine table write and the   | The top holds the write until a cycle in which |
+| lanes' table reads             | no lane reads its table, and the write is      |
+|                                | never lost. A bin in flight may see the old or |
+|                                | the new entry. Every bin whose P1 starts after |
+|                                | the B response uses the new entry.             |
++--------------------------------+------------------------------------------------+
+| Write to a register that feeds | Bins whose P1 has started keep the             |
+| the coefficients (BIN_BASE,    | coefficients latched at that start. A bin      |
+| BIN_STEP and the ten axis      | whose P1 starts after the B response uses the  |
+| registers) during a bin        | new values, and its P1 may start later while   |
+|                                | they are computed again. For a P1 that starts  |
+|                                | between the handshake and the response, either |
+|                                | value set is used.                             |
++--------------------------------+------------------------------------------------+
+| ENABLE cleared during a bin    | Bins whose P1 has started finish and drain.    |
+|                                | Buffered bins wait until ENABLE is set again.  |
++--------------------------------+------------------------------------------------+
+| AXI read and write of one      | The read returns the value from before the     |
+| register accepted at the same  | write.                                         |
+| ctl_clk edge                   |                                                |
++--------------------------------+------------------------------------------------+
+| AXI read and write of one      | The order is free, so the read returns the old |
+| kernel half at the same        | or the new half.                               |
+| ctl_clk edge                   |                                                |
++--------------------------------+------------------------------------------------+
+| Loader event and a W1C write   | The flag stays set.                            |
+| to the same flag in one cycle  |                                                |
++--------------------------------+------------------------------------------------+
+| Two headers in a row           | The first bin is discarded with HEADER_ERROR,  |
+|                                | as in section 4.                               |
++--------------------------------+------------------------------------------------+
+| Loader writes and P1 reads of  | They use different buffers and never meet.     |
+| the element store              |                                                |
++--------------------------------+------------------------------------------------+
+
+11. Throughput
+==============
+
+With ENABLE set, ``elem_valid`` high with bins back to back, ``beam_ready``
+high and no writes to the registers that feed the coefficients, the block
+completes one bin every 2,600 ``clk`` cycles or fewer. From the third bin
+of such a run on, consecutive ``beam_last`` transfers are at most 2,600
+cycles apart.

@@ -37,6 +37,84 @@ Each pass is 8 rounds of 4 frames, one frame per lane, and a frame is 64
 cycles at one sample per cycle per lane. The beam output drains plane B in
 beam order after P4.
 
+2. Units
+========
+
+Every unit is one module in its own file. The cell estimates are the
+planned sizes, corrected at the first synthesis (section 10 and the run
+records). They are listed in the following table.
+
++-------+-----------------------+------------------------------------------------------+--------+
+| Level | Module                | Function                                             | Cells  |
++=======+=======================+======================================================+========+
+| top   | element_loader        | element beats and headers into the free buffer       | 1,500  |
++-------+-----------------------+------------------------------------------------------+--------+
+| top   | element_store         | 4 banks, launch and capture registers                | 1,500  |
++-------+-----------------------+------------------------------------------------------+--------+
+| top   | transpose_buffer      | 8 banks, crossbar slices, pair packing               | 8,000  |
++-------+-----------------------+------------------------------------------------------+--------+
+| top   | kernel_store          | 8 banks, AXI port, broadcast pipeline                | 3,500  |
++-------+-----------------------+------------------------------------------------------+--------+
+| top   | pass_sequencer        | schedule, addresses, exponents, coefficients         | 4,000  |
++-------+-----------------------+------------------------------------------------------+--------+
+| top   | control_regs          | AXI4-Lite slave and registers on ctl_clk             | 1,500  |
++-------+-----------------------+------------------------------------------------------+--------+
+| top   | beam_output           | exponent alignment, skid buffer, beat packing        | 1,000  |
++-------+-----------------------+------------------------------------------------------+--------+
+| top   | wrappers              | clock_divider, reset_sync, clock_gate, sram_256x64   | 1,000  |
++-------+-----------------------+------------------------------------------------------+--------+
+| lane  | input_aligner         | shift by in_shift, frame bound and frame shift       | 800    |
++-------+-----------------------+------------------------------------------------------+--------+
+| lane  | phase_generator,      | quadratic phase, quarter-wave lookup in sram_256x32  | 1,500  |
+|       | sine_table            |                                                      |        |
++-------+-----------------------+------------------------------------------------------+--------+
+| lane  | complex_multiplier    | pre-weight                                           | 3,000  |
++-------+-----------------------+------------------------------------------------------+--------+
+| lane  | fft64                 | radix-2^2 single-delay feedback, frame shift         | 13,000 |
++-------+-----------------------+------------------------------------------------------+--------+
+| lane  | frame_reorder         | bit-reversed to natural order, 64 samples at W bits  | 3,500  |
++-------+-----------------------+------------------------------------------------------+--------+
+| lane  | complex_multiplier    | kernel spectrum or post-weight                       | 3,000  |
++-------+-----------------------+------------------------------------------------------+--------+
+| lane  | lane_control          | pass mode, shadow coefficients, frame counters       | 500    |
++-------+-----------------------+------------------------------------------------------+--------+
+
+3. Memories
+===========
+
+The design holds 24 single-port macros, each behind a wrapper that
+registers the read word at the macro pins. A 64-bit word holds two samples,
+the even-indexed one in the low half, and the write mask covers 32-bit
+halves. The macros and their mapping are listed in the following table, in
+which r is the row of the stored shape, w the word along that row and y
+the element row.
+
++---------------------+--------------------------------+-------+----------------------------------------------+
+| Group               | Macro                          | Count | Mapping                                      |
++=====================+================================+=======+==============================================+
+| element store E0-E3 | RM_IHPSG13_1P_256x64_c2_bm_bist| 4     | buffer b in every bank, bank = y mod 4,      |
+|                     |                                |       | address = 128b + 16(y div 4) + w             |
++---------------------+--------------------------------+-------+----------------------------------------------+
+| plane A T0-T3,      | RM_IHPSG13_1P_256x64_c2_bm_bist| 8     | bank = (r + 2w + w div 2) mod 4,             |
+| plane B T4-T7       |                                |       | address = r(words per row)/4 + w div 4       |
++---------------------+--------------------------------+-------+----------------------------------------------+
+| kernel store K0-K7  | RM_IHPSG13_1P_256x64_c2_bm_bist| 8     | bin b in K(b div 4),                         |
+|                     |                                |       | address = 64(b mod 4) + 32(axis) + w         |
++---------------------+--------------------------------+-------+----------------------------------------------+
+| sine table, one     | RM_IHPSG13_1P_256x32_c2_bm_bist| 4     | word a holds entry a (low half) and entry    |
+| per lane            |                                |       | 511 - a (high half)                          |
++---------------------+--------------------------------+-------+----------------------------------------------+
+
+The stored shape of each plane in each pass is given in section 6. Transpose and element banks are read in even
+cycles and written in odd cycles. Kernel banks are read by the lanes in
+even cycles and accessed over AXI in odd cycles. Every access pattern of
+one cycle falls on four different banks, so lane traffic never contends.
+
+A read takes 5.15 to 5.3 ns at the slow corner, and up to 5.57 ns with the
+5% derate, against 6.06 ns of period less uncertainty. The word is
+therefore registered at the macro's pin edge with no logic in between, and
+the clock tree balances those registers to the macro's clock pin or later.
+
 4. Number format and arithmetic
 ===============================
 
@@ -168,7 +246,8 @@ beyond the rounding of the twiddles.
 
 A lane reports s on ``out_exp`` with every output sample of the frame. The
 top keeps a 6-bit exponent per row or column of each plane, in which a
-stored value v with exponent e stands for v * 2^e:
+stored value v with exponent e stands for v * 2^e. The top sends
+``in_shift = 0`` in every pass except P3.
 
 - P1, row y: ``eA[y] = s``.
 - P2, row y: ``eB[y] = eA[y] + s``.
@@ -205,14 +284,87 @@ columns). With ``g = BIN_BASE + b*BIN_STEP`` (unsigned, 21 bits) and
 | post c2     | mul(POST_C2[a])                                                  |
 +-------------+------------------------------------------------------------------+
 
-The division truncates toward zero, with the dividend a signed 32-bit value
-and R unsigned. Sums are modulo 2^32.
+The division truncates toward zero. Its dividend is ``mul(FRESNEL_K[a])``
+taken as a signed 32-bit value, and R is unsigned. Sums are modulo 2^32.
+A phase coefficient is in units of 2^-32 turn.
 
-With ``PRE_C2 = POST_C2 = -delta/2`` turns, ``PRE_C1 = -theta0`` and the
-kernel spectrum of axis a set to the 64-point transform of
-``h[m] = exp(-j*2*pi*c2*m*m)`` (m from -31 to 31, wrapped), scaled to a
-magnitude of at most 1, the four passes compute the chirp-z transform with
-start angle theta0 and step delta, plus the focusing term.
+4.9 Programming the transform
+-----------------------------
+
+Let f be the bin frequency, d the element pitch, c the speed of sound and
+Z the focus depth. Beam u of an axis points along the tangent
+``t0 + u*dt``, seen from element 0 of that axis. The intended beamformer
+is the direct sum over the elements (y, x)::
+
+    B(v, u) = sum e(y, x) * A(x, u) * A(y, v)
+    A(n, u) = exp(j*2*pi*(F*n*n - (theta0 + u*delta)*n))
+
+with ``theta0 = f*d*t0/c`` and ``delta = f*d*dt/c`` turns per element and
+``F = f*d*d/(2*c*Z)`` (0 when R is 0). This is the phase of the path from
+each element to a point at depth Z on beam (v, u) in the Fresnel
+approximation about the point's foot. The quadratic term is centred on
+element 0, because the coefficients have no range-dependent linear term,
+so the beam grid is measured from element 0 and not from the array centre.
+
+Writing ``n*u = (n*n + u*u - (u - n)**2)/2`` splits each axis into three
+steps, which are the pre-weight, a 64-point circular convolution and the
+post-weight:
+
+- pre-weight ``exp(j*2*pi*((F - delta/2)*n*n - theta0*n))``,
+- convolution with ``h[m] = exp(j*pi*delta*m*m)`` for m from -31 to 31,
+  stored at index m mod 64 with ``h[32] = 0``, done as the forward
+  transform, the kernel multiply and the inverse transform,
+- post-weight ``exp(-j*pi*delta*u*u)``.
+
+Every term is proportional to f, and ``mul`` scales a register by g/2^16.
+With f = g*f_unit and Z = R*r_unit the registers are therefore:
+
+- ``PRE_C1 = round(-2^48 * f_unit*d*t0/c)``,
+- ``PRE_C2 = POST_C2 = round(-2^48 * f_unit*d*dt/(2*c))``,
+- ``POST_C1 = 0``,
+- ``FRESNEL_K = round(2^48 * f_unit*d*d/(2*c*r_unit))``.
+
+The kernel of bin b and axis a is the 64-point transform H of
+``h[m] = exp(-j*2*pi*c2*m*m/2^32)``, in which c2 is ``mul(PRE_C2[a])`` of
+that bin taken as signed. It is stored as
+``floor(32767*H/max|H| + 0.5)`` per component, so its magnitude stays
+below 1. The sine table is the standard one of section 4.3. The values
+used by the reference model and the test cases are given in the following
+table.
+
++------------------+---------------------+---------------------------------------+
+| Quantity         | Value               | Note                                  |
++==================+=====================+=======================================+
+| c, d             | 1,500 m/s, 1.5 mm   | half a wavelength at 500 kHz          |
++------------------+---------------------+---------------------------------------+
+| f_unit, r_unit   | 8 Hz, 1 mm          | units of g and of the focus range R   |
++------------------+---------------------+---------------------------------------+
+| t0, dt           | -0.5, 1/32          | tangents of beams 0 to 31             |
++------------------+---------------------+---------------------------------------+
+| BIN_BASE         | 46,000              | bin 0 at 368 kHz                      |
++------------------+---------------------+---------------------------------------+
+| BIN_STEP         | 500                 | 4 kHz between bins                    |
++------------------+---------------------+---------------------------------------+
+| PRE_C1           | 0x431B_DE83         | both axes                             |
++------------------+---------------------+---------------------------------------+
+| PRE_C2, POST_C2  | 0xFDE7_210C         | both axes                             |
++------------------+---------------------+---------------------------------------+
+| FRESNEL_K        | 0x64A9_CDC4         | both axes                             |
++------------------+---------------------+---------------------------------------+
+| POST_C1          | 0                   | both axes                             |
++------------------+---------------------+---------------------------------------+
+
+The units follow from the 32-bit registers. PRE_C1 stays below 2^31 only
+while ``f_unit*d*|t0|/c < 2^-17``, and BIN_BASE places bin 0 at most at
+65,535 f_unit, which is 524 kHz with 8 Hz. FRESNEL_K (1.69e9) and its
+``mul`` at bin 31 (1.59e9) both stay below 2^31.
+
+The drained beams then equal ``B(v, u) * G / 2^beam_exp``, with the gain
+``G = (32767/32768)^4 * 64^2 * (32767/32768)^2 / (max|H_0| * max|H_1|)``
+from the four table weights, the two inverse transforms and the two
+kernels. Against this sum the bit-accurate model reaches a
+signal-to-error ratio of about 58 dB at W = 16 on a focused point target
+and on a single tone, 44 dB at W = 12 and 33 dB at W = 10.
 
 5. Lane timing
 ==============
