@@ -401,3 +401,199 @@ frame is presented with ``in_valid``. The constants are in the package
   start a multiple of 64 cycles apart interleave.
 - Coefficient writes (``cfg_addr`` 0x100 to 0x105) go to the shadow
   registers and may come in any cycle.
+
+6. Schedule
+===========
+
+6.1 Passes
+----------
+
+The pass sequencer runs the four passes of a bin in order, with the four
+lanes in lockstep. A pass is 8 rounds of 4 frames, and in round f lane i
+works on row or column 4f + i. Every frame starts in an odd cycle at the
+lane pins. The accesses and the stored shapes are given in the following
+table, in which a row of a plane holds 32 or 16 words.
+
++-------+------------------------------------+-----------------------------------+---------------------+
+| Pass  | Reads                              | Writes                            | Stored shape        |
++=======+====================================+===================================+=====================+
+| P1    | element store, bank i for lane i   | plane A, row mode                 | 32 rows of 32 words |
++-------+------------------------------------+-----------------------------------+---------------------+
+| P2    | plane A, row mode                  | plane B, row mode, outputs 0 to 31| 32 rows of 16 words |
++-------+------------------------------------+-----------------------------------+---------------------+
+| P3    | plane B, column mode               | plane A, column mode              | 64 rows of 16 words |
++-------+------------------------------------+-----------------------------------+---------------------+
+| P4    | plane A, column mode               | plane B, column mode, 0 to 31     | 32 rows of 16 words |
++-------+------------------------------------+-----------------------------------+---------------------+
+| drain | plane B, words 2m and 2m + 1 of    |                                   |                     |
+|       | row v in one access                |                                   |                     |
++-------+------------------------------------+-----------------------------------+---------------------+
+
+In row mode the four lanes take word j of rows 4f to 4f + 3, one word per
+two cycles, so lane i gets the two samples of its word in consecutive
+cycles. In column mode the lanes take words 2f and 2f + 1 of rows k and
+k + 1 (k even), and lane i takes the half of word 2f + i div 2 that holds
+column 4f + i, first from row k and then from row k + 1. Writes use the same
+patterns, with lanes 2p and 2p + 1 filling the two halves of word 2f + p in
+column mode. With bank = (r + 2w + w div 2) mod 4 each pattern covers the
+four banks once, and bank b serves the request at offset (b - s) mod 4,
+where s is (2j + j div 2) mod 4 in row mode and (k + f) mod 4 in column
+mode. The drain reads banks (v + m) mod 4 and (v + m + 2) mod 4 at address
+4v + m div 2.
+
+6.2 Slot rule and latencies
+---------------------------
+
+The register ``cycle_odd`` toggles in every cycle after the core reset.
+Transpose and element banks are read in even cycles and written in odd
+cycles, and kernel banks are read by the lanes in even cycles. Each word
+read is captured at the macro pins and passes one register in the crossbar
+slice of its plane before the lane pin. The write path has no register
+between the lane's output register and the pair register at the bank,
+because a further stage would move the writes of every pair into even
+cycles. The two latencies are given in the following table, counted in
+register stages.
+
++------------------------------+--------------------------------------------+--------------+--------------+
+| Latency                      | Stages                                     | First sample | Second       |
+|                              |                                            |              | sample       |
++==============================+============================================+==============+==============+
+| bank address to lane input   | address register at the bank, macro,       | 4            | 5            |
+|                              | capture register, slice register, lane     |              |              |
+|                              | input register                             |              |              |
++------------------------------+--------------------------------------------+--------------+--------------+
+| lane output to bank write    | lane output register, pair register at the | 3            | 2            |
+|                              | bank, write edge                           |              |              |
++------------------------------+--------------------------------------------+--------------+--------------+
+
+A read in even cycle c puts the first sample of its word on the lane pins
+in cycle c + 3, which is odd, and so every frame starts in an odd cycle.
+``LANE_LATENCY`` is even, so output sample 2j of a frame leaves the lane in
+an odd cycle and its pair is written two cycles later, again in an odd
+cycle. Both bounds hold without contention, because no slot pattern meets a
+bank twice.
+
+The other feeds are registered to keep the same slots. The sequencer issues
+``elem_rd_valid`` and ``kern_rd_valid`` in odd cycles, one launch register
+before the even read at the bank. The depths from the sequencer's schedule
+logic to the lane pins are given in the following table.
+
++--------------------------+------------------------------------------------------------+
+| Signal                   | Registers                                                  |
++==========================+============================================================+
+| pass_start, pass_mode,   | ``LANE_CONTROL_DEPTH`` (2): sequencer, lane port           |
+| in_valid, in_shift, cfg  |                                                            |
++--------------------------+------------------------------------------------------------+
+| element samples          | 1 + ``ELEM_READ_LATENCY`` + ``ELEMENT_FEED_DEPTH``         |
++--------------------------+------------------------------------------------------------+
+| kernel samples           | 1 + ``KERNEL_READ_LATENCY`` + ``KERNEL_FEED_DEPTH``        |
++--------------------------+------------------------------------------------------------+
+| transpose samples        | 1 + ``SLICE_COMMAND_DEPTH`` + ``BANK_READ_TO_LANE`` (6)    |
++--------------------------+------------------------------------------------------------+
+
+``ELEMENT_FEED_DEPTH`` and ``KERNEL_FEED_DEPTH`` are 1 or 2, and 2 or 3,
+chosen by parity so that the samples reach the lanes in the cycles of the
+frame. The kernel feed has one register near the centre and one at each
+lane port.
+
+6.3 Pass starts
+---------------
+
+A pass is launched ``SCHEDULE_LEAD`` (8) cycles before its first input
+sample, and the distance d between the first samples of two passes is
+always even. The rules for d are given in the following table, with the
+values that the package gives.
+
++-----------+---------------------------------------------------------------+--------+
+| Next pass | Rule                                                          | d      |
++===========+===============================================================+========+
+| P2        | d >= 512, and the drain of the previous bin has made its last | 566    |
+|           | read                                                          |        |
++-----------+---------------------------------------------------------------+--------+
+| P3        | d >= ``LANE_LATENCY`` + 454, and the table rule               | 640    |
++-----------+---------------------------------------------------------------+--------+
+| P4        | d >= 512                                                      | 512    |
++-----------+---------------------------------------------------------------+--------+
+| P1        | d >= 514, the table rule, ENABLE set, the next buffer full    | 576    |
+|           | and its coefficients written to the lanes                     |        |
++-----------+---------------------------------------------------------------+--------+
+
+``pass_start`` reaches the lane pins one cycle before the first sample. An
+inverse pass takes input until t + 511, so the pass after it starts at
+d >= 513, and at 514 with the odd start. P3 needs the largest row exponent
+E of plane B before its first sample is aligned. P2's last frame reports its
+shift at t + ``LANE_LATENCY`` + 448, E is known four cycles later, and
+``in_shift`` passes two more registers. P3 reads the last rows of a column
+only after P2 has written them, which needs d > ``LANE_LATENCY`` + 427 and
+is covered.
+
+The table rule applies to a forward pass after an inverse pass, whose
+post-weight reads are still in the lanes. Such a pass starts when d is a
+multiple of 64, or when d > 479 + ``LANE_TABLE_POST_OFFSET`` -
+``LANE_TABLE_PRE_OFFSET``, once the last post-weight read has passed. Since
+the two offsets differ by 32 modulo 64, the pre-weight reads then fall in
+the 32 cycles of each frame that the post-weight reads leave free, and the
+lanes' single weight pipeline never gets both in one cycle.
+
+P2 writes plane B from t + ``LANE_LATENCY`` + 2 on, and the drain of the
+previous bin cannot be hurried once ``beam_ready`` holds it. P2 is therefore
+launched only after the drain's last read.
+
+6.4 Drain
+---------
+
+The drain starts four cycles after P4's last frame has reported its shift,
+when the exponents of all columns and their maximum E are stored. Row 0 of
+the last column group is written two cycles after that frame's first
+output, so no read overtakes its write. Each read takes words 2m and
+2m + 1 of a row in an even cycle, and it is made only when ``drain_ready``
+was high in that cycle and the one before, one cycle per word. The first
+word leaves the capture register three cycles after the decision and the
+second one cycle later from a holding register, so each word appears on
+``drain_valid`` exactly ``DRAIN_READ_LATENCY`` (4) cycles after the cycle
+that granted it. With ``beam_ready`` high the drain reads one word per cycle
+and takes 512 cycles. Each word carries the shifts min(E - eB[u], 31) of its
+two columns, and E and the bin are held for the whole drain.
+
+6.5 Cycle budget
+----------------
+
+With bins back to back and ``beam_ready`` high, a bin takes the cycles given
+in the following table. The drain of a bin starts at t4 + ``LANE_LATENCY`` +
+452 and makes its 256 reads in 512 cycles, which sets the P1 to P2 distance
+of the next bin.
+
++-------------------------------+--------+
+| Step                          | Cycles |
++===============================+========+
+| P1 to P2, waiting for a drain | 566    |
++-------------------------------+--------+
+| P2 to P3                      | 640    |
++-------------------------------+--------+
+| P3 to P4                      | 512    |
++-------------------------------+--------+
+| P4 to P1                      | 576    |
++-------------------------------+--------+
+| total                         | 2,294  |
++-------------------------------+--------+
+
+The total is measured on the bench from the third bin on, against 2,600.
+
+6.6 Configuration writes
+------------------------
+
+The lanes' shadow coefficients are written in bursts of three words (c0, c1
+and c2) on the shared cfg bus. The set for the next pass is written just
+after the launch of the pass before it, whose direction is the other one,
+and the rows' pre set of a bin as soon as the bin's coefficients are
+computed. The coefficient unit computes the set of the next buffer once the
+columns' post set of the bin in flight is written. It takes about 340 cycles
+and is started again after every ``reg_coef_dirty``, and a P1 starts only
+with a complete set that has reached the lanes.
+
+A sine table write from the registers is held until its word reaches the
+lane pins in a cycle c with no table read, that is c is not
+t + ``LANE_TABLE_PRE_OFFSET`` + n of a forward frame nor
+t + ``LANE_TABLE_POST_OFFSET`` + k of an inverse frame (n, k from 0 to 31).
+Coefficient bursts go first. The longest run of busy cycles is 96, at the
+start of P1 after P4, so a write waits a little over 100 cycles at most.

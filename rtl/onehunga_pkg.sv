@@ -37,9 +37,25 @@ package onehunga_pkg;
 
   // Lane timing, counted at the lane pins from the first input sample of a
   // frame (cycle t)
-  localparam int LANE_LATENCY = 160;
-  localparam int LANE_KERNEL_OFFSET = 150;
-  localparam int LANE_TABLE_PRE_OFFSET = 2;
-  localparam int LANE_TABLE_POST_OFFSET = 98;
+  localparam int LANE_LATENCY = 168;
+  localparam int LANE_KERNEL_OFFSET = 163;
+  localparam int LANE_TABLE_PRE_OFFSET = 0;
+  localparam int LANE_TABLE_POST_OFFSET = 160;
+
+  // Memory and control timing
+  // Cycles from elem_rd_valid to elem_rd_data, from kern_rd_valid to the
+  // first broadcast sample, and from a drain read to drain_valid
+  localparam int ELEM_READ_LATENCY = 3;
+  localparam int KERNEL_READ_LATENCY = 5;
+  localparam int DRAIN_READ_LATENCY = 4;
+
+  // Top-level timing, in clk cycles
+  localparam int SCHEDULE_LEAD       = 8;  // pass launch to the first input sample at the lane pins
+  localparam int SLICE_COMMAND_DEPTH = 2;  // schedule register to transpose bank pins
+  localparam int BANK_READ_TO_LANE   = 3;  // bank read at the pins to the first sample at the lane pins
+  localparam int LANE_TO_BANK_WRITE  = 2;  // first sample of a pair at the lane pins to its write at the bank pins
+  localparam int LANE_CONTROL_DEPTH  = 2;  // schedule logic to the lane pins, control and cfg bus
+  localparam int ELEMENT_FEED_DEPTH  = (ELEM_READ_LATENCY % 2 == 1) ? 1 : 2;
+  localparam int KERNEL_FEED_DEPTH   = ((LANE_KERNEL_OFFSET + KERNEL_READ_LATENCY) % 2 == 1) ? 3 : 2;
 
 endpackage
