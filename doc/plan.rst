@@ -125,8 +125,10 @@ exactly.
 4.1 Samples
 -----------
 
-The internal I/Q width W is the package parameter ``IQ_WIDTH`` (16, accepted
-from 10 to 16). A complex sample is a pair of W-bit two's complement
+The internal I/Q width W is the package parameter ``IQ_WIDTH``, accepted
+from 10 to 16. It is set to 14, the width at which the first synthesis of
+the lane comes nearest its estimate of 28,000 cells (28,134 cells against
+31,532 at 16). Throughput does not depend on it. A complex sample is a pair of W-bit two's complement
 integers. At the top ports and in every memory a component is a 16-bit
 field, and a W-bit value occupies its upper W bits with zeros below. Within
 a 32-bit sample, I is in bits 15 to 0 and Q in bits 31 to 16. Within a
@@ -372,7 +374,30 @@ and on a single tone, 44 dB at W = 12 and 33 dB at W = 10.
 The lane is a fixed-latency pipeline with no stall. Cycles below are
 counted at the lane pins from cycle t, in which the first input sample of a
 frame is presented with ``in_valid``. The constants are in the package
-``onehunga_pkg``.
+``onehunga_pkg`` and are given in the following table.
+
++----------------------------+-------+-----------------------------------------------+
+| Constant                   | Value | Cycle, counted from t                         |
++============================+=======+===============================================+
+| ``LANE_LATENCY``           | 134   | output sample 0 at the pins                   |
++----------------------------+-------+-----------------------------------------------+
+| ``LANE_KERNEL_OFFSET``     | 129   | kernel sample 0 at the pins                   |
++----------------------------+-------+-----------------------------------------------+
+| ``LANE_TABLE_PRE_OFFSET``  | 0     | cfg word that meets the pre-weight read of    |
+|                            |       | sample 0                                      |
++----------------------------+-------+-----------------------------------------------+
+| ``LANE_TABLE_POST_OFFSET`` | 126   | cfg word that meets the post-weight read of   |
+|                            |       | output 0                                      |
++----------------------------+-------+-----------------------------------------------+
+
+The values follow from the pipeline stages. Sample 0 spends 1 cycle in the
+pin register, 6 in the pre-weight path (the 4-cycle table read and the
+2-cycle multiplier), 74 in the transform and 50 in the reorder, so output 0
+is in the reorder register at t + 131. The post multiplier and the output
+register add 3 cycles, which gives an even latency with no added stage. The
+post-weight read also takes 4 cycles, and the reorder announces each frame
+5 cycles ahead of output 0, so the read of output 0 is issued at t + 127,
+together with a cfg word presented at t + 126.
 
 - ``pass_start`` is presented at least one cycle before the first sample of
   the pass and after the last input sample of the previous pass. It takes
@@ -388,17 +413,18 @@ frame is presented with ``in_valid``. The constants are in the package
 - Output sample k is presented in cycle ``t + LANE_LATENCY + k`` with
   ``out_valid``, for k from 0 to 63 in a forward frame and 0 to 31 in an
   inverse frame. ``out_first`` marks k = 0, and ``out_exp`` holds the frame
-  shift during the whole output frame. ``LANE_LATENCY`` is even.
+  shift during the whole output frame. ``LANE_LATENCY`` must be even.
 - In a forward frame, kernel sample k is presented with ``kern_valid`` in
   cycle ``t + LANE_KERNEL_OFFSET + k``.
-- A sine table write presented on the cfg port in cycle c uses the table
-  port in the same internal cycle as the pre-weight read of sample n of a
-  forward frame when ``c = t + LANE_TABLE_PRE_OFFSET + n``, and as the
-  post-weight read of output k of an inverse frame when
-  ``c = t + LANE_TABLE_POST_OFFSET + k``. The top sends table writes only in
-  other cycles. ``LANE_TABLE_POST_OFFSET - LANE_TABLE_PRE_OFFSET`` is 32
-  modulo 64, so the reads of a forward frame and of an inverse frame that
-  start a multiple of 64 cycles apart interleave.
+- The pre-weight read of sample n of a forward frame uses the table port in
+  the same internal cycle as a cfg word presented in cycle
+  ``t + LANE_TABLE_PRE_OFFSET + n``, and the post-weight read of output k
+  of an inverse frame as one presented in cycle
+  ``t + LANE_TABLE_POST_OFFSET + k``. The top sends table writes only in
+  other cycles.
+- The lane has one weight pipeline, so a pre-weight read and a post-weight
+  read must never fall in the same cycle. The lane asserts this, and the top
+  keeps it by the table rule of section 6.3.
 - Coefficient writes (``cfg_addr`` 0x100 to 0x105) go to the shadow
   registers and may come in any cycle.
 
@@ -507,14 +533,14 @@ values that the package gives.
 +-----------+---------------------------------------------------------------+--------+
 | Next pass | Rule                                                          | d      |
 +===========+===============================================================+========+
-| P2        | d >= 512, and the drain of the previous bin has made its last | 566    |
+| P2        | d >= 512, and the drain of the previous bin has made its last | 512    |
 |           | read                                                          |        |
 +-----------+---------------------------------------------------------------+--------+
-| P3        | d >= ``LANE_LATENCY`` + 454, and the table rule               | 640    |
+| P3        | d >= ``LANE_LATENCY`` + 454, and the table rule               | 606    |
 +-----------+---------------------------------------------------------------+--------+
 | P4        | d >= 512                                                      | 512    |
 +-----------+---------------------------------------------------------------+--------+
-| P1        | d >= 514, the table rule, ENABLE set, the next buffer full    | 576    |
+| P1        | d >= 514, the table rule, ENABLE set, the next buffer full    | 606    |
 |           | and its coefficients written to the lanes                     |        |
 +-----------+---------------------------------------------------------------+--------+
 
@@ -527,13 +553,17 @@ shift at t + ``LANE_LATENCY`` + 448, E is known four cycles later, and
 only after P2 has written them, which needs d > ``LANE_LATENCY`` + 427 and
 is covered.
 
-The table rule applies to a forward pass after an inverse pass, whose
-post-weight reads are still in the lanes. Such a pass starts when d is a
-multiple of 64, or when d > 479 + ``LANE_TABLE_POST_OFFSET`` -
-``LANE_TABLE_PRE_OFFSET``, once the last post-weight read has passed. Since
-the two offsets differ by 32 modulo 64, the pre-weight reads then fall in
-the 32 cycles of each frame that the post-weight reads leave free, and the
-lanes' single weight pipeline never gets both in one cycle.
+The table rule applies to a forward pass that follows an inverse pass (P3
+after P2, and P1 after the P4 of the previous bin), because the post-weight
+reads of the inverse pass are still in the lanes. The last of them, for
+output 31 of frame 7, meets a cfg word at t + 479 +
+``LANE_TABLE_POST_OFFSET``. The first pre-weight read of the forward pass
+meets one at t + d + ``LANE_TABLE_PRE_OFFSET``. The forward pass is
+therefore launched only when d > 479 + ``LANE_TABLE_POST_OFFSET`` -
+``LANE_TABLE_PRE_OFFSET``, which is 605 with the package values, and every
+pre-weight read then comes after every post-weight read. A later start only
+widens the gap, so a P1 that waits for its last element beat needs no
+further rule. The sequencer asserts that no cycle holds both kinds of read.
 
 P2 writes plane B from t + ``LANE_LATENCY`` + 2 on, and the drain of the
 previous bin cannot be hurried once ``beam_ready`` holds it. P2 is therefore
@@ -559,25 +589,29 @@ two columns, and E and the bin are held for the whole drain.
 ----------------
 
 With bins back to back and ``beam_ready`` high, a bin takes the cycles given
-in the following table. The drain of a bin starts at t4 + ``LANE_LATENCY`` +
-452 and makes its 256 reads in 512 cycles, which sets the P1 to P2 distance
-of the next bin.
+in the following table. Each forward pass that follows an inverse pass is
+held by the table rule, which outweighs the exponent rule of P3 (588), and
+each inverse pass follows its forward pass after the 512 cycles of input.
 
 +-------------------------------+--------+
 | Step                          | Cycles |
 +===============================+========+
-| P1 to P2, waiting for a drain | 566    |
+| P1 to P2                      | 512    |
 +-------------------------------+--------+
-| P2 to P3                      | 640    |
+| P2 to P3, table rule          | 606    |
 +-------------------------------+--------+
 | P3 to P4                      | 512    |
 +-------------------------------+--------+
-| P4 to P1                      | 576    |
+| P4 to P1, table rule          | 606    |
 +-------------------------------+--------+
-| total                         | 2,294  |
+| total                         | 2,236  |
 +-------------------------------+--------+
 
-The total is measured on the bench from the third bin on, against 2,600.
+The drain of a bin starts at t4 + ``LANE_LATENCY`` + 452 = t4 + 586 and
+makes its last read 512 cycles later, at t4 + 1,098. The next P2 is
+launched at t4 + 1,110, so the drain holds it only when ``beam_ready`` has
+been low. The workload run of the testbench measures 2,236 cycles per bin
+from the third bin on, against 2,600, which leaves 364 cycles of margin.
 
 6.6 Configuration writes
 ------------------------
@@ -595,5 +629,6 @@ A sine table write from the registers is held until its word reaches the
 lane pins in a cycle c with no table read, that is c is not
 t + ``LANE_TABLE_PRE_OFFSET`` + n of a forward frame nor
 t + ``LANE_TABLE_POST_OFFSET`` + k of an inverse frame (n, k from 0 to 31).
-Coefficient bursts go first. The longest run of busy cycles is 96, at the
-start of P1 after P4, so a write waits a little over 100 cycles at most.
+Coefficient bursts go first. The longest run of busy cycles is 64, where a
+forward pass starts right after the last post-weight read of an inverse
+pass, so a write waits a little over 64 cycles at most.

@@ -145,14 +145,17 @@ def check_corners():
     # Pre-weight results that need the extra integer bit
     registers = setup.standard_registers()
     table = model.standard_sine_table()
+    width = model.IQ_WIDTH
+    limit = 1 << (width - 1)
     extended = 0
-    for bin_index, fields in ((7, 32767), (15, -32768)):
+    for bin_index, field in ((7, 32767), (15, -32768)):
         coefficients = model.bin_coefficients(registers, bin_index, 0)[0]["pre"]
         weight_i, weight_q = model.sine_weight(model.phase_generator(*coefficients), table)
-        value = np.full(32, fields, dtype=np.int64)
+        value = model.field_to_value(np.full(32, field, dtype=np.int64), width)
         pre_i, pre_q = model.complex_multiply(value, value, weight_i, weight_q,
-                                              model.IQ_WIDTH + 1, "pre_weight")
-        extended += int(np.count_nonzero((np.abs(pre_i) > 32767) | (np.abs(pre_q) > 32767)))
+                                              width + 1, "pre_weight")
+        outside = (pre_i >= limit) | (pre_i < -limit) | (pre_q >= limit) | (pre_q < -limit)
+        extended += int(np.count_nonzero(outside))
     record("pre-weight results beyond W bits, standard table", extended > 0,
            f"{extended} of 64 samples in two rows")
 

@@ -3,11 +3,26 @@
 # ============================================================================
 
 import math
+import re
 from collections import Counter
+from pathlib import Path
 
 import numpy as np
 
-IQ_WIDTH = 16
+PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "onehunga_pkg.sv"
+
+
+def package_parameter(name):
+    match = re.search(rf"^\s*localparam\s+int\s+{name}\s*=\s*(\d+)\s*;",
+                      PACKAGE.read_text(), re.M)
+    if match is None:
+        raise RuntimeError(f"{PACKAGE}: no localparam {name}")
+    return int(match.group(1))
+
+
+# The width is read from the RTL package, to keep the model, the cases and
+# the design on one value.
+IQ_WIDTH = package_parameter("IQ_WIDTH")
 FIELD_WIDTH = 16
 POINTS = 32
 FRAME = 64

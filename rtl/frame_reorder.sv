@@ -3,7 +3,8 @@
 // ============================================================================
 
 module frame_reorder #(
-  parameter int WIDTH = 16
+  parameter int WIDTH = 16,
+  parameter int START_LEAD = 0
 ) (
   input  logic                    clk,
   input  logic                    reset_n,
@@ -23,8 +24,14 @@ module frame_reorder #(
   // Bit reversal of a 6-bit index is the product of the exchanges of bits
   // 5 and 0, 4 and 1, and 3 and 2. Their buffers hold 31, 14 and 4 samples,
   // and the natural-order stream leaves the last exchange 49 cycles after
-  // the bit-reversed stream came in.
-  localparam int LAST_AGE = 49 + 63;
+  // the bit-reversed stream came in. out_start is asserted START_LEAD cycles
+  // before the output register holds output 0, which is at age 50.
+  localparam int OUTPUT_AGE = 50;
+  localparam int LAST_AGE = OUTPUT_AGE - 1 + 63;
+
+  if (START_LEAD < 0 || START_LEAD >= OUTPUT_AGE) begin : g_lead_check
+    $error("frame_reorder: START_LEAD out of range");
+  end
 
   // --------------------------------------------------------------------------
   // Window
@@ -46,11 +53,13 @@ module frame_reorder #(
       running_q <= 1'b0;
       inverse_q <= 1'b0;
       shift_q <= 3'd0;
+      out_start <= 1'b0;
     end else begin
       if (active) begin
         age_q <= age + 7'd1;
       end
       running_q <= active & (age != 7'(LAST_AGE));
+      out_start <= active & (age == 7'(OUTPUT_AGE - START_LEAD - 1));
       if (in_start) begin
         inverse_q <= in_inverse;
         shift_q <= in_shift;
@@ -78,7 +87,6 @@ module frame_reorder #(
 
   logic               outer_start;
   logic               middle_start;
-  logic               inner_start;
   logic [2*WIDTH-1:0] outer_data;
   logic [2*WIDTH-1:0] middle_data;
   logic [2*WIDTH-1:0] inner_data;
@@ -121,7 +129,7 @@ module frame_reorder #(
     .reset_n    (reset_n),
     .start      (middle_start),
     .in_data    (middle_data),
-    .next_start (inner_start),
+    .next_start (),
     .out_data   (inner_data)
   );
 
@@ -131,14 +139,6 @@ module frame_reorder #(
 
   always_ff @(posedge gated_clk) begin
     {out_q, out_i} <= inner_data;
-  end
-
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      out_start <= 1'b0;
-    end else begin
-      out_start <= inner_start;
-    end
   end
 
 endmodule

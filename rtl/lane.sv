@@ -34,8 +34,8 @@ module lane
   // --------------------------------------------------------------------------
 
   // Front ages count from the cycle in which the first sample of a frame
-  // leaves its pin register (t + 1), back ages from the cycle in which the
-  // reorder output register holds output 0.
+  // leaves its pin register (t + 1). READ_AGE is the pin cycle, counted from
+  // t, in which the reorder output register holds output 0.
   localparam int WEIGHT_LATENCY = 4;
   localparam int ALIGNER_LATENCY = 2;
   localparam int PRE_DELAY = WEIGHT_LATENCY - ALIGNER_LATENCY;
@@ -46,28 +46,26 @@ module lane
   localparam int REORDER_LATENCY = 50;
   localparam int READ_AGE = 1 + TRANSFORM_AGE + TRANSFORM_LATENCY + REORDER_LATENCY;
 
-  // The post-weight delay line sets the lane latency. It is longer than the
-  // pipeline needs, so that post-weight reads fall 32 cycles (modulo 64)
-  // after the pre-weight reads of frames that start a multiple of 64 cycles
-  // apart, with an even latency.
-  localparam int POST_DELAY = LANE_LATENCY - READ_AGE - MULTIPLIER_LATENCY - 1;
-  localparam int POST_START_AGE = POST_DELAY - WEIGHT_LATENCY;
-  localparam int RESULT_AGE = POST_DELAY + MULTIPLIER_LATENCY;
+  // The reorder announces a frame BACK_LEAD cycles before output 0, so that
+  // the post-weight read, issued one cycle later, meets output 0 at the post
+  // multiplier. Back ages count from that announcement.
+  localparam int BACK_LEAD = WEIGHT_LATENCY + 1;
+  localparam int RESULT_AGE = BACK_LEAD + MULTIPLIER_LATENCY;
   localparam int BACK_SPAN = RESULT_AGE + FRAME;
 
   // Offsets at the pins, from the first sample's pin cycle t. A cfg word
   // and the first sample leave their pin registers together, and both reach
   // the table's address register in that cycle.
-  if (LANE_LATENCY % 2 != 0 || (LANE_TABLE_POST_OFFSET - LANE_TABLE_PRE_OFFSET) % 64 != 32) begin : g_rule_check
-    $error("lane timing constants break the latency rules");
+  if (LANE_LATENCY != READ_AGE + MULTIPLIER_LATENCY + 1 || LANE_LATENCY % 2 != 0) begin : g_latency_check
+    $error("LANE_LATENCY does not match the pipeline or is odd");
   end
   if (LANE_TABLE_PRE_OFFSET != 0) begin : g_pre_offset_check
     $error("LANE_TABLE_PRE_OFFSET does not match the pipeline");
   end
-  if (LANE_TABLE_POST_OFFSET != READ_AGE + POST_START_AGE - 1) begin : g_post_offset_check
+  if (LANE_TABLE_POST_OFFSET != READ_AGE - WEIGHT_LATENCY - 1) begin : g_post_offset_check
     $error("LANE_TABLE_POST_OFFSET does not match the pipeline");
   end
-  if (LANE_KERNEL_OFFSET != READ_AGE + POST_DELAY - 2) begin : g_kernel_offset_check
+  if (LANE_KERNEL_OFFSET != READ_AGE - 2) begin : g_kernel_offset_check
     $error("LANE_KERNEL_OFFSET does not match the pipeline");
   end
 
@@ -152,14 +150,14 @@ module lane
   logic [2:0]  result_shift;
 
   lane_control #(
-    .TRANSFORM_AGE  (TRANSFORM_AGE),
-    .FRONT_SPAN     (FRONT_SPAN),
-    .POST_START_AGE (POST_START_AGE),
-    .RESULT_AGE     (RESULT_AGE),
-    .BACK_SPAN      (BACK_SPAN)
+    .TRANSFORM_AGE (TRANSFORM_AGE),
+    .FRONT_SPAN    (FRONT_SPAN),
+    .RESULT_AGE    (RESULT_AGE),
+    .BACK_SPAN     (BACK_SPAN)
   ) u_control (
     .clk               (clk),
     .reset_n           (reset_n),
+    .pin_reset_n       (rst_n),
     .test_enable       (scan_en),
     .pass_start        (pass_start_q),
     .pass_inverse      (pass_inverse_q),
@@ -368,7 +366,8 @@ module lane
   );
 
   frame_reorder #(
-    .WIDTH (W)
+    .WIDTH      (W),
+    .START_LEAD (BACK_LEAD)
   ) u_reorder (
     .clk         (clk),
     .reset_n     (reset_n),
@@ -392,7 +391,6 @@ module lane
   // A kernel component is widened to 16 bits with zeros below
   logic signed [15:0]  kernel_i;
   logic signed [15:0]  kernel_q;
-  logic [2*W-1:0]      post_sample;
   logic signed [15:0]  post_weight_i_q;
   logic signed [15:0]  post_weight_q_q;
   logic                post_negate_i_q;
@@ -402,15 +400,6 @@ module lane
 
   assign kernel_i = 16'(kern_data_q[W-1:0]) << (16 - W);
   assign kernel_q = 16'(kern_data_q[2*W-1:W]) << (16 - W);
-
-  sample_delay #(
-    .WIDTH (2 * W),
-    .DEPTH (POST_DELAY)
-  ) u_post_delay (
-    .clk      (back_clk),
-    .in_data  ({ordered_q, ordered_i}),
-    .out_data (post_sample)
-  );
 
   always_ff @(posedge back_clk) begin
     if (post_select) begin
@@ -433,8 +422,8 @@ module lane
     .RESULT_WIDTH (W)
   ) u_post_multiplier (
     .clk      (back_clk),
-    .sample_i (post_sample[W-1:0]),
-    .sample_q (post_sample[2*W-1:W]),
+    .sample_i (ordered_i),
+    .sample_q (ordered_q),
     .weight_i (post_weight_i_q),
     .weight_q (post_weight_q_q),
     .negate_i (post_negate_i_q),

@@ -7,12 +7,12 @@ module lane_control
 #(
   parameter int TRANSFORM_AGE = 6,
   parameter int FRONT_SPAN = 69,
-  parameter int POST_START_AGE = 30,
-  parameter int RESULT_AGE = 36,
-  parameter int BACK_SPAN = 100
+  parameter int RESULT_AGE = 7,
+  parameter int BACK_SPAN = 71
 ) (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        pin_reset_n,
   input  logic        test_enable,
 
   // Pin registers
@@ -184,9 +184,11 @@ module lane_control
 
   // Frame checks
   // A sample in the second half of a forward frame starts a frame less than
-  // 64 cycles after the one before.
+  // 64 cycles after the one before. The checks stop when the rst_n pin falls,
+  // because the top clears in_valid at once and the lane's own synchronizer
+  // resets this logic two cycles later.
   always @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && pin_reset_n) begin
       assert (!(in_valid && input_busy_q && !input_inverse_q && input_position_q[5]))
         else $error("lane: frame started less than 64 cycles after the previous one");
       assert (!(!in_valid && input_busy_q && (input_inverse_q || !input_position_q[5])))
@@ -224,9 +226,9 @@ module lane_control
   // Back pipeline window
   // --------------------------------------------------------------------------
 
-  // Ages count from the cycle in which the reorder output register holds
-  // output 0. A frame's window may still run when the next frame reaches
-  // that point, and restarting the count then keeps it open.
+  // Ages count from reorder_start, which comes ahead of output 0 by the
+  // table read time. A frame's window may still run when the next frame
+  // reaches that point, and restarting the count then keeps it open.
   logic [6:0] back_age_q;
   logic       back_running_q;
   logic       back_inverse_q;
@@ -252,7 +254,7 @@ module lane_control
         back_inverse_q <= reorder_inverse;
         back_shift_q <= reorder_shift;
       end
-      post_start <= back_running_q & back_inverse_q & (back_age == 7'(POST_START_AGE - 1));
+      post_start <= reorder_start & reorder_inverse;
     end
   end
 

@@ -5,7 +5,7 @@
 package onehunga_pkg;
 
   // Sizing
-  localparam int IQ_WIDTH = 16;
+  localparam int IQ_WIDTH = 14;
   localparam int FIELD_WIDTH = 16;
 
   // Transform geometry
@@ -37,10 +37,10 @@ package onehunga_pkg;
 
   // Lane timing, counted at the lane pins from the first input sample of a
   // frame (cycle t)
-  localparam int LANE_LATENCY = 168;
-  localparam int LANE_KERNEL_OFFSET = 163;
+  localparam int LANE_LATENCY = 134;
+  localparam int LANE_KERNEL_OFFSET = 129;
   localparam int LANE_TABLE_PRE_OFFSET = 0;
-  localparam int LANE_TABLE_POST_OFFSET = 160;
+  localparam int LANE_TABLE_POST_OFFSET = 126;
 
   // Memory and control timing
   // Cycles from elem_rd_valid to elem_rd_data, from kern_rd_valid to the

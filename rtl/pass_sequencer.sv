@@ -159,27 +159,26 @@ module pass_sequencer
   assign launch_slot = (cycle_odd != 1'(SCHEDULE_LEAD % 2));
 
   // A forward pass after an inverse pass shares the sine table with the
-  // post-weight reads still in the lanes. It starts a multiple of 64 cycles
-  // after that pass, so that its pre-weight reads fall between them, or once
-  // they have ended.
-  logic table_interleave;
+  // post-weight reads still in the lanes. Its first pre-weight read must
+  // come after the last of them.
+  logic table_clear;
 
-  assign table_interleave = (since_last >= TIMER_WIDTH'(GAP_AFTER_INVERSE))
-                          & ((since_last[5:0] == 6'd0) | (since_last > TIMER_WIDTH'(TABLE_CLEAR)));
+  assign table_clear = (since_last >= TIMER_WIDTH'(GAP_AFTER_INVERSE))
+                     & (since_last > TIMER_WIDTH'(TABLE_CLEAR));
 
   always_comb begin
     case (next_mode)
       MODE_FORWARD_ROWS: begin
         launch_allowed = reg_enable & buf_full[buffer_q] & coefficients_ready & ~reg_coef_dirty;
         if (started_q) begin
-          launch_allowed = launch_allowed & table_interleave;
+          launch_allowed = launch_allowed & table_clear;
         end
       end
       MODE_INVERSE_ROWS: begin
         launch_allowed = (since_last >= TIMER_WIDTH'(GAP_AFTER_FORWARD)) & ~drain_owed_q;
       end
       MODE_FORWARD_COLUMNS: begin
-        launch_allowed = table_interleave & (since_last >= TIMER_WIDTH'(GAP_ROWS_TO_COLUMNS));
+        launch_allowed = table_clear & (since_last >= TIMER_WIDTH'(GAP_ROWS_TO_COLUMNS));
       end
       default: begin
         launch_allowed = (since_last >= TIMER_WIDTH'(GAP_AFTER_FORWARD));
@@ -767,11 +766,14 @@ module pass_sequencer
   // write or core reset, so a request left over from before a core reset is
   // never carried out after it.
   logic sine_armed_q;
+  logic pre_busy;
+  logic post_busy;
   logic table_busy;
   logic sine_send;
 
-  assign table_busy = (in_pass(table_time[0]) & ~table_time[0][5])
-                    | (in_pass(table_time[1]) & ~table_time[1][5]);
+  assign pre_busy = in_pass(table_time[0]) & ~table_time[0][5];
+  assign post_busy = in_pass(table_time[1]) & ~table_time[1][5];
+  assign table_busy = pre_busy | post_busy;
   assign sine_send = sine_req & sine_armed_q & ~sine_ack & ~burst_active_q & ~table_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -905,6 +907,8 @@ module pass_sequencer
         else $error("lane output frame out of step with the schedule");
       assert (!(sine_send && table_busy))
         else $error("sine table write in a table read cycle");
+      assert (!(pre_busy && post_busy))
+        else $error("pre-weight and post-weight table reads in one cycle");
     end
   end
 
