@@ -1,0 +1,1901 @@
+// ============================================================================
+// onehunga_bf_tb.sv  Self-checking top-level testbench of Onehunga-BF
+// ============================================================================
+
+module onehunga_bf_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam int BEATS = 512;
+  localparam int TABLE_WORDS = 256;
+
+  // Inputs change this long after the clk edge
+  localparam realtime DRIVE_DELAY = 0.1;
+
+  // Register offsets
+  localparam logic [15:0] REG_ID = 16'h0000;
+  localparam logic [15:0] REG_CTRL = 16'h0004;
+  localparam logic [15:0] REG_STATUS = 16'h0008;
+  localparam logic [15:0] REG_BIN_COUNT = 16'h000C;
+  localparam logic [15:0] REG_BIN_BASE = 16'h0010;
+  localparam logic [15:0] REG_BIN_STEP = 16'h0014;
+  localparam logic [15:0] SINE_BASE = 16'h1000;
+  localparam logic [15:0] KERNEL_BASE = 16'h8000;
+  localparam logic [31:0] ID_VALUE = 32'h4F42_0001;
+
+  // STATUS fields
+  localparam int BUSY = 0;
+  localparam int HEADER_ERROR = 1;
+  localparam int ORPHAN_ERROR = 2;
+  localparam int CORE_RESET = 3;
+
+  // Responses
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+  localparam logic [1:0] DECERR = 2'b11;
+
+  // Limits of the specification
+  localparam int BIN_CYCLES_LIMIT = 2600;
+  localparam int REGISTER_RESPONSE_CTL_CYCLES = 16;
+  localparam int SINE_RESPONSE_CLK_CYCLES = 1024;
+
+  // ==========================================================================
+  // Run settings
+  // ==========================================================================
+
+  string       test_name = "workload";
+  string       case_folder = "tests/cases";
+  int unsigned seed = 1;
+  real         period_ns = 6.25;
+  longint      watchdog_cycles = 200000;
+
+  // Number of the last clk edge
+  longint      edge_count = 0;
+
+  // ==========================================================================
+  // Clock, resets and the design
+  // ==========================================================================
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        axi_rst_n = 1'b0;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [19:0] scan_in = '0;
+  logic [19:0] scan_out;
+
+  logic        elem_valid;
+  logic        elem_ready;
+  logic        elem_header;
+  logic [63:0] elem_data;
+  logic        beam_valid;
+  logic        beam_ready;
+  logic        beam_last;
+  logic [4:0]  beam_bin;
+  logic [5:0]  beam_exp;
+  logic [63:0] beam_data;
+  logic        axi_awvalid;
+  logic        axi_awready;
+  logic [15:0] axi_awaddr;
+  logic        axi_wvalid;
+  logic        axi_wready;
+  logic [31:0] axi_wdata;
+  logic [3:0]  axi_wstrb;
+  logic        axi_bvalid;
+  logic        axi_bready;
+  logic [1:0]  axi_bresp;
+  logic        axi_arvalid;
+  logic        axi_arready;
+  logic [15:0] axi_araddr;
+  logic        axi_rvalid;
+  logic        axi_rready;
+  logic [31:0] axi_rdata;
+  logic [1:0]  axi_rresp;
+  logic        ctl_phase;
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      if (period_ns <= 0.0) begin
+        period_ns = 6.25;
+      end
+    end
+    forever begin
+      #(period_ns / 2.0) clk = ~clk;
+    end
+  end
+
+  onehunga_bf dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .axi_rst_n   (axi_rst_n),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out),
+    .elem_valid  (elem_valid),
+    .elem_ready  (elem_ready),
+    .elem_header (elem_header),
+    .elem_data   (elem_data),
+    .beam_valid  (beam_valid),
+    .beam_ready  (beam_ready),
+    .beam_last   (beam_last),
+    .beam_bin    (beam_bin),
+    .beam_exp    (beam_exp),
+    .beam_data   (beam_data),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_awaddr  (axi_awaddr),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bready  (axi_bready),
+    .axi_bresp   (axi_bresp),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_araddr  (axi_araddr),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp),
+    .ctl_phase   (ctl_phase)
+  );
+
+  // ==========================================================================
+  // Agents and stream rules
+  // ==========================================================================
+
+  element_source u_source (
+    .clk         (clk),
+    .elem_ready  (elem_ready),
+    .elem_valid  (elem_valid),
+    .elem_header (elem_header),
+    .elem_data   (elem_data)
+  );
+
+  beam_sink u_sink (
+    .clk        (clk),
+    .beam_valid (beam_valid),
+    .beam_ready (beam_ready),
+    .beam_last  (beam_last),
+    .beam_bin   (beam_bin),
+    .beam_exp   (beam_exp),
+    .beam_data  (beam_data)
+  );
+
+  axi_lite_master u_axi (
+    .clk       (clk),
+    .ctl_phase (ctl_phase),
+    .awvalid   (axi_awvalid),
+    .awready   (axi_awready),
+    .awaddr    (axi_awaddr),
+    .wvalid    (axi_wvalid),
+    .wready    (axi_wready),
+    .wdata     (axi_wdata),
+    .wstrb     (axi_wstrb),
+    .bvalid    (axi_bvalid),
+    .bready    (axi_bready),
+    .bresp     (axi_bresp),
+    .arvalid   (axi_arvalid),
+    .arready   (axi_arready),
+    .araddr    (axi_araddr),
+    .rvalid    (axi_rvalid),
+    .rready    (axi_rready),
+    .rdata     (axi_rdata),
+    .rresp     (axi_rresp)
+  );
+
+  logic elem_rule_broken;
+  logic beam_rule_broken;
+  logic checks_enabled = 1'b0;
+
+  // The element stream is the bench's own, and is checked as well
+  stream_checker #(.NAME("element input"), .WIDTH(65)) u_elem_rules (
+    .clk       (clk),
+    .enable    (checks_enabled && rst_n),
+    .valid     (elem_valid),
+    .ready     (elem_ready),
+    .payload   ({elem_header, elem_data}),
+    .violation (elem_rule_broken)
+  );
+
+  stream_checker #(.NAME("beam output"), .WIDTH(76)) u_beam_rules (
+    .clk       (clk),
+    .enable    (checks_enabled && rst_n),
+    .valid     (beam_valid),
+    .ready     (beam_ready),
+    .payload   ({beam_last, beam_bin, beam_exp, beam_data}),
+    .violation (beam_rule_broken)
+  );
+
+  // ==========================================================================
+  // Failure and pass
+  // ==========================================================================
+
+  int unsigned errors = 0;
+  bit          finished = 1'b0;
+
+  function automatic string now_text();
+    return $sformatf("cycle %0d", edge_count);
+  endfunction
+
+  task automatic finish_fail(input string message);
+    if (finished) begin
+      return;
+    end
+    finished = 1'b1;
+    $display("ERROR: %s (%s)", message, now_text());
+    $display("RESULT: test=%s seed=%0d failed with %0d error(s)", test_name, seed, errors + 1);
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  task automatic finish_pass();
+    if (finished) begin
+      return;
+    end
+    if (errors != 0) begin
+      finish_fail($sformatf("%0d error(s) seen", errors));
+      return;
+    end
+    finished = 1'b1;
+    $display("RESULT: test=%s seed=%0d passed at cycle %0d", test_name, seed, edge_count);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // Count an error and go on, ending the run after a few
+  function automatic void note_error(input string message);
+    if (finished) begin
+      return;
+    end
+    errors++;
+    $display("ERROR: %s (%s)", message, now_text());
+  endfunction
+
+  always @(posedge clk) begin
+    if (elem_rule_broken === 1'b1) begin
+      finish_fail("element input broke the valid and ready rules");
+    end
+    if (beam_rule_broken === 1'b1) begin
+      finish_fail("beam output broke the valid and ready rules");
+    end
+    if (errors >= 8) begin
+      finish_fail("too many errors");
+    end
+  end
+
+  // ==========================================================================
+  // Edge numbers and reset windows
+  // ==========================================================================
+
+  // A pin level sampled at edge n is in force in the cycle that ends at
+  // edge n + 2.
+  logic [3:0]  core_pin_history = '0;
+  logic [3:0]  control_pin_history = '0;
+
+  always @(posedge clk) begin
+    edge_count <= edge_count + 1;
+    core_pin_history <= {core_pin_history[2:0], rst_n};
+    control_pin_history <= {control_pin_history[2:0], axi_rst_n};
+  end
+
+  // For the cycle that ends at the next edge, seen mid-cycle
+  function automatic bit core_in_reset();
+    return !core_pin_history[1];
+  endfunction
+
+  function automatic bit control_in_reset();
+    return !control_pin_history[1];
+  endfunction
+
+  function automatic bit core_reset_just_ended();
+    return core_pin_history[1] && !core_pin_history[2];
+  endfunction
+
+  function automatic bit control_reset_just_ended();
+    return control_pin_history[1] && !control_pin_history[2];
+  endfunction
+
+  // ==========================================================================
+  // Port rules around resets
+  // ==========================================================================
+
+  logic        last_phase = 1'b0;
+  bit          both_in_reset_before = 1'b1;
+  longint      phase_toggles_in_control_reset = 0;
+  longint      phase_toggles_in_core_reset = 0;
+  bit          ready_after_core_reset_seen = 1'b0;
+  bit          ready_after_control_reset_seen = 1'b0;
+  bit          control_reset_ended_pending = 1'b0;
+
+  always @(negedge clk) begin
+    bit both;
+
+    if (checks_enabled && !finished) begin
+      both = core_in_reset() && control_in_reset();
+
+      // Divider
+      if (both) begin
+        if (ctl_phase !== 1'b0) begin
+          note_error("ctl_phase is not low while both resets are in force");
+        end
+      end else if (both_in_reset_before) begin
+        if (ctl_phase !== 1'b0) begin
+          note_error("ctl_phase is not low in the first cycle after both resets");
+        end
+      end else if (ctl_phase !== !last_phase) begin
+        note_error($sformatf("ctl_phase did not toggle (core reset %0d, control reset %0d)",
+                             core_in_reset(), control_in_reset()));
+      end
+      if (control_in_reset() && !core_in_reset() && ctl_phase !== last_phase) begin
+        phase_toggles_in_control_reset++;
+      end
+      if (core_in_reset() && !control_in_reset() && ctl_phase !== last_phase) begin
+        phase_toggles_in_core_reset++;
+      end
+
+      // Core reset: nothing transfers, nothing is offered
+      if (core_in_reset()) begin
+        if (elem_ready !== 1'b0) begin
+          note_error("elem_ready is not low while the core reset is in force");
+        end
+        if (beam_valid !== 1'b0) begin
+          note_error("beam_valid is not low while the core reset is in force");
+        end
+      end
+      if (core_reset_just_ended()) begin
+        ready_after_core_reset_seen = 1'b1;
+        if (elem_ready !== 1'b1) begin
+          note_error("elem_ready is not high in the first cycle after the core reset");
+        end
+        if (beam_valid !== 1'b0) begin
+          note_error("beam_valid is high in the first cycle after the core reset");
+        end
+      end
+
+      // Control reset: no AXI transfer, every AXI valid output low
+      if (control_in_reset()) begin
+        if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0) begin
+          note_error("an AXI ready output is not low while the control reset is in force");
+        end
+        if (axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0) begin
+          note_error("an AXI valid output is not low while the control reset is in force");
+        end
+      end
+
+      // Readies at the first ctl_clk edge at or after the end of the reset
+      if (control_reset_just_ended()) begin
+        control_reset_ended_pending = 1'b1;
+      end
+      if (control_reset_ended_pending && ctl_phase === 1'b1) begin
+        control_reset_ended_pending = 1'b0;
+        ready_after_control_reset_seen = 1'b1;
+        if (axi_awready !== 1'b1 || axi_wready !== 1'b1 || axi_arready !== 1'b1) begin
+          note_error("AXI ready outputs are not high at the first ctl_clk edge after the control reset");
+        end
+      end
+
+      last_phase = ctl_phase;
+      both_in_reset_before = both;
+    end
+  end
+
+  // ==========================================================================
+  // Element ready while a buffer is free
+  // ==========================================================================
+
+  // The loader is followed at the ports. With at most one complete bin not
+  // yet drained, a buffer is free, and elem_ready may not be low in two
+  // cycles in a row.
+  bit          port_bin_open = 1'b0;
+  int          port_samples = 0;
+  int          port_bins_complete = 0;
+  int          port_bins_drained = 0;
+  int          ready_low_cycles = 0;
+
+  always @(negedge clk) begin
+    if (core_in_reset()) begin
+      port_bin_open = 1'b0;
+      port_samples = 0;
+      port_bins_complete = 0;
+      port_bins_drained = 0;
+      ready_low_cycles = 0;
+    end else begin
+      if (checks_enabled && !finished && elem_ready !== 1'b1 &&
+          port_bins_complete - port_bins_drained <= 1) begin
+        ready_low_cycles++;
+        if (ready_low_cycles == 2) begin
+          note_error($sformatf("elem_ready low in two cycles in a row with %0d complete bin(s) not drained",
+                               port_bins_complete - port_bins_drained));
+        end
+      end else begin
+        ready_low_cycles = 0;
+      end
+
+      // Transfers at the coming edge
+      if (elem_valid === 1'b1 && elem_ready === 1'b1) begin
+        if (elem_header) begin
+          port_bin_open = 1'b1;
+          port_samples = 0;
+        end else if (port_bin_open) begin
+          port_samples++;
+          if (port_samples == BEATS) begin
+            port_bin_open = 1'b0;
+            port_bins_complete++;
+          end
+        end
+      end
+      if (beam_valid === 1'b1 && beam_ready === 1'b1 && beam_last === 1'b1) begin
+        port_bins_drained++;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Element transfers
+  // ==========================================================================
+
+  longint      element_edges[$];
+
+  always @(negedge clk) begin
+    if (elem_valid === 1'b1 && elem_ready === 1'b1) begin
+      element_edges.push_back(edge_count + 1);
+      if (element_edges.size() > 4096) begin
+        void'(element_edges.pop_front());
+      end
+    end
+  end
+
+  function automatic longint first_element_edge_after(input longint after_edge);
+    foreach (element_edges[i]) begin
+      if (element_edges[i] > after_edge) begin
+        return element_edges[i];
+      end
+    end
+    return -1;
+  endfunction
+
+  // ==========================================================================
+  // AXI port rules
+  // ==========================================================================
+
+  // Responses only for accepted requests, held until taken
+  int          writes_open = 0;
+  int          reads_open = 0;
+  bit          aw_taken = 1'b0;
+  bit          w_taken = 1'b0;
+  logic        bvalid_before = 1'b0;
+  logic [1:0]  bresp_before;
+  logic        rvalid_before = 1'b0;
+  logic [33:0] rpayload_before;
+  logic        bready_before = 1'b0;
+  logic        rready_before = 1'b0;
+
+  always @(negedge clk) begin
+    if (checks_enabled && !finished && ctl_phase === 1'b1) begin
+      if (control_in_reset()) begin
+        writes_open = 0;
+        reads_open = 0;
+        aw_taken = 1'b0;
+        w_taken = 1'b0;
+      end else begin
+
+        // Held responses
+        if (bvalid_before && !bready_before && (axi_bvalid !== 1'b1 || axi_bresp !== bresp_before)) begin
+          note_error("axi_bvalid or axi_bresp changed before the B handshake");
+        end
+        if (rvalid_before && !rready_before &&
+            (axi_rvalid !== 1'b1 || {axi_rresp, axi_rdata} !== rpayload_before)) begin
+          note_error("axi_rvalid, axi_rresp or axi_rdata changed before the R handshake");
+        end
+
+        // Responses without a request
+        if (axi_bvalid === 1'b1 && writes_open == 0) begin
+          note_error("axi_bvalid is high with no write accepted");
+        end
+        if (axi_rvalid === 1'b1 && reads_open == 0) begin
+          note_error("axi_rvalid is high with no read accepted");
+        end
+
+        // One transaction at a time on each channel
+        if (writes_open != 0 && (axi_awready === 1'b1 || axi_wready === 1'b1)) begin
+          note_error("axi_awready or axi_wready is high before the B handshake");
+        end
+        if (reads_open != 0 && axi_arready === 1'b1) begin
+          note_error("axi_arready is high before the R handshake");
+        end
+
+        // Handshakes at the coming edge
+        if (axi_awvalid && axi_awready === 1'b1) begin
+          aw_taken = 1'b1;
+        end
+        if (axi_wvalid && axi_wready === 1'b1) begin
+          w_taken = 1'b1;
+        end
+        if (aw_taken && w_taken) begin
+          aw_taken = 1'b0;
+          w_taken = 1'b0;
+          writes_open++;
+        end
+        if (axi_bvalid === 1'b1 && axi_bready) begin
+          writes_open--;
+        end
+        if (axi_arvalid && axi_arready === 1'b1) begin
+          reads_open++;
+        end
+        if (axi_rvalid === 1'b1 && axi_rready) begin
+          reads_open--;
+        end
+      end
+      bvalid_before = (axi_bvalid === 1'b1);
+      bresp_before = axi_bresp;
+      bready_before = axi_bready;
+      rvalid_before = (axi_rvalid === 1'b1);
+      rpayload_before = {axi_rresp, axi_rdata};
+      rready_before = axi_rready;
+    end
+  end
+
+  // ==========================================================================
+  // Case data
+  // ==========================================================================
+
+  // A case folder holds program writes placed before element beats, the
+  // element beats and the expected beam beats, as written by the model.
+  localparam int MAX_WRITES = 2048;
+  localparam int MAX_BEATS = 4096;
+
+  string       case_name = "";
+  logic [63:0] program_words [MAX_WRITES];
+  logic [64:0] element_words [MAX_BEATS];
+  logic [80:0] beam_words [MAX_BEATS];
+  logic [31:0] size_words [6];
+  int          write_count;
+  int          element_count;
+  int          beam_count;
+  int          case_bins;
+  logic [2:1]  case_flags;
+
+  // Loader outcome of every beat: completed bins before beat N, the header
+  // and last beat of each completed bin, and the error events
+  int          bins_before [MAX_BEATS + 1];
+  int          bin_header_beat [MAX_BEATS / BEATS];
+  int          bin_last_beat [MAX_BEATS / BEATS];
+  logic [2:1]  beat_flags [MAX_BEATS];
+
+  // Per-beat hold-back, in cycles, used by the runs that delay beats
+  int          beat_delay [MAX_BEATS];
+
+  function automatic int unsigned write_beat(input int index);
+    return program_words[index][63:48];
+  endfunction
+
+  function automatic logic [15:0] write_address(input int index);
+    return program_words[index][47:32];
+  endfunction
+
+  function automatic logic [31:0] write_data(input int index);
+    return program_words[index][31:0];
+  endfunction
+
+  // Model of the loader rules, applied to the case's element beats
+  function automatic void follow_loader();
+    bit opened = 1'b0;
+    int count = 0;
+    int completed = 0;
+
+    for (int n = 0; n < element_count; n++) begin
+      bins_before[n] = completed;
+      beat_flags[n] = 2'b00;
+      beat_delay[n] = 0;
+      if (element_words[n][64]) begin
+        if (opened) begin
+          beat_flags[n][HEADER_ERROR] = 1'b1;
+        end
+        opened = 1'b1;
+        count = 0;
+        bin_header_beat[completed] = n;
+      end else if (!opened) begin
+        beat_flags[n][ORPHAN_ERROR] = 1'b1;
+      end else begin
+        count++;
+        if (count == BEATS) begin
+          opened = 1'b0;
+          bin_last_beat[completed] = n;
+          completed++;
+        end
+      end
+    end
+    bins_before[element_count] = completed;
+  endfunction
+
+  task automatic load_case(input string name);
+    string folder = {case_folder, "/", name, "/"};
+
+    foreach (program_words[i]) program_words[i] = 'x;
+    foreach (element_words[i]) element_words[i] = 'x;
+    foreach (beam_words[i]) beam_words[i] = 'x;
+    foreach (size_words[i]) size_words[i] = 'x;
+    $readmemh({folder, "sizes.hex"}, size_words);
+    if ($isunknown(size_words[0]) || size_words[0] > MAX_WRITES || size_words[1] > MAX_BEATS ||
+        size_words[2] > MAX_BEATS) begin
+      finish_fail($sformatf("case %s: sizes.hex is missing or too large", name));
+    end
+    write_count = size_words[0];
+    element_count = size_words[1];
+    beam_count = size_words[2];
+    case_bins = size_words[3];
+    case_flags = size_words[4][1:0];
+    $readmemh({folder, "program.hex"}, program_words, 0, write_count - 1);
+    $readmemh({folder, "elements.hex"}, element_words, 0, element_count - 1);
+    $readmemh({folder, "beams.hex"}, beam_words, 0, beam_count - 1);
+    if ($isunknown(program_words[write_count - 1]) || $isunknown(element_words[element_count - 1]) ||
+        $isunknown(beam_words[beam_count - 1])) begin
+      finish_fail($sformatf("case %s: a file is shorter than sizes.hex says", name));
+    end
+    if (size_words[5] != onehunga_pkg::IQ_WIDTH) begin
+      finish_fail($sformatf("case %s expects IQ_WIDTH %0d, the design has %0d",
+                            name, size_words[5], onehunga_pkg::IQ_WIDTH));
+    end
+    follow_loader();
+    if (bins_before[element_count] != case_bins || beam_count != BEATS * case_bins) begin
+      finish_fail($sformatf("case %s: %0d bins by the loader rules, %0d in sizes.hex",
+                            name, bins_before[element_count], case_bins));
+    end
+    case_name = name;
+    $display("INFO: case %s: %0d writes, %0d element beats, %0d bins", name, write_count,
+             element_count, case_bins);
+  endtask
+
+  // Bin index of the k-th completed bin
+  function automatic logic [4:0] case_bin(input int k);
+    return element_words[bin_header_beat[k]][4:0];
+  endfunction
+
+  // ==========================================================================
+  // Scoreboard
+  // ==========================================================================
+
+  // beam_next counts the beam beats of the case taken so far, and
+  // beam_expected the ones that the beats offered so far must produce.
+  int          beam_next = 0;
+  int          beam_expected = 0;
+  int          bin_mismatches = 0;
+  int          bins_received = 0;
+  longint      last_cycles[$];
+  longint      first_cycle = 0;
+
+  // The four passes keep the lanes busy for 2,048 cycles at least, so P1 of
+  // a bin has started by then before its first beam beat.
+  localparam int PASS_CYCLES = 2048;
+
+  typedef struct {
+    longint accept_edge;
+    longint response_edge;
+  } window_t;
+
+  // STATUS reads that gave BUSY 0, and sine writes meant for a running bin
+  window_t     idle_reads[$];
+  window_t     running_writes[$];
+  int          running_writes_seen = 0;
+
+  // BUSY must have been high in a read that lies between P1 and the last beat
+  function automatic void judge_bin_span(input longint first, input longint last);
+    foreach (idle_reads[i]) begin
+      if (idle_reads[i].accept_edge >= first - PASS_CYCLES && idle_reads[i].response_edge <= last) begin
+        note_error($sformatf("STATUS read at cycles %0d to %0d gave BUSY 0, but a bin ran from cycle %0d or before until %0d",
+                             idle_reads[i].accept_edge, idle_reads[i].response_edge, first - PASS_CYCLES, last));
+      end
+    end
+    foreach (running_writes[i]) begin
+      if (running_writes[i].accept_edge >= first - PASS_CYCLES && running_writes[i].response_edge <= last) begin
+        running_writes_seen++;
+      end
+    end
+    while (idle_reads.size() != 0 && idle_reads[0].response_edge < last - 4 * PASS_CYCLES) begin
+      void'(idle_reads.pop_front());
+    end
+  endfunction
+
+  function automatic string beam_text(input logic [31:0] beam);
+    return $sformatf("(I %0d, Q %0d)", $signed(beam[15:0]), $signed(beam[31:16]));
+  endfunction
+
+  function automatic void check_beat(input logic [139:0] received);
+    longint      cycle;
+    logic        last;
+    logic [4:0]  bin;
+    logic [5:0]  exp;
+    logic [63:0] data;
+    logic [80:0] want;
+    int          position;
+
+    cycle = longint'(received[139:76]);
+    last = received[75];
+    bin = received[74:70];
+    exp = received[69:64];
+    data = received[63:0];
+
+    if (beam_next >= beam_expected) begin
+      note_error($sformatf("beam beat with no bin to drain (bin %0d, data 0x%016h)", bin, data));
+      return;
+    end
+    want = beam_words[beam_next];
+    position = beam_next % BEATS;
+    if (position == 0) begin
+      first_cycle = cycle;
+    end
+
+    if (bin !== want[76:72] || last !== want[80]) begin
+      note_error($sformatf("case %s bin %0d beat %0d: beam_bin %0d beam_last %0b, expected %0d and %0b",
+                           case_name, beam_next / BEATS, position, bin, last, want[76:72], want[80]));
+    end
+    if (exp !== want[69:64] || data !== want[63:0]) begin
+      if (bin_mismatches < 3) begin
+        $display("ERROR: case %s bin %0d (index %0d) beat %0d, beams (v %0d, u %0d) and (v %0d, u %0d): got exp %0d %s %s, expected exp %0d %s %s",
+                 case_name, beam_next / BEATS, want[76:72], position, position / 16, 2 * (position % 16),
+                 position / 16, 2 * (position % 16) + 1, exp, beam_text(data[31:0]), beam_text(data[63:32]),
+                 want[69:64], beam_text(want[31:0]), beam_text(want[63:32]));
+      end
+      bin_mismatches++;
+    end
+
+    beam_next++;
+    if (beam_next % BEATS == 0) begin
+      if (bin_mismatches != 0) begin
+        note_error($sformatf("case %s bin %0d (index %0d): %0d of 512 beats differ",
+                             case_name, beam_next / BEATS - 1, want[76:72], bin_mismatches));
+      end
+      bin_mismatches = 0;
+      bins_received++;
+      last_cycles.push_back(cycle);
+      judge_bin_span(first_cycle, cycle);
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    while (u_sink.beats.size() != 0) begin
+      check_beat(u_sink.beats.pop_front());
+    end
+  end
+
+  // ==========================================================================
+  // Progress watchdog
+  // ==========================================================================
+
+  longint      stall_limit = 30000;
+
+  always @(posedge clk) begin
+    if (checks_enabled && !finished) begin
+      if (edge_count > watchdog_cycles) begin
+        finish_fail($sformatf("watchdog: run longer than %0d cycles, case %s at beam beat %0d of %0d",
+                              watchdog_cycles, case_name, beam_next, beam_expected));
+      end
+      if ((beam_next < beam_expected || !u_source.idle()) && !u_sink.hold && !u_source.hold &&
+          edge_count - longint'(u_sink.last_transfer_cycle) > stall_limit &&
+          edge_count - longint'(u_source.last_transfer_cycle) > stall_limit) begin
+        finish_fail($sformatf("no transfer for %0d cycles: case %s waits for bin %0d beat %0d, %0d element beat(s) unsent",
+                              stall_limit, case_name, beam_next / BEATS, beam_next % BEATS, u_source.pending()));
+      end
+    end
+  end
+
+  // ==========================================================================
+  // AXI access with checks
+  // ==========================================================================
+
+  // One write and one read at a time, shared by all threads
+  bit          write_busy = 1'b0;
+  bit          read_busy = 1'b0;
+
+  function automatic bit in_sine_window(input logic [15:0] address);
+    return address >= SINE_BASE && address < 16'h1400;
+  endfunction
+
+  function automatic bit in_kernel_window(input logic [15:0] address);
+    return address >= KERNEL_BASE && address < 16'hC000;
+  endfunction
+
+  // Response time limits, outside resets
+  function automatic void check_latency(input string what, input logic [15:0] address,
+                                        input longint accept_edge, input longint response_edge);
+    longint limit;
+
+    if (accept_edge < 0 || response_edge < 0) begin
+      return;
+    end
+    limit = in_sine_window(address) ? SINE_RESPONSE_CLK_CYCLES : 2 * REGISTER_RESPONSE_CTL_CYCLES;
+    if (response_edge - accept_edge > limit) begin
+      note_error($sformatf("%s at 0x%04h answered %0d clk cycles after the handshake, limit %0d",
+                           what, address, response_edge - accept_edge, limit));
+    end
+  endfunction
+
+  task automatic raw_write(input logic [15:0] address, input logic [31:0] data,
+                           output logic [1:0] response, input logic [3:0] strobe = 4'hF);
+    while (write_busy) begin
+      @(negedge clk);
+    end
+    write_busy = 1'b1;
+    u_axi.write(address, data, response, strobe);
+    write_busy = 1'b0;
+    if (u_axi.write_timed_out) begin
+      finish_fail($sformatf("AXI write to 0x%04h got no handshake", address));
+    end
+  endtask
+
+  task automatic raw_read(input logic [15:0] address, output logic [31:0] data,
+                          output logic [1:0] response);
+    while (read_busy) begin
+      @(negedge clk);
+    end
+    read_busy = 1'b1;
+    u_axi.read(address, data, response);
+    read_busy = 1'b0;
+    if (u_axi.read_timed_out) begin
+      finish_fail($sformatf("AXI read of 0x%04h got no handshake", address));
+    end
+  endtask
+
+  task automatic axi_write(input logic [15:0] address, input logic [31:0] data,
+                           input logic [1:0] want = OKAY, input logic [3:0] strobe = 4'hF);
+    logic [1:0] response;
+
+    raw_write(address, data, response, strobe);
+    if (response !== want) begin
+      note_error($sformatf("AXI write of 0x%08h to 0x%04h answered %02b, expected %02b",
+                           data, address, response, want));
+    end
+    check_latency("AXI write", address, u_axi.write_accept_edge, u_axi.write_response_edge);
+  endtask
+
+  task automatic axi_read(input logic [15:0] address, output logic [31:0] data,
+                          input logic [1:0] want = OKAY);
+    logic [1:0] response;
+
+    raw_read(address, data, response);
+    if (response !== want) begin
+      note_error($sformatf("AXI read of 0x%04h answered %02b, expected %02b", address, response, want));
+    end
+    check_latency("AXI read", address, u_axi.read_accept_edge, u_axi.read_response_edge);
+  endtask
+
+  task automatic axi_read_check(input logic [15:0] address, input logic [31:0] want_data,
+                                input logic [1:0] want = OKAY, input logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+
+    axi_read(address, data, want);
+    if ((data & mask) !== (want_data & mask)) begin
+      note_error($sformatf("AXI read of 0x%04h gave 0x%08h, expected 0x%08h under mask 0x%08h",
+                           address, data, want_data, mask));
+    end
+  endtask
+
+  // BUSY is judged on every read: 0 when every complete bin offered has
+  // drained, and 1 between P1 and the last beat of a bin (at its end)
+  task automatic read_status(output logic [31:0] status);
+    window_t window;
+    bit      drained_before;
+
+    drained_before = (beam_next == beam_expected) && rst_n && axi_rst_n;
+    axi_read(REG_STATUS, status);
+    window.accept_edge = u_axi.read_accept_edge;
+    window.response_edge = u_axi.read_response_edge;
+    if (status[BUSY] === 1'b0) begin
+      idle_reads.push_back(window);
+    end
+    if (drained_before && beam_next == beam_expected && rst_n && axi_rst_n && status[BUSY] !== 1'b0) begin
+      note_error($sformatf("STATUS 0x%08h shows BUSY with every bin drained", status));
+    end
+  endtask
+
+  localparam logic [31:0] ERROR_FLAGS = 32'h0000_0006;
+
+  task automatic check_status(input logic [31:0] want, input logic [31:0] mask, input string when);
+    logic [31:0] status;
+
+    read_status(status);
+    if ((status & mask) !== (want & mask)) begin
+      note_error($sformatf("STATUS 0x%08h %s, expected 0x%08h under mask 0x%08h", status, when, want, mask));
+    end
+  endtask
+
+  task automatic clear_flags();
+    axi_write(REG_STATUS, ERROR_FLAGS);
+  endtask
+
+  task automatic check_bin_count(input int want);
+    axi_read_check(REG_BIN_COUNT, want);
+  endtask
+
+  function automatic logic [15:0] kernel_address(input int bin, input int axis, input int word);
+    return KERNEL_BASE + 16'(8 * (64 * bin + 32 * axis + word));
+  endfunction
+
+  // Last value that the case writes to an address before a beat
+  function automatic logic [31:0] value_before(input logic [15:0] address, input int beat);
+    logic [31:0] value = 'x;
+
+    for (int i = 0; i < write_count && write_beat(i) <= beat; i++) begin
+      if (write_address(i) == address) begin
+        value = write_data(i);
+      end
+    end
+    return value;
+  endfunction
+
+  // ==========================================================================
+  // Element beats and playback
+  // ==========================================================================
+
+  // Return just after the edge, where inputs may change
+  task automatic wait_cycles(input int count);
+    repeat (count) begin
+      @(posedge clk);
+    end
+    #(DRIVE_DELAY);
+  endtask
+
+  task automatic wait_source_idle();
+    while (!u_source.idle()) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic wait_beams(input int count);
+    while (beam_next < count) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // Every bin completed by the beats offered so far has drained
+  task automatic wait_drained();
+    wait_source_idle();
+    wait_beams(beam_expected);
+  endtask
+
+  function automatic void offer_beat(input int n);
+    u_source.push(element_words[n][64], element_words[n][63:0], beat_delay[n]);
+    if (BEATS * bins_before[n + 1] > beam_expected) begin
+      beam_expected = BEATS * bins_before[n + 1];
+    end
+  endfunction
+
+  // Offer beats first to end - 1, making the program writes placed before
+  // them once the bins completed ahead of each write have drained. With
+  // with_program low the writes placed before the first beat are left out.
+  task automatic play(input int first = 0, input int end_beat = -1, input bit with_program = 1'b1,
+                      input int early_beat = -1);
+    int w = 0;
+    int n = first;
+
+    if (end_beat < 0) begin
+      end_beat = element_count;
+    end
+    while (w < write_count && write_beat(w) < first) begin
+      w++;
+    end
+    if (!with_program) begin
+      while (w < write_count && write_beat(w) == first) begin
+        w++;
+      end
+    end
+    while (n < end_beat) begin
+      if (w < write_count && write_beat(w) == n && n == early_beat) begin
+        early_writes(n, w);
+        n = bin_last_beat[bins_before[n]] + 1;
+      end else begin
+        if (w < write_count && write_beat(w) == n) begin
+          wait_source_idle();
+          wait_beams(BEATS * bins_before[n]);
+          while (w < write_count && write_beat(w) == n) begin
+            axi_write(write_address(w), write_data(w));
+            w++;
+          end
+        end
+        offer_beat(n);
+        n++;
+      end
+    end
+  endtask
+
+  // Register writes placed before beat n, made while the bin ahead of them
+  // runs and after the next bin has been loaded, so that the coefficients
+  // already computed for it must be discarded. The running bin's P1 comes
+  // after its last beat and the next P1 at least 2,048 cycles later, and
+  // the writes must be answered before then.
+  task automatic early_writes(input int n, inout int w);
+    logic [31:0] status;
+    longint      p1_after;
+
+    wait_source_idle();
+    p1_after = u_source.last_transfer_cycle;
+    wait_beams(BEATS * (bins_before[n] - 1));
+    do begin
+      read_status(status);
+    end while (status[BUSY] !== 1'b1);
+    for (int k = n; k <= bin_last_beat[bins_before[n]]; k++) begin
+      offer_beat(k);
+    end
+    wait_source_idle();
+    wait_cycles(200);
+    while (w < write_count && write_beat(w) == n) begin
+      if (write_address(w) >= SINE_BASE) begin
+        finish_fail("a sine or kernel write was placed in a running bin");
+      end
+      axi_write(write_address(w), write_data(w));
+      if (u_axi.write_response_edge >= p1_after + PASS_CYCLES) begin
+        note_error($sformatf("the write to 0x%04h meant to come before the next P1 was answered too late",
+                             write_address(w)));
+      end
+      w++;
+    end
+  endtask
+
+  // Register writes placed before beat 0, ENABLE last
+  task automatic program_registers();
+    for (int i = 0; i < write_count && write_beat(i) == 0; i++) begin
+      if (write_address(i) < SINE_BASE) begin
+        axi_write(write_address(i), write_data(i));
+      end
+    end
+  endtask
+
+  // Wait until P1 of the k-th bin of the case has started, from STATUS
+  task automatic wait_p1_started(input int k);
+    logic [31:0] status;
+    int          polls = 0;
+
+    do begin
+      read_status(status);
+      if (++polls > 3000) begin
+        finish_fail($sformatf("P1 of bin %0d of case %s never showed in STATUS", k, case_name));
+      end
+    end while (!(status[BUSY] === 1'b1 && status[12:8] === case_bin(k)));
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  // Drive a reset pin just after the next clk edge, and return the edge
+  // that first samples the new level
+  task automatic drive_core_reset(input bit level, output longint sample_edge);
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    rst_n = level;
+    sample_edge = edge_count + 1;
+  endtask
+
+  task automatic drive_control_reset(input bit level, output longint sample_edge);
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    axi_rst_n = level;
+    sample_edge = edge_count + 1;
+  endtask
+
+  // Both pins are low from the start, and the core reset is released first.
+  // The control domain then sees ctl_clk edges while its reset is still
+  // in force, which a simulator that starts at zero needs for the
+  // flip-flops whose reset only acts on an edge.
+  task automatic start_up();
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    wait_cycles(8);
+    checks_enabled = 1'b1;
+    wait_cycles(2);
+    rst_n = 1'b1;
+    wait_cycles(6);
+    axi_rst_n = 1'b1;
+    wait_cycles(4);
+    axi_read_check(REG_ID, ID_VALUE);
+  endtask
+
+  // Core reset: beats withdrawn, bins in flight lost
+  task automatic lose_bins_in_flight();
+    while (u_sink.beats.size() != 0) begin
+      check_beat(u_sink.beats.pop_front());
+    end
+    bin_mismatches = 0;
+  endtask
+
+  // Bins drained and the flags at the end of a case
+  task automatic check_case_end(input int bins_before_case = 0, input bit check_flags = 1'b1);
+    wait_drained();
+    check_bin_count(bins_before_case + case_bins);
+    if (check_flags) begin
+      check_status({29'd0, case_flags, 1'b0}, ERROR_FLAGS, $sformatf("at the end of case %s", case_name));
+    end
+  endtask
+  // ==========================================================================
+  // Run: workload
+  // ==========================================================================
+
+  // The sustained case at full rate. It also gives the activity for power,
+  // so nothing else happens in the run.
+  task automatic run_workload();
+    longint worst = 0;
+    longint total = 0;
+
+    watchdog_cycles = 60000;
+    start_up();
+    load_case("sustained");
+    play();
+    check_case_end();
+
+    // Bin period from the third bin on
+    for (int i = 2; i < last_cycles.size(); i++) begin
+      longint gap = last_cycles[i] - last_cycles[i-1];
+      total += gap;
+      worst = (gap > worst) ? gap : worst;
+    end
+    if (last_cycles.size() < 4) begin
+      finish_fail("too few bins to measure the bin period");
+    end
+    $display("INFO: bin period from the third bin on: mean %0d, worst %0d cycles",
+             total / (last_cycles.size() - 2), worst);
+    $display("FIGURE bin_cycles %0d", worst);
+    if (worst > BIN_CYCLES_LIMIT) begin
+      note_error($sformatf("beam_last transfers %0d cycles apart, limit %0d", worst, BIN_CYCLES_LIMIT));
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: core_reset
+  // ==========================================================================
+
+  typedef struct {
+    bit          write;
+    logic [15:0] address;
+    logic [1:0]  response;
+    longint      accept_edge;
+    longint      response_edge;
+  } access_t;
+
+  access_t     traffic[$];
+  bit          traffic_stop = 1'b0;
+
+  // Kernel and sine table writes of the values already stored
+  task automatic core_window_writes();
+    logic [1:0] response;
+    access_t    item;
+
+    for (int i = 0; !traffic_stop; i++) begin
+      if (i % 2 == 0) begin
+        item.address = kernel_address(case_bin(0), (i / 2) % 2, (i / 4) % 32) + 16'(4 * ((i / 128) % 2));
+      end else begin
+        item.address = SINE_BASE + 16'(4 * ((i * 37) % TABLE_WORDS));
+      end
+      raw_write(item.address, value_before(item.address, 0), response);
+      item.write = 1'b1;
+      item.response = response;
+      item.accept_edge = u_axi.write_accept_edge;
+      item.response_edge = u_axi.write_response_edge;
+      traffic.push_back(item);
+    end
+  endtask
+
+  task automatic core_window_reads();
+    logic [1:0]  response;
+    logic [31:0] data;
+    access_t     item;
+
+    for (int i = 0; !traffic_stop; i++) begin
+      item.address = kernel_address(case_bin(1), i % 2, (i * 5) % 32) + 16'(4 * ((i / 2) % 2));
+      raw_read(item.address, data, response);
+      if (response === OKAY && data !== value_before(item.address, 0)) begin
+        note_error($sformatf("kernel read of 0x%04h gave 0x%08h, expected 0x%08h",
+                             item.address, data, value_before(item.address, 0)));
+      end
+      item.write = 1'b0;
+      item.response = response;
+      item.accept_edge = u_axi.read_accept_edge;
+      item.response_edge = u_axi.read_response_edge;
+      traffic.push_back(item);
+    end
+  endtask
+
+  // Responses against the reset. With n and m the edges that sample the
+  // pin low and high again, the reset is in force from n + 2 to m + 1.
+  task automatic judge_traffic(input longint low_edge, input longint high_edge);
+    int in_reset = 0;
+    int outstanding = 0;
+    int normal = 0;
+
+    foreach (traffic[i]) begin
+      access_t    item = traffic[i];
+      logic [1:0] want;
+
+      if (item.accept_edge >= high_edge + 2 || item.response_edge < low_edge + 2) begin
+        want = OKAY;
+        normal++;
+      end else begin
+        want = SLVERR;
+        if (item.accept_edge >= low_edge + 2) begin
+          in_reset++;
+        end else begin
+          outstanding++;
+        end
+      end
+      if (item.response !== want) begin
+        note_error($sformatf("%s at 0x%04h accepted at edge %0d and answered at %0d with %02b, expected %02b (reset in force at edges %0d to %0d)",
+                             item.write ? "write" : "read", item.address, item.accept_edge,
+                             item.response_edge, item.response, want, low_edge + 2, high_edge + 1));
+      end
+    end
+    $display("INFO: sine and kernel accesses: %0d outstanding at the core reset, %0d during it, %0d outside it",
+             outstanding, in_reset, normal);
+    if (in_reset == 0) begin
+      note_error("no sine or kernel access arrived during the core reset");
+    end
+  endtask
+
+  task automatic run_core_reset();
+    longint      low_edge;
+    longint      high_edge;
+    longint      first_edge;
+    int          restart;
+    logic [31:0] status;
+    logic [15:0] address;
+
+    watchdog_cycles = 100000;
+    start_up();
+    load_case("sustained");
+    play(0, bin_last_beat[3] + 1);
+    u_sink.stall_percent = 30;
+
+    // Reset in the second drain, at a write handshake, with accesses going on
+    wait_beams(BEATS + 200);
+    traffic.delete();
+    traffic_stop = 1'b0;
+    fork
+      core_window_writes();
+      core_window_reads();
+      begin
+
+        // A sine write offered with the slave ready: the pin is sampled low
+        // at its handshake edge, so the reset starts while it is outstanding
+        do begin
+          @(negedge clk);
+        end while (!(ctl_phase === 1'b0 && axi_awvalid && axi_awready === 1'b1 &&
+                     in_sine_window(axi_awaddr) && traffic.size() >= 6));
+        drive_core_reset(1'b0, low_edge);
+        u_source.withdraw();
+        wait_cycles(50);
+        lose_bins_in_flight();
+        traffic_stop = 1'b1;
+      end
+    join
+    restart = bins_received;
+    $display("INFO: core reset sampled at edge %0d, %0d bins received before it", low_edge, restart);
+
+    // Inside the reset
+    read_status(status);
+    if (status[CORE_RESET] !== 1'b1 || status[BUSY] !== 1'b0 || status[12:8] !== 5'd0) begin
+      note_error($sformatf("STATUS 0x%08h in the core reset, expected CORE_RESET 1, BUSY 0 and P1_BIN 0", status));
+    end
+    check_bin_count(0);
+    axi_read_check(REG_CTRL, 32'h1);
+
+    // Beats from the first lost bin on, its header waiting at the port
+    u_sink.stall_percent = 0;
+    beam_next = BEATS * restart;
+    beam_expected = beam_next;
+    bin_mismatches = 0;
+    play(bin_header_beat[restart], -1, 1'b0);
+    wait_cycles(4);
+    if (elem_valid !== 1'b1 || elem_header !== 1'b1) begin
+      finish_fail("no header is offered in the core reset");
+    end
+
+    // Release, with a kernel read and write at the first ctl_clk edge at
+    // or after m + 2
+    u_axi.ctl_edge();
+    drive_core_reset(1'b1, high_edge);
+    while (u_axi.current_edge < high_edge) begin
+      u_axi.next_ctl_edge();
+    end
+    address = kernel_address(case_bin(2), 1, 17);
+    fork
+      axi_read_check(address, value_before(address, 0));
+      axi_write(address + 16'd4, value_before(address + 16'd4, 0));
+    join
+    if (u_axi.read_accept_edge != high_edge + 2 && u_axi.read_accept_edge != high_edge + 3) begin
+      note_error($sformatf("kernel read offered for edge %0d after the core reset was accepted at %0d",
+                           high_edge + 2, u_axi.read_accept_edge));
+    end
+    judge_traffic(low_edge, high_edge);
+
+    if (!ready_after_core_reset_seen) begin
+      note_error("the first cycle after the core reset was not checked");
+    end
+    first_edge = first_element_edge_after(high_edge);
+    if (first_edge != high_edge + 2) begin
+      note_error($sformatf("first element beat after the core reset taken at edge %0d, expected %0d",
+                           first_edge, high_edge + 2));
+    end
+
+    // The lost bins again, then the rest of the case
+    wait_drained();
+    check_bin_count(case_bins - restart);
+    check_status(32'h0, 32'h0000_000F, "after the core reset");
+    if (phase_toggles_in_core_reset < 40) begin
+      note_error("ctl_phase did not keep toggling through the core reset");
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: control_reset
+  // ==========================================================================
+
+  task automatic check_register_reset_values();
+    axi_read_check(REG_ID, ID_VALUE);
+    axi_read_check(REG_CTRL, 32'h0);
+    check_status(32'h0, ERROR_FLAGS, "after the control reset");
+    for (int i = 0; i < write_count && write_beat(i) == 0; i++) begin
+      if (write_address(i) < SINE_BASE && write_address(i) != REG_CTRL) begin
+        axi_read_check(write_address(i), 32'h0);
+      end
+    end
+  endtask
+
+  task automatic run_control_reset();
+    longint      low_edge;
+    longint      high_edge;
+    longint      toggles_before;
+    logic [31:0] data;
+    logic [1:0]  response;
+
+    watchdog_cycles = 100000;
+    start_up();
+    load_case("sustained");
+
+    // An orphan beat first, so that the reset has a flag to clear
+    u_source.push(1'b0, 64'h0123_4567_89AB_CDEF);
+    play(0, bin_last_beat[2] + 1);
+    wait_p1_started(1);
+    check_status(32'h4, ERROR_FLAGS, "after an orphan beat");
+
+    // Reset at a read handshake, with a write offered at the same edge,
+    // both then dropped
+    fork
+      raw_read(REG_BIN_BASE, data, response);
+      raw_write(REG_BIN_STEP, 32'h0000_0123, response);
+      begin
+        do begin
+          @(negedge clk);
+        end while (!(ctl_phase === 1'b1 && axi_arvalid && axi_arready === 1'b1));
+        drive_control_reset(1'b0, low_edge);
+        wait_cycles(3);
+        u_axi.abort = 1'b1;
+      end
+    join
+    toggles_before = phase_toggles_in_control_reset;
+
+    // An orphan in the reset leaves no flag. It is taken once P1 of the
+    // second bin has read its buffer.
+    u_source.push(1'b0, 64'hFEDC_BA98_7654_3210);
+    wait_cycles(1200);
+    if (!u_source.idle()) begin
+      note_error("the orphan beat was not taken during the control reset");
+    end
+    if (phase_toggles_in_control_reset - toggles_before < 1100) begin
+      note_error("ctl_phase did not keep toggling through the control reset");
+    end
+
+    // Release, with a read and a write at the first ctl_clk edge at or
+    // after m + 2
+    u_axi.ctl_edge();
+    u_axi.abort = 1'b0;
+    drive_control_reset(1'b1, high_edge);
+    while (u_axi.current_edge < high_edge) begin
+      u_axi.next_ctl_edge();
+    end
+    fork
+      axi_read_check(REG_CTRL, 32'h0);
+      axi_write(REG_BIN_STEP, 32'h0);
+    join
+    if (u_axi.read_accept_edge > high_edge + 3 || u_axi.write_accept_edge > high_edge + 3) begin
+      note_error($sformatf("accesses offered for edge %0d after the control reset were accepted at %0d and %0d",
+                           high_edge + 2, u_axi.read_accept_edge, u_axi.write_accept_edge));
+    end
+    if (!ready_after_control_reset_seen) begin
+      note_error("the first ctl_clk edge after the control reset was not checked");
+    end
+    check_register_reset_values();
+
+    // The two started bins drain, the third waits for ENABLE
+    wait_beams(2 * BEATS);
+    wait_cycles(3000);
+    if (beam_next != 2 * BEATS || beam_valid !== 1'b0) begin
+      note_error("a bin left the beam output before ENABLE was set again");
+    end
+    check_status(32'h0, 32'h1, "with ENABLE low after the control reset");
+    check_bin_count(2);
+
+    // Reprogram and go on with the rest of the case
+    program_registers();
+    play(bin_last_beat[2] + 1);
+    check_case_end();
+  endtask
+
+  // ==========================================================================
+  // Run: header_errors
+  // ==========================================================================
+
+  // Each group of header errors or orphans is checked in STATUS on its own
+  task automatic run_header_errors();
+    int          first = 0;
+    int          groups = 0;
+    logic [2:1]  flags;
+    bit          strobe_tried = 1'b0;
+
+    watchdog_cycles = 100000;
+    start_up();
+    load_case("header_errors");
+    for (int n = 0; n < element_count; n++) begin
+      if (beat_flags[n] != 0 && (n + 1 == element_count || beat_flags[n + 1] == 0)) begin
+        flags = 0;
+        for (int k = first; k <= n; k++) begin
+          flags |= beat_flags[k];
+        end
+        play(first, n + 1);
+        wait_source_idle();
+        wait_cycles(8);
+        check_status({29'd0, flags, 1'b0}, ERROR_FLAGS, $sformatf("after element beat %0d", n));
+
+        // Clearing takes the strobe of byte 0
+        if (!strobe_tried) begin
+          axi_write(REG_STATUS, ERROR_FLAGS, OKAY, 4'b1110);
+          check_status({29'd0, flags, 1'b0}, ERROR_FLAGS, "after a clear without the byte 0 strobe");
+          strobe_tried = 1'b1;
+        end
+        clear_flags();
+        check_status(32'h0, ERROR_FLAGS, "after clearing the flags");
+        first = n + 1;
+        groups++;
+      end
+    end
+    play(first);
+    wait_drained();
+    check_bin_count(case_bins);
+    check_status(32'h0, ERROR_FLAGS, "at the end");
+    $display("INFO: %0d groups of loader errors checked", groups);
+    if (case_flags == 0 || groups < 4) begin
+      note_error("the header_errors case has fewer error groups than expected");
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: backpressure
+  // ==========================================================================
+
+  task automatic run_backpressure();
+    watchdog_cycles = 100000;
+    start_up();
+    load_case("sustained");
+    play();
+
+    // Beam output stalled far longer than a bin in the first drain
+    wait_beams(100);
+    u_sink.hold = 1'b1;
+    wait_cycles(7000);
+    u_sink.hold = 1'b0;
+
+    // Element input stalled within the fourth bin
+    while (u_source.sent < bin_header_beat[3] + 300) begin
+      @(negedge clk);
+    end
+    u_source.hold = 1'b1;
+    wait_cycles(5000);
+    u_source.hold = 1'b0;
+
+    // Random ready and gaps to the end
+    u_sink.stall_percent = 60;
+    u_source.gap_percent = 40;
+    check_case_end();
+    $display("INFO: beam output stalled in %0d cycles with beam_valid high", u_sink.stalled_cycles);
+  endtask
+
+  // ==========================================================================
+  // Runs: corners and bin_edges
+  // ==========================================================================
+
+  task automatic play_cases(input string names[$]);
+    int total = 0;
+
+    foreach (names[i]) begin
+      load_case(names[i]);
+      beam_next = 0;
+      beam_expected = 0;
+      play();
+      check_case_end(total);
+      total += case_bins;
+    end
+  endtask
+
+  task automatic run_corners();
+    watchdog_cycles = 150000;
+    start_up();
+    play_cases('{"full_scale", "single_tone", "point_target"});
+  endtask
+
+  task automatic run_bin_edges();
+    watchdog_cycles = 100000;
+    start_up();
+    play_cases('{"edge_bins", "extreme_coefficients"});
+  endtask
+
+  // ==========================================================================
+  // Run: table_writes
+  // ==========================================================================
+
+  // Same-value sine writes while a bin runs, checked against its beams
+  // Whether each one met a running bin is judged when that bin ends.
+  task automatic sine_writes_in_bin(input int words, input int spacing);
+    logic [15:0] address;
+    window_t     window;
+
+    for (int i = 0; i < words; i++) begin
+      address = SINE_BASE + 16'(4 * ((i * 53 + 7) % TABLE_WORDS));
+      axi_write(address, value_before(address, u_source.sent));
+      window.accept_edge = u_axi.write_accept_edge;
+      window.response_edge = u_axi.write_response_edge;
+      running_writes.push_back(window);
+      wait_cycles(spacing);
+    end
+  endtask
+
+  task automatic run_table_writes();
+    int          spare_bin;
+    logic [15:0] address;
+    logic [31:0] status;
+
+    watchdog_cycles = 120000;
+    start_up();
+    load_case("updates");
+    spare_bin = (case_bin(0) + 16) % 32;
+    fork
+      play(0, -1, 1'b1, write_beat(write_count - 1));
+      begin
+
+        // First bin running: sine writes and a spare bin's kernel
+        while (u_source.sent <= bin_last_beat[0]) begin
+          @(negedge clk);
+        end
+        wait_cycles(600);
+        sine_writes_in_bin(6, 170);
+        for (int w = 0; w < 64; w++) begin
+          address = kernel_address(spare_bin, w / 32, w % 32) + 16'(4 * (w % 2));
+          axi_write(address, 32'h5A00_0000 | 32'(w * 1031));
+        end
+
+        // Last bin running, after every write of the case, with STATUS
+        // read until its first beam
+        wait_beams(BEATS * (case_bins - 1));
+        fork
+          begin
+            wait_cycles(300);
+            sine_writes_in_bin(6, 200);
+          end
+          while (beam_next == BEATS * (case_bins - 1)) begin
+            read_status(status);
+            wait_cycles(97);
+          end
+        join
+      end
+    join
+    check_case_end();
+    for (int w = 0; w < 64; w++) begin
+      address = kernel_address(spare_bin, w / 32, w % 32) + 16'(4 * (w % 2));
+      axi_read_check(address, 32'h5A00_0000 | 32'(w * 1031));
+    end
+    if (running_writes_seen != running_writes.size()) begin
+      note_error($sformatf("%0d of %0d sine writes meant for a running bin met one",
+                           running_writes_seen, running_writes.size()));
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: late_last
+  // ==========================================================================
+
+  // The last beat of each bin is held so that its P1 starts later than in
+  // steady state by a set lateness, against the previous bin's P4. The first
+  // bin pair measures the steady-state period, the second the time from
+  // the last beat to the start of P1.
+  task automatic run_late_last();
+    int     lateness[$] = '{40, 50, 60, 70, 85, 100, 120, 145, 175, 210, 260, 330, 420};
+    int     total = 0;
+    int     step = 0;
+    longint period = 0;
+    longint start_delay = 0;
+    longint released = 0;
+    longint p1_start[$];
+    bit     have_start = 1'b0;
+
+    watchdog_cycles = 160000;
+    start_up();
+    repeat (3) begin
+      load_case("sustained");
+      beam_next = 0;
+      beam_expected = 0;
+      play(0, bin_last_beat[0] + 1);
+      for (int k = 1; k < case_bins; k++) begin
+        play(bin_last_beat[k - 1] + 1, bin_last_beat[k]);
+        if (!have_start) begin
+          wait_p1_started(k - 1);
+          p1_start.push_back(edge_count);
+        end
+        have_start = 1'b0;
+
+        // Hold the last beat
+        if (step == 1) begin
+          wait_cycles(period + 600 - (edge_count - p1_start[$]));
+        end else if (step > 1) begin
+          wait_cycles(period - start_delay + lateness[(step - 2) % lateness.size()] -
+                      (edge_count - p1_start[$]));
+        end
+        play(bin_last_beat[k], bin_last_beat[k] + 1);
+        wait_source_idle();
+        released = edge_count;
+
+        // Measure the period and the start delay
+        if (step < 2) begin
+          wait_p1_started(k);
+          p1_start.push_back(edge_count);
+          have_start = 1'b1;
+          if (step == 0) begin
+            period = p1_start[$] - p1_start[$ - 1];
+          end else begin
+            start_delay = p1_start[$] - released;
+          end
+        end
+        step++;
+      end
+      if (!have_start) begin
+        wait_p1_started(case_bins - 1);
+        p1_start.push_back(edge_count);
+      end
+      have_start = 1'b0;
+      check_case_end(total);
+      total += case_bins;
+    end
+    $display("INFO: P1 to P1 in steady state %0d cycles, last beat to P1 %0d cycles", period, start_delay);
+    for (int i = 1; i < p1_start.size(); i++) begin
+      if (i % case_bins != 0) begin
+        $display("INFO: P1 started %0d cycles after the previous one, %0d later than in steady state",
+                 p1_start[i] - p1_start[i-1], p1_start[i] - p1_start[i-1] - period);
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: registers
+  // ==========================================================================
+
+  task automatic run_registers();
+    longint      low_edge;
+    longint      high_edge;
+    logic [31:0] data;
+    logic [1:0]  response;
+    logic [15:0] axis[$] = '{16'h0020, 16'h0024, 16'h0028, 16'h002C, 16'h0030,
+                             16'h0040, 16'h0044, 16'h0048, 16'h004C, 16'h0050};
+    logic [15:0] unmapped[$] = '{16'h0018, 16'h001C, 16'h0034, 16'h003C, 16'h0054, 16'h0060,
+                                 16'h0FFC, 16'h1400, 16'h2000, 16'h7FFC, 16'hC000, 16'hFFFC};
+
+    watchdog_cycles = 60000;
+    start_up();
+    u_axi.response_stall_percent = 40;
+
+    // Read-only registers and unlisted bits
+    axi_write(REG_ID, 32'hFFFF_FFFF);
+    axi_read_check(REG_ID, ID_VALUE);
+    axi_write(REG_CTRL, 32'hFFFF_FFFE);
+    axi_read_check(REG_CTRL, 32'h0);
+    axi_write(REG_BIN_BASE, 32'hFFFF_FFFF);
+    axi_read_check(REG_BIN_BASE, 32'h0000_FFFF);
+    axi_write(REG_BIN_STEP, 32'h1234_5678);
+    axi_read_check(REG_BIN_STEP, 32'h0000_5678);
+    axi_write(REG_BIN_COUNT, 32'hFFFF_FFFF);
+    axi_read_check(REG_BIN_COUNT, 32'h0);
+    axi_write(REG_STATUS, 32'hFFFF_FFFF);
+    check_status(32'h0, 32'hFFFF_FFFF, "after writing ones to it while idle");
+    foreach (axis[i]) begin
+      axi_write(axis[i], 32'hA5C3_0F00 ^ 32'(i));
+    end
+    foreach (axis[i]) begin
+      axi_read_check(axis[i], 32'hA5C3_0F00 ^ 32'(i));
+    end
+
+    // Byte strobes
+    axi_write(axis[0], 32'h1122_3344, OKAY, 4'b0101);
+    axi_read_check(axis[0], 32'hA522_0F44);
+    axi_write(axis[9], 32'hFFFF_FFFF, OKAY, 4'b0000);
+    axi_read_check(axis[9], 32'hA5C3_0F09);
+    axi_write(REG_BIN_BASE, 32'h0000_0000, OKAY, 4'b0010);
+    axi_read_check(REG_BIN_BASE, 32'h0000_00FF);
+    axi_write(REG_CTRL, 32'h0000_0001, OKAY, 4'b1110);
+    axi_read_check(REG_CTRL, 32'h0);
+
+    // Address bits 1:0 are ignored
+    axi_write(REG_BIN_STEP + 16'd3, 32'h0000_4321);
+    axi_read_check(REG_BIN_STEP + 16'd2, 32'h0000_4321);
+
+    // Addresses outside the map, with no effect
+    foreach (unmapped[i]) begin
+      axi_write(unmapped[i], 32'hFFFF_FFFF, DECERR);
+      axi_read_check(unmapped[i], 32'h0, DECERR);
+    end
+    axi_read_check(REG_BIN_STEP, 32'h0000_4321);
+    axi_read_check(axis[4], 32'hA5C3_0F04);
+    axi_read_check(axis[5], 32'hA5C3_0F05);
+
+    // The sine table is write-only
+    axi_write(SINE_BASE + 16'h10, 32'h0000_0000);
+    axi_read_check(SINE_BASE + 16'h10, 32'h0, SLVERR);
+    axi_read_check(SINE_BASE + 16'h3FC, 32'h0, SLVERR);
+
+    // Kernel halves, strobes ignored
+    axi_write(kernel_address(31, 1, 31), 32'hDEAD_BEEF);
+    axi_write(kernel_address(31, 1, 31) + 16'd4, 32'h0BAD_F00D, OKAY, 4'b0001);
+    axi_write(kernel_address(0, 0, 0), 32'h1357_9BDF);
+    axi_write(kernel_address(0, 0, 0) + 16'd4, 32'h2468_ACE0);
+    axi_read_check(kernel_address(31, 1, 31), 32'hDEAD_BEEF);
+    axi_read_check(kernel_address(31, 1, 31) + 16'd4, 32'h0BAD_F00D);
+    axi_read_check(kernel_address(0, 0, 0), 32'h1357_9BDF);
+    axi_read_check(kernel_address(0, 0, 0) + 16'd6, 32'h2468_ACE0);
+
+    // A read and a write of one register at the same edge
+    u_axi.response_stall_percent = 0;
+    u_axi.ctl_edge();
+    fork
+      axi_read_check(REG_BIN_STEP, 32'h0000_4321);
+      axi_write(REG_BIN_STEP, 32'h0000_0777);
+    join
+    if (u_axi.read_accept_edge != u_axi.write_accept_edge) begin
+      note_error("the read and the write of BIN_STEP were not accepted at one edge");
+    end
+    axi_read_check(REG_BIN_STEP, 32'h0000_0777);
+
+    // Flags from an orphan, then two headers in a row
+    u_source.push(1'b0, 64'h0);
+    u_source.push(1'b1, {32'd0, 16'd100, 11'd0, 5'd3});
+    u_source.push(1'b1, {32'd0, 16'd200, 11'd0, 5'd4});
+    wait_source_idle();
+    wait_cycles(8);
+    check_status(32'h6, ERROR_FLAGS, "after an orphan and two headers");
+    axi_write(REG_STATUS, 32'h0000_0002, OKAY, 4'b0001);
+    check_status(32'h4, ERROR_FLAGS, "after clearing HEADER_ERROR alone");
+
+    // A core reset alone keeps the registers and flags
+    drive_core_reset(1'b0, low_edge);
+    wait_cycles(12);
+    check_status(32'h0000_000C, 32'h0000_1F0F, "in a core reset");
+    check_bin_count(0);
+    drive_core_reset(1'b1, high_edge);
+    wait_cycles(4);
+    axi_read_check(REG_BIN_STEP, 32'h0000_0777);
+    axi_read_check(REG_BIN_BASE, 32'h0000_00FF);
+    axi_read_check(kernel_address(31, 1, 31), 32'hDEAD_BEEF);
+    check_status(32'h0000_0004, 32'h0000_1F0F, "after a core reset");
+
+    // Both resets together hold the divider
+    wait_cycles(1);
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    wait_cycles(10);
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    wait_cycles(6);
+    if (!ready_after_control_reset_seen) begin
+      note_error("the first ctl_clk edge after both resets was not checked");
+    end
+    foreach (axis[i]) begin
+      axi_read_check(axis[i], 32'h0);
+    end
+    axi_read_check(REG_BIN_BASE, 32'h0);
+    axi_read_check(REG_BIN_STEP, 32'h0);
+    check_status(32'h0, 32'h0000_1F0F, "after both resets");
+    axi_read_check(kernel_address(0, 0, 0), 32'h1357_9BDF);
+  endtask
+
+  // ==========================================================================
+  // Run: random
+  // ==========================================================================
+
+  bit          toggling = 1'b0;
+
+  // STATUS reads and ENABLE turned off and on while bins run
+  task automatic disturb();
+    logic [31:0] status;
+
+    while (toggling) begin
+      read_status(status);
+      if (u_axi.random_below(6) == 0) begin
+        axi_write(REG_CTRL, 32'h0);
+        wait_cycles(u_axi.random_below(3000));
+        axi_write(REG_CTRL, 32'h1);
+      end
+      wait_cycles(u_axi.random_below(500));
+    end
+  endtask
+
+  task automatic run_random();
+    string names[$];
+    int    total = 0;
+
+    names = (seed % 2) ? '{"single_tone", "full_scale"} : '{"extreme_coefficients", "updates"};
+    watchdog_cycles = 200000;
+    start_up();
+    u_axi.response_stall_percent = 5 + u_axi.random_below(40);
+    u_source.gap_percent = 5 + u_source.random_below(40);
+    u_sink.stall_percent = 5 + u_sink.random_below(50);
+    $display("INFO: element gaps %0d%%, beam stalls %0d%%, AXI response stalls %0d%%",
+             u_source.gap_percent, u_sink.stall_percent, u_axi.response_stall_percent);
+    foreach (names[i]) begin
+      load_case(names[i]);
+      beam_next = 0;
+      beam_expected = 0;
+      play(0, 1);
+      toggling = 1'b1;
+      fork
+        disturb();
+        begin
+          play(1);
+          wait_drained();
+          toggling = 1'b0;
+        end
+      join
+      check_case_end(total);
+      total += case_bins;
+    end
+  endtask
+
+  // ==========================================================================
+  // Dispatch
+  // ==========================================================================
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload":      run_workload();
+      "core_reset":    run_core_reset();
+      "control_reset": run_control_reset();
+      "header_errors": run_header_errors();
+      "backpressure":  run_backpressure();
+      "corners":       run_corners();
+      "bin_edges":     run_bin_edges();
+      "table_writes":  run_table_writes();
+      "late_last":     run_late_last();
+      "registers":     run_registers();
+      "random":        run_random();
+      default:         finish_fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", case_folder));
+    u_source.random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
+    u_sink.random_state = 32'h85EB_CA6B ^ (seed * 32'h0303_0303);
+    u_axi.random_state = 32'hC2B2_AE35 ^ (seed * 32'h0707_0707);
+    $display("RUN: test=%s seed=%0d period %0.3f ns", test_name, seed, period_ns);
+    run_test(test_name);
+    $display("INFO: %0d AXI writes, %0d AXI reads, %0d element beats, %0d beam beats",
+             u_axi.writes_done, u_axi.reads_done, u_source.sent, u_sink.received);
+    finish_pass();
+  end
+
+endmodule
