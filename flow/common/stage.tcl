@@ -1,0 +1,143 @@
+# ============================================================================
+# stage.tcl  Saving and reporting a flow stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Save the database, and the DEF that sign-off reads
+# ----------------------------------------------------------------------------
+
+proc save_stage {name} {
+  write_db  $::build/$name.odb
+  write_def $::build/$name.def
+}
+
+# ----------------------------------------------------------------------------
+# Timing and size
+# ----------------------------------------------------------------------------
+
+proc stage_metrics {name} {
+  set block [ord::get_db_block]
+  set cells 0
+  set area 0.0
+  set flops 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller]} continue
+    if {[$master getType] eq "BLOCK"} continue
+    incr cells
+    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+    if {[string match $::scan_flop_pattern [$master getName]]} {
+      incr flops
+    }
+  }
+  set unit [expr {double([$block getDbUnitsPerMicron])}]
+  set area [expr {$area / $unit / $unit}]
+
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set tns   [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+
+  set metrics [dict create \
+    stage    $name \
+    wns_ns   [format %.3f [expr {min(0.0, $setup)}]] \
+    tns_ns   [format %.2f $tns] \
+    setup_ns [format %.3f $setup] \
+    hold_ns  [format %.3f $hold] \
+    cells    $cells \
+    flops    $flops \
+    area_um2 [format %.0f $area]]
+  set file [open $::build/reports/$name.metrics w]
+  dict for {key value} $metrics {
+    puts $file [format "%-9s %s" $key $value]
+  }
+  close $file
+  puts "metrics $name: $metrics"
+  return $metrics
+}
+
+proc report_stage {name {paths 20}} {
+  set report $::build/reports/$name
+  report_checks -path_delay max -group_path_count $paths -fields {slew cap fanout} \
+    -digits 3 > $report.setup.rpt
+  report_checks -path_delay min -group_path_count $paths -fields {slew cap fanout} \
+    -digits 3 > $report.hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.limits.rpt
+  report_design_area > $report.area.rpt
+  stage_metrics $name
+}
+
+# ----------------------------------------------------------------------------
+# Clock arrival at the registers
+# ----------------------------------------------------------------------------
+
+# A histogram of the registers' clock arrival in steps of 0.1 ns, and the
+# port registers' distance from the mean, at each corner.
+proc report_clock_spread {name} {
+  set file [open $::build/reports/$name.clock.rpt w]
+  set found [::clock_arrival::sinks clk]
+  set port_cells {}
+  foreach cell [concat \
+      [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
+      [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+    dict set port_cells [get_full_name $cell] 1
+  }
+  dict for {corner pins} $found {
+    set mean [::clock_arrival::mean $pins]
+    set bins {}
+    set worst 0.0
+    set worst_pin ""
+    dict for {pin time} $pins {
+      dict incr bins [expr {int(floor($time * 10))}]
+      set inst [get_full_name [$pin instance]]
+      if {[dict exists $port_cells $inst] && abs($time - $mean) > abs($worst)} {
+        set worst [expr {$time - $mean}]
+        set worst_pin $inst
+      }
+    }
+    puts $file [format "%-6s registers %d  mean %.3f ns" $corner [dict size $pins] $mean]
+    foreach bin [lsort -integer [dict keys $bins]] {
+      puts $file [format "  %5.1f ns  %6d" [expr {$bin / 10.0}] [dict get $bins $bin]]
+    }
+    puts $file [format "  port registers: farthest from the mean %+.3f ns at %s" $worst $worst_pin]
+    foreach pin [macro_clock_pins] {
+      with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+      if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} continue
+      set time [expr {($early + $late) / 2}]
+      puts $file [format "  macro clock %s at %.3f ns, %+.3f ns from the mean" \
+        [get_full_name $pin] $time [expr {$time - $mean}]]
+
+      # Registers that capture the macro's outputs
+      set macro [$pin instance]
+      set outputs [get_pins -of_objects $macro -filter "direction == output"]
+      set captures {}
+      foreach cell [get_fanout -from $outputs -endpoints_only -only_cells] {
+        dict set captures [get_full_name $cell] 1
+      }
+      set earliest ""
+      dict for {register arrival} $pins {
+        if {![dict exists $captures [get_full_name [$register instance]]]} continue
+        if {$earliest eq "" || $arrival < $earliest} {
+          set earliest $arrival
+        }
+      }
+      if {$earliest ne ""} {
+        puts $file [format "  its capture registers from %.3f ns, %+.3f ns after the macro clock" \
+          $earliest [expr {$earliest - $time}]]
+      }
+    }
+  }
+  close $file
+}
+
+proc macro_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+      if {[sta::is_clock $pin]} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}

@@ -1,0 +1,53 @@
+#!/usr/bin/env python3
+# ============================================================================
+# rtl_files.py  Source files of one module and all that it instantiates
+# ============================================================================
+#
+# rtl_files.py TOP [FOLDER]
+#
+# Each module stands in FOLDER/NAME.sv, one module to a file. Packages come
+# first, then the modules from the leaves up. Names that have no file are
+# library cells or macros.
+
+import re
+import sys
+from pathlib import Path
+
+top = sys.argv[1]
+folder = Path(sys.argv[2] if len(sys.argv) > 2 else "rtl")
+
+instance = re.compile(r"^\s*([A-Za-z_]\w*)\s*(?:#\s*\(|[A-Za-z_]\w*\s*\()", re.M)
+package = re.compile(r"\b([A-Za-z_]\w*)::")
+keywords = {"module", "if", "else", "for", "case", "assign", "always", "always_ff",
+            "always_comb", "begin", "end", "function", "task", "return", "input",
+            "output", "logic", "localparam", "parameter", "import", "generate"}
+
+
+def strip_comments(text):
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    return re.sub(r"//[^\n]*", "", text)
+
+
+modules = []
+packages = []
+
+
+def visit(name):
+    path = folder / f"{name}.sv"
+    if not path.exists() or path in modules:
+        return
+    text = strip_comments(path.read_text())
+    for used in package.findall(text):
+        pkg = folder / f"{used}.sv"
+        if pkg.exists() and pkg not in packages:
+            packages.append(pkg)
+    for used in instance.findall(text):
+        if used not in keywords and used != name:
+            visit(used)
+    modules.append(path)
+
+
+visit(top)
+if not modules:
+    sys.exit(f"rtl_files.py: no {folder}/{top}.sv")
+print(" ".join(str(path) for path in packages + modules))
