@@ -35,8 +35,9 @@ module beam_sink (
   // Percent chance that ready is low in a cycle
   int unsigned stall_percent = 0;
 
-  // Held high, ready stays low
-  bit          hold = 1'b0;
+  // Held high, ready stays low. It starts high, so that nothing is taken
+  // from a netlist that starts at ones before the reset has acted.
+  bit          hold = 1'b1;
 
   int unsigned received = 0;
   int unsigned stalled_cycles = 0;

@@ -286,9 +286,10 @@ module onehunga_bf_tb;
     control_pin_history <= {control_pin_history[2:0], axi_rst_n};
   end
 
-  // For the cycle that ends at the next edge, seen mid-cycle
+  // For the cycle that ends at the next edge, seen mid-cycle. In test_mode
+  // the core reset synchronizers are bypassed and the pin acts directly.
   function automatic bit core_in_reset();
-    return !core_pin_history[1];
+    return test_mode ? !rst_n : !core_pin_history[1];
   endfunction
 
   function automatic bit control_in_reset();
@@ -296,7 +297,7 @@ module onehunga_bf_tb;
   endfunction
 
   function automatic bit core_reset_just_ended();
-    return core_pin_history[1] && !core_pin_history[2];
+    return test_mode ? (rst_n && !core_pin_history[0]) : (core_pin_history[1] && !core_pin_history[2]);
   endfunction
 
   function automatic bit control_reset_just_ended();
@@ -312,6 +313,7 @@ module onehunga_bf_tb;
   longint      phase_toggles_in_control_reset = 0;
   longint      phase_toggles_in_core_reset = 0;
   bit          ready_after_core_reset_seen = 1'b0;
+  int          core_resets_ended = 0;
   bit          ready_after_control_reset_seen = 1'b0;
   bit          control_reset_ended_pending = 1'b0;
 
@@ -352,6 +354,7 @@ module onehunga_bf_tb;
       end
       if (core_reset_just_ended()) begin
         ready_after_core_reset_seen = 1'b1;
+        core_resets_ended++;
         if (elem_ready !== 1'b1) begin
           note_error("elem_ready is not high in the first cycle after the core reset");
         end
@@ -1090,6 +1093,7 @@ module onehunga_bf_tb;
     axi_rst_n = 1'b0;
     wait_cycles(8);
     checks_enabled = 1'b1;
+    u_sink.hold = 1'b0;
     wait_cycles(2);
     rst_n = 1'b1;
     wait_cycles(6);
@@ -1684,6 +1688,7 @@ module onehunga_bf_tb;
   task automatic run_registers();
     longint      low_edge;
     longint      high_edge;
+    int          resets_before;
     logic [31:0] data;
     logic [1:0]  response;
     logic [15:0] axis[$] = '{16'h0020, 16'h0024, 16'h0028, 16'h002C, 16'h0030,
@@ -1775,8 +1780,23 @@ module onehunga_bf_tb;
     axi_write(REG_STATUS, 32'h0000_0002, OKAY, 4'b0001);
     check_status(32'h4, ERROR_FLAGS, "after clearing HEADER_ERROR alone");
 
-    // A core reset alone keeps the registers and flags
-    drive_core_reset(1'b0, low_edge);
+    // A core reset alone keeps the registers and flags. Its pin is sampled
+    // low one edge after a sine write's handshake, so the write is already
+    // in the core and must end with SLVERR there.
+    fork
+      axi_write(SINE_BASE + 16'h0044, 32'h1234_5678, SLVERR);
+      begin
+        do begin
+          @(negedge clk);
+        end while (!(ctl_phase === 1'b1 && axi_awvalid && axi_awready === 1'b1 &&
+                     axi_wvalid && axi_wready === 1'b1));
+        drive_core_reset(1'b0, low_edge);
+      end
+    join
+    if (u_axi.write_accept_edge + 1 != low_edge) begin
+      note_error($sformatf("sine write accepted at edge %0d, not just before the core reset sampled at %0d",
+                           u_axi.write_accept_edge, low_edge));
+    end
     wait_cycles(12);
     check_status(32'h0000_000C, 32'h0000_1F0F, "in a core reset");
     check_bin_count(0);
@@ -1786,6 +1806,25 @@ module onehunga_bf_tb;
     axi_read_check(REG_BIN_BASE, 32'h0000_00FF);
     axi_read_check(kernel_address(31, 1, 31), 32'hDEAD_BEEF);
     check_status(32'h0000_0004, 32'h0000_1F0F, "after a core reset");
+
+    // Core reset in test_mode
+    // test_mode changes only after both pins have been high for some
+    // cycles, so that the bypass switches between equal levels.
+    wait_cycles(1);
+    test_mode = 1'b1;
+    wait_cycles(4);
+    resets_before = core_resets_ended;
+    drive_core_reset(1'b0, low_edge);
+    wait_cycles(2);
+    check_status(32'h0000_000C, 32'h0000_1F0F, "in a core reset in test_mode");
+    drive_core_reset(1'b1, high_edge);
+    wait_cycles(4);
+    test_mode = 1'b0;
+    if (core_resets_ended != resets_before + 1) begin
+      note_error("the first cycle after the core reset in test_mode was not checked");
+    end
+    wait_cycles(4);
+    axi_read_check(REG_BIN_STEP, 32'h0000_0777);
 
     // Both resets together hold the divider
     wait_cycles(1);
