@@ -41,3 +41,8 @@ EQUIV_WALL   ?= 3600
 
 SIM          := poppy
 SIM_RUN       = $(SIM) sim
+
+# Thread cap of the simulator, and the timer's warning on a session linked
+# without LEF views, which the flat timing check reads past
+SIM_THREADS         ?= --threads $(THREADS)
+PNR_QUIET_WARNINGS  ?= LPN-0068
