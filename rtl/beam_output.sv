@@ -238,9 +238,22 @@ module beam_output
   // Checks
   // ==========================================================================
 
+  // Check arming
+  // Checks start once rst_n is seen low at a falling edge of clk, by when
+  // the reset has cleared the state they sample, because a two-state run
+  // can start the reset synchronizer high over random state. The flag is a
+  // bit, which starts at 0 without an initial value that synthesis warns of.
+  bit checks_armed;
+
+  always_ff @(negedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Only definite violations count, so that unknown state before the first
   // reset trips no check.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (push && !pop && (count_q == COUNT_WIDTH'(DEPTH))) !== 1'b1)
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) (push && !pop && (count_q == COUNT_WIDTH'(DEPTH))) !== 1'b1)
     else $error("beam skid buffer overflow");
 
 endmodule

@@ -20,6 +20,19 @@ module element_store
   output logic [63:0] elem_rd_data [4]
 );
 
+  // Check arming
+  // Checks start once rst_n is seen low at a falling edge of clk, by when
+  // the reset has cleared the state they sample, because a two-state run
+  // can start the reset synchronizer high over random state. The flag is a
+  // bit, which starts at 0 without an initial value that synthesis warns of.
+  bit checks_armed;
+
+  always_ff @(negedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
 
     // ========================================================================
@@ -79,10 +92,10 @@ module element_store
     // Reads reach the pins in even cycles and writes in odd cycles. Only
     // definite violations count, so that unknown state before the first
     // reset trips no check.
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (write_hit && elem_rd_valid) !== 1'b1)
+    assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) (write_hit && elem_rd_valid) !== 1'b1)
       else $error("element bank %0d read and write in one cycle", bank);
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (enable_q && (write_q != cycle_odd)) !== 1'b1)
+    assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) (enable_q && (write_q != cycle_odd)) !== 1'b1)
       else $error("element bank %0d access in the wrong slot", bank);
 
   end

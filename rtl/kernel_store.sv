@@ -112,6 +112,19 @@ module kernel_store
     port_wdata_q <= kern_wdata;
   end
 
+  // Check arming
+  // Checks start once rst_n is seen low at a falling edge of clk, by when
+  // the reset has cleared the state they sample, because a two-state run
+  // can start the reset synchronizer high over random state. The flag is a
+  // bit, which starts at 0 without an initial value that synthesis warns of.
+  bit checks_armed;
+
+  always_ff @(negedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // ==========================================================================
   // Banks
   // ==========================================================================
@@ -168,7 +181,7 @@ module kernel_store
     );
 
     // Lane reads reach the pins in even cycles and port accesses in odd ones
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (lane_hit && port_hit) !== 1'b1)
+    assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) (lane_hit && port_hit) !== 1'b1)
       else $error("kernel bank %0d lane read and port access in one cycle", bank);
 
   end
@@ -293,10 +306,10 @@ module kernel_store
 
   // Only definite violations count, so that unknown state before the first
   // reset trips no check.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (kern_rd_valid && !cycle_odd) !== 1'b1)
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) (kern_rd_valid && !cycle_odd) !== 1'b1)
     else $error("kernel lane read issued for an odd-cycle slot");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (lane_tag_4_q && second_q) !== 1'b1)
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) (lane_tag_4_q && second_q) !== 1'b1)
     else $error("kernel lane reads closer than two cycles");
 
 endmodule

@@ -182,13 +182,26 @@ module lane_control
     end
   end
 
+  // Check arming
+  // Checks start once reset_n is seen low at a falling edge of clk, by when
+  // the reset has cleared the state they sample, because a two-state run
+  // can start the reset synchronizer high over random state. The flag is a
+  // bit, which starts at 0 without an initial value that synthesis warns of.
+  bit checks_armed;
+
+  always_ff @(negedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Frame checks
   // A sample in the second half of a forward frame starts a frame less than
   // 64 cycles after the one before. The checks stop when the rst_n pin falls,
   // because the top clears in_valid at once and the lane's own synchronizer
   // resets this logic two cycles later.
   always @(posedge clk) begin
-    if (reset_n && pin_reset_n) begin
+    if (checks_armed && reset_n && pin_reset_n) begin
       assert (!(in_valid && input_busy_q && !input_inverse_q && input_position_q[5]))
         else $error("lane: frame started less than 64 cycles after the previous one");
       assert (!(!in_valid && input_busy_q && (input_inverse_q || !input_position_q[5])))

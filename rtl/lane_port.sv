@@ -129,8 +129,21 @@ module lane_port
   // Checks
   // ==========================================================================
 
+  // Check arming
+  // Checks start once rst_n is seen low at a falling edge of clk, by when
+  // the reset has cleared the state they sample, because a two-state run
+  // can start the reset synchronizer high over random state. The flag is a
+  // bit, which starts at 0 without an initial value that synthesis warns of.
+  bit checks_armed;
+
+  always_ff @(negedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       assert (32'(plane_valid[0]) + 32'(plane_valid[1]) + 32'(element_valid) <= 1)
         else $error("two sample sources at one lane");
       assert (in_valid == (plane_valid[0] | plane_valid[1] | element_valid))

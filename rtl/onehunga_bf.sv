@@ -590,8 +590,21 @@ module onehunga_bf
   // Checks
   // ==========================================================================
 
+  // Check arming
+  // Checks start once core_reset_n is seen low at a falling edge of clk, by
+  // when the reset has cleared the state they sample, because a two-state
+  // run can start the reset synchronizer high over random state. The flag is
+  // a bit, which starts at 0 without an initial value that synthesis warns of.
+  bit checks_armed;
+
+  always_ff @(negedge clk) begin
+    if (!core_reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (core_reset_n) begin
+    if (checks_armed && core_reset_n) begin
       for (int index = 1; index < 4; index++) begin
         assert ((out_valid[index] == out_valid[0]) && (out_first[index] == out_first[0]))
           else $error("lane %0d outputs out of lockstep", index);

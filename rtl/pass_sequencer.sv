@@ -863,6 +863,19 @@ module pass_sequencer
   // Checks
   // ==========================================================================
 
+  // Check arming
+  // Checks start once rst_n is seen low at a falling edge of clk, by when
+  // the reset has cleared the state they sample, because a two-state run
+  // can start the reset synchronizer high over random state. The flag is a
+  // bit, which starts at 0 without an initial value that synthesis warns of.
+  bit checks_armed;
+
+  always_ff @(negedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   logic expected_out_valid;
   logic expected_out_first;
 
@@ -880,7 +893,7 @@ module pass_sequencer
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       assert (SCHEDULE_LEAD >= READ_DEPTH && SCHEDULE_LEAD >= ELEMENT_DEPTH && SCHEDULE_LEAD > LANE_CONTROL_DEPTH)
         else $error("schedule lead shorter than a read path");
       assert (LANE_LATENCY % 2 == 0)

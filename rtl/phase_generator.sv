@@ -67,8 +67,21 @@ module phase_generator (
     end
   end
 
+  // Check arming
+  // Checks start once reset_n is seen low at a falling edge of clk, by when
+  // the reset has cleared the state they sample, because a two-state run
+  // can start the reset synchronizer high over random state. The flag is a
+  // bit, which starts at 0 without an initial value that synthesis warns of.
+  bit checks_armed;
+
+  always_ff @(negedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always @(posedge clk) begin
-    if (reset_n) begin
+    if (checks_armed && reset_n) begin
       assert (!(run_start && (run_busy_q || (pre_start && post_start))))
         else $error("lane: pre-weight and post-weight reads overlap");
     end

@@ -20,6 +20,14 @@ module reset_sync (
   end
 
   // Test bypass
-  assign reset_n_out = test_mode ? reset_n_in : stage2_q;
+  // The bypass is a kit mux cell so that synthesis cannot fold the reset
+  // pin into the logic behind it, where test_mode = 0 would no longer cut
+  // the pin's path in timing.
+  sg13g2_mux2_2 u_bypass (
+    .A0 (stage2_q),
+    .A1 (reset_n_in),
+    .S  (test_mode),
+    .X  (reset_n_out)
+  );
 
 endmodule

@@ -39,8 +39,21 @@ module sine_table (
     data_q <= write_data;
   end
 
+  // Check arming
+  // Checks start once reset_n is seen low at a falling edge of clk, by when
+  // the reset has cleared the state they sample, because a two-state run
+  // can start the reset synchronizer high over random state. The flag is a
+  // bit, which starts at 0 without an initial value that synthesis warns of.
+  bit checks_armed;
+
+  always_ff @(negedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always @(posedge clk) begin
-    if (reset_n) begin
+    if (checks_armed && reset_n) begin
       assert (!(read_enable && write_enable))
         else $error("lane: sine table write in the cycle of a weight read");
     end

@@ -127,12 +127,25 @@ module transpose_buffer
   // Checks
   // ==========================================================================
 
+  // Check arming
+  // Checks start once rst_n is seen low at a falling edge of clk, by when
+  // the reset has cleared the state they sample, because a two-state run
+  // can start the reset synchronizer high over random state. The flag is a
+  // bit, which starts at 0 without an initial value that synthesis warns of.
+  bit checks_armed;
+
+  always_ff @(negedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // A lane output sample pair is written within LANE_TO_BANK_WRITE cycles of
   // its first sample at the lane pins, so with the lane's output register and
   // the write edge the bound is 4 cycles for the first sample and 3 for the
   // second. Pairs start in odd cycles and are written in odd cycles.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       for (int lane = 0; lane < 4; lane++) begin
         if (cycle_odd) begin
           assert (!($past(lane_out_valid[lane], LANE_TO_BANK_WRITE) && !(lane_written[0][lane] || lane_written[1][lane])))

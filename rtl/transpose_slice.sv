@@ -474,6 +474,19 @@ module transpose_slice
   // Checks
   // ==========================================================================
 
+  // Check arming
+  // Checks start once rst_n is seen low at a falling edge of clk, by when
+  // the reset has cleared the state they sample, because a two-state run
+  // can start the reset synchronizer high over random state. The flag is a
+  // bit, which starts at 0 without an initial value that synthesis warns of.
+  bit checks_armed;
+
+  always_ff @(negedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Bank and address of row r, word w for each request, worked out from the
   // mapping itself rather than from the selection above
   function automatic logic [1:0] bank_of(input logic [5:0] row, input logic [4:0] word);
@@ -524,7 +537,7 @@ module transpose_slice
   assign lane_read_pins = &(bank_enable_q & ~bank_write_q);
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       assert (BANK_READ_TO_LANE + 1 <= 4)
         else $error("bank to lane latency above its bound");
       for (int bank = 0; bank < 4; bank++) begin

@@ -1087,8 +1087,16 @@ module onehunga_bf_tb;
   // Both pins are low from the start, and the core reset is released first.
   // The control domain then sees ctl_clk edges while its reset is still
   // in force, which a simulator that starts at zero needs for the
-  // flip-flops whose reset only acts on an edge.
+  // flip-flops whose reset only acts on an edge. The short release before
+  // that gives the synchronized resets a falling edge even when a random
+  // start leaves them low from time zero.
   task automatic start_up();
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    wait_cycles(4);
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    wait_cycles(4);
     rst_n = 1'b0;
     axi_rst_n = 1'b0;
     wait_cycles(8);
