@@ -7,6 +7,7 @@
 LEVELS := lane
 
 include tools/tools.mk
+include scripts/checks.mk
 -include flow/onehunga_bf.mk
 
 SHELL := /bin/bash
@@ -190,11 +191,18 @@ check-floorplan-lane: $(LANE)/place.odb
 	  --def $(LANE)/floorplan.def --placed $(LANE)/place.def \
 	  --lef $(CELL_LEF) --lef $(SINE_LEF) --settings flow/lane/settings.tcl
 
+# Floorplan and scan targets on the placed top
+check-floorplan-top: build/onehunga_bf/place.odb
+	python3 scripts/check_floorplan.py --targets flow/targets.toml --level onehunga_bf \
+	  --def build/onehunga_bf/floorplan.def --placed build/onehunga_bf/place.def \
+	  --lef $(CELL_LEF) --lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+	  --lef $(LANE)/final/lane.lef --settings flow/onehunga_bf/settings.tcl
+
 # ----------------------------------------------------------------------------
 # Bench and sign-off
 # ----------------------------------------------------------------------------
 
-.PHONY: bench signoff ci check-floorplan-lane
+.PHONY: bench signoff ci check-floorplan-lane check-floorplan-top
 
 # The checks of every landing
 ci:

@@ -66,7 +66,18 @@
     "seconds": 40,
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=core_reset",
+      "+test=control_reset",
+      "+test=header_errors",
+      "+test=backpressure",
+      "+test=corners",
+      "+test=bin_edges",
+      "+test=table_writes",
+      "+test=late_last",
+      "+test=registers",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ],
     "timescale": "1ns/1ps"
   },

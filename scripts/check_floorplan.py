@@ -101,6 +101,8 @@ def unescape(name):
 # Checks
 
 def check_utilization(design, sizes, target):
+    if "utilization" not in target:
+        return
     low, high = target["utilization"]
     cell_area = 0.0
     for name, (master, location) in design["components"].items():
@@ -272,8 +274,10 @@ def trace_chains(design, target):
     for net, pins in pin_of_net.items():
         for pin in pins:
             net_of_port[unescape(pin)] = net
+    first = target.get("scan_chain_first", 0)
+    chains = range(first, first + count)
     ends = {}
-    for chain in range(count):
+    for chain in chains:
         end = target["scan_out_format"].format(chain)
         if end in net_of_port:
             ends[end] = chain
@@ -292,8 +296,9 @@ def trace_chains(design, target):
                 return ("flop", instance)
         for instance, pin in loads.get(net, []):
             master = masters.get(instance, "")
-            if master in through and pin == through[master][0]:
-                output = drivers.get((instance, through[master][1]))
+            pins = next((value for pattern, value in through.items() if re.fullmatch(pattern, master)), None)
+            if pins is not None and pin == pins[0]:
+                output = drivers.get((instance, pins[1]))
                 if output is not None:
                     found = follow(output, depth + 1, seen)
                     if found is not None:
@@ -301,7 +306,7 @@ def trace_chains(design, target):
         return None
 
     on_chain = set()
-    for chain in range(count):
+    for chain in chains:
         start = target["scan_in_format"].format(chain)
         end = target["scan_out_format"].format(chain)
         if start not in net_of_port or end not in net_of_port:
@@ -343,6 +348,9 @@ def trace_chains(design, target):
             else:
                 passed(f"chain {chain}: {length} scan flops from {start} to {end}")
     flops = [name for name, master in masters.items() if re.fullmatch(target["flop"], master)]
+    lanes = target.get("lane_master")
+    if lanes:
+        flops = [name for name in flops if masters[name] != lanes]
     plain = [name for name in flops if not re.fullmatch(target["scan_flop"], masters[name])]
     if plain:
         fail(f"{len(plain)} flops are not scan flops, e.g. {plain[:3]}")

@@ -61,15 +61,15 @@ step function-lane signoff_partial build/signoff/ci-lane-function signoff/lane.t
 # Lane checks on its layout
 step lane-early signoff_partial build/signoff/ci-lane-early signoff/lane.toml --early build/lane/place.def
 step lane-floorplan make check-floorplan-lane
-step lane-gate python3 scripts/flow_gate.py lane
-step lane-eqcheck make THREADS=$THREADS lane-equiv-final
+step lane-gate python3 scripts/flow_gate.py lane --build build --pending signoff/pending
+step lane-equiv make THREADS=$THREADS lane-equiv-final
 
 # Top layout and its checks
 step top-layout make THREADS=$THREADS onehunga_bf
 step top-early signoff_partial build/signoff/ci-onehunga_bf-early signoff/onehunga_bf.toml --early build/onehunga_bf/place.def
 step top-floorplan make check-floorplan-top
-step top-gate python3 scripts/flow_gate.py onehunga_bf
-step top-eqcheck make THREADS=$THREADS onehunga_bf-equiv-final
+step top-gate python3 scripts/flow_gate.py onehunga_bf --build build --pending signoff/pending
+step top-equiv make THREADS=$THREADS onehunga_bf-equiv-final
 
 # Result
 if [ $failed -gt 0 ]; then

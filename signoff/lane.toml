@@ -48,6 +48,10 @@ reason = "kernel samples come at a fixed offset from the frame start and the lan
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# The top's SRAMs, for the bench that tests the lane where it stands
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0 }
@@ -67,3 +71,31 @@ scheme = "other"
 from   = ["rst_n"]
 modes  = ["shift"]
 reason = "in shift mode test_mode bypasses the reset synchronizer and the tester holds the reset inactive"
+
+# Coverage
+[[coverage.exclude]]
+module = "twiddle_rom"
+text   = [
+  "6'd17: cosine", "6'd19: cosine", "6'd23: cosine", "6'd25: cosine",
+  "6'd29: cosine", "6'd31: cosine", "6'd32: cosine", "6'd34: cosine",
+  "6'd35: cosine", "6'd37: cosine", "6'd38: cosine", "6'd40: cosine",
+  "6'd41: cosine", "6'd43: cosine", "6'd44: cosine", "6'd46: cosine",
+  "6'd47: cosine", "6'd48: cosine", "6'd49: cosine", "6'd50: cosine",
+  "6'd51: cosine", "6'd52: cosine", "6'd53: cosine", "6'd54: cosine",
+  "6'd55: cosine", "6'd56: cosine", "6'd57: cosine", "6'd58: cosine",
+  "6'd59: cosine", "6'd60: cosine", "6'd61: cosine", "6'd62: cosine",
+  "6'd63: cosine",
+  "6'd17: sine", "6'd19: sine", "6'd23: sine", "6'd25: sine", "6'd29: sine",
+  "6'd31: sine", "6'd32: sine", "6'd34: sine", "6'd35: sine", "6'd37: sine",
+  "6'd38: sine", "6'd40: sine", "6'd41: sine", "6'd43: sine", "6'd44: sine",
+  "6'd46: sine", "6'd47: sine", "6'd48: sine", "6'd49: sine", "6'd50: sine",
+  "6'd51: sine", "6'd52: sine", "6'd53: sine", "6'd54: sine", "6'd55: sine",
+  "6'd56: sine", "6'd57: sine", "6'd58: sine", "6'd59: sine", "6'd60: sine",
+  "6'd61: sine", "6'd62: sine", "6'd63: sine"
+]
+reason = "the only instance is the 64-point step, whose exponent is a position 0 to 15 times a group 0 to 3, so these entries are never addressed"
+
+[[coverage.exclude]]
+module = "twiddle16_multiplier"
+text   = ["result_i <= fits_i", "result_q <= fits_q"]
+reason = "its inputs are partial sums of at most 16 inverse-frame samples of 2^13 or 8 weighted forward samples of 2^14 per component, so their magnitude stays below 2^17.5 and a rotated value always fits the 2^18 range"
