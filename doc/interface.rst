@@ -360,14 +360,16 @@ table. A transfer there is performed normally.
 |                  | performed normally. beam_valid stays low until the first bin |
 |                  | drains.                                                      |
 +------------------+--------------------------------------------------------------+
-| axi_rst_n        | axi_awready, axi_wready and axi_arready are high at the      |
-|                  | first ctl_clk edge at or after m + 2, so a write or read     |
-|                  | presented there is accepted.                                 |
+| axi_rst_n        | axi_awready, axi_wready and axi_arready rise at the first    |
+|                  | ctl_clk edge at or after m + 2, so a write or read is        |
+|                  | accepted from the next ctl_clk edge on. The readies come     |
+|                  | from ctl_clk registers alone, which keeps the AXI outputs    |
+|                  | clear of the clk-domain reset.                               |
 +------------------+--------------------------------------------------------------+
 | both together    | The element input is as for rst_n. ctl_phase is low in the   |
 |                  | cycle that ends at edge m + 2 and high in the next, so the   |
-|                  | first ctl_clk edge is m + 3, where the AXI ready outputs are |
-|                  | high.                                                        |
+|                  | first ctl_clk edge is m + 3, where the AXI ready outputs     |
+|                  | rise, and the first AXI transfer can be taken at m + 5.      |
 +------------------+--------------------------------------------------------------+
 
 When the two pins are released at different edges, each domain follows its

@@ -621,7 +621,7 @@ and c2) on the shared cfg bus. The set for the next pass is written just
 after the launch of the pass before it, whose direction is the other one,
 and the rows' pre set of a bin as soon as the bin's coefficients are
 computed. The coefficient unit computes the set of the next buffer once the
-columns' post set of the bin in flight is written. It takes about 340 cycles
+columns' post set of the bin in flight is written. It takes about 370 cycles
 and is started again after every ``reg_coef_dirty``, and a P1 starts only
 with a complete set that has reached the lanes.
 

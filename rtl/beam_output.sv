@@ -32,13 +32,14 @@ module beam_output
   localparam int W = IQ_WIDTH;
 
   // A read issued in cycle c arrives in c + DRAIN_READ_LATENCY and enters
-  // the buffer one cycle later, so DRAIN_READ_LATENCY + 2 words can be on
-  // their way when drain_ready is decided. Two entries more keep the stream
-  // going at one word per cycle while beam_ready stays high.
-  localparam int DEPTH = DRAIN_READ_LATENCY + 4;
+  // the buffer two cycles later, after the input and alignment registers, so
+  // DRAIN_READ_LATENCY + 3 words can be on their way when drain_ready is
+  // decided. Two entries more keep the stream going at one word per cycle
+  // while beam_ready stays high.
+  localparam int DEPTH = DRAIN_READ_LATENCY + 5;
   localparam int POINTER_WIDTH = $clog2(DEPTH);
   localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
-  localparam int READY_LIMIT = DEPTH - DRAIN_READ_LATENCY - 2;
+  localparam int READY_LIMIT = DEPTH - DRAIN_READ_LATENCY - 3;
 
   typedef struct packed {
     logic        last;
@@ -90,8 +91,37 @@ module beam_output
   // round(v, r) is v >>> r plus the last bit shifted out, which never
   // overflows. Shifts of W and more all give zero, so r is clamped to W.
   // The value is extended by a zero below, so index r picks bit r - 1 and
-  // a shift of zero adds nothing.
-  logic [63:0] aligned;
+  // a shift of zero adds nothing. The shift and the rounding bit are
+  // registered, and the addition is made on the way into the buffer.
+  logic                align_valid_q;
+  logic [W-1:0]        align_value_q [4];
+  logic [3:0]          align_round_q;
+  logic [5:0]          align_exp_q;
+  logic [4:0]          align_bin_q;
+  logic                align_last_q;
+  logic                align_clk;
+  logic [63:0]         aligned;
+
+  clock_gate u_align_gate (
+    .clk         (clk),
+    .enable      (in_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (align_clk)
+  );
+
+  always_ff @(posedge align_clk) begin
+    align_exp_q <= in_exp_q;
+    align_bin_q <= in_bin_q;
+    align_last_q <= in_last_q;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      align_valid_q <= 1'b0;
+    end else begin
+      align_valid_q <= in_valid_q;
+    end
+  end
 
   for (genvar field = 0; field < 4; field++) begin : g_field
 
@@ -100,6 +130,7 @@ module beam_output
     logic signed [W-1:0] value;
     logic signed [W-1:0] shifted;
     logic [W:0]          extended;
+    logic [W-1:0]        rounded;
 
     assign shift = in_shift_q[field / 2];
     assign shift_clamped = (shift > 5'(W)) ? 5'(W) : shift;
@@ -107,10 +138,17 @@ module beam_output
     assign shifted = value >>> shift_clamped;
     assign extended = {value, 1'b0};
 
+    always_ff @(posedge align_clk) begin
+      align_value_q[field] <= shifted;
+      align_round_q[field] <= extended[shift_clamped];
+    end
+
+    assign rounded = align_value_q[field] + W'(align_round_q[field]);
+
     if (W < 16) begin : g_pad
-      assign aligned[16 * field +: 16] = {shifted + W'(extended[shift_clamped]), (16 - W)'(0)};
+      assign aligned[16 * field +: 16] = {rounded, (16 - W)'(0)};
     end else begin : g_full
-      assign aligned[16 * field +: 16] = shifted + W'(extended[shift_clamped]);
+      assign aligned[16 * field +: 16] = rounded;
     end
 
   end
@@ -128,7 +166,7 @@ module beam_output
   logic                     pop;
   logic                     out_free;
 
-  assign push = in_valid_q;
+  assign push = align_valid_q;
   assign out_free = ~beam_valid | beam_ready;
   assign pop = out_free & (count_q != '0);
   assign count_next = count_q + COUNT_WIDTH'(push) - COUNT_WIDTH'(pop);
@@ -149,7 +187,7 @@ module beam_output
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_q <= '{last: in_last_q, bin: in_bin_q, exp: in_exp_q, data: aligned};
+      entry_q <= '{last: align_last_q, bin: align_bin_q, exp: align_exp_q, data: aligned};
     end
 
     assign entry[index] = entry_q;
@@ -217,7 +255,7 @@ module beam_output
   logic count_clk;
 
   assign last_transfer = beam_valid & beam_ready & beam_last;
-  assign beam_busy = in_valid_q | (count_q != '0) | beam_valid;
+  assign beam_busy = in_valid_q | align_valid_q | (count_q != '0) | beam_valid;
 
   clock_gate u_count_gate (
     .clk         (clk),

@@ -42,9 +42,12 @@ module coefficient_unit (
 
   typedef enum logic [2:0] {
     UNIT_IDLE,
+    UNIT_SELECT,
+    UNIT_FETCH,
     UNIT_LOAD,
     UNIT_RUN,
     UNIT_STORE,
+    UNIT_FINISH,
     UNIT_WRITE
   } unit_state_t;
 
@@ -79,13 +82,20 @@ module coefficient_unit (
         case (state_q)
           UNIT_IDLE: begin
             if (start) begin
-              state_q <= UNIT_LOAD;
+              state_q <= UNIT_SELECT;
               phase_q <= PHASE_GAIN;
               axis_q <= 1'b0;
             end
           end
+          UNIT_SELECT: begin
+            state_q <= UNIT_FETCH;
+          end
+          UNIT_FETCH: begin
+            state_q <= UNIT_LOAD;
+          end
           UNIT_LOAD: begin
             if ((phase_q == PHASE_FRESNEL) && skip_division) begin
+              state_q <= UNIT_SELECT;
               phase_q <= PHASE_PRE_C2;
             end else begin
               state_q <= UNIT_RUN;
@@ -99,6 +109,9 @@ module coefficient_unit (
             end
           end
           UNIT_STORE: begin
+            state_q <= UNIT_FINISH;
+          end
+          UNIT_FINISH: begin
             state_q <= UNIT_WRITE;
           end
           default: begin
@@ -106,11 +119,11 @@ module coefficient_unit (
               state_q <= UNIT_IDLE;
               done <= 1'b1;
             end else if (phase_q == PHASE_POST_C2) begin
-              state_q <= UNIT_LOAD;
+              state_q <= UNIT_SELECT;
               phase_q <= PHASE_FRESNEL;
               axis_q <= 1'b1;
             end else begin
-              state_q <= UNIT_LOAD;
+              state_q <= UNIT_SELECT;
               phase_q <= phase_t'(phase_q + 3'd1);
             end
           end
@@ -123,17 +136,46 @@ module coefficient_unit (
   // Operands
   // ==========================================================================
 
-  logic [31:0] factor;
+  // The operand is picked by a one-hot select decoded in the select cycle and
+  // held in its own register from the fetch cycle on. The register values
+  // come from across the die, so the phase decode stays out of that path.
+  localparam int SOURCES = 11;
+
+  logic [SOURCES-1:0] select_q;
+  logic [SOURCES-1:0] select_next;
+  logic [31:0]        source [SOURCES];
+  logic [31:0]        factor;
+  logic [31:0]        factor_q;
+
+  assign source[0] = {16'd0, bin_step};
+  assign source[1] = fresnel_k[0];
+  assign source[2] = fresnel_k[1];
+  assign source[3] = pre_c2[0];
+  assign source[4] = pre_c2[1];
+  assign source[5] = pre_c1[0];
+  assign source[6] = pre_c1[1];
+  assign source[7] = post_c1[0];
+  assign source[8] = post_c1[1];
+  assign source[9] = post_c2[0];
+  assign source[10] = post_c2[1];
 
   always_comb begin
+    select_next = '0;
     case (phase_q)
-      PHASE_FRESNEL: factor = fresnel_k[axis_q];
-      PHASE_PRE_C2:  factor = pre_c2[axis_q];
-      PHASE_PRE_C1:  factor = pre_c1[axis_q];
-      PHASE_POST_C1: factor = post_c1[axis_q];
-      PHASE_POST_C2: factor = post_c2[axis_q];
-      default:       factor = {16'd0, bin_step};
+      PHASE_FRESNEL: select_next[1 + 32'(axis_q)] = 1'b1;
+      PHASE_PRE_C2:  select_next[3 + 32'(axis_q)] = 1'b1;
+      PHASE_PRE_C1:  select_next[5 + 32'(axis_q)] = 1'b1;
+      PHASE_POST_C1: select_next[7 + 32'(axis_q)] = 1'b1;
+      PHASE_POST_C2: select_next[9 + 32'(axis_q)] = 1'b1;
+      default:       select_next[0] = 1'b1;
     endcase
+  end
+
+  always_comb begin
+    factor = '0;
+    for (int index = 0; index < SOURCES; index++) begin
+      factor = factor | (source[index] & {32{select_q[index]}});
+    end
   end
 
   // ==========================================================================
@@ -144,6 +186,11 @@ module coefficient_unit (
   // 21 steps {high, low} is the product c * g, and bits 47:16 of it are
   // (c * g) >> 16 modulo 2^32. The division shares the high register as its
   // dividend and quotient register.
+  //
+  // The negations and the sums of the store step are cut at bit 16 with a
+  // carry register, because their full-width chains did not meet the clock.
+  // The dividend magnitude is formed in the select and fetch cycles and the
+  // stored value in the store and finish cycles.
   logic                       datapath_clk;
   logic [32:0]                high_q;
   logic [GAIN_WIDTH-1:0]      low_q;
@@ -153,15 +200,25 @@ module coefficient_unit (
   logic [15:0]                remainder_q;
   logic [31:0]                quotient_q;
   logic                       negative_q;
+  logic                       carry_q;
   logic [33:0]                partial;
   logic [31:0]                product;
+  logic                       product_negative;
+  logic [31:0]                product_ones;
+  logic [16:0]                magnitude_low;
   logic [16:0]                remainder_shifted;
   logic                       remainder_fits;
-  logic [31:0]                store_value;
+  logic [31:0]                store_first;
+  logic [15:0]                store_second;
+  logic                       store_carry;
+  logic [16:0]                store_low;
   logic [31:0]                sum_q;
 
   assign partial = {high_q[32], high_q} + (multiplier_q[0] ? {{2{multiplicand_q[31]}}, multiplicand_q} : 34'd0);
   assign product = {high_q[26:0], low_q[20:16]};
+  assign product_negative = product[31];
+  assign product_ones = product ^ {32{product_negative}};
+  assign magnitude_low = {1'b0, product_ones[15:0]} + 17'(product_negative);
   assign remainder_shifted = {remainder_q, high_q[31]};
   assign remainder_fits = (remainder_shifted >= {1'b0, range_q});
 
@@ -174,15 +231,26 @@ module coefficient_unit (
 
   always_ff @(posedge datapath_clk) begin
     case (state_q)
+      UNIT_SELECT: begin
+        select_q <= select_next;
+        if (phase_q == PHASE_DIVIDE) begin
+          high_q <= {1'b0, product_ones[31:16], magnitude_low[15:0]};
+          carry_q <= magnitude_low[16];
+          negative_q <= product_negative;
+        end
+      end
+      UNIT_FETCH: begin
+        factor_q <= factor;
+        if (phase_q == PHASE_DIVIDE) begin
+          high_q[31:16] <= high_q[31:16] + 16'(carry_q);
+        end
+      end
       UNIT_LOAD: begin
-        multiplicand_q <= factor;
+        multiplicand_q <= factor_q;
         multiplier_q <= (phase_q == PHASE_GAIN) ? GAIN_WIDTH'(bin) : gain_q;
         remainder_q <= 16'd0;
         low_q <= '0;
-        if (phase_q == PHASE_DIVIDE) begin
-          high_q <= {1'b0, product[31] ? (32'd0 - product) : product};
-          negative_q <= product[31];
-        end else begin
+        if (phase_q != PHASE_DIVIDE) begin
           high_q <= '0;
         end
         if (phase_q == PHASE_GAIN) begin
@@ -203,7 +271,11 @@ module coefficient_unit (
         end
       end
       UNIT_STORE: begin
-        sum_q <= store_value;
+        sum_q <= {store_first[31:16], store_low[15:0]};
+        carry_q <= store_low[16];
+      end
+      UNIT_FINISH: begin
+        sum_q[31:16] <= sum_q[31:16] + store_second + 16'(carry_q);
       end
       UNIT_WRITE: begin
         if (phase_q == PHASE_GAIN) begin
@@ -218,13 +290,31 @@ module coefficient_unit (
     endcase
   end
 
-  // Value of the phase, added up in the store cycle and written in the next
+  // Value of the phase as first + second, added in halves in the store and
+  // finish cycles and written in the next. The division result is negated
+  // as its ones complement plus one.
   always_comb begin
     case (phase_q)
-      PHASE_GAIN:   store_value = 32'(low_q + GAIN_WIDTH'(bin_base));
-      PHASE_DIVIDE: store_value = negative_q ? (32'd0 - high_q[31:0]) : high_q[31:0];
-      PHASE_PRE_C2: store_value = product + quotient_q;
-      default:      store_value = product;
+      PHASE_GAIN: begin
+        store_first = 32'(low_q);
+        store_second = 16'd0;
+        store_low = {1'b0, store_first[15:0]} + 17'(bin_base);
+      end
+      PHASE_DIVIDE: begin
+        store_first = high_q[31:0] ^ {32{negative_q}};
+        store_second = 16'd0;
+        store_low = {1'b0, store_first[15:0]} + 17'(negative_q);
+      end
+      PHASE_PRE_C2: begin
+        store_first = product;
+        store_second = quotient_q[31:16];
+        store_low = {1'b0, store_first[15:0]} + {1'b0, quotient_q[15:0]};
+      end
+      default: begin
+        store_first = product;
+        store_second = 16'd0;
+        store_low = {1'b0, store_first[15:0]};
+      end
     endcase
   end
 

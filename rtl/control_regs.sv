@@ -161,10 +161,12 @@ module control_regs
   logic         write_to_kernel;
   logic [31:0]  write_mask;
 
-  // The ready registers come out of reset high, and the reset itself masks
-  // them, so that a transfer is taken in the first cycle after the reset.
-  assign axi_awready = aw_ready_q & ctl_rst_n;
-  assign axi_wready = w_ready_q & ctl_rst_n;
+  // The ready outputs come straight from registers on ctl_clk. The reset
+  // clears them, and they rise at the first ctl_clk edge after it, since a
+  // ready gated by the clk-domain reset would leave the master only one
+  // clk period after a release that falls between ctl_clk edges.
+  assign axi_awready = aw_ready_q;
+  assign axi_wready = w_ready_q;
   assign aw_accept = axi_awvalid & axi_awready;
   assign w_accept = axi_wvalid & axi_wready;
   assign write_decode = (write_state_q == WRITE_IDLE) & aw_full_q & w_full_q;
@@ -208,7 +210,7 @@ module control_regs
   logic        read_from_sine;
   logic        read_from_kernel;
 
-  assign axi_arready = ar_ready_q & ctl_rst_n;
+  assign axi_arready = ar_ready_q;
   assign ar_accept = axi_arvalid & axi_arready;
   assign read_from_registers = register_listed(ar_addr_q);
   assign read_from_sine = ar_addr_q[15:10] == 6'b0001_00;
@@ -329,8 +331,8 @@ module control_regs
       write_kernel_q <= 1'b0;
       aw_full_q <= 1'b0;
       w_full_q <= 1'b0;
-      aw_ready_q <= 1'b1;
-      w_ready_q <= 1'b1;
+      aw_ready_q <= 1'b0;
+      w_ready_q <= 1'b0;
       axi_bvalid <= 1'b0;
       axi_bresp <= RESP_OKAY;
     end else begin
@@ -543,7 +545,7 @@ module control_regs
   always_ff @(posedge ctl_clk or negedge ctl_rst_n) begin
     if (!ctl_rst_n) begin
       read_state_q <= READ_IDLE;
-      ar_ready_q <= 1'b1;
+      ar_ready_q <= 1'b0;
       axi_rvalid <= 1'b0;
       axi_rresp <= RESP_OKAY;
       axi_rdata <= 32'd0;

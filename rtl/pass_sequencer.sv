@@ -305,8 +305,16 @@ module pass_sequencer
     row_base_q <= exponent_a[3'(exponent_time[1][8:6] + 3'd1)];
   end
 
-  // P4 has stored its last frame exponents and their maximum by this cycle
-  assign drain_trigger = columns_q[1] & (exponent_time[1] == time_t'(7 * FRAME + 2));
+  // P4 has stored its last frame exponents and their maximum by this cycle.
+  // The trigger is decoded a cycle ahead, because it selects the drain
+  // shifts of the first pair.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_trigger <= 1'b0;
+    end else begin
+      drain_trigger <= columns_q[1] & (exponent_time[1] == time_t'(7 * FRAME + 1));
+    end
+  end
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
@@ -384,18 +392,35 @@ module pass_sequencer
   logic                 forward_input;
   logic                 inverse_input;
   logic                 pass_start_next;
+  time_t                control_ahead;
   logic [4:0]           column_row;
-  logic [EXP_WIDTH-1:0] row_exponent;
+  logic                 column_shift_q;
+  logic [EXP_WIDTH-1:0] row_exponent_q;
   logic [EXP_WIDTH-1:0] shift_wide;
 
   assign forward_input = in_pass(control_time[0]) & ~control_time[0][5];
   assign inverse_input = in_pass(control_time[1]);
   assign pass_start_next = (control_time[0] == -1) | (control_time[1] == -1);
 
-  // P3 aligns each sample to the largest row exponent of plane B
-  assign column_row = control_time[0][4:0];
-  assign row_exponent = exponent_b[column_row[4:2]][column_row[1:0]];
-  assign shift_wide = plane_b_max_q - row_exponent;
+  // P3 aligns each sample to the largest row exponent of plane B. The row
+  // exponent and the P3 input cycle are looked up one cycle ahead, which
+  // plane B allows because its exponents are stored one cycle before their
+  // maximum.
+  assign control_ahead = control_time[0] + time_t'(1);
+  assign column_row = control_ahead[4:0];
+  assign shift_wide = plane_b_max_q - row_exponent_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      column_shift_q <= 1'b0;
+    end else begin
+      column_shift_q <= columns_q[0] & in_pass(control_ahead) & ~control_ahead[5];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    row_exponent_q <= exponent_b[column_row[4:2]][column_row[1:0]];
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -409,7 +434,7 @@ module pass_sequencer
         lane_pass_mode <= next_mode;
       end
       lane_in_valid <= forward_input | inverse_input;
-      if (forward_input & columns_q[0]) begin
+      if (column_shift_q) begin
         lane_in_shift <= (shift_wide > 6'd31) ? 5'd31 : shift_wide[4:0];
       end else begin
         lane_in_shift <= 5'd0;
@@ -558,19 +583,33 @@ module pass_sequencer
   logic                 drain_grant_q;
   logic [4:0]           drain_row_q;
   logic [2:0]           drain_pair_q;
-  logic [EXP_WIDTH-1:0] drain_column_exp [4];
+  logic [2:0]           drain_pair_next;
+  logic [EXP_WIDTH-1:0] drain_exp_next;
   logic [EXP_WIDTH-1:0] drain_difference [4];
+  logic [4:0]           drain_shift_q [4];
 
   assign drain_read = drain_active_q & cycle_odd & drain_grant_q & drain_ready;
   assign drain_row = drain_row_q;
   assign drain_pair = drain_pair_q;
   assign drain_end = (drain_row_q == 5'd31) & (drain_pair_q == 3'd7);
+  assign drain_shift = drain_shift_q;
+
+  // The shifts of a pair are registered when the pair is taken, so the
+  // slices receive them straight from a register.
+  assign drain_pair_next = drain_trigger ? 3'd0 : 3'(drain_pair_q + 3'd1);
+  assign drain_exp_next = drain_trigger ? plane_b_max_q : drain_exp;
 
   always_comb begin
     for (int column = 0; column < 4; column++) begin
-      drain_column_exp[column] = exponent_b[drain_pair_q][column];
-      drain_difference[column] = drain_exp - drain_column_exp[column];
-      drain_shift[column] = (drain_difference[column] > 6'd31) ? 5'd31 : drain_difference[column][4:0];
+      drain_difference[column] = drain_exp_next - exponent_b[drain_pair_next][column];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drain_trigger || drain_read) begin
+      for (int column = 0; column < 4; column++) begin
+        drain_shift_q[column] <= (drain_difference[column] > 6'd31) ? 5'd31 : drain_difference[column][4:0];
+      end
     end
   end
 
