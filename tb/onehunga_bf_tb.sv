@@ -316,6 +316,7 @@ module onehunga_bf_tb;
   int          core_resets_ended = 0;
   bit          ready_after_control_reset_seen = 1'b0;
   bit          control_reset_ended_pending = 1'b0;
+  bit          control_ready_rise_pending = 1'b0;
 
   always @(negedge clk) begin
     bit both;
@@ -373,15 +374,28 @@ module onehunga_bf_tb;
         end
       end
 
-      // Readies at the first ctl_clk edge at or after the end of the reset
+      // Readies low up to the first ctl_clk edge after the reset, high after it
+      if (control_in_reset()) begin
+        control_reset_ended_pending = 1'b0;
+        control_ready_rise_pending = 1'b0;
+      end
+      if (control_ready_rise_pending) begin
+        control_ready_rise_pending = 1'b0;
+        ready_after_control_reset_seen = 1'b1;
+        if (axi_awready !== 1'b1 || axi_wready !== 1'b1 || axi_arready !== 1'b1) begin
+          note_error("AXI ready outputs did not rise at the first ctl_clk edge after the control reset");
+        end
+      end
       if (control_reset_just_ended()) begin
         control_reset_ended_pending = 1'b1;
       end
-      if (control_reset_ended_pending && ctl_phase === 1'b1) begin
-        control_reset_ended_pending = 1'b0;
-        ready_after_control_reset_seen = 1'b1;
-        if (axi_awready !== 1'b1 || axi_wready !== 1'b1 || axi_arready !== 1'b1) begin
-          note_error("AXI ready outputs are not high at the first ctl_clk edge after the control reset");
+      if (control_reset_ended_pending) begin
+        if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0) begin
+          note_error("an AXI ready output is already high at the first ctl_clk edge after the control reset");
+        end
+        if (ctl_phase === 1'b1) begin
+          control_reset_ended_pending = 1'b0;
+          control_ready_rise_pending = 1'b1;
         end
       end
 
@@ -1084,6 +1098,15 @@ module onehunga_bf_tb;
     sample_edge = edge_count + 1;
   endtask
 
+  // Return just after the ctl_clk edge at which the AXI readies rise, for
+  // a control reset pin first sampled high at high_edge
+  task automatic wait_ready_rise(input longint high_edge, output longint rise_edge);
+    while (u_axi.current_edge < high_edge + 2) begin
+      u_axi.next_ctl_edge();
+    end
+    rise_edge = u_axi.current_edge;
+  endtask
+
   // Both pins are low from the start, and the core reset is released first.
   // The control domain then sees ctl_clk edges while its reset is still
   // in force, which a simulator that starts at zero needs for the
@@ -1361,6 +1384,7 @@ module onehunga_bf_tb;
   task automatic run_control_reset();
     longint      low_edge;
     longint      high_edge;
+    longint      rise_edge;
     longint      toggles_before;
     logic [31:0] data;
     logic [1:0]  response;
@@ -1402,21 +1426,20 @@ module onehunga_bf_tb;
       note_error("ctl_phase did not keep toggling through the control reset");
     end
 
-    // Release, with a read and a write at the first ctl_clk edge at or
-    // after m + 2
+    // Release, with a read and a write at the ctl_clk edge after the one
+    // where the readies rise, the first that can take them
     u_axi.ctl_edge();
     u_axi.abort = 1'b0;
+    ready_after_control_reset_seen = 1'b0;
     drive_control_reset(1'b1, high_edge);
-    while (u_axi.current_edge < high_edge) begin
-      u_axi.next_ctl_edge();
-    end
+    wait_ready_rise(high_edge, rise_edge);
     fork
       axi_read_check(REG_CTRL, 32'h0);
       axi_write(REG_BIN_STEP, 32'h0);
     join
-    if (u_axi.read_accept_edge > high_edge + 3 || u_axi.write_accept_edge > high_edge + 3) begin
+    if (u_axi.read_accept_edge != rise_edge + 2 || u_axi.write_accept_edge != rise_edge + 2) begin
       note_error($sformatf("accesses offered for edge %0d after the control reset were accepted at %0d and %0d",
-                           high_edge + 2, u_axi.read_accept_edge, u_axi.write_accept_edge));
+                           rise_edge + 2, u_axi.read_accept_edge, u_axi.write_accept_edge));
     end
     if (!ready_after_control_reset_seen) begin
       note_error("the first ctl_clk edge after the control reset was not checked");
@@ -1696,6 +1719,7 @@ module onehunga_bf_tb;
   task automatic run_registers();
     longint      low_edge;
     longint      high_edge;
+    longint      rise_edge;
     int          resets_before;
     logic [31:0] data;
     logic [1:0]  response;
@@ -1834,14 +1858,22 @@ module onehunga_bf_tb;
     wait_cycles(4);
     axi_read_check(REG_BIN_STEP, 32'h0000_0777);
 
-    // Both resets together hold the divider
+    // Both resets together hold the divider. The readies rise at m + 3,
+    // so the first read is taken at m + 5.
     wait_cycles(1);
     rst_n = 1'b0;
     axi_rst_n = 1'b0;
     wait_cycles(10);
+    ready_after_control_reset_seen = 1'b0;
     rst_n = 1'b1;
     axi_rst_n = 1'b1;
-    wait_cycles(6);
+    high_edge = edge_count + 1;
+    wait_ready_rise(high_edge, rise_edge);
+    axi_read_check(REG_BIN_BASE, 32'h0);
+    if (u_axi.read_accept_edge != high_edge + 5) begin
+      note_error($sformatf("first read after both resets accepted at edge %0d, expected %0d",
+                           u_axi.read_accept_edge, high_edge + 5));
+    end
     if (!ready_after_control_reset_seen) begin
       note_error("the first ctl_clk edge after both resets was not checked");
     end
