@@ -191,6 +191,21 @@ check-floorplan-lane: $(LANE)/place.odb
 	  --def $(LANE)/floorplan.def --placed $(LANE)/place.def \
 	  --lef $(CELL_LEF) --lef $(SINE_LEF) --settings flow/lane/settings.tcl
 
+# Top equivalence, lanes compared at their pins through their views
+TOP_EQ_RTL := $(shell scripts/rtl_files.py onehunga_bf rtl --blackbox lane)
+TOP_EQ_ENV  = EQ_TOP=onehunga_bf EQ_SOURCES="$(TOP_EQ_RTL)" EQ_LIBS="$(CELL_SLOW)" \
+  EQ_MACRO_LIBS="$(SRAM_KIT)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib $(realpath $(LANE)/final/lane_slow.lib)" \
+  EQ_REMOVE=scan_out EQ_CONSTANTS="scan_en:0 test_mode:0" \
+  EQ_CLOCKS=clk EQ_WALL=$(EQUIV_WALL) EQ_THREADS=$(THREADS)
+
+build/onehunga_bf/equiv.final.pass: build/onehunga_bf/final/onehunga_bf.v
+	@env $(TOP_EQ_ENV) EQ_NETLIST=$< EQ_DIR=build/onehunga_bf/equiv/final \
+	  scripts/timed.sh equiv_final build/onehunga_bf/logs $(EQUIV_JOB)
+	@touch $@
+
+.PHONY: onehunga_bf-equiv-final
+onehunga_bf-equiv-final: build/onehunga_bf/equiv.final.pass
+
 # Floorplan and scan targets on the placed top
 check-floorplan-top: build/onehunga_bf/place.odb
 	python3 scripts/check_floorplan.py --targets flow/targets.toml --level onehunga_bf \

@@ -38,3 +38,30 @@ lane-r8,lane,2026-12-21,4e986d5,cts,0.000,0.00,0.050,,,622845,32723,large delay 
 lane-r8,lane,2026-12-21,4e986d5,global_route,0.000,0.00,0.021,1,,622845,32723,1 track over at the first route and none after the repairs
 lane-r8,lane,2026-12-21,4e986d5,final,0.000,0.00,0.028,,0,625609,32965,extracted; repair on extracted routes and input hold trim; setup +0.034
 lane-r8,lane,2026-12-21,4e986d5,signoff,0.000,0.00,0.023,,0,625610,,sign-off on the committed RTL with a scratch configuration that adds the port budgets; setup +0.043; all but structure pass
+onehunga_bf-p1,onehunga_bf,2026-12-21,b25713e,synth,,,,,,488460,23167,first top RTL in the working tree (06:53); lane as its Liberty view; with synthesis buffers
+onehunga_bf-p1,onehunga_bf,2026-12-21,b25713e,place,-1.253,-94.51,-0.722,,,672449,34016,band as planned (21-row channels; 200 um gap); trial route over capacity on 10% of the die
+onehunga_bf-p2,onehunga_bf,2026-12-21,b25713e,place,-4.130,-38.53,-0.726,30292,,670760,33718,RTL of 07:12; reserves 0.3/0.2/0.1/0.1; TopMetal1 straps 2.2 um; no cells beside lanes; WNS from axi_rst_n
+onehunga_bf-p3,onehunga_bf,2026-12-21,b25713e,place,-4.939,-168.80,-0.723,,,681608,35199,as p2 with units fenced to their channels; congested share 28% against 10%; dropped
+onehunga_bf-p4,onehunga_bf,2026-12-21,b25713e,place,-5.135,-24.70,-0.721,14798,,670450,33442,as p2 with 25-row channels
+onehunga_bf-p5,onehunga_bf,2026-12-21,b25713e,place,-4.798,-80.96,-0.721,7818,,673975,33952,as p2 with a 300 um centre gap
+onehunga_bf-p6,onehunga_bf,2026-12-21,b25713e,place,-5.142,-80.21,-0.722,8618,,673640,33838,25-row channels and a 250 um gap
+onehunga_bf-p7,onehunga_bf,2026-12-21,b25713e,place,-4.413,-45.48,-0.722,5219,,670784,33905,25-row channels and a 300 um gap; taken
+onehunga_bf-p8,onehunga_bf,2026-12-21,b25713e,place,-4.619,-41.32,-0.722,5349,,671225,33742,as p7 with channel ends beside the gap at 40% density; no gain; dropped
+onehunga_bf-p9,onehunga_bf,2026-12-21,b25713e,place,-4.871,-52.80,-0.720,4006,,670720,33549,27-row channels and a 300 um gap
+onehunga_bf-r1,onehunga_bf,2026-12-21,7da6c18,cts,-4.588,-13.71,0.050,,,726967,36922,SRAM clock pins on the common net of their capture registers; SRAM reads +0.37
+onehunga_bf-r1,onehunga_bf,2026-12-21,7da6c18,global_route,-4.378,-17.26,-0.120,62,,783523,41788,62 gcell edges over their free tracks
+onehunga_bf-r1,onehunga_bf,2026-12-21,7da6c18,route,,,,,43,,,43 shorts (AXI pins against rail vias and Metal5 at channel 4); 177 antenna violations; 934 s
+onehunga_bf-r2,onehunga_bf,2026-12-21,4e986d5,cts,-4.154,-12.17,0.051,,,699003,35349,14-bit lanes 879.36 x 1058.40; no rows beside the lanes
+onehunga_bf-r2,onehunga_bf,2026-12-21,4e986d5,route,,,,,76146,,,938 lane diodes crowd the pin fields; router violations 118022 in its second round; stopped
+onehunga_bf-r3,onehunga_bf,2026-12-21,4e986d5,global_route,-4.408,-75.59,-1.092,,,710055,36647,diodes only on lane nets over 150 um (423); global route fails on channel 4 (504 nets against 403 tracks)
+onehunga_bf-r4,onehunga_bf,2026-12-21,4e986d5,cts,-3.905,-11.60,0.059,,,694679,35270,channels of 23 to 29 rows; reserves 0.3/0.15/0.1/0.05
+onehunga_bf-r4,onehunga_bf,2026-12-21,4e986d5,global_route,-3.893,-250.11,-0.135,36,,787090,41699,SRAM clocks on trunk nets stretch the tree to 7.54 ns; 5972 hold buffers; router stopped at 116705
+onehunga_bf-r5,onehunga_bf,2026-12-21,4e986d5,global_route,-4.018,-23.32,-0.061,53,,763864,40203,each SRAM with its registers on a small tree of its own; clock trunks on Metal4 and Metal5
+onehunga_bf-r5,onehunga_bf,2026-12-21,4e986d5,route,,,,,0,,,router clean after about 20 rounds; 0 antenna violations; 2010 s
+onehunga_bf-r5,onehunga_bf,2026-12-21,4e986d5,final,-5.963,-132.16,0.019,,0,763897,40209,extracted; axi_rst_n input delay at 5.0 ns; worst ends from axi_rst_n; others to -0.998 (beam output); SRAM reads +0.045
+onehunga_bf-r6,onehunga_bf,2026-12-21,5419c59,cts,-6.190,-117.00,0.039,,,719678,36711,SRAM trees of eights; reset synchronizers held beside their pins; axi_rst_n input delay 5.0 ns; WNS from axi_rst_n
+onehunga_bf-r6,onehunga_bf,2026-12-21,5419c59,global_route,-6.088,-111.12,-0.064,0,,763342,39929,all gcell edges within their free tracks
+onehunga_bf-r6,onehunga_bf,2026-12-21,5419c59,route,,,,,0,,,router clean; 0 antenna violations; 355 s
+onehunga_bf-r6,onehunga_bf,2026-12-21,5419c59,final,-5.892,-101.06,0.044,,0,764597,40065,extracted after repair on extracted routes; all 73 misses from axi_rst_n; SRAM reads +0.049; GDS merged with the lanes
+onehunga_bf-r6,onehunga_bf,2026-12-21,5419c59,shift,-1.512,-5.54,0.050,,0,764597,40065,reset ports through the bypass to AXI ready outputs; shift constraints now hold the resets inactive
+onehunga_bf-p10,onehunga_bf,2026-12-21,5419c59,place,-6.214,-181.12,-0.727,9333,,652460,32800,netlist of r6; 214.72 um gap and 21 to 27-row channels for a 6.98 mm2 die; 2014 gcell edges short of free tracks against none for r6 (180 over the reserve)

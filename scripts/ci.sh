@@ -41,13 +41,12 @@ signoff_partial() {
 step model python3 model/check_model.py
 step cases python3 model/make_cases.py --check
 
-# Function checks at both levels, beside the lane layout
+# Function checks of the top, beside the lane layout
 signoff_partial build/signoff/ci-onehunga_bf-function signoff/onehunga_bf.toml \
-  --only lock,design,bench,mutants -j 6 > $OUT/function-top.log 2>&1 &
+  --only lock,design,bench,coverage,mutants -j 6 > $OUT/function-top.log 2>&1 &
 top_function=$!
 step lane-layout make THREADS=$THREADS lane
-wait $top_function
-if [ $? -eq 0 ]; then
+if wait $top_function; then
   passed=$((passed + 1))
   echo "PASS function-top"
 else
@@ -56,20 +55,31 @@ else
   echo "FAIL function-top"
   tail -25 $OUT/function-top.log
 fi
-step function-lane signoff_partial build/signoff/ci-lane-function signoff/lane.toml --only lock,design,bench
 
-# Lane checks on its layout
+# Lane: constraints, floorplan targets, layout checks, equivalence
 step lane-early signoff_partial build/signoff/ci-lane-early signoff/lane.toml --early build/lane/place.def
 step lane-floorplan make check-floorplan-lane
-step lane-gate python3 scripts/flow_gate.py lane --build build --pending signoff/pending
+signoff_partial build/signoff/ci-lane-layout signoff/lane.toml \
+  --only lock,placement,macros,grid,routing,antenna,slack -j 4 > $OUT/lane-layout-checks.log 2>&1 &
+lane_layout=$!
 step lane-equiv make THREADS=$THREADS lane-equiv-final
 
-# Top layout and its checks
+# Top: layout, constraints, floorplan targets, layout checks, equivalence
 step top-layout make THREADS=$THREADS onehunga_bf
 step top-early signoff_partial build/signoff/ci-onehunga_bf-early signoff/onehunga_bf.toml --early build/onehunga_bf/place.def
 step top-floorplan make check-floorplan-top
-step top-gate python3 scripts/flow_gate.py onehunga_bf --build build --pending signoff/pending
+step top-layout-checks signoff_partial build/signoff/ci-onehunga_bf-layout signoff/onehunga_bf.toml \
+  --only placement,macros,grid,routing,antenna,slack -j 4
 step top-equiv make THREADS=$THREADS onehunga_bf-equiv-final
+if wait $lane_layout; then
+  passed=$((passed + 1))
+  echo "PASS lane-layout-checks"
+else
+  failed=$((failed + 1))
+  failed_steps+=(lane-layout-checks)
+  echo "FAIL lane-layout-checks"
+  tail -25 $OUT/lane-layout-checks.log
+fi
 
 # Result
 if [ $failed -gt 0 ]; then

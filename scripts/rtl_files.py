@@ -3,7 +3,7 @@
 # rtl_files.py  Source files of one module and all that it instantiates
 # ============================================================================
 #
-# rtl_files.py TOP [FOLDER]
+# rtl_files.py TOP [FOLDER] [--blackbox NAME ...]
 #
 # Each module stands in FOLDER/NAME.sv, one module to a file. Packages come
 # first, then the modules from the leaves up. Names that have no file are
@@ -13,8 +13,14 @@ import re
 import sys
 from pathlib import Path
 
-top = sys.argv[1]
-folder = Path(sys.argv[2] if len(sys.argv) > 2 else "rtl")
+arguments = sys.argv[1:]
+blackboxes = []
+if "--blackbox" in arguments:
+    at = arguments.index("--blackbox")
+    blackboxes = arguments[at + 1:]
+    arguments = arguments[:at]
+top = arguments[0]
+folder = Path(arguments[1] if len(arguments) > 1 else "rtl")
 
 instance = re.compile(r"^\s*([A-Za-z_]\w*)\s*(?:#\s*\(|[A-Za-z_]\w*\s*\()", re.M)
 package = re.compile(r"\b([A-Za-z_]\w*)::")
@@ -33,6 +39,8 @@ packages = []
 
 
 def visit(name):
+    if name in blackboxes:
+        return
     path = folder / f"{name}.sv"
     if not path.exists() or path in modules:
         return

@@ -1,0 +1,139 @@
+# ============================================================================
+# onehunga_bf.mk  Top-level synthesis, layout and hand-off targets
+# ============================================================================
+
+LEVELS += onehunga_bf
+
+TOP         := build/onehunga_bf
+TOP_LOGS    := $(TOP)/logs
+TOP_SRAM    := RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# The top and its SRAM, from the kit; the lane as the lane flow hands it over
+TOP_PLATFORM  = $(FLOW_HOME)/platforms/ihp-sg13g2
+TOP_SRAM_KIT  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TOP_TECH_LEF  = $(TOP_PLATFORM)/lef/sg13g2_tech.lef
+TOP_CELL_LEF  = $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef
+TOP_CELL_GDS  = $(TOP_PLATFORM)/gds/sg13g2_stdcell.gds
+TOP_CELL_SLOW = $(TOP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+TOP_SRAM_LEF  = $(TOP_SRAM_KIT)/lef/$(TOP_SRAM).lef
+TOP_SRAM_GDS  = $(TOP_SRAM_KIT)/gds/$(TOP_SRAM).gds
+TOP_SRAM_SLOW = $(TOP_SRAM_KIT)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib
+
+LANE_VIEWS  ?= build/lane/final
+LANE_LEF    ?= $(LANE_VIEWS)/lane.lef
+LANE_GDS    ?= $(LANE_VIEWS)/lane.gds
+LANE_LIBS   := $(LANE_VIEWS)/lane_slow.lib $(LANE_VIEWS)/lane_fast.lib $(LANE_VIEWS)/lane_typ.lib
+
+# ----------------------------------------------------------------------------
+# Top sources
+# ----------------------------------------------------------------------------
+
+# The lane is a hardened block here: its top module is left out, and
+# synthesis takes the cell from its Liberty view. The lane's units are read
+# but not built, since nothing else instantiates them.
+TOP_RTL     := rtl/onehunga_pkg.sv \
+  $(filter-out rtl/onehunga_pkg.sv rtl/lane.sv,$(wildcard rtl/*.sv))
+TOP_SDC     := constraints/onehunga_bf.func.sdc constraints/onehunga_bf.shift.sdc
+
+TOP_FLOW    := flow/onehunga_bf/setup.tcl flow/onehunga_bf/settings.tcl \
+  flow/onehunga_bf/channels.tcl flow/common/stage.tcl $(TOP_SDC)
+TOP_SCAN    := flow/common/scan.tcl
+
+# ----------------------------------------------------------------------------
+# Top synthesis
+# ----------------------------------------------------------------------------
+
+TOP_SYNTH_ENV = SYNTH_TOP=onehunga_bf SYNTH_OUT_DIR=$(TOP)/synth SYNTH_THREADS=$(THREADS) \
+  SYNTH_LIBS="$(TOP_CELL_SLOW) $(TOP_SRAM_SLOW) $(LANE_VIEWS)/lane_slow.lib" \
+  SYNTH_LEFS="$(TOP_TECH_LEF) $(TOP_CELL_LEF) $(TOP_SRAM_LEF) $(LANE_LEF)" \
+  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+  SYNTH_SOURCES="$(TOP_RTL)" SYNTH_SDC=constraints/onehunga_bf.func.sdc
+
+$(TOP)/synth.stamp: FORCE
+	@scripts/stamp.sh $@ $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk \
+	  $(LANE_LEF) $(LANE_VIEWS)/lane_slow.lib -- "$(SYNTH_VERSION)" "$(SYNTH_DONT_USE)" $(THREADS)
+
+$(TOP)/synth/onehunga_bf.v: $(TOP)/synth.stamp
+	@mkdir -p $(TOP)/synth
+	@env $(TOP_SYNTH_ENV) scripts/timed.sh synth $(TOP_LOGS) $(SYNTH_RUN)
+	@scripts/netlist_counts.py $@ $(TOP_CELL_SLOW) $(TOP_SRAM_SLOW) $(LANE_VIEWS)/lane_slow.lib \
+	  > $(TOP)/synth/counts.txt
+	@cat $(TOP)/synth/counts.txt
+
+# ----------------------------------------------------------------------------
+# Top layout
+# ----------------------------------------------------------------------------
+
+# Each stage reads the database of the one before and saves its own, named
+# by the first argument, from the script named by the second. A stage is
+# redone when the content of its inputs changes, the lane's views included.
+define top_stage
+$(TOP)/$(1).stamp: $(3) FORCE
+	@scripts/stamp.sh $$@ $(3) $(TOP_FLOW) $(4) flow/onehunga_bf/$(2).tcl \
+	  $(LANE_LEF) $(LANE_LIBS) -- "$(PNR_VERSION)" $(THREADS)
+
+$(TOP)/$(1).odb: $(TOP)/$(1).stamp
+	@scripts/timed.sh $(2) $(TOP_LOGS) env TOP_BUILD=$(TOP) LANE_VIEWS=$(LANE_VIEWS) \
+	  LANE_LEF=$(LANE_LEF) PNR_HOOK=$(PNR_HOOK) $(PNR_RUN) flow/onehunga_bf/$(2).tcl
+endef
+
+$(eval $(call top_stage,floorplan,floorplan,$(TOP)/synth/onehunga_bf.v,$(TOP_SCAN) flow/onehunga_bf/pdn.tcl))
+$(eval $(call top_stage,place,place,$(TOP)/floorplan.odb,$(TOP_SCAN)))
+$(eval $(call top_stage,cts,cts,$(TOP)/place.odb))
+$(eval $(call top_stage,route,route,$(TOP)/cts.odb))
+$(eval $(call top_stage,final,finish,$(TOP)/route.odb))
+$(eval $(call top_stage,eco,eco,$(TOP)/final.odb))
+
+$(TOP)/final/onehunga_bf.def $(TOP)/final/onehunga_bf.v $(TOP)/final/onehunga_bf.spef: $(TOP)/final.odb
+
+# Shift mode, timed on the finished layout in a session of its own
+$(TOP)/reports/shift.metrics: $(TOP)/final.odb flow/onehunga_bf/shift.tcl
+	@scripts/timed.sh shift $(TOP_LOGS) env TOP_BUILD=$(TOP) LANE_VIEWS=$(LANE_VIEWS) \
+	  LANE_LEF=$(LANE_LEF) PNR_HOOK=$(PNR_HOOK) $(PNR_RUN) flow/onehunga_bf/shift.tcl
+
+# ----------------------------------------------------------------------------
+# Top GDS and picture
+# ----------------------------------------------------------------------------
+
+$(TOP)/final/onehunga_bf.gds: $(TOP)/final.odb $(LANE_GDS) scripts/gds_merge.py
+	@scripts/timed.sh gds $(TOP_LOGS) klayout -zz -r scripts/gds_merge.py \
+	  -rd def=$(TOP)/final/onehunga_bf.def \
+	  -rd lefs="$(TOP_TECH_LEF) $(TOP_CELL_LEF) $(TOP_SRAM_LEF) $(abspath $(LANE_LEF))" \
+	  -rd gds="$(TOP_CELL_GDS) $(TOP_SRAM_GDS) $(abspath $(LANE_GDS))" \
+	  -rd tech=$(TOP_PLATFORM)/sg13g2.lyt -rd map=$(TOP_PLATFORM)/sg13g2.map \
+	  -rd top=onehunga_bf -rd out=$@
+
+$(TOP)/final/onehunga_bf.png: $(TOP)/final.odb scripts/layout_image.tcl
+	@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP)/final/onehunga_bf.def IMAGE_PNG=$@ IMAGE_WIDTH=600 \
+	  IMAGE_LEFS="$(TOP_TECH_LEF) $(TOP_CELL_LEF) $(TOP_SRAM_LEF) $(LANE_LEF)" \
+	  scripts/timed.sh image $(TOP_LOGS) openroad -no_init -exit scripts/layout_image.tcl
+
+# ----------------------------------------------------------------------------
+# Top targets
+# ----------------------------------------------------------------------------
+
+.PHONY: onehunga_bf onehunga_bf-synth onehunga_bf-floorplan onehunga_bf-place \
+  onehunga_bf-cts onehunga_bf-route onehunga_bf-finish onehunga_bf-gds \
+  onehunga_bf-image onehunga_bf-eco onehunga_bf-shift onehunga_bf-early onehunga_bf-signoff onehunga_bf-clean
+
+onehunga_bf-synth:     $(TOP)/synth/onehunga_bf.v
+onehunga_bf-floorplan: $(TOP)/floorplan.odb
+onehunga_bf-place:     $(TOP)/place.odb
+onehunga_bf-cts:       $(TOP)/cts.odb
+onehunga_bf-route:     $(TOP)/route.odb
+onehunga_bf-finish:    $(TOP)/final.odb
+onehunga_bf-gds:       $(TOP)/final/onehunga_bf.gds
+onehunga_bf-image:     $(TOP)/final/onehunga_bf.png
+onehunga_bf-eco:       $(TOP)/eco.odb
+onehunga_bf-shift:     $(TOP)/reports/shift.metrics
+
+onehunga_bf: onehunga_bf-gds onehunga_bf-image onehunga_bf-shift
+
+onehunga_bf-early: $(TOP)/place.odb
+	signoff run signoff/onehunga_bf.toml --early $(TOP)/place.def
+
+onehunga_bf-signoff: onehunga_bf
+	signoff run signoff/onehunga_bf.toml
+
+onehunga_bf-clean:
+	rm -rf $(TOP)

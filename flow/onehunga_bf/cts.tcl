@@ -1,0 +1,138 @@
+# ============================================================================
+# cts.tcl  Top-level clock tree, timing and hold repair
+# ============================================================================
+
+set stage_input place
+source flow/onehunga_bf/setup.tcl
+source flow/onehunga_bf/channels.tcl
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The lanes' timing views carry their own tree delay, so the builder hangs
+# each lane clock pin early by that much and balances the top's registers
+# against the lanes' registers. The fanout limit of 8 in the library binds
+# the tree too, and a bound on skew keeps the builder from spending skew on
+# the data paths.
+estimate_parasitics -placement
+clock_tree_synthesis \
+  -buf_list $cts_buffers \
+  -root_buf $cts_root_buffer \
+  -sink_clustering_size $cts_cluster \
+  -sink_clustering_max_diameter $cts_diameter \
+  -distance_between_buffers $cts_buf_distance \
+  -max_skew $cts_max_skew
+
+# A clock of few registers may be left without a tree.
+repair_clock_nets
+
+# ----------------------------------------------------------------------------
+# SRAM clocks
+# ----------------------------------------------------------------------------
+
+# The read path leaves about 0.2 ns, and the tree clocks an SRAM and its 64
+# capture registers from branches that part near the root, where the
+# derates take more than that. The registers that drive the SRAM's inputs
+# meet the same spread on hold. Each SRAM gets its own buffer on its leaf,
+# and its capture and input registers are moved under a small tree of their
+# own behind it, eight registers or buffers to a buffer, in order along the
+# macro. Those registers are then clocked a little later than the SRAM,
+# over a path that shares everything up to the SRAM's pin.
+
+# A buffer at the middle of its sinks, driving them. Sinks and the result
+# are {pin x y}, in database units.
+proc clock_buffer {name sinks} {
+  set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / [llength $sinks]}]
+  set buffer [odb::dbInst_create $::block [$::db findMaster $::sram_clock_buffer] $name]
+  set output [odb::dbNet_create $::block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm X] connect $output
+  foreach sink $sinks {
+    set pin [lindex $sink 0]
+    $pin disconnect
+    $pin connect $output
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return [list [$buffer findITerm A] $x $y]
+}
+
+# A tree of buffers from the net input to the sinks
+proc clock_fan {input sinks name} {
+  set level 0
+  while {[llength $sinks] > $::sram_capture_group} {
+    set sinks [lsort -integer -index 1 $sinks]
+    set parents {}
+    for {set first 0} {$first < [llength $sinks]} {incr first $::sram_capture_group} {
+      set chunk [lrange $sinks $first [expr {$first + $::sram_capture_group - 1}]]
+      lappend parents [clock_buffer ${name}_${level}_$first $chunk]
+    }
+    set sinks $parents
+    incr level
+  }
+  [lindex [clock_buffer $name $sinks] 0] connect $input
+}
+
+set db [ord::get_db]
+set index 0
+foreach cell [get_cells -hierarchical -filter "ref_name == $sram" *] {
+  set macro [sta::sta_to_db_inst $cell]
+  set clock_pin [$macro findITerm A_CLK]
+  set leaf [$clock_pin getNet]
+
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  set inputs [get_pins -of_objects $cell -filter "direction == input && name != A_CLK"]
+  set neighbours [concat \
+    [get_fanout -from $outputs -endpoints_only -only_cells] \
+    [get_fanin -to $inputs -startpoints_only -only_cells -levels $sram_input_levels]]
+  set registers {}
+  foreach flop [lsort -unique $neighbours] {
+    set inst [sta::sta_to_db_inst $flop]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm CLK]
+    if {$pin ne "NULL"} {
+      lappend registers [list $pin {*}[lrange [$pin getAvgXY] 1 2]]
+    }
+  }
+
+  # The SRAM's own buffer takes its place on the leaf, and the registers'
+  # tree hangs behind it.
+  set macro_buffer [clock_buffer sram_clock_$index [list [list $clock_pin {*}[lrange [$clock_pin getAvgXY] 1 2]]]]
+  [lindex $macro_buffer 0] connect $leaf
+  clock_fan [$clock_pin getNet] $registers sram_registers_$index
+  incr index
+}
+
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Constraints again, behind the tree
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the mean arrival at the registers, which exists
+# only now.
+set ::clock_tree_built 1
+read_sdc $sdc_func
+estimate_parasitics -placement
+report_stage cts_built
+report_sram_reads $build/reports/cts_built.sram.rpt
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+save_stage cts
+report_clock_skew > $build/reports/cts.skew.rpt
+report_clock_latency -include_internal_latency > $build/reports/cts.latency.rpt
+report_sram_reads $build/reports/cts.sram.rpt
+report_stage cts

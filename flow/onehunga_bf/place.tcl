@@ -1,0 +1,107 @@
+# ============================================================================
+# place.tcl  Top-level placement, scan stitch and design repair
+# ============================================================================
+
+set stage_input floorplan
+source flow/onehunga_bf/setup.tcl
+source flow/common/scan.tcl
+source flow/onehunga_bf/channels.tcl
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Reset synchronizers at their pins
+# ----------------------------------------------------------------------------
+
+# The control reset gets the AXI input budget of 5.0 ns on clk, which leaves
+# about 1 ns to the first stage of its synchronizer. Both synchronizers are
+# therefore held to the west end of channel 3, beside the reset pins, and
+# not pulled towards their loads.
+set pins_y {}
+foreach port [get_ports {rst_n axi_rst_n}] {
+  set box [[sta::sta_to_db_port $port] getBBox]
+  lappend pins_y [ord::dbu_to_microns [$box yMin]]
+}
+set region [odb::dbRegion_create $block reset_synchronizers]
+odb::dbBox_create $region 0 [ord::microns_to_dbu [expr {[tcl::mathfunc::min {*}$pins_y] - $sync_reach}]] \
+  [ord::microns_to_dbu $sync_reach] [ord::microns_to_dbu [expr {[tcl::mathfunc::max {*}$pins_y] + $sync_reach}]]
+$region setRegionType INCLUSIVE
+foreach cell [get_cells -hierarchical -filter "is_sequential == true" $sync_cells] {
+  $region addInst [sta::sta_to_db_inst $cell]
+}
+puts "reset synchronizers: [llength [$region getRegionInsts]] flops held beside their pins"
+
+# ----------------------------------------------------------------------------
+# First placement and scan stitch
+# ----------------------------------------------------------------------------
+
+global_placement -density $place_density -random_seed $place_seed
+
+# The top's own chains start and end at the west pins of channel 3.
+set pin_y 0.0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set box [[$block findBTerm "scan_in\[[expr {$scan_first_pin + $chain}]\]"] getBBox]
+  set pin_y [expr {$pin_y + [ord::dbu_to_microns [$box yMin]] / $scan_chains}]
+}
+set corner [list 0.0 $pin_y]
+
+# The shared stitch numbers its chains from scan_in[0] and scan_out[0]. The
+# top's own chains are bits 16 to 19, the lower ones being the lanes', so
+# the two sets of ports trade names while it runs.
+proc trade_scan_ports {first count} {
+  set block [ord::get_db_block]
+  foreach port {scan_in scan_out} {
+    for {set chain 0} {$chain < $count} {incr chain} {
+      set lane_port [$block findBTerm "$port\[$chain\]"]
+      set top_port [$block findBTerm "$port\[[expr {$first + $chain}]\]"]
+      $lane_port rename ${port}_traded
+      $top_port rename "$port\[$chain\]"
+      $lane_port rename "$port\[[expr {$first + $chain}]\]"
+    }
+  }
+}
+
+set scan_masters [lsort -unique [dict values $scan_map]]
+trade_scan_ports $scan_first_pin $scan_chains
+scan_stitch $scan_masters $scan_chains $scan_band $corner $scan_no_tail
+trade_scan_ports $scan_first_pin $scan_chains
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Every switching port gets a buffer, the scan outputs too, which is why this
+# follows the stitch. The test controls are constant in each mode, so they
+# are buffered one by one, and repair gives them a tree.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+foreach port {test_mode scan_en} {
+  insert_buffer -buffer_cell $port_buffer -net [get_nets $port] -buffer_name ${port}_port
+}
+
+# ----------------------------------------------------------------------------
+# Timing-driven placement
+# ----------------------------------------------------------------------------
+
+global_placement -timing_driven -routability_driven -skip_initial_place \
+  -density $place_density -random_seed $place_seed
+
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+save_stage place
+report_stage place
+
+# ----------------------------------------------------------------------------
+# Routability
+# ----------------------------------------------------------------------------
+
+# A trial global route reads the congestion of the channels and the centre
+# gap before the tree is built. Its routes are not kept.
+routing_layers
+global_route -allow_congestion -congestion_report_file $build/reports/place.congestion.rpt
+report_channels $build/reports/place.channels.rpt

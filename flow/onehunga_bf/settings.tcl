@@ -1,0 +1,206 @@
+# ============================================================================
+# settings.tcl  Top-level layout settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design and kit
+# ----------------------------------------------------------------------------
+
+set design     onehunga_bf
+set build      [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/onehunga_bf"}]
+set netlist    [expr {[info exists ::env(TOP_NETLIST)] ? $::env(TOP_NETLIST) : "$build/synth/onehunga_bf.v"}]
+set sdc_func   constraints/onehunga_bf.func.sdc
+set sdc_shift  constraints/onehunga_bf.shift.sdc
+set threads    [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+set platform   $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_kit   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram       RM_IHPSG13_1P_256x64_c2_bm_bist
+
+set tech_lef   $platform/lef/sg13g2_tech.lef
+set cell_lef   $platform/lef/sg13g2_stdcell.lef
+set sram_lef   $sram_kit/lef/$sram.lef
+
+# Hardened lane: abstract and timing views from the lane flow
+set lane         lane
+set lane_views   [expr {[info exists ::env(LANE_VIEWS)] ? $::env(LANE_VIEWS) : "build/lane/final"}]
+set lane_lef     [expr {[info exists ::env(LANE_LEF)] ? $::env(LANE_LEF) : "$lane_views/lane.lef"}]
+set lane_reports [expr {[info exists ::env(LANE_REPORTS)] ? $::env(LANE_REPORTS) : "build/lane/reports"}]
+
+# Corner name, cell library, SRAM library, lane library
+set corners [subst {
+  slow sg13g2_stdcell_slow_1p08V_125C $sram\_slow_1p08V_125C lane_slow
+  fast sg13g2_stdcell_fast_1p32V_m40C $sram\_fast_1p32V_m55C lane_fast
+  typ  sg13g2_stdcell_typ_1p20V_25C   $sram\_typ_1p20V_25C   lane_typ
+}]
+set flow_corners {slow fast}
+
+set rc_rules   $platform/IHP_rcx_patterns.rules
+
+# Cells that no step may add. Scan flops come only from the swap, and the
+# clock gates only from the RTL.
+set dont_use {
+  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+  sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*
+}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set site           CoreSite
+set site_width     0.48
+set row_height     3.78
+
+# Strips and channels around the lanes and the macro band. The east column
+# of SRAMs stands east_margin off the die edge.
+set west_strip     60.0
+set lane_channel   25.0
+set centre_gap     300.0
+set east_margin    0.0
+
+# Band: each face pair is an MX row with its pins up, a channel, and an R0
+# row with its pins down. Pairs stand back to back.
+set pin_clearance  1.26
+set back_gap       1.0
+set band_gap       8.0
+
+# Face pairs from north to south. Each entry: the store's instance pattern,
+# the bank numbers placed there (upper left, upper right, lower left, lower
+# right), the rows of its channel and the units whose logic belongs there.
+# The channels of the two planes carry the crossbar and the drain, and get
+# the most rows.
+set face_pairs {
+  {*kernel_store*   {0 1 2 3} 23 {kernel_store control_regs}}
+  {*u_plane_a*      {0 1 2 3} 27 {transpose_buffer}}
+  {*element_store*  {0 1 2 3} 25 {element_store element_loader clock_divider reset_sync}}
+  {*u_plane_b*      {0 1 2 3} 29 {transpose_buffer beam_output}}
+  {*kernel_store*   {4 5 6 7} 23 {kernel_store pass_sequencer}}
+}
+
+# Lanes: name, row, column, orientation. Every lane faces the band with its
+# own bottom edge, where its pins are.
+set lane_places {
+  u_lane0 north west R0
+  u_lane1 north east MY
+  u_lane2 south west MX
+  u_lane3 south east R180
+}
+
+# Rows are cut this far around every macro, in x and in y. The y value
+# clears the rails at a lane edge, and the SRAMs stand pin_clearance off the
+# channel rows, so the channels keep all their rows.
+set macro_halo     {2.0 0.4}
+
+# Tracks: 0.48 um in x and 0.42 um in y on Metal1 to Metal5
+set track_x_pitch  0.48
+set track_y_pitch  0.42
+
+# Pins by side: west at channel 3, east at channel 4, north above the
+# west strip
+set pins_west {
+  clk rst_n axi_rst_n test_mode scan_en scan_in[*] scan_out[*]
+  elem_valid elem_ready elem_header elem_data[*]
+}
+set pins_east {
+  beam_valid beam_ready beam_last beam_bin[*] beam_exp[*] beam_data[*]
+}
+set pins_north {
+  axi_aw* axi_w* axi_b* axi_ar* axi_rvalid axi_rready axi_rdata[*] axi_rresp[*]
+  ctl_phase
+}
+set pin_hor_layers {Metal3 Metal5}
+set pin_ver_layers {Metal2 Metal4}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_map {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+}
+set scan_flop_pattern sg13g2_sdf*
+set scan_chains    4
+set scan_first_pin 16
+set scan_band      15.12
+set scan_no_tail   {*stage1_q*}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width     0.44
+set top1_width     2.2
+set top1_pitch     75.6
+set top1_offset    20.0
+set top2_width     5.0
+set top2_pitch     75.6
+set top2_offset    20.0
+
+# Metal5 straps across each SRAM, over its Metal4 supply pins
+set sram_m5_width  2.0
+set sram_m5_pitch  40.0
+set sram_m5_offset 12.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# At 0.60 the channel ends beside the centre gap packed so tight that the
+# router gave up on some netlists; 0.55 routed them.
+set place_density  0.55
+set place_seed     1
+set port_buffer    sg13g2_buf_4
+set slew_margin    10
+set cap_margin     10
+
+# Reset synchronizer flops and how far from their pins they may stand
+set sync_cells     {*_reset.stage*}
+set sync_reach     40.0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set cts_buffers      {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer  sg13g2_buf_16
+set cts_cluster      8
+set cts_diameter     60
+set cts_buf_distance 100
+set cts_max_skew     0.15
+
+# Small clock trees of the SRAMs: buffer cell, registers on each leaf, and
+# the depth in cells within which a register counts as an SRAM input's
+set sram_clock_buffer  sg13g2_buf_8
+set sram_capture_group 8
+set sram_input_levels  3
+
+# Hold into the SRAMs needs 0.1 ns of margin.
+set setup_margin   0.0
+set hold_margin    0.1
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Clock nets between buffers keep to Metal4 and Metal5, whose lower
+# resistance holds the long trunks of this die near the tree's estimate.
+set signal_layers  Metal2-Metal5
+set clock_layers   Metal4-Metal5
+set layer_adjust   {Metal2 0.3 Metal3 0.15 Metal4 0.1 Metal5 0.05}
+set antenna_cell   sg13g2_antennanp
+set antenna_margin 30
+set antenna_rounds 2
+set antenna_net_um 150
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+
+set routed_rounds      3
+set routed_hold_margin 0.05
+
+# Fill cells only: decap cells break rule M1.b.
+set fill_cells     {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
