@@ -74,7 +74,6 @@ set beam_out [get_ports {beam_valid beam_last beam_bin[*] beam_exp[*] beam_data[
 # Resets, each taken by a two-stage synchronizer on clk
 set core_reset_in    [get_ports rst_n]
 set control_reset_in [get_ports axi_rst_n]
-set reset_in         [get_ports {rst_n axi_rst_n}]
 
 # Divided clock phase for the controller on the north
 set phase_out [get_ports ctl_phase]
@@ -105,15 +104,6 @@ set_input_delay  -max 2.8 {*}$core_reference $core_reset_in
 set_input_delay  -min 0.0 {*}$core_reference $core_reset_in
 set_input_delay  -max 5.0 {*}$core_reference $control_reset_in
 set_input_delay  -min 0.0 {*}$core_reference $control_reset_in
-
-# With test_mode at 0 a reset port reaches only the first stage of its
-# synchronizer, and the reset pins take the second stage's output. Synthesis
-# builds the test bypass as a glitch-free choice whose consensus term joins
-# the port and the second stage, and the timer follows the port through it
-# into the reset pins. That term never decides the output in this mode, so
-# these recovery and removal paths are false here. Shift mode times the
-# bypass itself.
-set_false_path -from $reset_in -to [all_registers -async_pins]
 
 # ctl_phase leaves the divider's phase register, and the controller captures
 # it like the detector captures the beams.

@@ -20,6 +20,46 @@ sdc  = ["constraints/onehunga_bf.func.sdc"]
 name = "shift"
 sdc  = ["constraints/onehunga_bf.shift.sdc"]
 
+# Port budgets beside the specification's
+# beam_ready and rst_n are launched like the element data (2.8 ns), and
+# elem_ready and ctl_phase are captured like the beams (3.1 ns).
+[[timing.port]]
+name     = "beam_ready"
+modes    = ["func"]
+input_ns = [0.0, 2.8]
+
+[[timing.port]]
+name     = "rst_n"
+modes    = ["func"]
+input_ns = [0.0, 2.8]
+
+[[timing.port]]
+name      = "elem_ready"
+modes     = ["func"]
+output_ns = [0.0, 3.1]
+
+[[timing.port]]
+name      = "ctl_phase"
+modes     = ["func"]
+output_ns = [0.0, 3.1]
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 2.8]
+output_ns = [0.0, 3.1]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+# Shift: half the 40 ns period on each side of every port
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 19.9]
+output_ns = [0.0, 19.9]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
 # Macros
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

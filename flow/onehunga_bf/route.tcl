@@ -108,10 +108,14 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
 }
 check_antennas -report_file $build/reports/route.antenna.rpt
 
-# The database is kept for a look at what is left, but a route that does
-# not close stops the flow here.
+# The flow goes on past a route that does not close, so that the later
+# stages and checks still run; the count stands in its own report, and the
+# layout checks fail on it unless it is listed as open.
 set violations [detailed_route_num_drvs]
 save_stage route
+set count [open $build/reports/route.violations w]
+puts $count "router_violations $violations"
+close $count
 if {$violations > 0} {
-  error "detailed route left $violations violations"
+  puts "WARNING: detailed route left $violations violations"
 }
