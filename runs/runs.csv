@@ -65,3 +65,4 @@ onehunga_bf-r6,onehunga_bf,2026-12-21,5419c59,route,,,,,0,,,router clean; 0 ante
 onehunga_bf-r6,onehunga_bf,2026-12-21,5419c59,final,-5.892,-101.06,0.044,,0,764597,40065,extracted after repair on extracted routes; all 73 misses from axi_rst_n; SRAM reads +0.049; GDS merged with the lanes
 onehunga_bf-r6,onehunga_bf,2026-12-21,5419c59,shift,-1.512,-5.54,0.050,,0,764597,40065,reset ports through the bypass to AXI ready outputs; shift constraints now hold the resets inactive
 onehunga_bf-p10,onehunga_bf,2026-12-21,5419c59,place,-6.214,-181.12,-0.727,9333,,652460,32800,netlist of r6; 214.72 um gap and 21 to 27-row channels for a 6.98 mm2 die; 2014 gcell edges short of free tracks against none for r6 (180 over the reserve)
+lane-r9,lane,2026-12-21,904790b,signoff,0.037,0.00,0.052,0,0,927391,33212,full sign-off PASS; recorded in runs/signoff.csv
