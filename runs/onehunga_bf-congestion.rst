@@ -92,11 +92,17 @@ no rail vias stand in the AXI tracks. The global route then closed with 25
 to 36 gcell edges over their free tracks, against 257 before, and with
 none in r6 (the route record).
 
-A die within the specification's 7.0 mm2 was tried last (p10, on the
+The netlist of r7 did not route at those rows: the router stopped with
+violations where the channels meet the centre gap, also at a placement
+density of 0.55. Every channel then got two to four more rows (27, 29,
+27, 31 and 27) and the density stayed at 0.55, and r9 and r10 routed
+clean (the route record).
+
+A die within the specification's 7.0 mm2 was tried before that (p10, on the
 netlist of r6): a gap of 214.72 um, which the lanes' span allows without
 moving them, and channels of 21 to 27 rows, 6.98 mm2 in all. Its trial
 route left 2,014 gcell edges short of free tracks on 6% of the die, where
-the floorplan of r6 (7.37 mm2) left none, so the larger die stays::
+the floorplan of r6 (7.37 mm2) left none, so the larger die stayed::
 
    p10: 9,333 tracks over the reserved capacity, 2,014 edges short
    r6:    180 tracks over the reserved capacity, all within free tracks

@@ -33,40 +33,40 @@ orientations (the script checks this and stops otherwise).
 2. Result against the plan
 ==========================
 
-The floorplan of the latest run (lane abstract of 879.36 x 1,058.40 um,
-14-bit lanes) is compared with the plan in the following table. Positions
-are in um from the die's south-west corner.
+The floorplan of run r10 (lane abstract of 879.36 x 1,054.62 um, 14-bit
+lanes) is compared with the plan in the following table. Positions are in
+um from the die's south-west corner.
 
 +-----------------------+--------------------------+-------------------------------+
 | Item                  | Plan                     | Layout                        |
 +=======================+==========================+===============================+
-| die                   | about 1,844 x 3,669      | 1,929.12 x 3,821.58           |
-|                       | (6.77 mm2)               | (7.37 mm2)                    |
+| die                   | about 1,844 x 3,669      | 1,929.12 x 3,866.94           |
+|                       | (6.77 mm2)               | (7.46 mm2)                    |
 +-----------------------+--------------------------+-------------------------------+
-| lane outline          | 879.36 x 1,024.38        | 879.36 x 1,058.40             |
+| lane outline          | 879.36 x 1,024.38        | 879.36 x 1,054.62             |
 +-----------------------+--------------------------+-------------------------------+
 | lane columns          | x 60 and 964.4           | x 102.72 and 1,007.04         |
 +-----------------------+--------------------------+-------------------------------+
 | plain channel         | x 939.4 to 964.4         | x 982.08 to 1,007.04          |
 +-----------------------+--------------------------+-------------------------------+
-| band                  | y 1,034 to 2,634         | y 1,066.88 to 2,754.70        |
+| band                  | y 1,034 to 2,634         | y 1,063.10 to 2,803.84        |
 +-----------------------+--------------------------+-------------------------------+
-| channels 1 to 5       | 80 each                  | 86.94, 102.06, 94.50, 109.62, |
-|                       |                          | 86.94                         |
+| channels 1 to 5       | 80 each                  | 102.06, 109.62, 102.06,       |
+|                       |                          | 117.18, 102.06                |
 +-----------------------+--------------------------+-------------------------------+
 | centre gap            | x 844.5 to 1,044.5       | x 844.48 to 1,144.64          |
 +-----------------------+--------------------------+-------------------------------+
 | west strip            | x 0 to 60                | x 0 to 60 at the band,        |
 |                       |                          | 0 to 102.72 beside the lanes  |
 +-----------------------+--------------------------+-------------------------------+
-| north lanes           | from about y 2,644       | y 2,763.18 to 3,821.58        |
+| north lanes           | from about y 2,644       | y 2,812.32 to 3,866.94        |
 +-----------------------+--------------------------+-------------------------------+
 | lane orientations     | R0, MY, MX, R180         | the same                      |
 +-----------------------+--------------------------+-------------------------------+
-| west pins             | at channel 3             | y 1,867 to 1,962, Metal3 and  |
+| west pins             | at channel 3             | y 1,887 to 1,988, Metal3 and  |
 |                       |                          | Metal5                        |
 +-----------------------+--------------------------+-------------------------------+
-| east pins             | at channel 4             | y 1,516 to 1,625              |
+| east pins             | at channel 4             | y 1,535 to 1,643              |
 +-----------------------+--------------------------+-------------------------------+
 | AXI pins              | north, above the strip   | x 0 to 102.72, Metal2 and     |
 |                       |                          | Metal4                        |
@@ -77,17 +77,17 @@ are in um from the die's south-west corner.
 
 Each deviation and its reason:
 
-- The lane outline comes from the lane flow, 34 um taller than planned.
-- The centre gap is 300 um wide and the channels are taller and unequal,
-  because the planned band overflowed the global route (the congestion
-  record). The plane channels, which hold the crossbar and the drain, are
-  the tallest.
+- The lane outline comes from the lane flow, 30 um taller than planned.
+- The centre gap is 300 um wide and the channels are 27 to 31 rows, because
+  the planned band overflowed the global route and later netlists left the
+  router open at the channel ends (the congestion and route records). The
+  plane channels, which hold the crossbar and the drain, are the tallest.
 - So the lanes move 42.72 um east, the strip beside them widens to
   102.72 um, and a strip of 42.72 um stands east of the east lanes. Both
   carry no rows. The plain channel keeps 24.96 um.
-- The die is 7.37 mm2, above the 7.0 mm2 of the specification. Of the
-  0.61 mm2 above the plan, about 0.13 mm2 come from the taller lanes,
-  0.17 mm2 from the taller channels and 0.33 mm2 from the wider gap.
+- The die is 7.46 mm2, above the 7.0 mm2 of the specification. Of the
+  0.69 mm2 above the plan, about 0.12 mm2 come from the taller lanes,
+  0.27 mm2 from the taller channels and 0.33 mm2 from the wider gap.
 - Over the SRAMs the router also uses the gaps in their Metal4 between the
   supply stripes, which the SRAM's LEF leaves free; the plan counted
   Metal5 alone.

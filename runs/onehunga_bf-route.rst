@@ -1,11 +1,11 @@
-=====================================
-Top runs r1 to r6: first routed layouts
-=====================================
+======================================
+Top runs r1 to r11: first routed layouts
+======================================
 
 1. Runs
 =======
 
-The top was routed six times while its RTL and the lane abstract still
+The top was routed eleven times while its RTL and the lane abstract still
 changed. The band had channels of 25 rows and a centre gap of 300 um from
 r1 on (the congestion record). Each run and what changed before it are
 listed in the following table.
@@ -30,6 +30,20 @@ listed in the following table.
 | r6  | SRAM trees of eights; reset synchronizers      | netlist synthesized at |
 |     | beside their pins; control reset at 5.0 ns;    | 09:07, lanes as r2     |
 |     | repair on extracted routes                     |                        |
++-----+------------------------------------------------+------------------------+
+| r7  | none                                           | RTL of 09:36 with the  |
+|     |                                                | reset bypass as a mux  |
+|     |                                                | cell                   |
++-----+------------------------------------------------+------------------------+
+| r8  | placement density 0.55                         | as r7                  |
++-----+------------------------------------------------+------------------------+
+| r9  | channels of 27, 29, 27, 31 and 27 rows         | as r7                  |
++-----+------------------------------------------------+------------------------+
+| r10 | none                                           | RTL of 10:24 (b8fec70),|
+|     |                                                | lanes 879.36 x 1,054.62|
++-----+------------------------------------------------+------------------------+
+| r11 | SRAM clock pin on the root of its registers'   | as r10                 |
+|     | tree, one buffer less before them              |                        |
 +-----+------------------------------------------------+------------------------+
 
 2. Causes and fixes
@@ -71,6 +85,18 @@ SRAM clock record instead, and routed clean: 0 router violations after
 about 20 rounds (24,890 after the first), one antenna round, and 0
 antenna violations, in 2,010 s.
 
+From r7 on the RTL held the reset bypass in a mux cell, which cut the
+paths of section 4 and left only the AXI ready outputs and the control
+reset's synchronizer input failing. But r7's netlist did not route at the
+floorplan of r6: the router stopped after a start that left 24,553
+violations, most of them where the channels meet the centre gap. A lower
+placement density (r8) brought the first rounds down from 51,344 to
+12,624, but the route still stopped at 1,644, all at the east end of
+channel 5. With two to four more rows in every channel (r9, 7.46 mm2) the
+global route ended with every gcell edge within its free tracks, and the
+router closed in 573 s. r10 is the same floorplan on the RTL that
+pipelines the top's long paths.
+
 In r5 the control reset port got the AXI input budget of 5.0 ns that the
 specification's limits give every axi_* port, which left its synchronizer
 1.85 ns short, since the placer had drawn the first stage away from its
@@ -89,67 +115,66 @@ and its global route ended with all gcell edges within their free tracks::
 3. Results
 ==========
 
-The figures of r1, r5 and r6 are compared in the following table. Slacks
-are the worst over the slow and fast corners with 5% derates and the setup
-and hold uncertainty, on the flow's own extraction at the end.
+The figures of r1, r6 and r10 are compared in the following table.
+Slacks are the worst over the slow and fast corners with 5% derates and
+the setup and hold uncertainty, on the flow's own extraction at the end.
 
 +-----------------------------+------------+------------+------------+
-| Figure                      | r1         | r5         | r6         |
+| Figure                      | r1         | r6         | r10        |
 +=============================+============+============+============+
 | die (um)                    | 1,929.12 x | 1,929.12 x | 1,929.12 x |
-|                             | 4,267.62   | 3,821.58   | 3,821.58   |
+|                             | 4,267.62   | 3,821.58   | 3,866.94   |
 +-----------------------------+------------+------------+------------+
-| setup at global route (ns)  | -4.378     | -4.018     | -6.088     |
+| setup after placement (ns)  | -3.96      | -6.30      | +0.191     |
 +-----------------------------+------------+------------+------------+
-| hold at global route (ns)   | -0.120     | -0.061     | -0.064     |
+| setup at global route (ns)  | -4.378     | -6.088     | -0.226     |
 +-----------------------------+------------+------------+------------+
-| gcell edges over their free | 62         | 53         | 0          |
+| hold at global route (ns)   | -0.120     | -0.064     | -0.125     |
++-----------------------------+------------+------------+------------+
+| gcell edges over their free | 62         | 0          | 0          |
 | tracks                      |            |            |            |
 +-----------------------------+------------+------------+------------+
 | router violations           | 43         | 0          | 0          |
 +-----------------------------+------------+------------+------------+
 | antenna violations          | 177        | 0          | 0          |
 +-----------------------------+------------+------------+------------+
-| route stage (s)             | 934        | 2,010      | 355        |
+| route stage (s)             | 934        | 355        | 609        |
 +-----------------------------+------------+------------+------------+
-| final setup (ns)            | not run    | -5.963     | -5.892     |
+| final setup (ns)            | not run    | -5.892     | -0.189     |
 +-----------------------------+------------+------------+------------+
-| final setup without         | not run    | -0.998     | met        |
-| axi_rst_n (ns)              |            |            |            |
+| final hold (ns)             | not run    | +0.044     | +0.050     |
 +-----------------------------+------------+------------+------------+
-| final hold (ns)             | not run    | +0.019     | +0.044     |
+| shift setup and hold (ns)   | not run    | -1.512,    | +16.855,   |
+|                             |            | +0.050     | +0.050     |
 +-----------------------------+------------+------------+------------+
-| worst SRAM read path (ns)   | +0.37 at   | +0.045     | +0.049     |
+| worst SRAM read path (ns)   | +0.37 at   | +0.049     | +0.642     |
 |                             | the tree   |            |            |
 +-----------------------------+------------+------------+------------+
-| latest register clock (ns)  | 3.72, the  | 4.43       | 4.55       |
+| latest register clock (ns)  | 3.72, the  | 4.55       | 5.11       |
 |                             | builder's  |            |            |
 +-----------------------------+------------+------------+------------+
-| cells, final (no fill)      | 41,788 at  | 40,209     | 40,065     |
+| cells, final (no fill)      | 41,788 at  | 40,065     | 40,855     |
 |                             | global     |            |            |
 |                             | route      |            |            |
 +-----------------------------+------------+------------+------------+
-| cell area, final (um2)      | 783,523 at | 763,897    | 764,597    |
+| cell area, final (um2)      | 783,523 at | 764,597    | 783,173    |
 |                             | global     |            |            |
 |                             | route      |            |            |
 +-----------------------------+------------+------------+------------+
 
-The latest register clock of r5 and r6 is read with the lanes' inner tree
-and the late derate. The final setup of r5 and r6 was timed with the
-control reset at 5.0 ns. In r5, 121 ends missed; beside those from
-axi_rst_n, the worst were these::
+The latest register clock of r6 and r10 is read with the lanes' inner
+tree and the late derate. r6 and r10 were timed with the control reset
+at 5.0 ns. In r6 the 73 ends that missed all came from axi_rst_n, through
+the synthesized bypass of section 4. In r10 one end misses::
 
-   7   -0.998  u_beam_output.read_pointer_q -> u_beam_output.beam_data
-   6   -0.704  u_kernel_store.port_bank_q -> u_kernel_store.g_bank
-   2   -0.621  u_pass_sequencer.u_coefficients.axis_q -> ...multiplicand_q
-  15   -0.438  u_transpose_buffer.u_plane_a.command_column_q -> ...g_bank
+   1   -0.189  axi_rst_n -> u_ctl_reset.stage1_q
 
-In r6 only 73 ends miss, all from axi_rst_n: the three AXI ready outputs
-(-5.89 ns) and 70 control registers (-0.96 to -1.29 ns), which the port
-reaches through the test bypass of its synchronizer (section 4). In shift
-mode r6 met hold (+0.050 ns) and missed setup only on paths from the reset
-ports through the bypass to the AXI ready outputs (-1.51 ns); the shift
-constraints now hold both resets inactive, as the tester does.
+Hold repair put three buffers (0.52 ns) on that input, since the first
+stage is clocked 0.26 ns before the mean arrival that the port counts
+from, and the 5.0 ns budget leaves about 1 ns for the path. The latest
+register clock of r10, 5.11 ns, is on the SRAM input registers behind
+their own tree; r11 takes one buffer out of that tree (4.62 ns behind the
+tree against 4.71 ns in r10).
 
 The static IR drop of the top's own cells in r6 is 0.45% on VDD and
 0.75% on VSS at the slow corner, with the grid fed over its TopMetal2
@@ -160,20 +185,20 @@ stands for no real current path and needs the lane's own grid.
 4. Open items
 =============
 
-- The AXI outputs depend on the control reset without a register, and
-  the reset changes on clk edges, so they have half a control cycle less
-  their 5.6 ns budget (0.46 ns). That needs the RTL.
-- The test bypass of reset_sync is built by synthesis as a glitch-free
-  choice with a consensus term, through which the timer follows a reset
-  port to every register that the reset reaches. The constraints declare
-  the paths to reset pins false; those to data pins and outputs remain. A
-  mux cell instantiated in the wrapper would let the case analysis cut
-  them.
+- Up to r6 the AXI ready outputs depended on the control reset without a
+  register, which changes on clk edges, so they had 0.46 ns of their
+  budget; and synthesis built the test bypass of reset_sync as a
+  glitch-free choice whose consensus term carried a reset port to every
+  register the reset reaches. The RTL of r7 and r10 mends both (a mux cell
+  in the wrapper, ready outputs from ctl_clk registers), and the false path
+  that the constraints had for the bypass was dropped.
+- The control reset's synchronizer input misses by 0.189 ns in r10
+  (section 3).
+- The latest register clock of r10 is 5.11 ns against the limit of
+  5.1 ns; r11 is to show whether one buffer less is enough.
 - In r5 the buffer behind each SRAM drives 17 group buffers, above the
-  fanout limit of 8 (20 ends in the limits report); the tree of eights of
-  the SRAM clock record replaces it from r6 on.
-- The die is 7.37 mm2, above the 7.0 mm2 of the specification.
-- Not run: sign-off (beyond the early check, which fails only on port
-  entries that the sign-off configuration lacks), the GDS's DRC and LVS,
-  and the strict antenna deck. The GDS of r6 was merged with the lanes'
-  GDS (105 MB) but not checked.
+  fanout limit of 8; the tree of eights replaces it from r6 on.
+- The die is 7.46 mm2, above the 7.0 mm2 of the specification.
+- Not run: sign-off beyond the early check, the GDS's DRC and LVS, and the
+  strict antenna deck. The GDS of r6 was merged with the lanes' GDS
+  (105 MB) but not checked.

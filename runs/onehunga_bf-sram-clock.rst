@@ -1,5 +1,5 @@
 ======================================
-Top runs c1 to c4: clocks of the SRAMs
+Top runs c1 to c6: clocks of the SRAMs
 ======================================
 
 1. Cause
@@ -40,6 +40,14 @@ following table. Slacks are the worst SRAM read path at the slow corner.
 | c4  | each SRAM and its capture and input  | +0.37      | +0.12                 |
 |     | registers on a small tree of their   |            |                       |
 |     | own behind one buffer on its leaf    |            |                       |
+|     | (r5 to r10)                          |            |                       |
++-----+--------------------------------------+------------+-----------------------+
+| c5  | as c4, the tree's root in the SRAM's | +0.37      | latest clock 5.07 ns  |
+|     | place on the leaf (r11)              |            | against 5.11          |
++-----+--------------------------------------+------------+-----------------------+
+| c6  | the capture registers alone on the   | +0.63      | see the route record  |
+|     | small tree, which joins the SRAM's   |            |                       |
+|     | leaf (r12)                           |            |                       |
 +-----+--------------------------------------+------------+-----------------------+
 
 The 64 capture registers of one SRAM hang from eight or more leaves, so c2
@@ -57,7 +65,9 @@ In c4 each SRAM's clock pin takes a buffer of its own on the leaf it was
 given, and the registers that capture its read word or drive its inputs
 (found by fan-out and fan-in within three cells, about 140 for each SRAM)
 move behind a tree of buffers of their own, eight registers or buffers to
-a buffer, in order along the macro. They are then clocked about 0.3 to
+a buffer, in order along the macro. Since r11 the root of that tree takes
+the SRAM's place on the leaf and drives the SRAM's clock pin itself, which
+takes one buffer off the registers' clock. They are then clocked about 0.3 to
 0.5 ns after the SRAM over a path shared up to the SRAM's pin, which gives
 the read path that margin and the SRAM's inputs their hold time (with the
 capture registers alone behind the SRAM, hold before repair missed by
@@ -67,6 +77,19 @@ eight on one buffer, up to 18 of them, above the fanout limit of 8; the
 tree of eights replaced it before r6. The clock trunks also
 keep to Metal4 and Metal5 since c4, which held the latest register clock
 at 4.44 ns through global route.
+
+But the small trees put about 140 registers of each SRAM, 40% of all, 0.4
+to 1.3 ns behind the rest once routed, and the port budgets count from the
+mean arrival over all registers. In the shift mode of r11 the beam output
+registers were clocked 1.17 ns before that mean, and their outputs missed
+hold by 0.40 ns; sign-off also holds port registers to 500 ps of the mean.
+So in c6 only the 64 capture registers of each SRAM move, the tree's root
+joins the SRAM's leaf where the leaf has a place left, and the input
+registers stay on the main tree, where hold repair pads their paths into
+the SRAM (3,309 cells at the tree stage against about 1,800 in c4). Behind
+the tree 1,184 capture registers are clocked 0.3 to 0.5 ns after the
+others, and the other registers, 93% of those within 0.2 ns of each other,
+stand where the tree builder put them.
 
 3. Not checked
 ==============

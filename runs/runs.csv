@@ -66,3 +66,13 @@ onehunga_bf-r6,onehunga_bf,2026-12-21,5419c59,final,-5.892,-101.06,0.044,,0,7645
 onehunga_bf-r6,onehunga_bf,2026-12-21,5419c59,shift,-1.512,-5.54,0.050,,0,764597,40065,reset ports through the bypass to AXI ready outputs; shift constraints now hold the resets inactive
 onehunga_bf-p10,onehunga_bf,2026-12-21,5419c59,place,-6.214,-181.12,-0.727,9333,,652460,32800,netlist of r6; 214.72 um gap and 21 to 27-row channels for a 6.98 mm2 die; 2014 gcell edges short of free tracks against none for r6 (180 over the reserve)
 lane-r9,lane,2026-12-21,904790b,signoff,0.037,0.00,0.052,0,0,927391,33212,full sign-off PASS; recorded in runs/signoff.csv
+onehunga_bf-r7,onehunga_bf,2026-12-21,5419c59,cts,-1.226,-3.66,0.021,,,723937,37046,RTL with the reset bypass as a mux cell; WNS from the control reset to the AXI ready outputs
+onehunga_bf-r7,onehunga_bf,2026-12-21,5419c59,global_route,-1.194,-10.66,-0.132,27,,758822,40073,27 gcell edges over their free tracks at the channel ends beside the gap
+onehunga_bf-r7,onehunga_bf,2026-12-21,5419c59,route,,,,,24553,,,router stopped after a start with 24553 violations; 200 antenna violations
+onehunga_bf-r8,onehunga_bf,2026-12-21,5419c59,route,-1.289,-8.85,-0.059,57,1644,768640,40618,placement density 0.55; first rounds 12624 against 51344; stopped at 1644 at the east end of channel 5
+onehunga_bf-r9,onehunga_bf,2026-12-21,5419c59,final,-1.076,-3.19,0.041,0,0,752546,39854,channels of 27/29/27/31/27 rows (7.46 mm2); routed clean in 573 s; only the AXI ready outputs miss
+onehunga_bf-r10,onehunga_bf,2026-12-21,b8fec70,place,0.000,0.00,-0.723,,,659796,32494,RTL that pipelines the top's long paths and registers the AXI readies; setup +0.191
+onehunga_bf-r10,onehunga_bf,2026-12-21,b8fec70,cts,0.000,0.00,-0.032,,,746462,37839,setup +0.013
+onehunga_bf-r10,onehunga_bf,2026-12-21,b8fec70,global_route,-0.226,-0.27,-0.125,0,,781464,40700,all gcell edges within their free tracks
+onehunga_bf-r10,onehunga_bf,2026-12-21,b8fec70,final,-0.189,-0.19,0.050,,0,783173,40855,routed clean in 609 s; one miss: axi_rst_n into its synchronizer; SRAM reads +0.642; latest clock 5.11 ns
+onehunga_bf-r10,onehunga_bf,2026-12-21,b8fec70,shift,0.000,0.00,0.050,,0,783173,40855,setup +16.855

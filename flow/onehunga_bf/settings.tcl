@@ -71,11 +71,11 @@ set band_gap       8.0
 # The channels of the two planes carry the crossbar and the drain, and get
 # the most rows.
 set face_pairs {
-  {*kernel_store*   {0 1 2 3} 23 {kernel_store control_regs}}
-  {*u_plane_a*      {0 1 2 3} 27 {transpose_buffer}}
-  {*element_store*  {0 1 2 3} 25 {element_store element_loader clock_divider reset_sync}}
-  {*u_plane_b*      {0 1 2 3} 29 {transpose_buffer beam_output}}
-  {*kernel_store*   {4 5 6 7} 23 {kernel_store pass_sequencer}}
+  {*kernel_store*   {0 1 2 3} 27 {kernel_store control_regs}}
+  {*u_plane_a*      {0 1 2 3} 29 {transpose_buffer}}
+  {*element_store*  {0 1 2 3} 27 {element_store element_loader clock_divider reset_sync}}
+  {*u_plane_b*      {0 1 2 3} 31 {transpose_buffer beam_output}}
+  {*kernel_store*   {4 5 6 7} 27 {kernel_store pass_sequencer}}
 }
 
 # Lanes: name, row, column, orientation. Every lane faces the band with its
