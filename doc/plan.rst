@@ -632,3 +632,142 @@ t + ``LANE_TABLE_POST_OFFSET`` + k of an inverse frame (n, k from 0 to 31).
 Coefficient bursts go first. The longest run of busy cycles is 64, where a
 forward pass starts right after the last post-weight read of an inverse
 pass, so a write waits a little over 64 cycles at most.
+
+7. Clocks, resets and modes
+===========================
+
+The design has one clock input and one divided clock, listed in the
+following table.
+
++---------+--------------------------------------------+----------+-----------------------------------------------+
+| Clock   | Source                                     | Period   | Domain                                        |
++=========+============================================+==========+===============================================+
+| clk     | port clk                                   | 6.25 ns  | lanes, memories, crossbar, sequencer, loader, |
+|         |                                            |          | beam output                                   |
++---------+--------------------------------------------+----------+-----------------------------------------------+
+| ctl_clk | clk through the clock_divider's clock gate,| 12.5 ns  | control_regs and the AXI4-Lite ports          |
+|         | open in every second cycle                 |          |                                               |
++---------+--------------------------------------------+----------+-----------------------------------------------+
+
+Every ctl_clk edge is a clk edge, so paths between the two domains are
+timed as synchronous paths, and ``ctl_phase`` gives the divided clock's
+phase at the boundary. The divider's phase register is reset only while
+both resets are asserted, so a control reset alone neither stops nor
+shifts the 80 MHz phase under a running AXI master.
+
+Both resets are asserted and released through two-stage synchronizers on
+clk, which never stops, so both edges are synchronous to every domain that
+keeps running. Each lane synchronizes its reset input once more, so that
+it stands alone as a hardened block. The effects of each reset alone are
+given in the interface description.
+
+The modes are ``func`` and ``shift``. In shift mode ``test_mode`` and
+``scan_en`` are 1, clk runs at 25 MHz (40 ns), every clock gate is open
+through its test enable, and the reset synchronizers are bypassed. Every
+flop is on a scan chain. Each lane has 4 chains and the top has 4 of its
+own, so the top has 20 chain pins each way. Every clock gate is
+``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper.
+
+8. Floorplan
+============
+
+The floorplan is built by the flow from the lane abstract and the SRAM's
+LEF, so that it follows the lane outline at every synthesis. The lane
+outline comes from 66% starting utilization of the synthesized lane with
+its scan flops, plus the sine-table SRAM with its halo, on a width that
+the top sets (879.36 um, half the die less the west strip and the plain
+channel) and a height in whole rows. The lane's signal pins lie on its
+bottom edge within 74 um of its bottom-right corner, one to a 0.48 um
+track, alternately on Metal2 and Metal4, so that they land on a top track
+in all four placements. The regions of the top in top run r10 are listed
+in the following table, with y from the south edge.
+
++------------------------------+-------------------------+---------------------------------------------+
+| Region                       | Place (um)              | Content                                     |
++==============================+=========================+=============================================+
+| die                          | 1,929.12 x 3,866.94     | 7.46 mm2                                    |
++------------------------------+-------------------------+---------------------------------------------+
+| lanes u_lane2 (MX), u_lane3  | y 0 to 1,054.62         | 879.36 x 1,054.62 each                      |
+| (R180)                       |                         |                                             |
++------------------------------+-------------------------+---------------------------------------------+
+| band                         | y 1,063.10 to 2,803.84  | 20 SRAMs in five face pairs                 |
++------------------------------+-------------------------+---------------------------------------------+
+| channel 1                    | y 2,581.74 to 2,683.80  | kernel K0 to K3, control_regs               |
++------------------------------+-------------------------+---------------------------------------------+
+| channel 2                    | y 2,230.20 to 2,339.82  | plane A and its crossbar slice              |
++------------------------------+-------------------------+---------------------------------------------+
+| channel 3                    | y 1,886.22 to 1,988.28  | element store, loader, clock divider,       |
+|                              |                         | reset synchronizers                         |
++------------------------------+-------------------------+---------------------------------------------+
+| channel 4                    | y 1,527.12 to 1,644.30  | plane B and its crossbar slice, beam output |
++------------------------------+-------------------------+---------------------------------------------+
+| channel 5                    | y 1,183.14 to 1,285.20  | kernel K4 to K7, pass_sequencer             |
++------------------------------+-------------------------+---------------------------------------------+
+| centre gap                   | x 844.48 to 1,144.64    | lane streams, kernel broadcast, cfg bus     |
++------------------------------+-------------------------+---------------------------------------------+
+| west strip                   | x 0 to 60               | AXI pins and their route to the band        |
++------------------------------+-------------------------+---------------------------------------------+
+| lanes u_lane0 (R0), u_lane1  | y 2,812.32 to 3,866.94  | as the south row                            |
+| (MY)                         |                         |                                             |
++------------------------------+-------------------------+---------------------------------------------+
+| plain channel between lanes  | x 982.08 to 1,007.04    | 24.96 um                                    |
++------------------------------+-------------------------+---------------------------------------------+
+
+The die is wider and taller than the plan's 1,844 x 3,669 um, and its
+area is over the specification's 7.0 mm2. The centre gap is 300 um, not
+200, so that it holds the pin fields of both inner lane corners and the
+streams between them, and the lanes move east to make room for it. The
+channels hold 27 to 31 rows (102 to 117 um) in place of 80 um, since
+narrower channels overflowed where they meet the centre gap (top run
+records). The element input, clock, resets and test pins are on the
+west edge, the beam output on the east edge, and AXI on the north edge
+above the west strip.
+
+9. Timing budgets
+=================
+
+The timing targets hold at the slow corner (1.08 V, 125 C) with 5% OCV
+derates, and hold also at the fast corner. Setup uncertainty is 190 ps and
+hold uncertainty 50 ps, so a clk path has 6.06 ns. The port budgets of the
+block follow from the neighbours' delays in the following table.
+
++------------------+--------+-------------+------------------------------------+
+| Interface        | Clock  | Delay       | Left inside the block              |
++==================+========+=============+====================================+
+| element input    | clk    | 2.8 ns in   | 3.26 ns pin to register            |
++------------------+--------+-------------+------------------------------------+
+| beam output      | clk    | 3.1 ns out  | 2.96 ns register to pin            |
++------------------+--------+-------------+------------------------------------+
+| AXI4-Lite inputs | ctl_clk| 5.0 ns in   | 7.31 ns pin to register            |
++------------------+--------+-------------+------------------------------------+
+| AXI4-Lite outputs| ctl_clk| 5.6 ns out  | 6.71 ns register to pin            |
++------------------+--------+-------------+------------------------------------+
+
+Every lane input is registered at its pin and every lane output comes from
+a register, so the lane's side of each boundary path is at most 1.0 ns of
+wire and buffering. The top's side gets the other 5.06 ns, which holds the
+margin shared by both sides, so the lane's constraints set 5.06 ns of
+outside delay on every signal port. The budget table of every lane port is
+written by the flow from the placed views and kept with the hand-off.
+
+A macro read takes 5.15 to 5.3 ns at the slow corner and up to 5.57 ns
+with the derate. With about 0.3 ns of register setup only 0.2 ns is left,
+which is why every read word is captured at the macro's pin edge and the
+capture registers are clocked no earlier than the macro.
+
+Clock insertion is at most 5.1 ns to any flop or macro, and the skew at
+most 0.6 ns across both levels. The lane's tree takes 2.2 ns at the slow
+corner and 0.9 ns at the fast one (lane run r9), and the top's tree is
+balanced against that latency from the lane's timing views.
+
+The static IR drop of 3% per rail is shared as 1.5% at the top and 1.5% in
+the lane, since the drops of the two levels add.
+
+10. Levels and names
+====================
+
+The levels are ``lane`` (module ``lane``, instances ``u_lane0`` to
+``u_lane3``) and ``onehunga_bf`` (the top). Each has a sign-off
+configuration that includes the specification's limits for that level.
+The modes are ``func`` and ``shift``, and the clocks ``clk`` and
+``ctl_clk``.
