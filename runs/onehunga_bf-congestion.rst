@@ -1,6 +1,6 @@
-=============================================
+===============================================
 Top runs p1 to p9: congestion of the first band
-=============================================
+===============================================
 
 1. Runs
 =======

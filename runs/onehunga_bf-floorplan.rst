@@ -1,6 +1,6 @@
-=====================================
+======================================
 Top floorplan: derivation against plan
-=====================================
+======================================
 
 1. Derivation
 =============

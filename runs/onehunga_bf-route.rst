@@ -1,6 +1,6 @@
-======================================
+========================================
 Top runs r1 to r11: first routed layouts
-======================================
+========================================
 
 1. Runs
 =======
