@@ -1,11 +1,11 @@
 ========================================
-Top runs r1 to r11: first routed layouts
+Top runs r1 to r12: first routed layouts
 ========================================
 
 1. Runs
 =======
 
-The top was routed eleven times while its RTL and the lane abstract still
+The top was routed twelve times while its RTL and the lane abstract still
 changed. The band had channels of 25 rows and a centre gap of 300 um from
 r1 on (the congestion record). Each run and what changed before it are
 listed in the following table.
@@ -44,6 +44,9 @@ listed in the following table.
 +-----+------------------------------------------------+------------------------+
 | r11 | SRAM clock pin on the root of its registers'   | as r10                 |
 |     | tree, one buffer less before them              |                        |
++-----+------------------------------------------------+------------------------+
+| r12 | only the capture registers on the SRAM's tree, | as r10                 |
+|     | which joins the SRAM's leaf                    |                        |
 +-----+------------------------------------------------+------------------------+
 
 2. Causes and fixes
@@ -115,72 +118,78 @@ and its global route ended with all gcell edges within their free tracks::
 3. Results
 ==========
 
-The figures of r1, r6 and r10 are compared in the following table.
+The figures of r1, r6, r10 and r12 are compared in the following table.
 Slacks are the worst over the slow and fast corners with 5% derates and
 the setup and hold uncertainty, on the flow's own extraction at the end.
 
-+-----------------------------+------------+------------+------------+
-| Figure                      | r1         | r6         | r10        |
-+=============================+============+============+============+
-| die (um)                    | 1,929.12 x | 1,929.12 x | 1,929.12 x |
-|                             | 4,267.62   | 3,821.58   | 3,866.94   |
-+-----------------------------+------------+------------+------------+
-| setup after placement (ns)  | -3.96      | -6.30      | +0.191     |
-+-----------------------------+------------+------------+------------+
-| setup at global route (ns)  | -4.378     | -6.088     | -0.226     |
-+-----------------------------+------------+------------+------------+
-| hold at global route (ns)   | -0.120     | -0.064     | -0.125     |
-+-----------------------------+------------+------------+------------+
-| gcell edges over their free | 62         | 0          | 0          |
-| tracks                      |            |            |            |
-+-----------------------------+------------+------------+------------+
-| router violations           | 43         | 0          | 0          |
-+-----------------------------+------------+------------+------------+
-| antenna violations          | 177        | 0          | 0          |
-+-----------------------------+------------+------------+------------+
-| route stage (s)             | 934        | 355        | 609        |
-+-----------------------------+------------+------------+------------+
-| final setup (ns)            | not run    | -5.892     | -0.189     |
-+-----------------------------+------------+------------+------------+
-| final hold (ns)             | not run    | +0.044     | +0.050     |
-+-----------------------------+------------+------------+------------+
-| shift setup and hold (ns)   | not run    | -1.512,    | +16.855,   |
-|                             |            | +0.050     | +0.050     |
-+-----------------------------+------------+------------+------------+
-| worst SRAM read path (ns)   | +0.37 at   | +0.049     | +0.642     |
-|                             | the tree   |            |            |
-+-----------------------------+------------+------------+------------+
-| latest register clock (ns)  | 3.72, the  | 4.55       | 5.11       |
-|                             | builder's  |            |            |
-+-----------------------------+------------+------------+------------+
-| cells, final (no fill)      | 41,788 at  | 40,065     | 40,855     |
-|                             | global     |            |            |
-|                             | route      |            |            |
-+-----------------------------+------------+------------+------------+
-| cell area, final (um2)      | 783,523 at | 764,597    | 783,173    |
-|                             | global     |            |            |
-|                             | route      |            |            |
-+-----------------------------+------------+------------+------------+
++-----------------------------+------------+------------+------------+------------+
+| Figure                      | r1         | r6         | r10        | r12        |
++=============================+============+============+============+============+
+| die (um)                    | 1,929.12 x | 1,929.12 x | 1,929.12 x | 1,929.12 x |
+|                             | 4,267.62   | 3,821.58   | 3,866.94   | 3,866.94   |
++-----------------------------+------------+------------+------------+------------+
+| setup after placement (ns)  | -3.96      | -6.30      | +0.191     | +0.191     |
++-----------------------------+------------+------------+------------+------------+
+| setup at global route (ns)  | -4.378     | -6.088     | -0.226     | -0.296     |
++-----------------------------+------------+------------+------------+------------+
+| hold at global route (ns)   | -0.120     | -0.064     | -0.125     | -0.234     |
++-----------------------------+------------+------------+------------+------------+
+| gcell edges over their free | 62         | 0          | 0          | 0          |
+| tracks                      |            |            |            |            |
++-----------------------------+------------+------------+------------+------------+
+| router violations           | 43         | 0          | 0          | 0          |
++-----------------------------+------------+------------+------------+------------+
+| antenna violations          | 177        | 0          | 0          | 0          |
++-----------------------------+------------+------------+------------+------------+
+| route stage (s)             | 934        | 355        | 609        | 398        |
++-----------------------------+------------+------------+------------+------------+
+| final setup (ns)            | not run    | -5.892     | -0.189     | +0.015     |
++-----------------------------+------------+------------+------------+------------+
+| final hold (ns)             | not run    | +0.044     | +0.050     | -0.038     |
++-----------------------------+------------+------------+------------+------------+
+| shift setup, hold (ns)      | not run    | -1.512,    | +16.855,   | +16.658,   |
+|                             |            | +0.050     | +0.050     | +0.043     |
++-----------------------------+------------+------------+------------+------------+
+| worst SRAM read path (ns)   | +0.37 at   | +0.049     | +0.642     | +0.617     |
+|                             | the tree   |            |            |            |
++-----------------------------+------------+------------+------------+------------+
+| latest register clock (ns)  | 3.72, the  | 4.55       | 5.11       | 4.66       |
+|                             | builder's  |            |            |            |
++-----------------------------+------------+------------+------------+------------+
+| cells, final (no fill)      | 41,788 at  | 40,065     | 40,855     | 42,315     |
+|                             | global     |            |            |            |
+|                             | route      |            |            |            |
++-----------------------------+------------+------------+------------+------------+
+| cell area, final (um2)      | 783,523 at | 764,597    | 783,173    | 802,059    |
+|                             | global     |            |            |            |
+|                             | route      |            |            |            |
++-----------------------------+------------+------------+------------+------------+
 
-The latest register clock of r6 and r10 is read with the lanes' inner
-tree and the late derate. r6 and r10 were timed with the control reset
-at 5.0 ns. In r6 the 73 ends that missed all came from axi_rst_n, through
-the synthesized bypass of section 4. In r10 one end misses::
+The latest register clock of r6 to r12 is read with the lanes' inner tree
+and the late derate. r6 to r12 were timed with the control reset at
+5.0 ns. In r6 the 73 ends that missed all came from axi_rst_n, through
+the synthesized bypass of section 4. In r10 one end missed::
 
    1   -0.189  axi_rst_n -> u_ctl_reset.stage1_q
 
-Hold repair put three buffers (0.52 ns) on that input, since the first
-stage is clocked 0.26 ns before the mean arrival that the port counts
-from, and the 5.0 ns budget leaves about 1 ns for the path. The latest
-register clock of r10, 5.11 ns, is on the SRAM input registers behind
-their own tree; r11 takes one buffer out of that tree (4.62 ns behind the
-tree against 4.71 ns in r10).
+Hold repair had put three buffers (0.52 ns) on that input, since the
+first stage is clocked 0.26 ns before the mean arrival that the port
+counts from, and the 5.0 ns budget leaves about 1 ns for the path. The
+latest register clock of r10, 5.11 ns, was on the SRAM registers behind
+their own tree. r11 took one buffer out of that tree (5.07 ns routed), but
+its shift mode missed hold on the beam and AXI read outputs by 0.43 ns,
+because the SRAM registers behind their trees pulled the mean arrival
+1.2 ns past the output registers (the SRAM clock record). r12 keeps only
+the capture registers behind the SRAMs' trees: setup meets in both modes,
+shift hold too, and one end misses hold at the fast corner by 0.038 ns,
+again the control reset's synchronizer input, whose setup has 0.069 ns.
 
-The static IR drop of the top's own cells in r6 is 0.45% on VDD and
-0.75% on VSS at the slow corner, with the grid fed over its TopMetal2
-straps and inputs at an activity of 0.1 (top cells 56 mW). The flow's tool puts each lane's 103 mW on the
-lane pin nearest the lane's centre, which shows 9.5% there; that figure
-stands for no real current path and needs the lane's own grid.
+The static IR drop of the top's own cells in r12 is 0.51% on VDD and
+0.33% on VSS at the slow corner, with the grid fed over its TopMetal2
+straps and inputs at an activity of 0.1 (top cells 43 mW). The flow's
+tool puts each lane's 97 mW (the lane run's own figure) on the lane pin
+nearest the lane's centre, which shows 8.9% there; that figure stands for
+no real current path and needs the lane's own grid.
 
 4. Open items
 =============
@@ -192,13 +201,15 @@ stands for no real current path and needs the lane's own grid.
   register the reset reaches. The RTL of r7 and r10 mends both (a mux cell
   in the wrapper, ready outputs from ctl_clk registers), and the false path
   that the constraints had for the bypass was dropped.
-- The control reset's synchronizer input misses by 0.189 ns in r10
-  (section 3).
-- The latest register clock of r10 is 5.11 ns against the limit of
-  5.1 ns; r11 is to show whether one buffer less is enough.
+- The control reset's synchronizer input is held between a 5.0 ns input
+  budget on clk and hold at the fast corner: -0.038 ns of hold in r12
+  with 0.069 ns of setup.
+- r11 and r12 are runs of the flow in a scratch folder on the netlist of
+  r10; the make targets in the shared build folder were run by CI and
+  others at the same time.
 - In r5 the buffer behind each SRAM drives 17 group buffers, above the
   fanout limit of 8; the tree of eights replaces it from r6 on.
 - The die is 7.46 mm2, above the 7.0 mm2 of the specification.
 - Not run: sign-off beyond the early check, the GDS's DRC and LVS, and the
-  strict antenna deck. The GDS of r6 was merged with the lanes' GDS
-  (105 MB) but not checked.
+  strict antenna deck. The GDS of r12 was merged with the lanes' GDS
+  (111 MB) but not checked.

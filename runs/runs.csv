@@ -76,3 +76,10 @@ onehunga_bf-r10,onehunga_bf,2026-12-21,b8fec70,cts,0.000,0.00,-0.032,,,746462,37
 onehunga_bf-r10,onehunga_bf,2026-12-21,b8fec70,global_route,-0.226,-0.27,-0.125,0,,781464,40700,all gcell edges within their free tracks
 onehunga_bf-r10,onehunga_bf,2026-12-21,b8fec70,final,-0.189,-0.19,0.050,,0,783173,40855,routed clean in 609 s; one miss: axi_rst_n into its synchronizer; SRAM reads +0.642; latest clock 5.11 ns
 onehunga_bf-r10,onehunga_bf,2026-12-21,b8fec70,shift,0.000,0.00,0.050,,0,783173,40855,setup +16.855
+onehunga_bf-r11,onehunga_bf,2026-12-21,b8fec70,final,-0.017,-0.02,0.000,0,0,781477,40766,SRAM clock pin on the root of its registers' tree; latest clock 5.07 ns; shift hold -0.430 at the beam and AXI read outputs
+onehunga_bf-r12,onehunga_bf,2026-12-21,b8fec70,place,0.000,0.00,-0.723,,,659796,32494,setup +0.191
+onehunga_bf-r12,onehunga_bf,2026-12-21,b8fec70,cts,0.000,0.00,-0.043,,,766096,39151,only the capture registers behind the SRAM trees; setup +0.016
+onehunga_bf-r12,onehunga_bf,2026-12-21,b8fec70,global_route,-0.296,-1.91,-0.234,0,,801524,42276,all gcell edges within their free tracks
+onehunga_bf-r12,onehunga_bf,2026-12-21,b8fec70,route,,,,,0,,,router clean in 398 s; 0 antenna violations
+onehunga_bf-r12,onehunga_bf,2026-12-21,b8fec70,final,0.000,0.00,-0.038,,0,802059,42315,setup +0.015; hold miss on axi_rst_n into its synchronizer; SRAM reads +0.617; latest clock 4.66 ns; IR 0.51% (top cells)
+onehunga_bf-r12,onehunga_bf,2026-12-21,b8fec70,shift,0.000,0.00,0.043,,0,802059,42315,setup +16.658

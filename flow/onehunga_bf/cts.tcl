@@ -35,12 +35,15 @@ repair_clock_nets
 
 # The read path leaves about 0.2 ns, and the tree clocks an SRAM and its 64
 # capture registers from branches that part near the root, where the
-# derates take more than that. The registers that drive the SRAM's inputs
-# meet the same spread on hold. Each SRAM gets its own buffer on its leaf,
-# and its capture and input registers are moved under a small tree of their
-# own behind it, eight registers or buffers to a buffer, in order along the
-# macro. Those registers are then clocked a little later than the SRAM,
-# over a path that shares everything up to the SRAM's pin.
+# derates take more than that. So the capture registers of each SRAM leave
+# the tree for a small tree of their own, eight registers or buffers to a
+# buffer, in order along the macro, whose root joins the SRAM's leaf. The
+# registers are then clocked a little later than the SRAM, over a path that
+# shares everything up to the leaf. Where the leaf has no place left, the
+# root takes the SRAM's place on it and drives the SRAM's clock pin. Only
+# the capture registers move, since every register that comes later pulls
+# the mean clock arrival, from which the port budgets count, away from the
+# port registers.
 
 # A buffer at the middle of its sinks, driving them. Sinks and the result
 # are {pin x y}, in database units.
@@ -61,20 +64,21 @@ proc clock_buffer {name sinks} {
   return [list [$buffer findITerm A] $x $y]
 }
 
-# A tree of buffers from the net input to the sinks
-proc clock_fan {input sinks name} {
+# A tree of buffers from the net input to the sinks; the sinks in first
+# are driven by the root itself.
+proc clock_fan {input sinks name first} {
   set level 0
-  while {[llength $sinks] > $::sram_capture_group} {
+  while {[llength $sinks] + [llength $first] > $::sram_capture_group} {
     set sinks [lsort -integer -index 1 $sinks]
     set parents {}
-    for {set first 0} {$first < [llength $sinks]} {incr first $::sram_capture_group} {
-      set chunk [lrange $sinks $first [expr {$first + $::sram_capture_group - 1}]]
-      lappend parents [clock_buffer ${name}_${level}_$first $chunk]
+    for {set start 0} {$start < [llength $sinks]} {incr start $::sram_capture_group} {
+      set chunk [lrange $sinks $start [expr {$start + $::sram_capture_group - 1}]]
+      lappend parents [clock_buffer ${name}_${level}_$start $chunk]
     }
     set sinks $parents
     incr level
   }
-  [lindex [clock_buffer $name $sinks] 0] connect $input
+  [lindex [clock_buffer $name [concat $first $sinks]] 0] connect $input
 }
 
 set db [ord::get_db]
@@ -85,12 +89,8 @@ foreach cell [get_cells -hierarchical -filter "ref_name == $sram" *] {
   set leaf [$clock_pin getNet]
 
   set outputs [get_pins -of_objects $cell -filter "direction == output"]
-  set inputs [get_pins -of_objects $cell -filter "direction == input && name != A_CLK"]
-  set neighbours [concat \
-    [get_fanout -from $outputs -endpoints_only -only_cells] \
-    [get_fanin -to $inputs -startpoints_only -only_cells -levels $sram_input_levels]]
   set registers {}
-  foreach flop [lsort -unique $neighbours] {
+  foreach flop [get_fanout -from $outputs -endpoints_only -only_cells] {
     set inst [sta::sta_to_db_inst $flop]
     if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
     set pin [$inst findITerm CLK]
@@ -99,11 +99,13 @@ foreach cell [get_cells -hierarchical -filter "ref_name == $sram" *] {
     }
   }
 
-  # The SRAM's own buffer takes its place on the leaf, and the registers'
-  # tree hangs behind it.
-  set macro_buffer [clock_buffer sram_clock_$index [list [list $clock_pin {*}[lrange [$clock_pin getAvgXY] 1 2]]]]
-  [lindex $macro_buffer 0] connect $leaf
-  clock_fan [$clock_pin getNet] $registers sram_registers_$index
+  set loads [expr {[llength [$leaf getITerms]] - 1}]
+  if {$loads < $sram_capture_group} {
+    clock_fan $leaf $registers sram_clock_$index {}
+  } else {
+    set macro_sink [list $clock_pin {*}[lrange [$clock_pin getAvgXY] 1 2]]
+    clock_fan $leaf $registers sram_clock_$index [list $macro_sink]
+  }
   incr index
 }
 

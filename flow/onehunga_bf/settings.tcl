@@ -171,11 +171,10 @@ set cts_diameter     60
 set cts_buf_distance 100
 set cts_max_skew     0.15
 
-# Small clock trees of the SRAMs: buffer cell, registers on each leaf, and
-# the depth in cells within which a register counts as an SRAM input's
+# Small clock trees of the SRAMs' capture registers: buffer cell and
+# registers or buffers on each buffer
 set sram_clock_buffer  sg13g2_buf_8
 set sram_capture_group 8
-set sram_input_levels  3
 
 # Hold into the SRAMs needs 0.1 ns of margin.
 set setup_margin   0.0
