@@ -6,6 +6,7 @@
 # Variables: EQ_TOP, EQ_NETLIST, EQ_STAGES, EQ_DIR, EQ_SOURCES, EQ_LIBS,
 # EQ_MACRO_LIBS (compared at their pins),
 # EQ_REMOVE (output ports taken off both sides), EQ_CONSTANTS (name:value),
+# EQ_RESET (name:value, held for EQ_RESET_CYCLES ticks at the start),
 # EQ_CLOCKS, EQ_WALL, EQ_THREADS. The exit code is the checker's own, and
 # only 0 is a pass.
 
@@ -66,6 +67,10 @@ fi
   echo "golden_x: free"
   echo "coarse_cells: true"
   echo "clock: [$(printf "'%s', " $EQ_CLOCKS | sed 's/, $//')]"
+  if [ -n "${EQ_RESET:-}" ]; then
+    echo "reset: {$(printf "%s, " $EQ_RESET | sed 's/:/: /g; s/, $//')}"
+    echo "reset_cycles: ${EQ_RESET_CYCLES:-4}"
+  fi
   if [ -n "${EQ_CONSTANTS:-}" ]; then
     echo "constants: {$(printf "%s, " $EQ_CONSTANTS | sed 's/:/: /g; s/, $//')}"
   fi
