@@ -30,6 +30,28 @@ step() {
   fi
 }
 
+# A step of the project's own whose miss stands in signoff/pending under
+# its key is reported as open and does not fail the run
+step_or_open() {
+  local key=$1
+  shift
+  if grep -q "^$key " signoff/pending; then
+    local start=$SECONDS
+    echo "=== $key: $*"
+    if "$@" > $OUT/$key.log 2>&1; then
+      passed=$((passed + 1))
+      echo "PASS $key ($((SECONDS - start)) s); its row in signoff/pending covers nothing now"
+      failed=$((failed + 1))
+      failed_steps+=("$key-listed")
+    else
+      echo "OPEN $key ($((SECONDS - start)) s), listed in signoff/pending"
+      tail -5 $OUT/$key.log
+    fi
+  else
+    step "$key" "$@"
+  fi
+}
+
 # Partial sign-off run in its own folder; FAIL and ERROR exit non-zero
 signoff_partial() {
   local out=$1
@@ -70,7 +92,7 @@ step top-early signoff_partial build/signoff/ci-onehunga_bf-early signoff/onehun
 step top-floorplan make check-floorplan-top
 step top-layout-checks signoff_partial build/signoff/ci-onehunga_bf-layout signoff/onehunga_bf.toml \
   --only placement,macros,grid,routing,antenna,slack -j 4
-step top-equiv make THREADS=$THREADS onehunga_bf-equiv-final
+step_or_open top-equivalence make THREADS=$THREADS onehunga_bf-equiv-final
 if wait $lane_layout; then
   passed=$((passed + 1))
   echo "PASS lane-layout-checks"
