@@ -197,7 +197,8 @@ TOP_EQ_ENV  = EQ_TOP=onehunga_bf EQ_SOURCES="$(TOP_EQ_RTL)" EQ_LIBS="$(CELL_SLOW
   EQ_MACRO_LIBS="$(SRAM_KIT)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib $(realpath $(LANE)/final/lane_slow.lib)" \
   EQ_REMOVE=scan_out EQ_CONSTANTS="scan_en:0 test_mode:0" \
   EQ_RESET="rst_n:0 axi_rst_n:0" EQ_RESET_CYCLES=4 \
-  EQ_CLOCKS=clk EQ_WALL=$(TOP_EQUIV_WALL) EQ_THREADS=$(THREADS)
+  EQ_CLOCKS=clk EQ_WALL=$(TOP_EQUIV_WALL) EQ_THREADS=$(THREADS) \
+  EQ_STAGES=build/onehunga_bf/synth/stages
 
 # The top's proof is bounded tighter than the lane's, to keep CI within its time
 TOP_EQUIV_WALL ?= 1800
