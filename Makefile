@@ -122,6 +122,14 @@ $(eval $(call lane_stage,final,finish,$(LANE)/route.odb))
 
 $(LANE)/final/lane.v $(LANE)/final/lane.lef $(LANE)/final/lane.spef: $(LANE)/final.odb
 
+# Parasitics of the finished lane from the open extractor that sign-off
+# uses, one file per corner, for the flat timing of both levels
+$(LANE)/final/parasitics/slow.spef: $(LANE)/final.odb flow/common/extract.tcl
+	@env EXTRACT_LEFS="$(TECH_LEF) $(CELL_LEF) $(SINE_LEF)" EXTRACT_DEF=$(LANE)/final.def \
+	  EXTRACT_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules EXTRACT_OUT=$(LANE)/final/parasitics \
+	  THREADS=$(THREADS) scripts/timed.sh extract $(LANE_LOGS) \
+	  openroad -no_init -no_splash -exit flow/common/extract.tcl
+
 # A timing round on the finished layout, run by hand when sign-off finds a
 # miss; ECO_SPEF may name sign-off's parasitics.
 $(eval $(call lane_stage,eco,eco,$(LANE)/final.odb))
@@ -158,7 +166,7 @@ $(LANE)/final/lane.png: $(LANE)/final.odb scripts/layout_image.tcl
 
 .PHONY: lane lane-synth lane-equiv lane-floorplan lane-pdn lane-place lane-cts \
   lane-route lane-finish lane-views lane-gds lane-image lane-equiv-final \
-  lane-eco lane-early lane-signoff lane-clean
+  lane-eco lane-parasitics lane-early lane-signoff lane-clean
 
 lane-synth:         $(LANE)/synth/lane.v
 lane-equiv:         $(LANE)/equiv.synth.pass
@@ -173,8 +181,9 @@ lane-gds:           $(LANE)/final/lane.gds
 lane-image:         $(LANE)/final/lane.png
 lane-equiv-final:   $(LANE)/equiv.final.pass
 lane-eco:           $(LANE)/eco.odb
+lane-parasitics:    $(LANE)/final/parasitics/slow.spef
 
-lane: lane-gds lane-views lane-image
+lane: lane-gds lane-views lane-image lane-parasitics
 
 lane-early: $(LANE)/place.odb
 	signoff run signoff/lane.toml --early $(LANE)/place.def

@@ -69,25 +69,48 @@ $(TOP)/synth/onehunga_bf.v: $(TOP)/synth.stamp
 # redone when the content of its inputs changes, the lane's views included.
 define top_stage
 $(TOP)/$(1).stamp: $(3) FORCE
-	@scripts/stamp.sh $$@ $(3) $(TOP_FLOW) $(4) flow/onehunga_bf/$(2).tcl \
-	  $(LANE_LEF) $(LANE_LIBS) -- "$(PNR_VERSION)" $(THREADS)
+	@scripts/stamp.sh $$@ $(3) $(TOP_FLOW) $(4) flow/onehunga_bf/$(2).tcl $(PNR_HOOK) \
+	  $(LANE_LEF) $(LANE_LIBS) -- "$(PNR_VERSION)" $(THREADS) $(5)
 
 $(TOP)/$(1).odb: $(TOP)/$(1).stamp
-	@scripts/timed.sh $(2) $(TOP_LOGS) env TOP_BUILD=$(TOP) LANE_VIEWS=$(LANE_VIEWS) \
-	  LANE_LEF=$(LANE_LEF) PNR_HOOK=$(PNR_HOOK) $(PNR_RUN) flow/onehunga_bf/$(2).tcl
+	@scripts/timed.sh $(1) $(TOP_LOGS) env TOP_BUILD=$(TOP) LANE_VIEWS=$(LANE_VIEWS) \
+	  LANE_LEF=$(LANE_LEF) PNR_HOOK=$(PNR_HOOK) $(5) $(PNR_RUN) flow/onehunga_bf/$(2).tcl
+endef
+
+# Parasitics of a routed stage's DEF, one file per corner, written by the
+# open extractor that sign-off uses
+TOP_EXTRACT_LEFS = $(TOP_TECH_LEF) $(TOP_CELL_LEF) $(TOP_SRAM_LEF) $(LANE_LEF)
+
+define top_extract
+$(2)/slow.spef: $(TOP)/$(1).odb flow/common/extract.tcl
+	@env EXTRACT_LEFS="$(TOP_EXTRACT_LEFS)" EXTRACT_DEF=$(TOP)/$(1).def \
+	  EXTRACT_RULES=$(TOP_PLATFORM)/IHP_rcx_patterns.rules EXTRACT_OUT=$(2) THREADS=$(THREADS) \
+	  scripts/timed.sh extract_$(1) $(TOP_LOGS) openroad -no_init -no_splash -exit flow/common/extract.tcl
 endef
 
 $(eval $(call top_stage,floorplan,floorplan,$(TOP)/synth/onehunga_bf.v,$(TOP_SCAN) flow/onehunga_bf/pdn.tcl))
 $(eval $(call top_stage,place,place,$(TOP)/floorplan.odb,$(TOP_SCAN)))
 $(eval $(call top_stage,cts,cts,$(TOP)/place.odb))
 $(eval $(call top_stage,route,route,$(TOP)/cts.odb))
-$(eval $(call top_stage,final,finish,$(TOP)/route.odb))
-$(eval $(call top_stage,eco,eco,$(TOP)/final.odb))
+$(eval $(call top_stage,fill,finish,$(TOP)/route.odb))
 
-$(TOP)/final/onehunga_bf.def $(TOP)/final/onehunga_bf.v $(TOP)/final/onehunga_bf.spef: $(TOP)/final.odb
+# Two rounds of repair on the extracted files, the second on the first's
+# own extraction; the second writes the hand-off views.
+$(eval $(call top_extract,fill,$(TOP)/parasitics/fill))
+$(eval $(call top_stage,eco1,eco,$(TOP)/fill.odb $(TOP)/parasitics/fill/slow.spef,,ECO_INPUT=fill ECO_OUTPUT=eco1 ECO_PARASITICS=$(TOP)/parasitics/fill))
+$(eval $(call top_extract,eco1,$(TOP)/parasitics/eco1))
+$(eval $(call top_stage,final,eco,$(TOP)/eco1.odb $(TOP)/parasitics/eco1/slow.spef,,ECO_INPUT=eco1 ECO_OUTPUT=final ECO_PARASITICS=$(TOP)/parasitics/eco1))
+$(eval $(call top_extract,final,$(TOP)/final/parasitics))
+
+$(TOP)/final/onehunga_bf.def $(TOP)/final/onehunga_bf.v: $(TOP)/final.odb
+
+# Reports, power and drop of the finished layout on its extraction
+$(TOP)/reports/final.metrics: $(TOP)/final/parasitics/slow.spef flow/onehunga_bf/report.tcl
+	@scripts/timed.sh report $(TOP_LOGS) env TOP_BUILD=$(TOP) LANE_VIEWS=$(LANE_VIEWS) \
+	  LANE_LEF=$(LANE_LEF) LANE_REPORTS=$(LANE)/reports PNR_HOOK=$(PNR_HOOK) $(PNR_RUN) flow/onehunga_bf/report.tcl
 
 # Shift mode, timed on the finished layout in a session of its own
-$(TOP)/reports/shift.metrics: $(TOP)/final.odb flow/onehunga_bf/shift.tcl
+$(TOP)/reports/shift.metrics: $(TOP)/final/parasitics/slow.spef flow/onehunga_bf/shift.tcl
 	@scripts/timed.sh shift $(TOP_LOGS) env TOP_BUILD=$(TOP) LANE_VIEWS=$(LANE_VIEWS) \
 	  LANE_LEF=$(LANE_LEF) PNR_HOOK=$(PNR_HOOK) $(PNR_RUN) flow/onehunga_bf/shift.tcl
 
@@ -114,20 +137,21 @@ $(TOP)/final/onehunga_bf.png: $(TOP)/final.odb scripts/layout_image.tcl
 
 .PHONY: onehunga_bf onehunga_bf-synth onehunga_bf-floorplan onehunga_bf-place \
   onehunga_bf-cts onehunga_bf-route onehunga_bf-finish onehunga_bf-gds \
-  onehunga_bf-image onehunga_bf-eco onehunga_bf-shift onehunga_bf-early onehunga_bf-signoff onehunga_bf-clean
+  onehunga_bf-image onehunga_bf-eco onehunga_bf-report onehunga_bf-shift onehunga_bf-early onehunga_bf-signoff onehunga_bf-clean
 
 onehunga_bf-synth:     $(TOP)/synth/onehunga_bf.v
 onehunga_bf-floorplan: $(TOP)/floorplan.odb
 onehunga_bf-place:     $(TOP)/place.odb
 onehunga_bf-cts:       $(TOP)/cts.odb
 onehunga_bf-route:     $(TOP)/route.odb
-onehunga_bf-finish:    $(TOP)/final.odb
+onehunga_bf-finish:    $(TOP)/fill.odb
 onehunga_bf-gds:       $(TOP)/final/onehunga_bf.gds
 onehunga_bf-image:     $(TOP)/final/onehunga_bf.png
-onehunga_bf-eco:       $(TOP)/eco.odb
+onehunga_bf-eco:       $(TOP)/final.odb
+onehunga_bf-report:    $(TOP)/reports/final.metrics
 onehunga_bf-shift:     $(TOP)/reports/shift.metrics
 
-onehunga_bf: onehunga_bf-gds onehunga_bf-image onehunga_bf-shift
+onehunga_bf: onehunga_bf-gds onehunga_bf-image onehunga_bf-report onehunga_bf-shift
 
 onehunga_bf-early: $(TOP)/place.odb
 	signoff run signoff/onehunga_bf.toml --early $(TOP)/place.def

@@ -24,8 +24,11 @@ checks: check-flat check-budgets check-scan check-x check-flow-gate
 # Flat timing and lane port budgets
 # ----------------------------------------------------------------------------
 
-FLAT_FILES = $(TOP_FINAL)/onehunga_bf.v $(TOP_FINAL)/onehunga_bf.spef \
-  $(LANE_FINAL)/lane.v $(LANE_FINAL)/lane.spef scripts/flat_timing.tcl
+# Both levels' parasitics come from the open extractor that sign-off uses,
+# one file for the slow corner and one for the fast.
+FLAT_SPEFS = $(TOP_FINAL)/parasitics/slow.spef $(TOP_FINAL)/parasitics/fast.spef \
+  $(LANE_FINAL)/parasitics/slow.spef $(LANE_FINAL)/parasitics/fast.spef
+FLAT_FILES = $(TOP_FINAL)/onehunga_bf.v $(LANE_FINAL)/lane.v $(FLAT_SPEFS) scripts/flat_timing.tcl
 
 # One session a mode, run again only when an input is newer than the mode's
 # summary. The built files are no prerequisites, because their rules in the
@@ -43,6 +46,8 @@ for mode in func shift; do \
   [ $$fresh = 1 ] && continue; \
   rm -f $$summary; \
   env FLAT_MODE=$$mode FLAT_OUT=$(CHECKS)/flat TOP_FINAL=$(TOP_FINAL) LANE_FINAL=$(LANE_FINAL) \
+    FLAT_TOP_SPEF=$(word 1,$(FLAT_SPEFS)) FLAT_TOP_SPEF_FAST=$(word 2,$(FLAT_SPEFS)) \
+    FLAT_LANE_SPEF=$(word 3,$(FLAT_SPEFS)) FLAT_LANE_SPEF_FAST=$(word 4,$(FLAT_SPEFS)) \
     FLAT_INSERTION_LIMIT=$(FLAT_INSERTION_LIMIT) FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) \
     FLAT_QUIET_WARNINGS="$(PNR_QUIET_WARNINGS)" timeout $(CHECK_TIMEOUT) $(PNR_RUN) scripts/flat_timing.tcl > $(CHECKS)/flat/$$mode.log 2>&1; \
   [ -s $$summary ] || echo "FLAT FAIL ($$mode): the session ended early, see $(CHECKS)/flat/$$mode.log" > $$summary; \

@@ -7,7 +7,10 @@ set clock_tree_built 1
 set sdc_mode shift
 source flow/onehunga_bf/setup.tcl
 
-read_spef $build/final/$design.spef
+# The files of the open extractor that sign-off uses, one for each corner
+foreach corner $session_corners {
+  read_spef -corner $corner $build/final/parasitics/$corner.spef
+}
 
 foreach corner $session_corners {
   report_checks -path_delay max -corner $corner -group_path_count 10 -digits 3 \
