@@ -97,9 +97,9 @@ $(eval $(call top_stage,fill,finish,$(TOP)/route.odb))
 # Two rounds of repair on the extracted files, the second on the first's
 # own extraction; the second writes the hand-off views.
 $(eval $(call top_extract,fill,$(TOP)/parasitics/fill))
-$(eval $(call top_stage,eco1,eco,$(TOP)/fill.odb $(TOP)/parasitics/fill/slow.spef,,ECO_INPUT=fill ECO_OUTPUT=eco1 ECO_PARASITICS=$(TOP)/parasitics/fill))
+$(eval $(call top_stage,eco1,eco,$(TOP)/fill.odb $(TOP)/parasitics/fill/slow.spef,flow/common/ports.tcl,ECO_INPUT=fill ECO_OUTPUT=eco1 ECO_PARASITICS=$(TOP)/parasitics/fill))
 $(eval $(call top_extract,eco1,$(TOP)/parasitics/eco1))
-$(eval $(call top_stage,final,eco,$(TOP)/eco1.odb $(TOP)/parasitics/eco1/slow.spef,,ECO_INPUT=eco1 ECO_OUTPUT=final ECO_PARASITICS=$(TOP)/parasitics/eco1))
+$(eval $(call top_stage,final,eco,$(TOP)/eco1.odb $(TOP)/parasitics/eco1/slow.spef,flow/common/ports.tcl,ECO_INPUT=eco1 ECO_OUTPUT=final ECO_PARASITICS=$(TOP)/parasitics/eco1))
 $(eval $(call top_extract,final,$(TOP)/final/parasitics))
 
 $(TOP)/final/onehunga_bf.def $(TOP)/final/onehunga_bf.v: $(TOP)/final.odb

@@ -187,7 +187,10 @@ foreach line [lrange [split $annotation \n] 1 end] {
   set name [string trim $line]
   if {[string match "Found*partially*" $name]} break
   if {$name eq ""} continue
-  set pin [get_pins $name]
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    set pin [get_ports -quiet $name]
+  }
   if {![llength $pin]} {
     give_up "unannotated driver $name is not in the design"
   }

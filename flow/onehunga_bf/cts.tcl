@@ -109,6 +109,26 @@ foreach cell [get_cells -hierarchical -filter "ref_name == $sram" *] {
   incr index
 }
 
+# Leaf buffers whose registers were all capture registers now drive nothing,
+# and their parents may follow.
+set idle 1
+set removed 0
+while {$idle} {
+  set idle 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+    set idle 1
+  }
+}
+puts "idle clock buffers removed: $removed"
+
 detailed_placement
 
 # ----------------------------------------------------------------------------

@@ -7,6 +7,7 @@ set stage_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "
 set clock_tree_built 1
 source flow/onehunga_bf/setup.tcl
 source flow/onehunga_bf/channels.tcl
+source flow/common/ports.tcl
 
 # ----------------------------------------------------------------------------
 # Parasitics of the routed input, one file per corner
@@ -15,7 +16,38 @@ source flow/onehunga_bf/channels.tcl
 foreach corner $session_corners {
   read_spef -corner $corner $::env(ECO_PARASITICS)/$corner.spef
 }
+read_sdc $sdc_file
 report_stage ${stage_output}_before
+
+# Views of the saved layout. The database and the DEF are written ahead of
+# any extraction, which drops the router's patches.
+proc save_views {} {
+  save_stage $::stage_output
+  set views $::build/$::stage_output
+  file mkdir $views
+  write_def     $views/$::design.def
+  write_verilog $views/$::design.v
+  write_verilog -include_pwr_gnd $views/$::design.pwr.v
+  write_sdc     $views/$::design.sdc
+}
+
+# A round whose input meets timing on its extracted wires, with a clean
+# route, hands that layout on unchanged, since every round of rerouting
+# moves other paths too.
+set input_count $build/reports/$stage_input.violations
+set clean_route 0
+if {[file exists $input_count]} {
+  set channel [open $input_count]
+  set clean_route [expr {[string trim [read $channel]] eq "router_violations 0"}]
+  close $channel
+}
+if {$clean_route && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+  puts "eco: $stage_input meets timing, saved as $stage_output unchanged"
+  file copy -force $input_count $build/reports/$stage_output.violations
+  file copy -force $build/reports/$stage_input.antenna.rpt $build/reports/$stage_output.antenna.rpt
+  save_views
+  exit
+}
 
 # ----------------------------------------------------------------------------
 # Pins of every net before the repair
@@ -40,14 +72,63 @@ remove_fillers
 set before [net_pins]
 
 # ----------------------------------------------------------------------------
+# Hold buffers behind the input ports
+# ----------------------------------------------------------------------------
+
+# Hold repair before the routes padded some port paths for a window that
+# the extracted wires have moved. Unlike the lane's, the top's hold buffers
+# stand ahead of the port buffer, which the walk steps over.
+proc port_hold_buffers {port} {
+  set buffers {}
+  set net [get_nets -of_objects $port]
+  while 1 {
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] != 1} break
+    set cell [get_cells -of_objects $loads]
+    set name [get_full_name $cell]
+    if {![regexp {^sg13g2_(buf|dlygate)} [get_property $cell ref_name]]} break
+    if {[string match hold* $name]} {
+      lappend buffers $name
+    } elseif {![string match input* $name]} {
+      break
+    }
+    set net [get_nets -of_objects [get_pins $name/X]]
+  }
+  return [lreverse $buffers]
+}
+
+# Buffers go, nearest the register first, while the path misses the setup
+# target and the hold slack left stays at least_hold or more.
+proc trim_port_hold {least_hold setup_target} {
+  set removed 0
+  foreach port [all_inputs -no_clocks] {
+    set ends [get_fanout -from $port -endpoints_only]
+    foreach buffer [port_hold_buffers $port] {
+      set setup [tcl::mathfunc::min {*}[lmap end $ends {get_property $end slack_max}]]
+      set hold  [tcl::mathfunc::min {*}[lmap end $ends {get_property $end slack_min}]]
+      if {$setup >= $setup_target} break
+      if {$hold - [buffer_min_delay $buffer] < $least_hold} break
+      remove_buffers [list $buffer]
+      incr removed
+    }
+  }
+  puts "trim_port_hold: $removed hold buffers removed"
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+
+# Scan flops may change size here, since the swap has placed them all. A
+# larger flop is the only repair where a register drives a long net.
+unset_dont_use [get_lib_cells [lmap cell $eco_scan_sizes {string cat */ $cell}]]
 
 routing_layers
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
+trim_port_hold $eco_hold_margin $eco_setup_margin
 detailed_placement
 global_route -end_incremental
 
@@ -86,12 +167,4 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-# The database and the DEF are written ahead of any extraction, which drops
-# the router's patches.
-save_stage $stage_output
-set views $build/$stage_output
-file mkdir $views
-write_def     $views/$design.def
-write_verilog $views/$design.v
-write_verilog -include_pwr_gnd $views/$design.pwr.v
-write_sdc     $views/$design.sdc
+save_views

@@ -15,6 +15,7 @@ source flow/onehunga_bf/channels.tcl
 foreach corner $session_corners {
   read_spef -corner $corner $build/final/parasitics/$corner.spef
 }
+read_sdc $sdc_file
 
 report_stage final 50
 report_sram_reads $build/reports/final.sram.rpt

@@ -204,6 +204,7 @@ set routed_hold_margin 0.05
 # Repair on the extracted files of the filled layout
 set eco_setup_margin   0.2
 set eco_hold_margin    0.02
+set eco_scan_sizes     {sg13g2_sdfrbpq_2 sg13g2_sdfrbp_2}
 
 # Fill cells only: decap cells break rule M1.b.
 set fill_cells     {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

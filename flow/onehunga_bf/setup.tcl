@@ -47,13 +47,17 @@ if {$stage_input eq "netlist"} {
   read_db $build/$stage_input.odb
 }
 
+# The ports' reference pins take their clock latency when the constraints
+# are read, so the wire RC is set first. Sessions that read parasitics read
+# the constraints again after them.
+source $platform/setRC.tcl
+set_dont_use $dont_use
+
 if {[info exists clock_tree_built] && $clock_tree_built} {
   set ::clock_tree_built 1
 }
-read_sdc [expr {[info exists sdc_mode] && $sdc_mode eq "shift" ? $sdc_shift : $sdc_func}]
-
-source $platform/setRC.tcl
-set_dont_use $dont_use
+set sdc_file [expr {[info exists sdc_mode] && $sdc_mode eq "shift" ? $sdc_shift : $sdc_func}]
+read_sdc $sdc_file
 
 # ----------------------------------------------------------------------------
 # Routing layers

@@ -11,6 +11,7 @@ source flow/onehunga_bf/setup.tcl
 foreach corner $session_corners {
   read_spef -corner $corner $build/final/parasitics/$corner.spef
 }
+read_sdc $sdc_file
 
 foreach corner $session_corners {
   report_checks -path_delay max -corner $corner -group_path_count 10 -digits 3 \
