@@ -103,7 +103,8 @@ module transpose_slice
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_hold
 
-    logic hold_clk;
+    logic           hold_clk;
+    logic [2*W-1:0] held_q;
 
     clock_gate u_hold_gate (
       .clk         (clk),
@@ -112,9 +113,13 @@ module transpose_slice
       .gated_clk   (hold_clk)
     );
 
+    // One register per gated clock, since an array written under several
+    // clocks is read as a memory by some tools
     always_ff @(posedge hold_clk) begin
-      hold_q[lane] <= lane_out_data[lane];
+      held_q <= lane_out_data[lane];
     end
+
+    assign hold_q[lane] = held_q;
 
   end
 
