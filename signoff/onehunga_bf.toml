@@ -80,6 +80,12 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by location after the first global placement"
 
+# Unused inputs
+[[allow]]
+what   = "unread_input"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "every register is a 32-bit word, so the two byte-address bits of the AXI4-Lite read and write addresses select nothing"
+
 # Resets
 [[crossing]]
 scheme = "reset"
@@ -87,11 +93,13 @@ from   = ["rst_n", "axi_rst_n"]
 modes  = ["func"]
 reason = "both resets enter through two-stage synchronizers on clk"
 
+# Scan data
 [[crossing]]
 scheme = "other"
-from   = ["rst_n", "axi_rst_n"]
-modes  = ["shift"]
-reason = "in shift mode test_mode bypasses the reset synchronizers and the tester holds both resets inactive"
+from   = ["scan_in"]
+to     = ["u_lane*.scan_in"]
+modes  = ["func"]
+reason = "the lanes' chains take scan data only with scan_en high in shift mode; in functional mode scan_en holds every scan flop on its functional input, and the SDC times scan_in for hold only"
 
 # Power
 [power]
