@@ -157,7 +157,7 @@ module beam_output
   // Skid buffer
   // ==========================================================================
 
-  beat_t                    entry [2**POINTER_WIDTH];
+  beat_t                    entry [DEPTH];
   logic [POINTER_WIDTH-1:0] write_pointer_q;
   logic [POINTER_WIDTH-1:0] read_pointer_q;
   logic [COUNT_WIDTH-1:0]   count_q;
@@ -192,11 +192,6 @@ module beam_output
 
     assign entry[index] = entry_q;
 
-  end
-
-  // Pointer values past the last entry read zeros, never an unknown
-  for (genvar index = DEPTH; index < 2**POINTER_WIDTH; index++) begin : g_unused
-    assign entry[index] = '0;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -7,8 +7,10 @@
 # EQ_MACRO_LIBS (compared at their pins),
 # EQ_REMOVE (output ports taken off both sides), EQ_CONSTANTS (name:value),
 # EQ_RESET (name:value, held for EQ_RESET_CYCLES ticks at the start),
-# EQ_CLOCKS, EQ_WALL, EQ_THREADS. The exit code is the checker's own, and
-# only 0 is a pass.
+# EQ_CLOCKS, EQ_WALL, EQ_THREADS, EQ_UNKNOWNS (exact: an unknown of the RTL
+# must be matched in every value, golden_x free; any: it may take any value,
+# golden_x dont_care). The exit code is the checker's own, and only 0 is a
+# pass.
 
 set -euo pipefail
 
@@ -16,6 +18,11 @@ set -euo pipefail
 EQ_CLOCKS=${EQ_CLOCKS:-clk}
 EQ_WALL=${EQ_WALL:-3600}
 EQ_THREADS=${EQ_THREADS:-4}
+case ${EQ_UNKNOWNS:-exact} in
+  exact) golden_x=free ;;
+  any)   golden_x=dont_care ;;
+  *)     echo "eqcheck_job.sh: EQ_UNKNOWNS is exact or any, not $EQ_UNKNOWNS" >&2; exit 2 ;;
+esac
 
 # The checker refuses paths through links and inputs beside the job, so the
 # job runs in the real folder and its inputs lie one folder below.
@@ -64,7 +71,7 @@ fi
   echo "verilog_design2_top: '$EQ_TOP'"
   echo "liberty_files: [$(printf "'%s', " $EQ_LIBS ${EQ_MACRO_LIBS:-} | sed 's/, $//')]"
   echo "mode: replace"
-  echo "golden_x: free"
+  echo "golden_x: $golden_x"
   echo "coarse_cells: true"
   echo "clock: [$(printf "'%s', " $EQ_CLOCKS | sed 's/, $//')]"
   if [ -n "${EQ_RESET:-}" ]; then
