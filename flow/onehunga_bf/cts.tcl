@@ -12,6 +12,29 @@ set block [ord::get_db_block]
 # Clock tree
 # ----------------------------------------------------------------------------
 
+# A clock gate placed by its enable logic can stand in another channel than
+# its registers, and its tree then crosses an SRAM row, whose blockage the
+# tree builder does not see: routed nets ran over ten times their span.
+# Each gate moves to the median of its registers before the tree is built.
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $clock_gate_cells} continue
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} continue
+  set middle [expr {[llength $xs] / 2}]
+  $inst setLocation [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
+  incr moved
+}
+puts "clock gates moved to their registers: $moved"
+detailed_placement
+
 # The lanes' timing views carry their own tree delay, so the builder hangs
 # each lane clock pin early by that much and balances the top's registers
 # against the lanes' registers. The fanout limit of 8 in the library binds

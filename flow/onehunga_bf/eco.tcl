@@ -77,24 +77,26 @@ set before [net_pins]
 
 # Hold repair before the routes padded some port paths for a window that
 # the extracted wires have moved. Unlike the lane's, the top's hold buffers
-# stand ahead of the port buffer, which the walk steps over.
-proc port_hold_buffers {port} {
+# can stand on either side of the port buffer, which the walk back from the
+# register steps over. A buffer that drives more than its path stays.
+proc port_hold_buffers {end} {
   set buffers {}
-  set net [get_nets -of_objects $port]
+  set pin $end
   while 1 {
-    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-    if {[llength $loads] != 1} break
-    set cell [get_cells -of_objects $loads]
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} break
+    set cell [get_cells -of_objects $driver]
     set name [get_full_name $cell]
     if {![regexp {^sg13g2_(buf|dlygate)} [get_property $cell ref_name]]} break
-    if {[string match hold* $name]} {
+    set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
+    if {[string match hold* $name] && [llength $loads] == 1} {
       lappend buffers $name
     } elseif {![string match input* $name]} {
       break
     }
-    set net [get_nets -of_objects [get_pins $name/X]]
+    set pin [get_pins $name/A]
   }
-  return [lreverse $buffers]
+  return $buffers
 }
 
 # Buffers go, nearest the register first, while the path misses the setup
@@ -102,14 +104,13 @@ proc port_hold_buffers {port} {
 proc trim_port_hold {least_hold setup_target} {
   set removed 0
   foreach port [all_inputs -no_clocks] {
-    set ends [get_fanout -from $port -endpoints_only]
-    foreach buffer [port_hold_buffers $port] {
-      set setup [tcl::mathfunc::min {*}[lmap end $ends {get_property $end slack_max}]]
-      set hold  [tcl::mathfunc::min {*}[lmap end $ends {get_property $end slack_min}]]
-      if {$setup >= $setup_target} break
-      if {$hold - [buffer_min_delay $buffer] < $least_hold} break
-      remove_buffers [list $buffer]
-      incr removed
+    foreach end [get_fanout -from $port -endpoints_only] {
+      foreach buffer [port_hold_buffers $end] {
+        if {[get_property $end slack_max] >= $setup_target} break
+        if {[get_property $end slack_min] - [buffer_min_delay $buffer] < $least_hold} break
+        remove_buffers [list $buffer]
+        incr removed
+      }
     }
   }
   puts "trim_port_hold: $removed hold buffers removed"

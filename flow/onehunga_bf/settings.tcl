@@ -170,6 +170,7 @@ set cts_cluster      8
 set cts_diameter     60
 set cts_buf_distance 100
 set cts_max_skew     0.15
+set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
 
 # Small clock trees of the SRAMs' capture registers: buffer cell and
 # registers or buffers on each buffer
