@@ -11,6 +11,11 @@ synth = "build/onehunga_bf/synth/onehunga_bf.v"
 def   = "build/onehunga_bf/final/onehunga_bf.def"
 gds   = "build/onehunga_bf/final/onehunga_bf.gds"
 
+# The kit's extra rules run on one core and took over an hour on this die;
+# they are left out as at a release.
+[decks]
+extra_rules = false
+
 # Modes
 [[mode]]
 name = "func"
