@@ -192,3 +192,52 @@ every other input low and covers functional mode only. The simulator's
 thread cap (``SIM_THREADS``) and the timer's warning code that the flat
 sessions let pass (``PNR_QUIET_WARNINGS``) stand in scripts/checks.mk until
 the tool make file defines them.
+
+6. Results on top run r22
+=========================
+
+From top run r13 on, the flat check reads each level's parasitics from
+OpenROAD's extraction with the kit's rules, one file for the slow corner
+and one for the fast corner (capacitance times 1.12 and 0.88), as sign-off
+does, so hold at the fast corner is now judged on minimum RC. The check
+also counts an unused input port as a driver of no load; before, it
+stopped on the AXI byte-address bits, which are ports and not pins. The
+checks ran on the lane of run lane-r10 and the top of run r22 (commit
+eb6d368). The results are given in the following table.
+
++------------------+--------+----------------------------------------------------------------+
+| Check            | Result | Figures                                                        |
++==================+========+================================================================+
+| flat, func       | fail   | setup +0.054 ns slow, +0.610 ns fast; hold -0.050 ns slow      |
+|                  |        | (axi_rst_n to u_ctl_reset.stage1_q), +0.045 ns fast            |
++------------------+--------+----------------------------------------------------------------+
+| flat, shift      | fail   | setup +16.078 ns slow, +18.535 ns fast; hold +0.145 ns slow,   |
+|                  |        | +0.055 ns fast; fails on the clock figures only                |
++------------------+--------+----------------------------------------------------------------+
+| clock, both      | fail   | insertion 5.209 ns slow (late), over 5.1 ns; skew 1.918 ns     |
+| levels           |        | slow, 1.055 ns fast over 0.6 ns                                |
++------------------+--------+----------------------------------------------------------------+
+| parasitics       | pass   | 0 unannotated drivers with loads; 104 drive no load            |
++------------------+--------+----------------------------------------------------------------+
+| budgets          | fail   | 244 faults; lane part of out_data up to 1.81 ns of its 1.0 ns  |
++------------------+--------+----------------------------------------------------------------+
+| scan, lane and   | pass   | 4 lane chains and 20 top chains, 96 bits through each after    |
+| top              |        | exactly its length                                             |
++------------------+--------+----------------------------------------------------------------+
+| reset, RTL and   | pass   | 12 control outputs known in each of 64 cycles after both       |
+| netlist          |        | resets                                                         |
++------------------+--------+----------------------------------------------------------------+
+| flow gate        | fail   | lane: four reports missing; top: sdc and wiring reports        |
+|                  |        | missing, supply item on the lanes' PSM-9101 warnings           |
++------------------+--------+----------------------------------------------------------------+
+
+The flat hold miss is a window of the control reset input, which carries
+5.0 ns of input delay from the mean clock arrival. Sign-off times the top
+with the lanes as Liberty views and counts that mean over the top's own
+registers (3.585 ns at the slow corner); the flat session counts it over
+both levels' registers (3.449 ns), so the input starts 0.14 ns earlier
+there and its hold is 0.050 ns short. The latest clocks belong to the 56
+capture registers of plane B's bank 3 and its SRAM, behind the SRAM's own
+tree. The drivers of no load are 96 unused SRAM outputs, the four AXI
+byte-address bits and four other cells; the 294 clock buffers that drove
+nothing in earlier runs are now removed at the clock tree stage.

@@ -83,3 +83,17 @@ onehunga_bf-r12,onehunga_bf,2026-12-21,b8fec70,global_route,-0.296,-1.91,-0.234,
 onehunga_bf-r12,onehunga_bf,2026-12-21,b8fec70,route,,,,,0,,,router clean in 398 s; 0 antenna violations
 onehunga_bf-r12,onehunga_bf,2026-12-21,b8fec70,final,0.000,0.00,-0.038,,0,802059,42315,setup +0.015; hold miss on axi_rst_n into its synchronizer; SRAM reads +0.617; latest clock 4.66 ns; IR 0.51% (top cells)
 onehunga_bf-r12,onehunga_bf,2026-12-21,b8fec70,shift,0.000,0.00,0.043,,0,802059,42315,setup +16.658
+lane-r10,lane,2026-12-21,5ca670f,signoff,0.037,0.00,0.052,0,0,625066,33212,lane rebuilt from nothing with the flow and RTL of lane-r9; full sign-off PASS (run lane-full1); figures the same as lane-r9
+onehunga_bf-r13,onehunga_bf,2026-12-21,5e99883,final,0.000,0.00,0.025,,0,803306,42670,two ECO rounds on OpenROAD's extraction; flow +0.067; sign-off setup -0.144 on axi_rst_n (reference pin read before the parasitics); recovery and hold met
+onehunga_bf-r14,onehunga_bf,2026-12-21,b553b99,final,-0.135,-0.14,0.058,,0,805617,42925,constraints read again after the parasitics; the port trim found no buffer behind the port buffer
+onehunga_bf-r15,onehunga_bf,2026-12-21,b553b99,final,-0.124,-0.19,0.035,,0,783658,41451,port trim past the port buffer; 294 idle clock buffers removed; a scan flop that may not resize drives a long net
+onehunga_bf-r16,onehunga_bf,2026-12-21,b553b99,final,-0.102,-0.10,0.027,,0,783890,41457,scan flops may resize in the ECO; round 1 met (+0.011) and round 2 undid it through hold padding
+onehunga_bf-r17,onehunga_bf,2026-12-21,b553b99,final,0.000,0.00,0.027,,0,783077,41370,a round whose input meets passes it on; setup +0.011; sign-off slack and electrical pass (+0.010 / +0.018); control clock latest 5.60 ns late
+onehunga_bf-r17,onehunga_bf,2026-12-21,b553b99,signoff,0.000,0.00,0.018,,,783077,41370,full sign-off run top-full1: fails structure (AXI byte-address bits), rtl (transpose hold array), crossings (scan_in into the lanes), clocks (control port registers 0.659 ns from the mean), lvs (no lane run); DRC stopped after 1.5 h of extra rules
+onehunga_bf-r18,onehunga_bf,2026-12-21,b553b99,final,0.000,0.00,0.016,,0,802899,42816,trial: clock gates at the median of their registers; control clock latest 4.94 ns; port registers within 0.27 ns of the mean
+onehunga_bf-r19,onehunga_bf,2026-12-21,b553b99,route,,,,2742,,,,trial: control registers held in channel 1; global route failed with 2742 nets across one SRAM row against 1176 tracks
+onehunga_bf-r20,onehunga_bf,2026-12-21,10b11fc,final,0.000,0.00,0.063,,0,780263,40995,trial on the RTL of 10b11fc; setup +0.000 on axi_rst_n behind a two-load port buffer
+onehunga_bf-r21,onehunga_bf,2026-12-21,10b11fc,final,-0.021,-0.02,0.046,,0,780286,40981,trial: port trim from the register back; beam ready paths miss after rerouting; a third round took them to -0.179
+onehunga_bf-r22,onehunga_bf,2026-12-21,69399f4,final,0.000,0.00,0.055,,0,808894,42855,RTL of bd58ab4; the first ECO round met (+0.047) and the others passed it on; control clock latest 3.89 ns
+onehunga_bf-r22,onehunga_bf,2026-12-21,eb6d368,signoff,0.000,0.00,0.055,,20,808894,42855,full sign-off run top-full2: 28 checks pass, setup +0.046; drc fails NW.b1 at the 20 SRAM channel edges; record needs --record; die area open
+onehunga_bf-r23,onehunga_bf,2026-12-21,69399f4,final,-0.665,-28.20,0.030,0,0,778577,41054,trial of a 1823.52 x 3836.70 um die (6.996 mm2): routes clean but the ECO rounds end at -0.303 then -0.665 after rerouting
