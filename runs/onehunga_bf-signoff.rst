@@ -24,8 +24,8 @@ the checks that did not pass.
 | top-full2   | top    | FAIL           | drc (NW.b1), record; goals open                |
 |             | r22    |                |                                                |
 +-------------+--------+----------------+------------------------------------------------+
-| top-full3   | top    | see section 3  | run with ``--record``                          |
-|             | r22    |                |                                                |
+| top-full3   | top    | OPEN           | drc (NW.b1) and goals (die area), both listed  |
+|             | r22    |                | in signoff/pending; 28 passed                  |
 +-------------+--------+----------------+------------------------------------------------+
 
 2. Findings and fixes
@@ -90,8 +90,13 @@ signoff/pending.
 3. Hand-off run
 ===============
 
-top-full3 is the run of record on the hand-off layout, with the open items
-of signoff/pending; it wrote the top's rows of runs/signoff.csv.
+top-full3 is the run of record on the hand-off layout (commit 7b5e484),
+with the open items of signoff/pending. It was run with ``--record``,
+which wrote the top's rows of runs/signoff.csv::
+
+   OPEN  goals        1 of 2 items passed, 0 s
+   SIGNOFF OPEN onehunga_bf (not signed off): 28 passed; open: drc, goals;
+     not applicable: frozen, rebuilt, faults, record
 
 4. Not run
 ==========

@@ -11,11 +11,11 @@ is built in IHP SG13G2 at 160 MHz, with an internal I/Q width of 14 bits.
 ![Top level as routed in run r22, lanes as abstracts](runs/onehunga_bf-layout.png)
 
 **The design is not signed off.** The lane partition passes every sign-off
-check (run lane-r10). The top level passes 28 of sign-off's checks, timing
-and clocks in both modes at every corner among them, but its DRC fails one
-N-well spacing rule at the 20 SRAM edges and its die is over the
-specification's area; these and the own checks' misses stand in
-`signoff/pending`.
+check (SIGNOFF PASS, run lane-r10). The top level passes 28 of sign-off's
+checks, timing and clocks in both modes at every corner among them, and
+stands at SIGNOFF OPEN (run top-full3): its DRC fails one N-well spacing
+rule at the 20 SRAM edges and its die is over the specification's area.
+These and the own checks' misses stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -23,8 +23,8 @@ Figures name the run that gave them; the runs are in `runs/runs.csv` and
 their records in `runs/`. Lane figures are from the full sign-off run
 lane-r10, on the lane RTL and flow of commit 904790b, which are unchanged
 at the commit below. Top figures are from the full sign-off run of top run
-r22 (commit eb6d368, recorded in `runs/signoff.csv`) and the project's own
-checks on the same layout.
+r22 (commit eb6d368; sign-off run top-full3 at commit 7b5e484, recorded in
+`runs/signoff.csv`) and the project's own checks on the same layout.
 
 | Target (slow corner, 1.08 V, 125 C, 5% OCV) | Specification | Lane | Top |
 | --- | --- | --- | --- |
