@@ -98,4 +98,4 @@ onehunga_bf-r22,onehunga_bf,2026-12-21,69399f4,final,0.000,0.00,0.055,,0,808894,
 onehunga_bf-r22,onehunga_bf,2026-12-21,eb6d368,signoff,0.000,0.00,0.055,,20,808894,42855,full sign-off run top-full2: 28 checks pass, setup +0.046; drc fails NW.b1 at the 20 SRAM channel edges; record needs --record; die area open
 onehunga_bf-r23,onehunga_bf,2026-12-21,69399f4,final,-0.665,-28.20,0.030,0,0,778577,41054,trial of a 1823.52 x 3836.70 um die (6.996 mm2): routes clean but the ECO rounds end at -0.303 then -0.665 after rerouting
 onehunga_bf-r22,onehunga_bf,2026-12-21,7b5e484,signoff,0.000,0.00,0.055,,20,808894,42855,full sign-off run top-full3 with --record: SIGNOFF OPEN; 28 passed; open drc (NW.b1 at the SRAM edges) and goals (die area)
-onehunga_bf-r24,onehunga_bf,2026-12-21,7b5e484,final,0.000,0.00,0.053,,0,817777,44040,trial: SRAMs 2.52 um off their channels (die 1929.12 x 3889.62 um); sign-off DRC passes; clocks fail port skew 1.49 ns on the beam output registers
+onehunga_bf-r24,onehunga_bf,2026-12-21,69399f4,final,0.000,0.00,0.053,,0,817777,44040,trial: SRAMs 2.52 um off their channels (die 1929.12 x 3889.62 um); sign-off DRC passes; clocks fail port skew 1.49 ns on the beam output registers
