@@ -241,3 +241,8 @@ capture registers of plane B's bank 3 and its SRAM, behind the SRAM's own
 tree. The drivers of no load are 96 unused SRAM outputs, the four AXI
 byte-address bits and four other cells; the 294 clock buffers that drove
 nothing in earlier runs are now removed at the clock tree stage.
+
+The flat check's new reading of port drivers was run once on a bad input:
+the top's slow-corner SPEF without the net of the used input port
+``axi_wdata[5]``. It reported ``unannotated   1 drivers, 0 in part (104
+more drive no load)`` and ``FLAT FAIL (func): 5 faults``.
