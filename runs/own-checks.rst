@@ -228,7 +228,8 @@ eb6d368). The results are given in the following table.
 | netlist          |        | resets                                                         |
 +------------------+--------+----------------------------------------------------------------+
 | flow gate        | fail   | lane: four reports missing; top: sdc and wiring reports        |
-|                  |        | missing, supply item on the lanes' PSM-9101 warnings           |
+|                  |        | missing, supply item on the IR report's warnings that the      |
+|                  |        | lanes' supply pins have metal no wire joins to a source        |
 +------------------+--------+----------------------------------------------------------------+
 
 The flat hold miss is a window of the control reset input, which carries
