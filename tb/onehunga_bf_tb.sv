@@ -287,13 +287,13 @@ module onehunga_bf_tb;
   end
 
   // For the cycle that ends at the next edge, seen mid-cycle. In test_mode
-  // the core reset synchronizers are bypassed and the pin acts directly.
+  // both reset synchronizers are bypassed and the pins act directly.
   function automatic bit core_in_reset();
     return test_mode ? !rst_n : !core_pin_history[1];
   endfunction
 
   function automatic bit control_in_reset();
-    return !control_pin_history[1];
+    return test_mode ? !axi_rst_n : !control_pin_history[1];
   endfunction
 
   function automatic bit core_reset_just_ended();
@@ -301,7 +301,8 @@ module onehunga_bf_tb;
   endfunction
 
   function automatic bit control_reset_just_ended();
-    return control_pin_history[1] && !control_pin_history[2];
+    return test_mode ? (axi_rst_n && !control_pin_history[0])
+                     : (control_pin_history[1] && !control_pin_history[2]);
   endfunction
 
   // ==========================================================================
@@ -1857,6 +1858,19 @@ module onehunga_bf_tb;
     end
     wait_cycles(4);
     axi_read_check(REG_BIN_STEP, 32'h0000_0777);
+
+    // Control reset in test_mode
+    // Through the bypass the pin clears the control registers at once.
+    wait_cycles(1);
+    test_mode = 1'b1;
+    wait_cycles(4);
+    axi_rst_n = 1'b0;
+    wait_cycles(4);
+    axi_rst_n = 1'b1;
+    wait_cycles(4);
+    test_mode = 1'b0;
+    wait_cycles(4);
+    axi_read_check(REG_BIN_STEP, 32'h0);
 
     // Both resets together hold the divider. The readies rise at m + 3,
     // so the first read is taken at m + 5.

@@ -65,8 +65,7 @@ r23); the N-well spacing at the SRAM edges (a larger SRAM clearance clears
 it, run r24, but that run's tree failed port skew); the flat hold of the
 control reset input, the clock skew and insertion across both levels, the
 lane port budgets, and the flow reports that the CI gate needs. The
-surviving mutants are listed in `tb/README.rst`, one of them, on the
-control reset's test bypass, with no test yet.
+surviving mutants are listed in `tb/README.rst`.
 
 RTL freeze: the RTL is frozen at commit bd58ab4. Its last changes came
 from sign-off's reports (the transpose hold registers, for the RTL check)
