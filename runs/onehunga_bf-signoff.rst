@@ -98,6 +98,13 @@ which wrote the top's rows of runs/signoff.csv::
    SIGNOFF OPEN onehunga_bf (not signed off): 28 passed; open: drc, goals;
      not applicable: frozen, rebuilt, faults, record
 
+After top-full3 the bench gained a control reset in ``test_mode``, which
+catches the mutant that held the raw control reset high on its test
+bypass. Sign-off's bench, coverage and mutation checks on that bench
+(run tb-test, commit e9825ff) pass, with 93% of mutants caught (85% of
+control mutants) against 90% in top-full3; the layout checks were not
+run again, since no design file changed.
+
 4. Not run
 ==========
 
