@@ -20,3 +20,29 @@ proc repair_on_routes {rounds hold_margin rules} {
   repair_routed_timing -rounds $rounds -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $rules]
 }
+
+# Open nets of a routed database for the flow gate: one line for each net
+# and kind of fault (open, dead-end, loop). Returns the count of faults
+# that check_wiring gives, and stops on a line that does not parse.
+proc report_open_nets {file} {
+  set names {Open open DeadEnd dead-end Loop loop}
+  with_output_to_variable text {set count [check_wiring -verbose]}
+  set faults {}
+  set listed 0
+  foreach line [split $text \n] {
+    if {[string trim $line] eq "" || [string match {\[INFO *} $line]} continue
+    if {![regexp {^(\w+) (\S+) \S+ \([-0-9.]+, [-0-9.]+\)$} $line -> kind net]} {
+      error "check_wiring printed '$line'"
+    }
+    incr listed
+    set kind [expr {[dict exists $names $kind] ? [dict get $names $kind] : [string tolower $kind]}]
+    dict set faults "$kind $net" 1
+  }
+  if {$listed != $count} {
+    error "check_wiring counted $count faults and listed $listed"
+  }
+  set out [open $file w]
+  puts -nonewline $out [join [lmap fault [dict keys $faults] {string cat $fault \n}] ""]
+  close $out
+  return $count
+}
