@@ -247,3 +247,205 @@ The flat check's new reading of port drivers was run once on a bad input:
 the top's slow-corner SPEF without the net of the used input port
 ``axi_wdata[5]``. It reported ``unannotated   1 drivers, 0 in part (104
 more drive no load)`` and ``FLAT FAIL (func): 5 faults``.
+
+7. Gate reports, lane supply vias and flat corners on run r22
+=============================================================
+
+The lane of run lane-r10 and the top of run r22 were checked again with
+``make CHECKS=build/h2 check-flow-gate check-supply-vias check-flat`` at
+4 threads. No layout was changed and no stage of the flow was run.
+
+7.1 Gate reports
+----------------
+
+``flow/common/gate_reports.tcl`` reads a level's final database, the
+slow-corner Liberty files and the functional SDC, and writes the four
+reports of section 4 that no stage writes: ``final.sdc.rpt``,
+``final.check_setup.rpt``, ``final.placement.rpt`` and
+``final.wiring.rpt``. The wiring report holds one line for each net and
+kind of fault that the router's open-net check finds. The rules in
+scripts/checks.mk keep a content stamp of the database, constraints,
+libraries, script and router version under ``$(CHECKS)/gate``, so the
+reports are written again only when one of these changes, and a session
+that fails leaves none of them. The gate reads ``final.wiring.rpt`` ahead
+of ``route.wiring.rpt``. It counts an open and a wire that ends beside its
+pin as faults, and lists loops and dead ends without counting them. The
+open-net check is a command of the router's own, so the script calls it
+through the router's hook in tools/.
+
+The gate's items before and after are given in the following table.
+
++---------------+----------------+-----------------------------+----------------+----------------+
+| Item          | Lane before    | Lane after                  | Top before     | Top after      |
++===============+================+=============================+================+================+
+| unconstrained | no report      | 0 endpoints                 | 0 endpoints    | 0 endpoints    |
++---------------+----------------+-----------------------------+----------------+----------------+
+| unmatched     | no report      | 0 warnings                  | no report      | 0 warnings     |
++---------------+----------------+-----------------------------+----------------+----------------+
+| macro         | no report      | 0 faults                    | 0 faults       | 0 faults       |
++---------------+----------------+-----------------------------+----------------+----------------+
+| unrouted      | no report      | 0 nets, 1 loop not counted  | no report      | 0 nets         |
+|               |                | (``_12276_`` on Metal1)     |                |                |
++---------------+----------------+-----------------------------+----------------+----------------+
+| supply        | pass           | pass                        | fail           | fail           |
++---------------+----------------+-----------------------------+----------------+----------------+
+
+The gate now ends with ``FLOW GATE FAIL: 1 failing``, on the top's supply
+item alone.
+
+7.2 Lane supply pins
+--------------------
+
+``scripts/supply_vias.tcl`` (``check-supply-vias``) reads the top's final
+DEF with the lane abstract and counts, for every supply pin shape of every
+lane, the vias of the top's grid that land on it from above. It fails when
+a TopMetal1 shape has none. Every lane gives the same counts, which are
+listed in the following table.
+
++-----+-------------------+------------------+------------------------------+
+| Pin | TopMetal1 shapes  | Vias on each     | Metal1 shapes, joined by the |
+|     |                   |                  | top                          |
++=====+===================+==================+==============================+
+| VDD | 19                | 14               | 278, none                    |
++-----+-------------------+------------------+------------------------------+
+| VSS | 20                | 14               | 278, none                    |
++-----+-------------------+------------------+------------------------------+
+
+All 156 TopMetal1 shapes are fed, by 2,184 vias in all. The 2,224 Metal1
+shapes (0.16 x 0.44 um) are not fed from the top. They are the ends of the
+lane's own Metal1 rails where these meet the lane outline on the east and
+west edges, and the abstract carries them as pin shapes. Inside the lane,
+each of these rails is joined to the TopMetal1 straps by 2 to 20 via
+stacks, and the top's rows stop at the 2.0 um halo around each lane. They
+are the metal that the IR report's warning names (0.0 % of each pin's
+area). Since not every pin shape is fed, the gate still takes the warning
+as a fault. It goes away when the lane abstract carries the TopMetal1
+straps alone or the lane's rails stop short of its outline, and both of
+these change the lane's hand-off views.
+
+7.3 Parasitics of the flat sessions
+-----------------------------------
+
+The make rule already gave each level's ``slow.spef`` to the slow corner
+and ``fast.spef`` to the fast one, in both modes. In a flat session the
+wire capacitance of the top net ``net22652`` is 0.00089 pF slow and
+0.00070 pF fast, and that of ``u_lane1/u_reset_sync.stage2_q`` 0.00285 and
+0.00224 pF, the ratio of the two files' units (1.12 and 0.88). Without
+the rule's variables, the script took one SPEF of each level for both
+corners: the router's own extraction of the lane, and a top file that the
+flow no longer writes. Its defaults now name the two files of each level,
+and a session fails when one is missing or one file is given for both
+corners.
+
+The script also read the SDC before the parasitics, so the port reference
+pins kept latencies from unannotated nets (Tools of the flow, section 4).
+It now reads the SDC after them. The flat figures before and after are
+given in the following table.
+
++-------------------------+-----------------+-----------------+
+| Figure (ns)             | Before          | After           |
++=========================+=================+=================+
+| func setup, slow / fast | +0.054 / +0.610 | +0.054 / +0.609 |
++-------------------------+-----------------+-----------------+
+| func hold, slow / fast  | -0.050 / +0.045 | -0.046 / +0.045 |
++-------------------------+-----------------+-----------------+
+| shift setup, slow / fast| +16.078/+18.535 | +16.078/+18.535 |
++-------------------------+-----------------+-----------------+
+| shift hold, slow / fast | +0.145 / +0.055 | +0.145 / +0.055 |
++-------------------------+-----------------+-----------------+
+| skew, slow / fast       | 1.918 / 1.055   | 1.918 / 1.055   |
++-------------------------+-----------------+-----------------+
+| insertion, slow         | 5.209           | 5.209           |
++-------------------------+-----------------+-----------------+
+
+7.4 Hold of the control reset input
+-----------------------------------
+
+The only hold miss is ``axi_rst_n`` into ``u_ctl_reset.stage1_q`` at the
+slow corner. The top's own timing and the flat timing differ only in the
+latency that the input delay starts from. The top's final report at the
+slow corner gives:
+
+::
+
+   3.406    3.406   clock network delay (propagated)
+   0.000    3.406 ^ input external delay
+            3.709   data arrival time
+            3.628   data required time
+            0.081   slack (MET)
+
+The flat session gives:
+
+::
+
+                     3.278    3.278   clock network delay (propagated)
+                     0.000    3.278 ^ input external delay
+                              3.582   data arrival time
+                              3.628   data required time
+                             -0.046   slack (VIOLATED)
+
+The capture side is the same in both (3.821 ns, 0.050 ns uncertainty and
+0.244 ns hold time). The input delay counts from the register nearest the
+mean clock arrival. The top counts its own registers (mean 3.585 ns,
+reference ``u_transpose_buffer.u_plane_a.g_bank[3].data_q[60]``), as
+sign-off does with the lanes as Liberty views. The flat session also
+counts the lanes' 22,220 registers (mean 3.450 ns, reference
+``u_lane1/u_fft.u_twiddle1.g_first.u_multiplier.product_qq_q[14]``).
+
+The path has a window of only 0.13 ns (top) to 0.14 ns (flat) between
+setup and hold, because its 5.0 ns input delay is taken on the 6.25 ns
+core clock. The top's repair placed it at +0.047 ns setup and +0.081 ns
+hold. The flat reference starts 0.128 ns earlier for hold and 0.141 ns
+earlier for setup, which gives +0.187 ns setup and -0.046 ns hold. The
+shift is as large as the window, so no delay on the path meets both
+timings. The two means differ because the top's
+registers are split in two groups. Its 4,062 earliest registers arrive
+with the lanes (the top's median is 3.393 ns, the lanes' means 3.400 to
+3.424 ns). Another 2,890, in the macro band (transpose buffer, beam
+output, kernel and element stores), arrive at 3.55 to 4.61 ns, and 57 at
+4.90 to 4.96 ns.
+
+The fix at the cause is a top clock tree that brings the band's registers
+to the main group. The top's mean then falls to that of the assembled
+design, and the top's own repair sets the path against the reference that
+the flat timing uses. The same work serves the skew target. Taking the
+control reset's input delay from the control clock's registers, which are
+all in the top (mean 3.400 ns), gives the same figures in both timings, but
+they are -0.092 ns hold and +0.239 ns setup, so that path would still need
+a hold repair.
+
+7.5 Failures on bad inputs
+--------------------------
+
+Each new or changed check was run once on a damaged copy of its input in
+``build/h2``. The runs are listed in the following table.
+
++----------------+-------------------------------------+----------------------------------------------------+
+| Check          | Bad input                           | Output                                             |
++================+=====================================+====================================================+
+| gate reports,  | lane final.odb with the wire of     | ``FAIL macro 2 faults, first: ... Site aligned     |
+| gate           | ``_00056_`` removed and one buffer  | check failed (1).``, ``FAIL unrouted 3 nets not    |
+|                | moved by half a site, made through  | joined (2 beside, 1 open), not counted: 1 loop``,  |
+|                | make with ``GATE_BUILD``            | ``FLOW GATE FAIL: 3 failing``                      |
++----------------+-------------------------------------+----------------------------------------------------+
+| gate           | lane SDC with a delay on            | ``FAIL unconstrained 1 endpoints``, ``FAIL         |
+|                | ``no_such_port`` and ``out_valid``  | unmatched 1 warnings, first: ... port              |
+|                | left out of the outputs             | 'no_such_port' not found.``,                       |
+|                |                                     | ``FLOW GATE FAIL: 4 failing``                      |
++----------------+-------------------------------------+----------------------------------------------------+
+| gate reports   | lane final.odb cut at 20 MB         | the database is refused, the four reports are      |
+|                |                                     | removed and the gate names them missing            |
++----------------+-------------------------------------+----------------------------------------------------+
+| supply vias    | top DEF without the 546 vias onto   | ``u_lane0 VDD VDD 19 0 0 0``, ``SUPPLY VIAS FAIL:  |
+|                | u_lane0's TopMetal1 pins            | 39 of 156 shapes on TopMetal1 have no via``        |
++----------------+-------------------------------------+----------------------------------------------------+
+| supply vias    | top DEF missing                     | ``SUPPLY VIAS FAIL: missing or empty input ...``   |
++----------------+-------------------------------------+----------------------------------------------------+
+| flat           | lane fast SPEF missing; lane slow   | ``FLAT FAIL (func): missing or empty input ...``;  |
+|                | SPEF given as the fast one          | ``FLAT FAIL (func): one SPEF of a level is given   |
+|                |                                     | for both corners``                                 |
++----------------+-------------------------------------+----------------------------------------------------+
+
+The gate reads the functional SDC only, so the shift SDC's names are left
+to sign-off's own constraint check. The budget table was not rebuilt on
+the new flat sessions.

@@ -16,9 +16,9 @@ FLAT_SKEW_LIMIT      := 0.6
 CHECK_TIMEOUT ?= 600
 
 .PHONY: checks check-flat check-budgets check-scan check-scan-lane check-scan-top \
-  check-x check-x-rtl check-x-netlist check-flow-gate
+  check-x check-x-rtl check-x-netlist check-flow-gate check-supply-vias
 
-checks: check-flat check-budgets check-scan check-x check-flow-gate
+checks: check-flat check-budgets check-scan check-x check-flow-gate check-supply-vias
 
 # ----------------------------------------------------------------------------
 # Flat timing and lane port budgets
@@ -113,5 +113,49 @@ check-x:
 # Flow reports
 # ----------------------------------------------------------------------------
 
-check-flow-gate:
-	@scripts/flow_gate.py lane onehunga_bf --build build --pending signoff/pending
+# The gate's reports that no stage writes are made from each level's
+# finished database, and made again when an input changes in content. A
+# session that fails leaves none of them, so the gate names them missing.
+GATE_BUILD   ?= build
+GATE_SCRIPT  := flow/common/gate_reports.tcl
+gate_reports  = $(foreach name,check_setup sdc placement wiring,$(GATE_BUILD)/$(1)/reports/final.$(name).rpt)
+
+GATE_LANE_LIBS = $(CELL_SLOW) $(SINE_SLOW)
+GATE_TOP_LIBS  = $(TOP_CELL_SLOW) $(TOP_SRAM_SLOW) $(LANE_FINAL)/lane_slow.lib
+
+# Level, its constraints, and the variable that lists its Liberty files
+define gate_level
+$(CHECKS)/gate/$(1).stamp: FORCE
+	@scripts/stamp.sh $$@ $(GATE_BUILD)/$(1)/final.odb $(2) $(GATE_SCRIPT) $(PNR_HOOK) $$($(3)) -- "$$(PNR_VERSION)"
+
+$(call gate_reports,$(1)) &: $(CHECKS)/gate/$(1).stamp
+	@env GATE_DB=$(GATE_BUILD)/$(1)/final.odb GATE_SDC=$(2) GATE_LIBS="$$($(3))" \
+	  GATE_REPORTS=$(GATE_BUILD)/$(1)/reports PNR_HOOK=$(PNR_HOOK) timeout $$(CHECK_TIMEOUT) $$(PNR_RUN) $(GATE_SCRIPT) \
+	  > $(CHECKS)/gate/$(1).log 2>&1 || { rm -f $(call gate_reports,$(1)); tail -n 3 $(CHECKS)/gate/$(1).log; exit 1; }
+endef
+
+$(eval $(call gate_level,lane,constraints/lane.func.sdc,GATE_LANE_LIBS))
+$(eval $(call gate_level,onehunga_bf,constraints/onehunga_bf.func.sdc,GATE_TOP_LIBS))
+
+check-flow-gate: $(call gate_reports,lane) $(call gate_reports,onehunga_bf)
+	@scripts/flow_gate.py lane onehunga_bf --build $(GATE_BUILD) --pending signoff/pending
+
+# ----------------------------------------------------------------------------
+# Lane supply pins
+# ----------------------------------------------------------------------------
+
+# The lanes' supply pins are TopMetal1 straps, which the top's grid joins
+# from TopMetal2, and each strap must carry at least one via. The lanes'
+# Metal1 rail ends at their outline are pin shapes too, fed inside the lane,
+# and are counted but not judged.
+SUPPLY_REPORT = $(CHECKS)/supply/onehunga_bf.supply_vias.rpt
+
+check-supply-vias:
+	@mkdir -p $(CHECKS)/supply && rm -f $(SUPPLY_REPORT)
+	@env SUPPLY_DEF=$(TOP_FINAL)/onehunga_bf.def SUPPLY_BLOCK=lane SUPPLY_LAYER=TopMetal1 \
+	  SUPPLY_LEFS="$(TOP_TECH_LEF) $(TOP_CELL_LEF) $(TOP_SRAM_LEF) $(LANE_FINAL)/lane.lef" \
+	  SUPPLY_REPORT=$(SUPPLY_REPORT) timeout $(CHECK_TIMEOUT) $(PNR_RUN) scripts/supply_vias.tcl \
+	  > $(CHECKS)/supply/onehunga_bf.log 2>&1; status=$$?; \
+	if [ -s $(SUPPLY_REPORT) ]; then cat $(SUPPLY_REPORT); \
+	else echo "SUPPLY VIAS FAIL: the session ended early, see $(CHECKS)/supply/onehunga_bf.log"; status=1; fi; \
+	exit $$status

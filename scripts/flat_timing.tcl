@@ -19,14 +19,15 @@ set top_final  [setting TOP_FINAL build/onehunga_bf/final]
 set lane_final [setting LANE_FINAL build/lane/final]
 
 set top_netlist  [setting FLAT_TOP_NETLIST $top_final/onehunga_bf.v]
-set top_spef     [setting FLAT_TOP_SPEF $top_final/onehunga_bf.spef]
 set lane_netlist [setting FLAT_LANE_NETLIST $lane_final/lane.v]
-set lane_spef    [setting FLAT_LANE_SPEF $lane_final/lane.spef]
 set sdc          [setting FLAT_SDC constraints/onehunga_bf.$mode.sdc]
 
-# A second SPEF of a level, extracted at minimum RC, serves the fast corner
-set top_spef_fast  [setting FLAT_TOP_SPEF_FAST none]
-set lane_spef_fast [setting FLAT_LANE_SPEF_FAST none]
+# Each level's parasitics at maximum RC for the slow corner and at minimum
+# RC for the fast one
+set top_spef       [setting FLAT_TOP_SPEF $top_final/parasitics/slow.spef]
+set top_spef_fast  [setting FLAT_TOP_SPEF_FAST $top_final/parasitics/fast.spef]
+set lane_spef      [setting FLAT_LANE_SPEF $lane_final/parasitics/slow.spef]
+set lane_spef_fast [setting FLAT_LANE_SPEF_FAST $lane_final/parasitics/fast.spef]
 
 set insertion_limit [setting FLAT_INSERTION_LIMIT]
 set skew_limit      [setting FLAT_SKEW_LIMIT]
@@ -100,11 +101,9 @@ foreach {corner cell_lib sram_suffix} $corners {
     dict lappend libraries $corner $sram_kit/lib/${sram}_$sram_suffix.lib
   }
 }
-set spefs [list $top_spef $lane_spef]
-foreach file [list $top_spef_fast $lane_spef_fast] {
-  if {$file ne "none"} {
-    lappend spefs $file
-  }
+set spefs [list $top_spef $top_spef_fast $lane_spef $lane_spef_fast]
+if {$top_spef eq $top_spef_fast || $lane_spef eq $lane_spef_fast} {
+  give_up "one SPEF of a level is given for both corners"
 }
 foreach file [concat $top_netlist $lane_netlist $spefs $sdc {*}[dict values $libraries]] {
   if {![file isfile $file] || [file size $file] == 0} {
@@ -114,9 +113,9 @@ foreach file [concat $top_netlist $lane_netlist $spefs $sdc {*}[dict values $lib
 
 note "flat timing, mode $mode"
 note "top   netlist $top_netlist"
-note "      SPEF    $top_spef"
+note "      SPEF    $top_spef (slow), $top_spef_fast (fast)"
 note "lane  netlist $lane_netlist"
-note "      SPEF    $lane_spef"
+note "      SPEF    $lane_spef (slow), $lane_spef_fast (fast)"
 note "constraints   $sdc"
 
 # ----------------------------------------------------------------------------
@@ -144,32 +143,24 @@ if {[llength $lanes] != 4} {
 }
 note "lanes         [join $lanes {, }]"
 
-set ::clock_tree_built 1
-read_clean "read_sdc $sdc" [list read_sdc $sdc]
-
 # ----------------------------------------------------------------------------
-# Parasitics
+# Parasitics and constraints
 # ----------------------------------------------------------------------------
 
-# The flow extracts each level once, with the platform's single rules file,
-# so one SPEF of a level serves both corners unless a fast one is given.
-foreach {level file fast} [list top $top_spef $top_spef_fast lane $lane_spef $lane_spef_fast] {
+foreach {level slow fast} [list top $top_spef $top_spef_fast lane $lane_spef $lane_spef_fast] {
   set paths [expr {$level eq "top" ? [list {}] : $lanes}]
   foreach path $paths {
     set where [expr {$path eq "" ? {} : [list -path $path]}]
-    if {$fast eq "none"} {
-      read_clean "read_spef $where $file" [list read_spef {*}$where $file]
-    } else {
-      read_clean "read_spef $where $file" [list read_spef {*}$where -corner slow $file]
-      read_clean "read_spef $where $fast" [list read_spef {*}$where -corner fast $fast]
-    }
-  }
-  if {$fast eq "none"} {
-    note "parasitics    $level: one SPEF, the same file at the slow and the fast corner"
-  } else {
-    note "parasitics    $level: $file at the slow corner, $fast at the fast corner"
+    read_clean "read_spef $where $slow" [list read_spef {*}$where -corner slow $slow]
+    read_clean "read_spef $where $fast" [list read_spef {*}$where -corner fast $fast]
   }
 }
+
+# The constraints are read after the parasitics, because the timer takes
+# the clock latency of each port's reference pin when they are read and
+# keeps it when parasitics come later.
+set ::clock_tree_built 1
+read_clean "read_sdc $sdc" [list read_sdc $sdc]
 
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set channel [open $out/$mode.annotation.rpt w]

@@ -21,7 +21,7 @@ ITEMS = [
     ("unmatched",     ["final.sdc.rpt", "route.sdc.rpt"],             "route"),
     ("macro",         ["final.placement.rpt", "route.placement.rpt"], "route"),
     ("supply",        ["final.ir.rpt", "route.power_grid.rpt"],       "route"),
-    ("unrouted",      ["route.wiring.rpt"],                           "route"),
+    ("unrouted",      ["final.wiring.rpt", "route.wiring.rpt"],       "route"),
     ("drc",           ["route.drc.rpt"],                              "route"),
 ]
 
@@ -145,14 +145,29 @@ def supply(path):
     return len(faults) + len(missing), f"{len(faults) + len(missing)} faults{first}"
 
 
+# Loops and dead ends alone leave every pin joined, so they are listed but
+# not counted. Every other kind (open, beside) is a fault.
+WIRING_NOTES = ("loop", "dead-end")
+
+
 def wiring(path):
-    opens = 0
+    kinds = {}
     for line in read_lines(path):
-        if re.match(r"open \S+$", line.strip()):
-            opens += 1
-        elif line.strip():
+        if not line.strip():
+            continue
+        match = re.match(r"([a-z-]+) \S+$", line.strip())
+        if not match:
             raise Unparsed(f"{path}: '{line}'")
-    return opens, f"{opens} open nets"
+        kinds[match.group(1)] = kinds.get(match.group(1), 0) + 1
+    faults = sum(count for kind, count in kinds.items() if kind not in WIRING_NOTES)
+    figure = f"{faults} nets not joined"
+    counted = [f"{count} {kind}" for kind, count in sorted(kinds.items()) if kind not in WIRING_NOTES]
+    if counted:
+        figure += f" ({', '.join(counted)})"
+    listed = [f"{count} {kind}" for kind, count in sorted(kinds.items()) if kind in WIRING_NOTES]
+    if listed:
+        figure += f", not counted: {', '.join(listed)}"
+    return faults, figure
 
 
 def drc(path):
