@@ -10,7 +10,8 @@ alone. Each finding below is a concrete case that fails on the plan as it
 stood, with the fix taken into the datasheet and the test or run that
 covers it. Bench runs are named by their ``+test`` argument. A second set
 of cases (DR-11 to DR-14) was found later by reading the plan against the
-requirements, and each was checked on the design as it stands.
+requirements, and each was checked on the design as it stands. DR-15
+was found in the top's equivalence check.
 
 2. Findings
 ===========
@@ -90,4 +91,11 @@ The findings are listed in the following table.
 |       | runs had no safe slot, since the table is     |          | cfg bus only in cycles in which no lane      | running bin); table collision assertion  |
 |       | read in 32 consecutive cycles of a frame.     |          | reads its table, by the lane's stated read   | in the lane.                             |
 |       |                                               |          | times.                                       |                                          |
++-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+| DR-15 | The beam skid buffer has nine entries behind  | low      | A testbench assertion holds ``beam_valid``   | Every bench run, though only a           |
+|       | a four-bit read pointer, and the top's        |          | known outside the core reset, and every beam | four-state run can fail on it.           |
+|       | equivalence proof takes the RTL's read at     |          | output known while it is high. A check bound | ``workload`` fails on a copy of the RTL  |
+|       | pointer values 9 to 15 as any value. A        |          | into ``beam_output`` holds both pointers at  | whose read pointer runs past 8, in the   |
+|       | pointer past 8 would send a wrong beat that   |          | 8 or below in RTL runs. The RTL is           | four-state simulator and with the bound  |
+|       | the proof does not see.                       |          | unchanged.                                   | check.                                   |
 +-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+

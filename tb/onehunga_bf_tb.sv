@@ -406,6 +406,29 @@ module onehunga_bf_tb;
   end
 
   // ==========================================================================
+  // Beam buffer reads
+  // ==========================================================================
+
+  // The beam skid buffer has nine entries behind a four-bit read pointer,
+  // and the RTL reads an unknown at pointer values 9 to 15. A four-state
+  // run shows such a read here as an unknown beat, and a two-state run only
+  // through the scoreboard. The check follows the reset in force, not the
+  // pin, so that it also covers the two cycles after the pin falls, in
+  // which the drain still runs.
+  always @(negedge clk) begin
+    if (checks_enabled && !finished && !core_in_reset()) begin
+      assert (!$isunknown(beam_valid))
+      else finish_fail("beam_valid is unknown outside the core reset");
+
+      if (beam_valid === 1'b1) begin
+        assert (!$isunknown({beam_last, beam_bin, beam_exp, beam_data}))
+        else finish_fail($sformatf("beam beat with unknown bits while beam_valid is high (last %b, bin %b, exp %b, data %h)",
+                                   beam_last, beam_bin, beam_exp, beam_data));
+      end
+    end
+  end
+
+  // ==========================================================================
   // Element ready while a buffer is free
   // ==========================================================================
 
@@ -1463,6 +1486,77 @@ module onehunga_bf_tb;
   endtask
 
   // ==========================================================================
+  // Run: control_release
+  // ==========================================================================
+
+  // Release the control reset with a read and a write raised for the first
+  // cycle after it ends. With late_phase low, m is a ctl_clk edge, the
+  // accesses are raised just after it and the readies rise at m + 2, so
+  // both are taken at m + 4. With late_phase high, m + 1 is a ctl_clk edge,
+  // the accesses are raised just after it and the readies rise at m + 3, so
+  // both are taken at m + 5.
+  task automatic release_control_with_access(input bit late_phase);
+    longint high_edge;
+    longint want_edge;
+
+    u_axi.ctl_edge();
+    if (late_phase) begin
+      wait_cycles(1);
+    end
+    ready_after_control_reset_seen = 1'b0;
+    drive_control_reset(1'b1, high_edge);
+    while (u_axi.current_edge < high_edge + (late_phase ? 1 : 0)) begin
+      u_axi.next_ctl_edge();
+    end
+    want_edge = high_edge + (late_phase ? 5 : 4);
+
+    fork
+      axi_read_check(REG_CTRL, 32'h0);
+      axi_write(REG_BIN_STEP, 32'h0000_0ABC);
+    join
+    if (u_axi.read_accept_edge != want_edge || u_axi.write_accept_edge != want_edge) begin
+      note_error($sformatf("accesses raised after edge %0d, the control reset released at %0d, were accepted at %0d and %0d, expected %0d",
+                           want_edge - 4, high_edge, u_axi.read_accept_edge, u_axi.write_accept_edge, want_edge));
+    end
+    if (!ready_after_control_reset_seen) begin
+      note_error("the first ctl_clk edge after the control reset was not checked");
+    end
+    $display("INFO: control reset released at edge %0d, read and write raised after edge %0d and accepted at %0d",
+             high_edge, want_edge - 4, u_axi.read_accept_edge);
+    axi_read_check(REG_BIN_STEP, 32'h0000_0ABC);
+  endtask
+
+  // Control reset alone while element beats wait at the port and a bin
+  // drains, then the case's registers again
+  task automatic control_reset_in_traffic(input int beams_before, input bit late_phase);
+    longint low_edge;
+
+    wait_beams(beams_before);
+    while (beam_valid !== 1'b1) begin
+      @(negedge clk);
+    end
+    if (u_source.idle()) begin
+      note_error("no element beat was waiting when the control reset started");
+    end
+    drive_control_reset(1'b0, low_edge);
+    $display("INFO: control reset sampled at edge %0d with %0d element beat(s) waiting and beam beat %0d of %0d due",
+             low_edge, u_source.pending(), beam_next, beam_expected);
+    wait_cycles(40);
+    release_control_with_access(late_phase);
+    program_registers();
+  endtask
+
+  task automatic run_control_release();
+    watchdog_cycles = 100000;
+    start_up();
+    load_case("sustained");
+    play();
+    control_reset_in_traffic(BEATS / 4, 1'b0);
+    control_reset_in_traffic(2 * BEATS + BEATS / 4, 1'b1);
+    check_case_end();
+  endtask
+
+  // ==========================================================================
   // Run: header_errors
   // ==========================================================================
 
@@ -1958,18 +2052,19 @@ module onehunga_bf_tb;
 
   task automatic run_test(input string name);
     case (name)
-      "workload":      run_workload();
-      "core_reset":    run_core_reset();
-      "control_reset": run_control_reset();
-      "header_errors": run_header_errors();
-      "backpressure":  run_backpressure();
-      "corners":       run_corners();
-      "bin_edges":     run_bin_edges();
-      "table_writes":  run_table_writes();
-      "late_last":     run_late_last();
-      "registers":     run_registers();
-      "random":        run_random();
-      default:         finish_fail($sformatf("unknown test %s", name));
+      "workload":        run_workload();
+      "core_reset":      run_core_reset();
+      "control_reset":   run_control_reset();
+      "control_release": run_control_release();
+      "header_errors":   run_header_errors();
+      "backpressure":    run_backpressure();
+      "corners":         run_corners();
+      "bin_edges":       run_bin_edges();
+      "table_writes":    run_table_writes();
+      "late_last":       run_late_last();
+      "registers":       run_registers();
+      "random":          run_random();
+      default:           finish_fail($sformatf("unknown test %s", name));
     endcase
   endtask
 
