@@ -8,6 +8,7 @@ LEVELS := lane
 
 include tools/tools.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 -include flow/onehunga_bf.mk
 
 SHELL := /bin/bash

@@ -11,64 +11,321 @@ takes the element stream from the channelizer on its west edge, sends the
 beam stream to the detection block on its east edge, and is controlled
 over AXI4-Lite from the north. The ports and their behaviour are given in
 the interface description, and the numbers that set the layout in the
-datasheet (sections 7 to 10).
+datasheet (sections 7 to 11).
 
-2. Hand-off views
-=================
+The figures below come from the layouts that sign-off judged: top run r22
+(sign-off run top-full3) and lane run lane-r10 (sign-off run lane-full1).
+The lane passes sign-off. The top stands at SIGNOFF OPEN, with 20 N-well
+spacing markers at the SRAM edges and a die over the specification's
+7.0 mm2. Both items, and the clock across both levels (section 5), stand
+open in the sign-off records and will change the figures of a later
+layout.
 
-Every view is rebuilt by make from the committed sources. The views and
-the targets that build them are listed in the following table.
+2. Outline and pins
+===================
 
-+----------------------+-------------------------------------------+--------------------------+
-| View                 | File                                      | Target                   |
-+======================+===========================================+==========================+
-| GDS, top             | build/onehunga_bf/final/onehunga_bf.gds   | ``make onehunga_bf``     |
-+----------------------+-------------------------------------------+--------------------------+
-| netlist, SPEF, SDC   | build/onehunga_bf/final/                  | ``make onehunga_bf``     |
-+----------------------+-------------------------------------------+--------------------------+
-| lane GDS and LEF     | build/lane/final/lane.gds, lane.lef       | ``make lane``            |
-+----------------------+-------------------------------------------+--------------------------+
-| lane Liberty, one    | build/lane/final/lane_slow.lib,           | ``make lane``            |
-| session per corner   | lane_typ.lib, lane_fast.lib               |                          |
-+----------------------+-------------------------------------------+--------------------------+
-| lane netlist, SPEF   | build/lane/final/lane.v, lane.spef        | ``make lane``            |
-+----------------------+-------------------------------------------+--------------------------+
-| lane port budgets    | doc/lane_budgets.rst (generated)          | ``make check-budgets``   |
-+----------------------+-------------------------------------------+--------------------------+
-| flat timing reports  | build/checks/flat/                        | ``make check-flat``      |
-+----------------------+-------------------------------------------+--------------------------+
+The outline of top run r22 is 1,929.12 um wide and 3,866.94 um high
+(7.46 mm2), with its origin at the lower-left corner. Every signal pin is
+a 0.20 x 0.72 um shape on the die edge. The pins are placed by side as
+given in the following table.
 
-The lane's Liberty views are written one corner per session, so that the
-fast view carries the fast clock-to-output, and from constraints without
-a driving cell, so that no arc holds the clock port's driver.
++-------+----------------------------------------+------+-----------------------+-------------------------+
+| Side  | Ports                                  | Pins | Layers                | Span along the edge     |
++=======+========================================+======+=======================+=========================+
+| west  | clk, rst_n, axi_rst_n, test_mode,      | 112  | Metal3 (71),          | y 1,887.06 to           |
+|       | scan_en, scan_in, scan_out, elem_*     |      | Metal5 (41)           | 1,987.86 um             |
++-------+----------------------------------------+------+-----------------------+-------------------------+
+| east  | beam_*                                 | 78   | Metal3 (60),          | y 1,535.94 to           |
+|       |                                        |      | Metal5 (18)           | 1,643.46 um             |
++-------+----------------------------------------+------+-----------------------+-------------------------+
+| north | axi_* except axi_rst_n, ctl_phase      | 115  | Metal2 (64),          | x 0.48 to 102.24 um     |
+|       |                                        |      | Metal4 (51)           |                         |
++-------+----------------------------------------+------+-----------------------+-------------------------+
 
-3. Clocks and resets
-====================
+The clock pin ``clk`` is on Metal3 at y 1,959.30 um. The south edge has no
+pins. The west and east spans face channels 3 and 4 of the band, and the
+north span ends at x 102.24 um, clear of the lanes, which start at
+x 102.72 um.
 
-The block takes one clock, ``clk`` at 160 MHz. The AXI4-Lite ports run on
-``ctl_clk``, made inside the block by gating ``clk`` open every second
-cycle, and ``ctl_phase`` is high in the ``clk`` cycle that ends with a
-``ctl_clk`` edge. A master clocked by ``clk`` must therefore hold its AXI
-outputs for two cycles and take a handshake only at such an edge. Both
-resets are synchronized inside the block on ``clk`` and must be held low
-for two cycles at least. The divider keeps running through a control
-reset alone.
+3. Layers and keep-outs
+=======================
 
-The port delays that the block is built to are those of the datasheet's
-section 9: 2.8 ns of input delay on the element input, 3.1 ns of output
-delay on the beam output, and 5.0 ns in and 5.6 ns out on AXI4-Lite, each
-against the block's mean clock arrival at its port registers.
+The block uses every routing layer of the kit. Signals run on Metal2 to
+Metal5, and the grid on Metal1, TopMetal1 and TopMetal2. The use of each
+layer is given in the following table, with the signal wire lengths of
+sign-off run top-full3.
+
++-----------+----------------------------------------------------+------------------------+
+| Layer     | Use in the block                                   | Over the outline       |
++===========+====================================================+========================+
+| Metal1    | cell rails (0.44 um), no signal wire               | closed                 |
++-----------+----------------------------------------------------+------------------------+
+| Metal2    | signals (0.785 m), north pins                      | closed                 |
++-----------+----------------------------------------------------+------------------------+
+| Metal3    | signals (1.474 m), west and east pins              | closed                 |
++-----------+----------------------------------------------------+------------------------+
+| Metal4    | signals (1.055 m), north pins, SRAM supply pins    | closed                 |
++-----------+----------------------------------------------------+------------------------+
+| Metal5    | signals (1.457 m), west and east pins, SRAM supply | closed                 |
+|           | straps (2.0 um)                                    |                        |
++-----------+----------------------------------------------------+------------------------+
+| TopMetal1 | grid straps (2.2 um), the lanes' own straps        | closed                 |
++-----------+----------------------------------------------------+------------------------+
+| TopMetal2 | VDD and VSS straps (5.0 um), the supply pins       | free between straps    |
++-----------+----------------------------------------------------+------------------------+
+
+The lanes obstruct Metal1 to TopMetal1 over their whole outline, and the
+SRAMs obstruct Metal1 to Metal4. The chip therefore places no cell inside
+the outline and routes no wire across it below TopMetal2. On TopMetal2 the
+block holds nothing but its straps, which leave 32.8 um free in every
+37.8 um, so chip wires may cross there at the kit's spacing from the
+straps. The pins are reached from outside the outline on their own
+layers.
+
+Inside the outline, rows are cut 2.0 um in x and 0.4 um in y around every
+SRAM and lane. The plain channel between the lanes (24.96 um) and the
+strips beside the lanes at the west edge (x 0 to 102.72 um) and the east
+edge (x 1,886.40 to 1,929.12 um) hold no rows and carry wires only.
 
 4. Power
 ========
 
-The block's grid is on TopMetal1 and TopMetal2, and the chip's grid joins
-it on TopMetal2. Each lane has its own grid on Metal5 and TopMetal1. Of the
-3% static drop per rail, 1.5% is the block's and 1.5% the lanes'. The
-SRAMs' VDDARRAY! pins are on the same supply as VDD!.
+The supply pins are the TopMetal2 straps, 51 for VDD and 51 for VSS,
+each 5.0 um wide and running the full width of the die. Each net has a
+75.6 um pitch, with VSS centred at y = 20.0 + 75.6k um and VDD at
+y = 57.8 + 75.6k um (k = 0 to 50). The chip's grid joins the straps on
+TopMetal2. The final DEF also marks the ends of Metal1 rails, Metal5
+straps and TopMetal1 straps at the die edge as pin shapes. They are ends
+of the block's own grid and are not meant as supply points.
 
-5. Test
-=======
+Inside, the straps feed TopMetal1 straps (2.2 um at a 75.6 um pitch) over
+the band and its channels, and these feed the Metal1 rails of the cells.
+Metal5 straps (2.0 um at a 40 um pitch) cross each SRAM's Metal4 supply
+pins and reach up to TopMetal1. The SRAMs' VDDARRAY! pins are on VDD. Each
+lane brings its own grid on Metal5 and TopMetal1 up to TopMetal1 strap
+pins (19 for VDD and 20 for VSS), and the block's TopMetal2 straps join
+them with vias where they cross.
+
+The specification's static IR drop of 3% per rail is shared as 1.5% for
+each level, since the drops of the two levels add. The measured drops are
+given in the following table, from sign-off's static analysis with ideal
+supplies on each level's supply pins.
+
++--------+--------+------------------------------+------------------------------+--------------+
+| Level  | Share  | VDD                          | VSS                          | Run          |
++========+========+==============================+==============================+==============+
+| top    | 1.5%   | 0.097% (1.17 mV)             | 0.098% (1.17 mV)             | top-full3    |
++--------+--------+------------------------------+------------------------------+--------------+
+| lane   | 1.5%   | 0.079% (0.95 mV)             | 0.054% (0.65 mV)             | lane-full1   |
++--------+--------+------------------------------+------------------------------+--------------+
+
+The top's analysis holds every TopMetal2 strap at the supply along its
+whole length. A chip grid that feeds the straps only at the die edges
+adds the drop along 1,929 um of strap, which the chip's own analysis must
+cover. The block draws 216.1 mW in the bench workload at the typical
+corner (sign-off run top-full3), in which each lane counts with the
+44.0 mW of its own run.
+
+5. Clocks
+=========
+
+The block takes one clock, ``clk`` at 160 MHz (25 MHz in scan shift). The
+AXI4-Lite ports run on ``ctl_clk``, made inside the block by the clock
+divider's gate, which opens ``clk`` in every second cycle, so every
+``ctl_clk`` edge is a ``clk`` edge. The output ``ctl_phase`` leaves a
+``clk`` register and is high in the ``clk`` cycle that ends with a
+``ctl_clk`` edge. A master clocked by ``clk`` must therefore hold its AXI
+outputs for two cycles and take a handshake only at such an edge. In
+shift mode every clock gate is open and ``ctl_clk`` is not defined.
+
+Every port delay counts from the mean clock arrival at the block's own
+registers, which the hand-off constraints fix through one reference
+register for each clock. The neighbours' registers must be clocked that
+much later than the block's ``clk`` pin for the port delays of the
+specification to hold on their side. The mean arrivals of sign-off run
+top-full3 are given in the following table.
+
++---------+------------------+------------------+------------------+----------------------------+
+| Clock   | Slow (ns)        | Typical (ns)     | Fast (ns)        | Port registers, farthest   |
+|         |                  |                  |                  | from the mean (slow)       |
++=========+==================+==================+==================+============================+
+| clk     | 3.584            | 2.257            | 1.522            | 0.342 ns of 157            |
++---------+------------------+------------------+------------------+----------------------------+
+| ctl_clk | 3.400            | 2.156            | 1.463            | 0.127 ns of 111            |
++---------+------------------+------------------+------------------+----------------------------+
+
+The lane's timing views carry the insertion delay of its clock pin as
+minimum and maximum clock tree paths. From the minimum path at the
+fastest input slew to the maximum path at the slowest, it runs from 1.935
+to 2.589 ns at the slow corner, from 1.225 to 1.687 ns at the typical
+corner and from 0.844 to 1.178 ns at the fast corner (lane run lane-r10).
+
+Across both levels the clock misses the specification in top run r22.
+The latest arrival at any flop or SRAM is 5.209 ns at the slow corner
+against 5.1 ns, on the capture registers of plane B bank 3 behind their
+SRAM's tree, and the skew between the earliest and latest midpoints is
+1.918 ns at the slow corner and 1.055 ns at the fast corner against
+0.6 ns.
+
+6. Resets
+=========
+
+The block has two active-low resets, ``rst_n`` for the core and
+``axi_rst_n`` for the control registers and the AXI4-Lite ports. Both
+enter through two-stage synchronizers on ``clk`` and must be held low for
+at least two ``clk`` cycles. Each lane synchronizes its reset input once
+more. The constraints time both pins as inputs on ``clk``, ``rst_n`` with
+2.8 ns of input delay and ``axi_rst_n`` with 5.0 ns, and scan shift holds
+both high.
+
+A core reset alone clears the loader, the buffered bins and the bins in
+flight, which are lost. The registers keep their values and answer as
+usual, while accesses to the sine and kernel windows complete with
+SLVERR. A control reset alone returns the registers to their reset values
+and drops outstanding AXI transactions without a response. Bins whose P1
+has started finish and drain, and no new bin starts until ENABLE is set
+again. The clock divider runs through either reset alone and is held,
+with ``ctl_phase`` low, only while both are asserted. The cycle of each
+first transfer after a reset is given in the interface description,
+section 7.
+
+7. Port budgets
+===============
+
+The block is built to the port delays of the specification. The
+constraints give each port that the specification does not name the
+delay of its neighbour's interface. The worst slack at each interface
+with the hand-off constraints is given in the following table, over the
+slow and fast corners of top run r22 in functional mode. The room left
+inside the block is derived in the datasheet, section 9.
+
++----------------------+---------+---------------------------+----------------+-------------+------------+
+| Ports                | Clock   | Delay                     | Set by         | Setup slack | Hold slack |
+|                      |         |                           |                | (ns)        | (ns)       |
++======================+=========+===========================+================+=============+============+
+| elem_valid,          | clk     | 2.8 ns in                 | specification  | 1.103       | 0.146      |
+| elem_header,         |         |                           |                |             |            |
+| elem_data            |         |                           |                |             |            |
++----------------------+---------+---------------------------+----------------+-------------+------------+
+| elem_ready           | clk     | 3.1 ns out                | constraints    | 0.388       | 0.350      |
++----------------------+---------+---------------------------+----------------+-------------+------------+
+| beam_valid,          | clk     | 3.1 ns out                | specification  | 1.198       | 0.272      |
+| beam_last, beam_bin, |         |                           |                |             |            |
+| beam_exp, beam_data  |         |                           |                |             |            |
++----------------------+---------+---------------------------+----------------+-------------+------------+
+| beam_ready           | clk     | 2.8 ns in                 | constraints    | 0.258       | 0.150      |
++----------------------+---------+---------------------------+----------------+-------------+------------+
+| AXI4-Lite inputs     | ctl_clk | 5.0 ns in                 | specification  | 4.831       | 0.131      |
++----------------------+---------+---------------------------+----------------+-------------+------------+
+| AXI4-Lite outputs    | ctl_clk | 5.6 ns out                | specification  | 3.538       | 0.246      |
++----------------------+---------+---------------------------+----------------+-------------+------------+
+| ctl_phase            | clk     | 3.1 ns out                | constraints    | 0.620       | 0.509      |
++----------------------+---------+---------------------------+----------------+-------------+------------+
+| rst_n                | clk     | 2.8 ns in                 | constraints    | 1.938       | 0.179      |
++----------------------+---------+---------------------------+----------------+-------------+------------+
+| axi_rst_n            | clk     | 5.0 ns in                 | constraints    | 0.047       | 0.061      |
++----------------------+---------+---------------------------+----------------+-------------+------------+
+
+The constraints drive every input from a ``sg13g2_buf_4`` and load every
+output with 10 fF. In scan shift each side of a port path gets half of
+the 40 ns period less uncertainty (19.905 ns), and the worst port slack is
+16.235 ns for setup (``scan_out``) and 0.116 ns for hold (``axi_wready``).
+
+8. Hand-off views
+=================
+
+``make handoff`` collects the views of the layouts that sign-off judged
+into build/handoff. It refuses a GDS, abstract or timing view whose
+digest differs from the one that the sign-off run recorded, takes the
+constraints from git as that run read them, and checks each view's
+content before it lists it in MANIFEST.txt with its run and commit (full
+digests in SHA256SUMS). The views are listed in the following table.
+
++----------------------------------+---------------------------------------------------------------+
+| File                             | Content                                                       |
++==================================+===============================================================+
+| gds/onehunga_bf.gds              | the assembled top, each of its four lanes the lane GDS        |
++----------------------------------+---------------------------------------------------------------+
+| gds/lane.gds                     | the lane alone                                                |
++----------------------------------+---------------------------------------------------------------+
+| lef/lane.lef                     | lane abstract with 153 signal pins on Metal2 and Metal4, VDD  |
+|                                  | and VSS on TopMetal1 with their Metal1 rail ends, and         |
+|                                  | obstructions on Metal1 to TopMetal1                           |
++----------------------------------+---------------------------------------------------------------+
+| lib/lane_slow.lib, lane_typ.lib, | lane timing views, one session per corner, with the clock     |
+| lane_fast.lib                    | pin's insertion delay                                         |
++----------------------------------+---------------------------------------------------------------+
+| netlist/onehunga_bf.v, lane.v,   | final netlists, and the same with supply connections          |
+| and .pwr.v of each               |                                                               |
++----------------------------------+---------------------------------------------------------------+
+| spef/LEVEL.slow.spef,            | parasitics of each level, maximum RC for the slow corner and  |
+| LEVEL.fast.spef                  | minimum RC for the fast one                                   |
++----------------------------------+---------------------------------------------------------------+
+| sdc/LEVEL.MODE.sdc               | constraints of each level in func and shift, standalone       |
++----------------------------------+---------------------------------------------------------------+
+| sdc/LEVEL.MODE.ports.rpt         | worst slack at each port with those constraints               |
++----------------------------------+---------------------------------------------------------------+
+| budgets/lane_budgets.rst, .tsv   | lane port budgets, and every bit of every lane port           |
++----------------------------------+---------------------------------------------------------------+
+| timing/                          | flat timing of both levels, both modes, slow and fast, setup  |
+|                                  | and hold, with the clock skew and insertion summary           |
++----------------------------------+---------------------------------------------------------------+
+
+The constraints are written from a timing session on each level's final
+netlist and parasitics, so every value is a number and every port delay
+names its reference register pin. They source no file, and a fresh
+session reads each of them with no warning beyond those of the committed
+constraints.
+
+The two corner files of a level differ only in their ``*C_UNIT`` line,
+which scales the extracted capacitance by 1.12 (slow) and 0.88 (fast).
+The resistance is nominal in both. A reader that ignores the unit's
+factor times both corners at 1.0.
+
+The views hold no abstract or timing model of ``onehunga_bf`` itself. The
+chip's floorplan takes the outline, pins, layers and supply straps of
+sections 2 to 4 from the final DEF of top run r22.
+
+9. Flat timing on the hand-off views
+====================================
+
+The flat timing reads both netlists as one design, with the lanes as
+their netlist and not as their timing views. A session for one mode takes
+these steps:
+
+1. Read the cell and SRAM Liberty files of the slow and fast corners.
+2. Read netlist/onehunga_bf.v and netlist/lane.v, and link
+   ``onehunga_bf`` with its hierarchy.
+3. Read the top's SPEF of each corner, and the lane's SPEF of each corner
+   once for each of ``u_lane0`` to ``u_lane3`` with ``-path``.
+4. Read sdc/onehunga_bf.MODE.sdc.
+
+``make handoff-flat`` runs this session for both modes on build/handoff
+and writes its reports to build/checks/handoff-flat. The results for top
+run r22 with lane run lane-r10 are given in the following table.
+
++-------+--------+-----------------+----------------+
+| Mode  | Corner | Setup WNS (ns)  | Hold WNS (ns)  |
++=======+========+=================+================+
+| func  | slow   | 0.047           | 0.081          |
++-------+--------+-----------------+----------------+
+| func  | fast   | 0.591           | 0.055          |
++-------+--------+-----------------+----------------+
+| shift | slow   | 16.147          | 0.145          |
++-------+--------+-----------------+----------------+
+| shift | fast   | 18.525          | 0.055          |
++-------+--------+-----------------+----------------+
+
+Every path meets setup and hold, and every driver with a load is
+annotated. The clock across both levels misses the specification as
+given in section 5. The flat reports in timing/ come from make
+check-flat, which reads the committed constraints in the flat session
+itself. There the port delays count from the mean over the registers of
+both levels, and the control reset's hold at the slow corner is
+-0.046 ns, so the two sets of reports differ on that path.
+
+10. Test
+========
 
 The block has 20 scan chains, ``scan_in[19:0]`` to ``scan_out[19:0]``.
 Chains 0 to 15 run through the lanes, four each, and chains 16 to 19

@@ -771,3 +771,69 @@ The levels are ``lane`` (module ``lane``, instances ``u_lane0`` to
 configuration that includes the specification's limits for that level.
 The modes are ``func`` and ``shift``, and the clocks ``clk`` and
 ``ctl_clk``.
+
+11. Lane pin placement
+======================
+
+One lane layout is placed four times, as R0 (``u_lane0``), MY
+(``u_lane1``), MX (``u_lane2``) and R180 (``u_lane3``), so its pins must
+land on the top's routing grid in every orientation. The lane's 153 signal
+pins stand on its bottom edge, 0.20 um wide and 0.80 um long, alternately
+on Metal2 and Metal4, one to each 0.48 um track.
+
+The rule that keeps them on the grid has three parts:
+
+- Metal2 and Metal4 are vertical in the kit, with a 0.48 um pitch, and both
+  levels place their tracks at multiples of 0.48 um from their own lower-left
+  corner. A pin centre is therefore a whole number of pitches from the lane's
+  corner.
+- The lane is 879.36 um wide, which is 1,832 pitches, and the lanes stand at
+  x = 102.72 um (214 pitches) and x = 1,007.04 um (2,098 pitches). A mirror
+  about the vertical axis moves a pin at x from the lane's left edge to
+  879.36 um less x, which is again a whole number of pitches. R0 and MX
+  therefore keep every pin on a track, and MY and R180 move it to another
+  track.
+- The top routes signals on Metal2 to Metal5, so both pin layers are open to
+  it, and a pin is reached along its own vertical layer. Its y position
+  therefore needs no grid. A mirror keeps the layer of every pin.
+
+A lane width off the pitch would leave R0 and MX on the grid and put MY
+and R180 between tracks. The lane width is therefore taken on the 0.48 um
+site grid, which is also the track pitch.
+
+The pin field lies within 74 um of the lane's bottom-right corner in R0,
+and the lane flow holds it within its pin span of 80 um. A mirror about
+the vertical axis moves the field to the bottom-left corner, and one about
+the horizontal axis moves it to the top edge. The north lanes face the band
+with their bottom edge and the south lanes with their top edge, so all
+four fields lie at the inner corners beside the plain channel, inside the
+centre gap (x 844.48 to 1,144.64 um), where the lane streams run. The
+placed pin fields of top run r22 are given in the following table.
+
++----------+-------------+------------------------+--------------------+----------------------+
+| Instance | Orientation | Lower-left corner (um) | Pin edge, y (um)   | Pin centres, x (um)  |
++==========+=============+========================+====================+======================+
+| u_lane0  | R0          | 102.72, 2,812.32       | 2,812.32, south    | 908.16 to 981.12     |
++----------+-------------+------------------------+--------------------+----------------------+
+| u_lane1  | MY          | 1,007.04, 2,812.32     | 2,812.32, south    | 1,008.00 to 1,080.96 |
++----------+-------------+------------------------+--------------------+----------------------+
+| u_lane2  | MX          | 102.72, 0              | 1,054.62, north    | 908.16 to 981.12     |
++----------+-------------+------------------------+--------------------+----------------------+
+| u_lane3  | R180        | 1,007.04, 0            | 1,054.62, north    | 1,008.00 to 1,080.96 |
++----------+-------------+------------------------+--------------------+----------------------+
+
+The band spans y 1,063.10 to 2,803.84 um, so each field is 8.48 um from
+the nearest SRAM row.
+
+The floorplan check of every top floorplan holds the rule. It transforms
+each lane pin of the lane's LEF by the orientation and position of every
+lane instance in the top's DEF, and fails unless every pin centre lies on a
+track of its layer from the DEF's TRACKS, the layer is one of the lane's
+pin layers within the top's signal layers, the pin lies on the lane edge
+that faces the band, and the pin lies within the lane's pin span of the
+inner corner. On the floorplan of top run r22, and on those of trial runs
+r20, r23 (a narrower die) and r24, all 612 pins pass. On a scratch copy of
+the lane LEF with ``in_data[5]`` moved 0.1 um east, the check fails at
+that pin in all four instances. On a scratch copy of the top's DEF with
+``u_lane1`` moved 0.24 um east, it fails at all 153 pins of ``u_lane1``
+and passes the other three lanes.

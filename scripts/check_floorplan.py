@@ -40,6 +40,30 @@ def read_lef_sizes(paths):
     return sizes
 
 
+def read_lef_pins(paths, macro):
+    # Signal pin shapes of one macro in um, from its lower-left corner
+    for path in paths:
+        text = open(path).read()
+        body = re.search(rf"^MACRO {re.escape(macro)}\s*\n(.*?)^END {re.escape(macro)}\s*$", text, re.M | re.S)
+        if body is None:
+            continue
+        origin = re.search(r"^\s*ORIGIN\s+(\S+)\s+(\S+)", body.group(1), re.M)
+        shift_x, shift_y = (float(origin.group(1)), float(origin.group(2))) if origin else (0.0, 0.0)
+        pins = {}
+        for name, pin in re.findall(r"^\s*PIN (\S+)\s*\n(.*?)^\s*END \1\s*$", body.group(1), re.M | re.S):
+            use = re.search(r"USE (\S+)", pin)
+            if use and use.group(1) in ("POWER", "GROUND"):
+                continue
+            shapes = []
+            for layer, rects in re.findall(r"LAYER (\S+) ;\s*((?:RECT[^;]*;\s*)+)", pin):
+                for rect in re.findall(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", rects):
+                    x0, y0, x1, y1 = (float(value) for value in rect)
+                    shapes.append((layer, x0 + shift_x, y0 + shift_y, x1 + shift_x, y1 + shift_y))
+            pins[name] = shapes
+        return pins
+    return None
+
+
 # DEF reading
 
 def read_def(path):
@@ -53,6 +77,12 @@ def read_def(path):
     if die is None:
         raise ValueError("no DIEAREA")
     design["die"] = [int(value) / scale for value in die.groups()]
+    design["scale"] = scale
+    design["tracks"] = {}
+    for track in re.finditer(r"^TRACKS\s+([XY])\s+(-?\d+)\s+DO\s+(\d+)\s+STEP\s+(\d+)\s+LAYER\s+([^;]+);", text, re.M):
+        axis, start, count, step, layers = track.groups()
+        for layer in layers.split():
+            design["tracks"].setdefault(layer, {})[axis] = (int(start), int(count), int(step))
     for row in re.finditer(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)", text, re.M):
         site, x, y, count_x, count_y, step_x, step_y = row.groups()
         design["rows"].append((int(x) / scale, int(y) / scale, int(count_x) * int(step_x) / scale))
@@ -252,6 +282,96 @@ def check_lane_channels(design, sizes, target):
                 passed(f"channel between {first[4]} and {second[4]} is {gap:.2f} um")
 
 
+# Placed corners of a macro shape by DEF orientation, for a macro of width
+# w and height h placed at its lower-left corner
+PLACE = {
+    "N": lambda x, y, w, h: (x, y),
+    "S": lambda x, y, w, h: (w - x, h - y),
+    "FN": lambda x, y, w, h: (w - x, y),
+    "FS": lambda x, y, w, h: (x, h - y),
+}
+
+
+def on_track(low, high, track):
+    # Centre of [low, high] in database units on start + k * step, k < count
+    start, count, step = track
+    twice = low + high - 2 * start
+    return twice % (2 * step) == 0 and 0 <= twice // (2 * step) < count
+
+
+def check_lane_pins(design, sizes, lef_paths, target, lane_target):
+    master = target["lane_master"]
+    pins = read_lef_pins(lef_paths, master)
+    if not pins:
+        fail(f"lane pins: no signal pins of {master} in the LEF files given")
+        return
+    if master not in sizes:
+        fail(f"lane pins: no SIZE of {master}")
+        return
+    layers = list(design["tracks"])
+    signal = target.get("settings", {}).get("signal_layers", "")
+    if "-" not in signal or any(layer not in layers for layer in signal.split("-")):
+        fail(f"lane pins: the top's signal layers {signal!r} are not layers with tracks in the DEF")
+        return
+    lowest, highest = (layers.index(layer) for layer in signal.split("-"))
+    allowed = set(lane_target["pin_layers"])
+    span = lane_target["pin_corner"]["span_um"]
+    band = re.compile(target["band"]["macro"])
+    band_rows = [(location[1], location[1] + sizes[macro][1]) for macro, location in design["components"].values()
+                 if band.fullmatch(macro) and location is not None and macro in sizes]
+    if not band_rows:
+        fail("lane pins: no band macros placed")
+        return
+    band_low = min(row[0] for row in band_rows)
+    band_high = max(row[1] for row in band_rows)
+    middle = (design["die"][0] + design["die"][2]) / 2
+    scale = design["scale"]
+    width, height = sizes[master]
+    instances = sorted((name, location) for name, (master_name, location) in design["components"].items()
+                       if master_name == master)
+    if not instances:
+        fail(f"lane pins: no {master} instance in the DEF")
+        return
+    for name, location in instances:
+        if location is None or location[2] not in PLACE:
+            fail(f"lane pins: {name} is {'unplaced' if location is None else location[2]}, not R0, MY, MX or R180")
+            continue
+        x, y, orientation = location
+        facing = "south" if y >= band_high else "north" if y + height <= band_low else None
+        if facing is None:
+            fail(f"lane pins: {name} overlaps the band in y")
+            continue
+        edge_y = y if facing == "south" else y + height
+        corner_x = x + width if x + width / 2 < middle else x
+        faults = []
+        for pin, shapes in sorted(pins.items()):
+            if not shapes:
+                faults.append(f"{pin} has no shape")
+            for layer, x0, y0, x1, y1 in shapes:
+                (ax, ay), (bx, by) = (PLACE[orientation](px, py, width, height) for px, py in ((x0, y0), (x1, y1)))
+                left, right = sorted((x + ax, x + bx))
+                bottom, top = sorted((y + ay, y + by))
+                where = f"{pin} on {layer} at x {(left + right) / 2:.3f}"
+                if layer not in allowed or not lowest <= layers.index(layer) <= highest:
+                    faults.append(f"{where}: layer not in {sorted(allowed)} within {signal}")
+                elif "X" not in design["tracks"][layer]:
+                    faults.append(f"{where}: the top has no vertical tracks on {layer}")
+                elif not on_track(round(left * scale), round(right * scale), design["tracks"][layer]["X"]):
+                    faults.append(f"{where}: off the top's {layer} tracks")
+                if abs((bottom if facing == "south" else top) - edge_y) > 1e-6:
+                    faults.append(f"{where}: not on the edge facing the band ({facing})")
+                if max(abs(left - corner_x), abs(right - corner_x)) > span:
+                    faults.append(f"{where}: more than {span} um from the inner corner at x {corner_x:.2f}")
+        if faults:
+            for fault in faults[:5]:
+                fail(f"lane pins: {name} ({orientation}) {fault}")
+            if len(faults) > 5:
+                fail(f"lane pins: {name} ({orientation}) and {len(faults) - 5} more")
+        else:
+            passed(f"lane pins: {len(pins)} pins of {name} ({orientation}) on the top's tracks, "
+                   f"{facing} edge facing the band, within {span} um of x {corner_x:.2f}")
+
+
 def trace_chains(design, target):
     count = target.get("scan_chains")
     if count is None:
@@ -404,6 +524,11 @@ def main():
     check_orientations(placed, target)
     check_band_rows(placed, sizes, target)
     check_lane_channels(placed, sizes, target)
+    if "lane_master" in target:
+        if "lane" not in targets:
+            fail("lane pins: no targets for the lane")
+        else:
+            check_lane_pins(design, sizes, arguments.lef, target, targets["lane"])
     trace_chains(placed, target)
     if arguments.settings:
         check_settings(arguments.settings, target)
