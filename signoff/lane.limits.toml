@@ -21,3 +21,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.19]
+
+# Outline at RTL freeze: the rectangle that 66% starting utilization gives
+# for the frozen lane (879.36 x 1,058.40 um), with 0.5% for port drivers
+[[goal]]
+figure = "die_area_um2"
+max = 935000
