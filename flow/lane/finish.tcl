@@ -62,3 +62,31 @@ write_verilog $out/$design.v
 write_verilog -include_pwr_gnd $out/$design.pwr.v
 write_sdc $out/$design.sdc
 write_abstract_lef -bloat_occupied_layers $out/$design.lef
+
+# The abstract's supply pins keep only the TopMetal1 straps, which the top's
+# grid joins. The Metal1 rail ends at the outline are fed inside the lane,
+# and as pins they would read at the top as metal that no wire feeds.
+set file [open $out/$design.lef]
+set lines [split [read $file] \n]
+close $file
+set kept {}
+set supply ""
+set skip 0
+foreach line $lines {
+  if {[regexp {^\s*PIN (VDD|VSS)\s*$} $line -> supply]} {
+    set skip 0
+  } elseif {$supply ne "" && [regexp "^\\s*END $supply\\s*\$" $line]} {
+    set supply ""
+    set skip 0
+  } elseif {$supply ne "" && [regexp {^\s*LAYER (\S+)} $line -> layer]} {
+    set skip [expr {$layer ne "TopMetal1"}]
+  } elseif {$supply ne "" && [regexp {^\s*END\s*$} $line]} {
+    set skip 0
+  }
+  if {!$skip} {
+    lappend kept $line
+  }
+}
+set file [open $out/$design.lef w]
+puts -nonewline $file [join $kept \n]
+close $file
