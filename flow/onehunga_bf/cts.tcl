@@ -7,6 +7,7 @@ source flow/onehunga_bf/setup.tcl
 source flow/onehunga_bf/channels.tcl
 
 set block [ord::get_db_block]
+set db    [ord::get_db]
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -35,11 +36,14 @@ foreach inst [$block getInsts] {
 puts "clock gates moved to their registers: $moved"
 detailed_placement
 
+# The plan fixes the tree's upper levels in the centre gap and the channels.
+source flow/onehunga_bf/clock_plan.tcl
+
 # The lanes' timing views carry their own tree delay, so the builder hangs
 # each lane clock pin early by that much and balances the top's registers
-# against the lanes' registers. The fanout limit of 8 in the library binds
-# the tree too, and a bound on skew keeps the builder from spending skew on
-# the data paths.
+# against the lanes' registers, counting the delay behind the plan's
+# buffers. The fanout limit of 8 in the library binds the tree too, and a
+# bound on skew keeps the builder from spending skew on the data paths.
 estimate_parasitics -placement
 clock_tree_synthesis \
   -buf_list $cts_buffers \
@@ -51,107 +55,6 @@ clock_tree_synthesis \
 
 # A clock of few registers may be left without a tree.
 repair_clock_nets
-
-# ----------------------------------------------------------------------------
-# SRAM clocks
-# ----------------------------------------------------------------------------
-
-# The read path leaves about 0.2 ns, and the tree clocks an SRAM and its 64
-# capture registers from branches that part near the root, where the
-# derates take more than that. So the capture registers of each SRAM leave
-# the tree for a small tree of their own, eight registers or buffers to a
-# buffer, in order along the macro, whose root joins the SRAM's leaf. The
-# registers are then clocked a little later than the SRAM, over a path that
-# shares everything up to the leaf. Where the leaf has no place left, the
-# root takes the SRAM's place on it and drives the SRAM's clock pin. Only
-# the capture registers move, since every register that comes later pulls
-# the mean clock arrival, from which the port budgets count, away from the
-# port registers.
-
-# A buffer at the middle of its sinks, driving them. Sinks and the result
-# are {pin x y}, in database units.
-proc clock_buffer {name sinks} {
-  set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks]}]
-  set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / [llength $sinks]}]
-  set buffer [odb::dbInst_create $::block [$::db findMaster $::sram_clock_buffer] $name]
-  set output [odb::dbNet_create $::block ${name}_net]
-  $output setSigType CLOCK
-  [$buffer findITerm X] connect $output
-  foreach sink $sinks {
-    set pin [lindex $sink 0]
-    $pin disconnect
-    $pin connect $output
-  }
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  return [list [$buffer findITerm A] $x $y]
-}
-
-# A tree of buffers from the net input to the sinks; the sinks in first
-# are driven by the root itself.
-proc clock_fan {input sinks name first} {
-  set level 0
-  while {[llength $sinks] + [llength $first] > $::sram_capture_group} {
-    set sinks [lsort -integer -index 1 $sinks]
-    set parents {}
-    for {set start 0} {$start < [llength $sinks]} {incr start $::sram_capture_group} {
-      set chunk [lrange $sinks $start [expr {$start + $::sram_capture_group - 1}]]
-      lappend parents [clock_buffer ${name}_${level}_$start $chunk]
-    }
-    set sinks $parents
-    incr level
-  }
-  [lindex [clock_buffer $name [concat $first $sinks]] 0] connect $input
-}
-
-set db [ord::get_db]
-set index 0
-foreach cell [get_cells -hierarchical -filter "ref_name == $sram" *] {
-  set macro [sta::sta_to_db_inst $cell]
-  set clock_pin [$macro findITerm A_CLK]
-  set leaf [$clock_pin getNet]
-
-  set outputs [get_pins -of_objects $cell -filter "direction == output"]
-  set registers {}
-  foreach flop [get_fanout -from $outputs -endpoints_only -only_cells] {
-    set inst [sta::sta_to_db_inst $flop]
-    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
-    set pin [$inst findITerm CLK]
-    if {$pin ne "NULL"} {
-      lappend registers [list $pin {*}[lrange [$pin getAvgXY] 1 2]]
-    }
-  }
-
-  set loads [expr {[llength [$leaf getITerms]] - 1}]
-  if {$loads < $sram_capture_group} {
-    clock_fan $leaf $registers sram_clock_$index {}
-  } else {
-    set macro_sink [list $clock_pin {*}[lrange [$clock_pin getAvgXY] 1 2]]
-    clock_fan $leaf $registers sram_clock_$index [list $macro_sink]
-  }
-  incr index
-}
-
-# Leaf buffers whose registers were all capture registers now drive nothing,
-# and their parents may follow.
-set idle 1
-set removed 0
-while {$idle} {
-  set idle 0
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]]} continue
-    set net [[$inst findITerm X] getNet]
-    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
-    odb::dbInst_destroy $inst
-    if {$net ne "NULL"} {
-      odb::dbNet_destroy $net
-    }
-    incr removed
-    set idle 1
-  }
-}
-puts "idle clock buffers removed: $removed"
-
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -179,5 +82,6 @@ estimate_parasitics -placement
 save_stage cts
 report_clock_skew > $build/reports/cts.skew.rpt
 report_clock_latency -include_internal_latency > $build/reports/cts.latency.rpt
+report_clock_spread cts
 report_sram_reads $build/reports/cts.sram.rpt
 report_stage cts

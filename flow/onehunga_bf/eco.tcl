@@ -116,6 +116,34 @@ proc trim_port_hold {least_hold setup_target} {
   puts "trim_port_hold: $removed hold buffers removed"
 }
 
+# A port path whose setup and hold window is narrower than the two margins
+# (axi_rst_n has about 0.13 ns) keeps missing one of them. Each of its hold
+# buffers takes the size that leaves the smaller of its two slacks largest.
+proc balance_port_hold {sizes} {
+  set resized 0
+  foreach port [all_inputs -no_clocks] {
+    foreach end [get_fanout -from $port -endpoints_only] {
+      if {[get_property $end slack_max] >= 0} continue
+      foreach buffer [port_hold_buffers $end] {
+        set kept [get_property [get_cells $buffer] ref_name]
+        set best [expr {min([get_property $end slack_max], [get_property $end slack_min])}]
+        foreach size $sizes {
+          replace_cell $buffer $size
+          set score [expr {min([get_property $end slack_max], [get_property $end slack_min])}]
+          if {$score > $best} {
+            set best $score
+            set kept $size
+          }
+        }
+        replace_cell $buffer $kept
+        incr resized
+        puts [format "balance_port_hold: %s %s, worse slack %.3f ns" $buffer $kept $best]
+      }
+    }
+  }
+  return $resized
+}
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
@@ -130,6 +158,7 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 trim_port_hold $eco_hold_margin $eco_setup_margin
+balance_port_hold $port_hold_sizes
 detailed_placement
 global_route -end_incremental
 

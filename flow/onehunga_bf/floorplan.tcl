@@ -94,15 +94,24 @@ set gap_east     $sram_east_x
 # Channels are whole rows, and every channel and lane edge lies on the row
 # grid. Each SRAM row stands pin_clearance off its channel, and the face
 # pairs are stacked from the south with back_gap or more between them.
+# Rows alternate from an N row at y 0. A channel that starts on an N row and
+# holds an even number of rows turns the P-well halves of both its edge rows
+# to the SRAMs, whose N-well reaches past their outline (NW.b1).
+set channel_step [expr {$channel_rows_even ? 2 * $row_height : $row_height}]
 set approach   [snap [expr {$sram_height + $pin_clearance + $band_gap}] $row_height up]
 set pair_count [llength $face_pairs]
 set channels   {}
-set bottom     [expr {$lane_height + $approach}]
+set bottom     [snap [expr {$lane_height + $approach}] $channel_step up]
+foreach pair $face_pairs {
+  if {$channel_rows_even && [lindex $pair 2] % 2} {
+    error "channel of [lindex $pair 0] has [lindex $pair 2] rows, not an even number"
+  }
+}
 for {set p [expr {$pair_count - 1}]} {$p >= 0} {incr p -1} {
   set height [expr {[lindex $face_pairs $p 2] * $row_height}]
   dict set channels $p [list $bottom $height]
   set upper_top [expr {$bottom + $height + $pin_clearance + $sram_height}]
-  set bottom [snap [expr {$upper_top + $back_gap + $sram_height + $pin_clearance}] $row_height up]
+  set bottom [snap [expr {$upper_top + $back_gap + $sram_height + $pin_clearance}] $channel_step up]
 }
 lassign [dict get $channels 0] north_channel north_height
 set north_lane_y [expr {$north_channel + $north_height + $approach}]

@@ -52,30 +52,33 @@ set site           CoreSite
 set site_width     0.48
 set row_height     3.78
 
-# Strips and channels around the lanes and the macro band. The east column
-# of SRAMs stands east_margin off the die edge.
-set west_strip     60.0
-set lane_channel   25.0
-set centre_gap     300.0
+# Strips and channels around the lanes and the macro band. The west strip
+# holds the 115 north wires on every second track of Metal2 and Metal4. The
+# east column of SRAMs stands east_margin off the die edge.
+set west_strip     56.16
+set lane_channel   5.0
+set centre_gap     194.56
 set east_margin    0.0
 
 # Band: each face pair is an MX row with its pins up, a channel, and an R0
 # row with its pins down. Pairs stand back to back.
 set pin_clearance  1.26
+set channel_rows_even 1
 set back_gap       1.0
-set band_gap       8.0
+set band_gap       4.5
 
 # Face pairs from north to south. Each entry: the store's instance pattern,
 # the bank numbers placed there (upper left, upper right, lower left, lower
 # right), the rows of its channel and the units whose logic belongs there.
-# The channels of the two planes carry the crossbar and the drain, and get
-# the most rows.
+# The two kernel pairs stand together in the north, and the planes, whose
+# channels carry the crossbar and the drain and get the most rows, in the
+# south beside the element pair.
 set face_pairs {
-  {*kernel_store*   {0 1 2 3} 27 {kernel_store control_regs}}
-  {*u_plane_a*      {0 1 2 3} 29 {transpose_buffer}}
-  {*element_store*  {0 1 2 3} 27 {element_store element_loader clock_divider reset_sync}}
-  {*u_plane_b*      {0 1 2 3} 31 {transpose_buffer beam_output}}
-  {*kernel_store*   {4 5 6 7} 27 {kernel_store pass_sequencer}}
+  {*kernel_store*   {0 1 2 3} 26 {kernel_store control_regs}}
+  {*kernel_store*   {4 5 6 7} 24 {kernel_store pass_sequencer}}
+  {*element_store*  {0 1 2 3} 26 {element_store element_loader clock_divider reset_sync}}
+  {*u_plane_b*      {0 1 2 3} 32 {transpose_buffer beam_output}}
+  {*u_plane_a*      {0 1 2 3} 28 {transpose_buffer}}
 }
 
 # Lanes: name, row, column, orientation. Every lane faces the band with its
@@ -134,7 +137,9 @@ set scan_no_tail   {*stage1_q*}
 set rail_width     0.44
 set top1_width     2.2
 set top1_pitch     75.6
-set top1_offset    20.0
+
+# The VDD strap in the west strip (x 47.8) clears the lanes.
+set top1_offset    10.0
 set top2_width     5.0
 set top2_pitch     75.6
 set top2_offset    20.0
@@ -148,9 +153,8 @@ set sram_m5_offset 12.0
 # Placement
 # ----------------------------------------------------------------------------
 
-# At 0.60 the channel ends beside the centre gap packed so tight that the
-# router gave up on some netlists; 0.55 routed them.
-set place_density  0.55
+# The channels of this band route clean at 0.75 (top runs r23 and r26).
+set place_density  0.75
 set place_seed     1
 set port_buffer    sg13g2_buf_4
 set slew_margin    10
@@ -172,10 +176,12 @@ set cts_buf_distance 100
 set cts_max_skew     0.15
 set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
 
-# Small clock trees of the SRAMs' capture registers: buffer cell and
-# registers or buffers on each buffer
-set sram_clock_buffer  sg13g2_buf_8
-set sram_capture_group 8
+# Clock plan: buffer cell, spacing of the root and lane chains, and the
+# offsets of the chains from the die edge and from the spine (um)
+set clock_plan_cell     sg13g2_buf_16
+set clock_trunk_step    450.0
+set clock_edge_offset   6.0
+set clock_spine_offset  8.0
 
 # Hold into the SRAMs needs 0.1 ns of margin.
 set setup_margin   0.0
@@ -206,6 +212,7 @@ set routed_hold_margin 0.05
 set eco_setup_margin   0.2
 set eco_hold_margin    0.02
 set eco_scan_sizes     {sg13g2_sdfrbpq_2 sg13g2_sdfrbp_2}
+set port_hold_sizes    {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1}
 
 # Fill cells only: decap cells break rule M1.b.
 set fill_cells     {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
