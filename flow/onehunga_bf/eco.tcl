@@ -41,8 +41,10 @@ if {[file exists $input_count]} {
   set clean_route [expr {[string trim [read $channel]] eq "router_violations 0"}]
   close $channel
 }
-if {$clean_route && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
-  puts "eco: $stage_input meets timing, saved as $stage_output unchanged"
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
+                      [sta::max_fanout_violation_count]}]
+if {$clean_route && $electrical == 0 && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+  puts "eco: $stage_input meets timing and limits, saved as $stage_output unchanged"
   file copy -force $input_count $build/reports/$stage_output.violations
   file copy -force $build/reports/$stage_input.antenna.rpt $build/reports/$stage_output.antenna.rpt
   save_views
