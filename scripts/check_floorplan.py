@@ -403,26 +403,32 @@ def trace_chains(design, target):
             ends[end] = chain
 
     def follow(net, depth, seen):
-        # Next scan flop or scan output behind buffers and inverter pairs
-        if depth > 12 or net in seen:
-            return None
-        seen.add(net)
-        for pin in pin_of_net.get(net, []):
-            if unescape(pin) in ends:
-                return ("port", unescape(pin))
-        for instance, pin in loads.get(net, []):
-            master = masters.get(instance, "")
-            if pin == scan_input and re.fullmatch(target["scan_flop"], master):
-                return ("flop", instance)
-        for instance, pin in loads.get(net, []):
-            master = masters.get(instance, "")
-            pins = next((value for pattern, value in through.items() if re.fullmatch(pattern, master)), None)
-            if pins is not None and pin == pins[0]:
-                output = drivers.get((instance, pins[1]))
-                if output is not None:
-                    found = follow(output, depth + 1, seen)
-                    if found is not None:
-                        return found
+        # Next scan flop or scan output behind buffers and inverters, found
+        # breadth first: repair at placement can hang a chain on a tree of
+        # buffers that also feeds the logic.
+        frontier = [net]
+        while frontier and depth <= 64:
+            following = []
+            for current in frontier:
+                if current in seen:
+                    continue
+                seen.add(current)
+                for pin in pin_of_net.get(current, []):
+                    if unescape(pin) in ends:
+                        return ("port", unescape(pin))
+                for instance, pin in loads.get(current, []):
+                    master = masters.get(instance, "")
+                    if pin == scan_input and re.fullmatch(target["scan_flop"], master):
+                        return ("flop", instance)
+                for instance, pin in loads.get(current, []):
+                    master = masters.get(instance, "")
+                    pins = next((value for pattern, value in through.items() if re.fullmatch(pattern, master)), None)
+                    if pins is not None and pin == pins[0]:
+                        output = drivers.get((instance, pins[1]))
+                        if output is not None:
+                            following.append(output)
+            frontier = following
+            depth += 1
         return None
 
     on_chain = set()
