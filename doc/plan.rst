@@ -668,6 +668,63 @@ flop is on a scan chain. Each lane has 4 chains and the top has 4 of its
 own, so the top has 20 chain pins each way. Every clock gate is
 ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper.
 
+7.1 Clock tree
+--------------
+
+The SRAM rows block the upright routing layers, so a clock net that joins
+two channels must run through the centre gap or the west strip. The tree
+builder does not see this, and a tree of its own choosing crosses the rows
+and is routed around them: in top run r24 three buffers drove 0.26 to
+0.32 pF and put the beam output registers 1.49 ns from the mean. The
+upper levels of the top's tree are therefore laid out by the flow, and the
+builder adds and balances the rest. Every sink of ``clk`` joins the tap of
+its channel half, sinks in the centre gap and the west strip joining the
+nearest channel. Each SRAM's clock pin and its 64 capture registers first
+share a buffer of their own, so that their clock paths part only below it
+and the 5% derates act on that short part alone. The root and lane chains are held as built, with
+buffers 450 um apart, since the lane pins' latency sets that of the whole
+design. The levels at the slow corner in top run r29 after the tree stage
+are listed in the following table.
+
++-------------------------------+----------------------------------+-----------+
+| Level                         | Place                            | Latency   |
++===============================+==================================+===========+
+| root chain, 3 buffers         | channel 3, from the clk pin east | 0.16 to   |
+|                               | to the centre gap                | 0.52 ns   |
++-------------------------------+----------------------------------+-----------+
+| hub                           | centre gap, channel 3            | 0.67 ns   |
++-------------------------------+----------------------------------+-----------+
+| lane chains, 2 buffers each   | centre gap, up and down to the   | 0.82 to   |
+|                               | lane pin fields                  | 0.98 ns   |
++-------------------------------+----------------------------------+-----------+
+| lane clock pins               | inner lane corners               | 1.19 ns   |
++-------------------------------+----------------------------------+-----------+
+| spine steps and channel nodes | centre gap, one node a channel   | 0.98 to   |
+|                               |                                  | 2.29 ns   |
++-------------------------------+----------------------------------+-----------+
+| channel taps, 10              | channel halves                   | 1.26 to   |
+|                               |                                  | 2.42 ns   |
++-------------------------------+----------------------------------+-----------+
+| SRAM taps, 20                 | beside each SRAM's capture       | 2.57 to   |
+|                               | registers                        | 2.92 ns   |
++-------------------------------+----------------------------------+-----------+
+| top registers and SRAM pins   | channels, gap, strip             | 3.1 to    |
+|                               |                                  | 3.3 ns    |
++-------------------------------+----------------------------------+-----------+
+
+The lane's own tree takes 2.15 ns at the slow corner from its pin to its
+registers (mean of lane run r10), so the lanes' registers land at about
+3.3 ns with the top's (mean 3.23 ns). The delay between the hub and the
+nodes is the builder's balance of the top against that lane latency. The
+skew budget of 0.6 ns across both levels is split as 0.15 ns within the
+lane (its registers spread by 0.1 ns in lane run r10), 0.25 ns within the
+top (the tree builder's limit of 0.15 ns and what routing adds) and
+0.2 ns between the levels (the lane pins' latency against the top's mean),
+and the flat check judges the sum on the routed layouts. In top run r29
+the two levels' means agree (3.15 ns routed), the lanes' registers span
+0.18 ns and the top's 0.72 ns, whose late end is the beam output's entry
+registers behind clock gates whose registers stand in two channels.
+
 8. Floorplan
 ============
 
@@ -675,60 +732,71 @@ The floorplan is built by the flow from the lane abstract and the SRAM's
 LEF, so that it follows the lane outline at every synthesis. The lane
 outline comes from 66% starting utilization of the synthesized lane with
 its scan flops, plus the sine-table SRAM with its halo, on a width that
-the top sets (879.36 um, half the die less the west strip and the plain
-channel) and a height in whole rows. The lane's signal pins lie on its
-bottom edge within 74 um of its bottom-right corner, one to a 0.48 um
-track, alternately on Metal2 and Metal4, so that they land on a top track
-in all four placements. The regions of the top in top run r10 are listed
-in the following table, with y from the south edge.
+the top sets (879.36 um) and a height in whole rows. The lane's signal
+pins lie on its bottom edge within 74 um of its bottom-right corner, one
+to a 0.48 um track, alternately on Metal2 and Metal4, so that they land on
+a top track in all four placements. The regions of the top in top run r29
+are listed in the following table, with y from the south edge.
 
 +------------------------------+-------------------------+---------------------------------------------+
 | Region                       | Place (um)              | Content                                     |
 +==============================+=========================+=============================================+
-| die                          | 1,929.12 x 3,866.94     | 7.46 mm2                                    |
+| die                          | 1,819.68 x 3,840.48     | 6.988 mm2                                   |
 +------------------------------+-------------------------+---------------------------------------------+
 | lanes u_lane2 (MX), u_lane3  | y 0 to 1,054.62         | 879.36 x 1,054.62 each                      |
 | (R180)                       |                         |                                             |
 +------------------------------+-------------------------+---------------------------------------------+
-| band                         | y 1,063.10 to 2,803.84  | 20 SRAMs in five face pairs                 |
+| band                         | y 1,059.32 to 2,781.16  | 20 SRAMs in five face pairs                 |
 +------------------------------+-------------------------+---------------------------------------------+
-| channel 1                    | y 2,581.74 to 2,683.80  | kernel K0 to K3, control_regs               |
+| channel 1 (26 rows)          | y 2,562.84 to 2,661.12  | kernel K0 to K3, control_regs               |
 +------------------------------+-------------------------+---------------------------------------------+
-| channel 2                    | y 2,230.20 to 2,339.82  | plane A and its crossbar slice              |
+| channel 2 (24 rows)          | y 2,230.20 to 2,320.92  | kernel K4 to K7, pass_sequencer             |
 +------------------------------+-------------------------+---------------------------------------------+
-| channel 3                    | y 1,886.22 to 1,988.28  | element store, loader, clock divider,       |
-|                              |                         | reset synchronizers                         |
+| channel 3 (26 rows)          | y 1,890.00 to 1,988.28  | element store, loader, clock divider,       |
+|                              |                         | reset synchronizers, clock root             |
 +------------------------------+-------------------------+---------------------------------------------+
-| channel 4                    | y 1,527.12 to 1,644.30  | plane B and its crossbar slice, beam output |
+| channel 4 (32 rows)          | y 1,527.12 to 1,648.08  | plane B and its crossbar slice, beam output |
 +------------------------------+-------------------------+---------------------------------------------+
-| channel 5                    | y 1,183.14 to 1,285.20  | kernel K4 to K7, pass_sequencer             |
+| channel 5 (28 rows)          | y 1,179.36 to 1,285.20  | plane A and its crossbar slice              |
 +------------------------------+-------------------------+---------------------------------------------+
-| centre gap                   | x 844.48 to 1,144.64    | lane streams, kernel broadcast, cfg bus     |
+| centre gap                   | x 840.64 to 1,035.20    | lane streams, kernel broadcast, cfg bus,    |
+|                              |                         | clock spine                                 |
 +------------------------------+-------------------------+---------------------------------------------+
-| west strip                   | x 0 to 60               | AXI pins and their route to the band        |
+| west strip                   | x 0 to 56.16            | AXI pins and their route to the band        |
 +------------------------------+-------------------------+---------------------------------------------+
-| lanes u_lane0 (R0), u_lane1  | y 2,812.32 to 3,866.94  | as the south row                            |
+| lanes u_lane0 (R0), u_lane1  | y 2,785.86 to 3,840.48  | as the south row                            |
 | (MY)                         |                         |                                             |
 +------------------------------+-------------------------+---------------------------------------------+
-| plain channel between lanes  | x 982.08 to 1,007.04    | 24.96 um                                    |
+| plain channel between lanes  | x 935.52 to 940.32      | 4.80 um                                     |
 +------------------------------+-------------------------+---------------------------------------------+
 
-The die is wider and taller than the plan's 1,844 x 3,669 um, and its
-area is over the specification's 7.0 mm2. The centre gap is 300 um, not
-200, so that it holds the pin fields of both inner lane corners and the
-streams between them, and the lanes move east to make room for it. The
-channels hold 27 to 31 rows (102 to 117 um) in place of 80 um, since
-narrower channels overflowed where they meet the centre gap (top run
-records). The element input, clock, resets and test pins are on the
-west edge, the beam output on the east edge, and AXI on the north edge
-above the west strip.
+The die width is two lanes, the plain channel and the west strip. The
+west strip carries the 115 AXI and ``ctl_phase`` wires past the north
+lanes on every second track of Metal2 and Metal4 (117 sites). The centre
+gap (194.56 um) holds the pin fields of the four inner lane corners and
+the streams between them, and sets with the SRAM width how far the lanes
+stand apart. The height is the two lane rows, the five face pairs (two
+SRAM rows of 118.78 um and a channel each) and the approach rows between
+the band and the lanes. The channels hold 24 to 32 rows (91 to 121 um)
+in place of 80 um, since narrower channels overflowed where they meet the
+centre gap, and each holds an even number of rows from an N row, so that
+both edge rows turn their P-well halves to the SRAMs. The SRAM's N-well
+reaches 0.225 um past its outline, and an edge row that turned its N-well
+to the SRAM left 0.645 um against the 1.8 um of rule NW.b1 (top run r22).
+The element input, clock, resets and test pins are on the west edge, the
+beam output on the east edge, and AXI on the north edge above the west
+strip.
 
 9. Timing budgets
 =================
 
 The timing targets hold at the slow corner (1.08 V, 125 C) with 5% OCV
 derates, and hold also at the fast corner. Setup uncertainty is 190 ps and
-hold uncertainty 50 ps, so a clk path has 6.06 ns. The port budgets of the
+hold uncertainty 50 ps, so a clk path has 6.06 ns. Port delays count from
+the mean clock arrival at the block's registers, as the neighbours' own
+registers see the same chip clock at the end of their trees, so a port
+register's share is the budget less its own offset from that mean, and
+sign-off holds port registers within 0.5 ns of it. The port budgets of the
 block follow from the neighbours' delays in the following table.
 
 +------------------+--------+-------------+------------------------------------+
@@ -753,12 +821,13 @@ written by the flow from the placed views and kept with the hand-off.
 A macro read takes 5.15 to 5.3 ns at the slow corner and up to 5.57 ns
 with the derate. With about 0.3 ns of register setup only 0.2 ns is left,
 which is why every read word is captured at the macro's pin edge and the
-capture registers are clocked no earlier than the macro.
+macro and its capture registers share a clock buffer (section 7.1), so
+that the derates act only on the short branches below it.
 
 Clock insertion is at most 5.1 ns to any flop or macro, and the skew at
-most 0.6 ns across both levels. The lane's tree takes 2.2 ns at the slow
-corner and 0.9 ns at the fast one (lane run r9), and the top's tree is
-balanced against that latency from the lane's timing views.
+most 0.6 ns across both levels. The lane's tree takes 2.15 ns at the slow
+corner and 0.93 ns at the fast one (mean of lane run r10), and the top's
+tree is balanced against that latency from the lane's timing views.
 
 The static IR drop of 3% per rail is shared as 1.5% at the top and 1.5% in
 the lane, since the drops of the two levels add.
@@ -788,7 +857,7 @@ The rule that keeps them on the grid has three parts:
   corner. A pin centre is therefore a whole number of pitches from the lane's
   corner.
 - The lane is 879.36 um wide, which is 1,832 pitches, and the lanes stand at
-  x = 102.72 um (214 pitches) and x = 1,007.04 um (2,098 pitches). A mirror
+  x = 56.16 um (117 pitches) and x = 940.32 um (1,959 pitches). A mirror
   about the vertical axis moves a pin at x from the lane's left edge to
   879.36 um less x, which is again a whole number of pitches. R0 and MX
   therefore keep every pin on a track, and MY and R180 move it to another
@@ -807,22 +876,22 @@ the vertical axis moves the field to the bottom-left corner, and one about
 the horizontal axis moves it to the top edge. The north lanes face the band
 with their bottom edge and the south lanes with their top edge, so all
 four fields lie at the inner corners beside the plain channel, inside the
-centre gap (x 844.48 to 1,144.64 um), where the lane streams run. The
-placed pin fields of top run r22 are given in the following table.
+centre gap (x 840.64 to 1,035.20 um), where the lane streams run. The
+placed pin fields of top run r29 are given in the following table.
 
 +----------+-------------+------------------------+--------------------+----------------------+
 | Instance | Orientation | Lower-left corner (um) | Pin edge, y (um)   | Pin centres, x (um)  |
 +==========+=============+========================+====================+======================+
-| u_lane0  | R0          | 102.72, 2,812.32       | 2,812.32, south    | 908.16 to 981.12     |
+| u_lane0  | R0          | 56.16, 2,785.86        | 2,785.86, south    | 861.60 to 934.56     |
 +----------+-------------+------------------------+--------------------+----------------------+
-| u_lane1  | MY          | 1,007.04, 2,812.32     | 2,812.32, south    | 1,008.00 to 1,080.96 |
+| u_lane1  | MY          | 940.32, 2,785.86       | 2,785.86, south    | 941.28 to 1,014.24   |
 +----------+-------------+------------------------+--------------------+----------------------+
-| u_lane2  | MX          | 102.72, 0              | 1,054.62, north    | 908.16 to 981.12     |
+| u_lane2  | MX          | 56.16, 0               | 1,054.62, north    | 861.60 to 934.56     |
 +----------+-------------+------------------------+--------------------+----------------------+
-| u_lane3  | R180        | 1,007.04, 0            | 1,054.62, north    | 1,008.00 to 1,080.96 |
+| u_lane3  | R180        | 940.32, 0              | 1,054.62, north    | 941.28 to 1,014.24   |
 +----------+-------------+------------------------+--------------------+----------------------+
 
-The band spans y 1,063.10 to 2,803.84 um, so each field is 8.48 um from
+The band spans y 1,059.32 to 2,781.16 um, so each field is 4.70 um from
 the nearest SRAM row.
 
 The floorplan check of every top floorplan holds the rule. It transforms
@@ -831,8 +900,8 @@ lane instance in the top's DEF, and fails unless every pin centre lies on a
 track of its layer from the DEF's TRACKS, the layer is one of the lane's
 pin layers within the top's signal layers, the pin lies on the lane edge
 that faces the band, and the pin lies within the lane's pin span of the
-inner corner. On the floorplan of top run r22, and on those of trial runs
-r20, r23 (a narrower die) and r24, all 612 pins pass. On a scratch copy of
+inner corner. On the floorplans of top runs r22 and r29, and on those of
+trial runs r20, r23 (a narrower die) and r24, all 612 pins pass. On a scratch copy of
 the lane LEF with ``in_data[5]`` moved 0.1 um east, the check fails at
 that pin in all four instances. On a scratch copy of the top's DEF with
 ``u_lane1`` moved 0.24 um east, it fails at all 153 pins of ``u_lane1``

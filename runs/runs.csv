@@ -99,3 +99,8 @@ onehunga_bf-r22,onehunga_bf,2026-12-21,eb6d368,signoff,0.000,0.00,0.055,,20,8088
 onehunga_bf-r23,onehunga_bf,2026-12-21,69399f4,final,-0.665,-28.20,0.030,0,0,778577,41054,trial of a 1823.52 x 3836.70 um die (6.996 mm2): routes clean but the ECO rounds end at -0.303 then -0.665 after rerouting
 onehunga_bf-r22,onehunga_bf,2026-12-21,7b5e484,signoff,0.000,0.00,0.055,,20,808894,42855,full sign-off run top-full3 with --record: SIGNOFF OPEN; 28 passed; open drc (NW.b1 at the SRAM edges) and goals (die area)
 onehunga_bf-r24,onehunga_bf,2026-12-21,69399f4,final,0.000,0.00,0.053,,0,817777,44040,trial: SRAMs 2.52 um off their channels (die 1929.12 x 3889.62 um); sign-off DRC passes; clocks fail port skew 1.49 ns on the beam output registers
+onehunga_bf-r25,onehunga_bf,2026-12-21,0a30d6e,route,-0.086,-0.10,0.011,,73,761112,39237,trial: clock plan (taps and trunk) on a 1797.12 x 3859.38 um die (6.936 mm2) with the SRAMs 2.52 um off and a 33.6 um west strip; route 1280 s left 73 Metal5 shorts in channel 1; stopped in the first ECO round
+onehunga_bf-r26,onehunga_bf,2026-12-21,0a30d6e,final,-0.040,-0.04,0.031,0,0,759198,39125,trial: channels of even rows (NW.b1) on a 1819.68 x 3840.48 um die (6.988 mm2); route 189 s clean; axi_rst_n misses by 0.040 ns as its window shrinks with the 4.0 ns insertion
+onehunga_bf-r27,onehunga_bf,2026-12-21,0a30d6e,final,-0.040,-0.04,0.030,0,0,759218,39127,trial: r26 with the ECO sizing the port path's hold buffer for both slacks; no size meets both
+onehunga_bf-r28,onehunga_bf,2026-12-21,468e41c,final,0.000,0.00,0.020,0,0,757307,39109,root and lane chains held as built 450 um apart: register mean 3.23 ns at the tree stage; setup +0.013; one SRAM input slew miss left by skipped ECO rounds (sign-off electrical fails)
+onehunga_bf-r29,onehunga_bf,2026-12-21,8770288,final,0.000,0.00,0.020,0,0,757594,39141,r28 with ECO rounds skipped only without limit misses: setup +0.075; flat skew 0.722 ns (beam output entries across channels 3 and 4) and insertion 3.912 ns

@@ -1,0 +1,235 @@
+==============================================
+Lane boundary: constraints from the routed top
+==============================================
+
+1. Failure
+==========
+
+The lane port budget check on lane run r10 and top run r22 ended with 244
+faults, every one of them on the lane's side of a path::
+
+   func u_lane0/out_first: lane part 1.515 ns over its budget of 1.000 ns (u_lane0/out_first$_DFF_PN0_ to g_lane[0].u_port.u_exp_gate.u_cell)
+   func u_lane0/out_valid: lane part 1.443 ns over its budget of 1.000 ns (u_lane0/out_valid$_DFF_PN0_ to u_transpose_buffer.u_plane_b.g_hold[0].u_hold_gate.u_cell)
+   func u_lane0/rst_n: lane part 1.013 ns over its budget of 1.000 ns (u_core_reset.stage2_q$_DFF_P_ to u_lane0/u_reset_sync.stage1_q$_DFF_P_)
+   BUDGET FAIL: 244 faults
+
+2. Cause
+========
+
+The lane was built to a ``buf_4`` at every input, 10 fF on every output and
+minimum port delays of 0.0. The routed top presents none of these. Its
+nets at the lane pins carry up to 246 fF, and hold repair padded the
+lane's ports against a minimum delay that the top never comes near. Two
+paths of the flat timing at the slow corner show both sides (load, slew,
+delay)::
+
+   u_lane0/output135/X (sg13g2_buf_1)    0.013 pF  0.096 ns  0.175 ns
+   u_lane0/hold10926/X (sg13g2_buf_1)    0.166 pF  1.052 ns  0.832 ns
+
+   rebuffer10800/X (sg13g2_buf_1)        0.175 pF  1.105 ns  0.866 ns
+   u_lane0/input59/X (sg13g2_buf_2)      0.007 pF  0.084 ns  0.395 ns
+   u_lane0/hold6639/X (sg13g2_buf_1)     0.005 pF  0.046 ns  0.132 ns
+   u_lane0/hold6640/X (sg13g2_buf_1)     0.005 pF  0.047 ns  0.113 ns
+
+The output register's buffer had been sized for 10 fF, and a ``buf_1``
+hold buffer behind it drove the top's wire. On the input, the top's
+``buf_1`` reaches the lane pin with a 1.13 ns transition, which the lane's
+port buffer had not been sized for, and two hold buffers follow it.
+
+3. Trial
+========
+
+In a trial, the lane's constraints of both modes took the top's side of
+every pin from top run r22: input transitions, output loads and minimum
+delays. The values were measured
+in two timing sessions that are not part of the flow: the top with the
+lanes' timing views and its slow and fast parasitics, for nets, drivers and
+transitions, and the flat timing of both levels, for the minimum delays.
+They were taken with the lane of run r10 and with each trial lane below,
+and the worst of all was kept. The clock and the test controls keep their
+``buf_4`` driver.
+
+Synthesis reads the same constraints, and its netlist changed: 27,998
+cells against 28,157, and 647 um2 more logic after the floorplan's buffer
+removal. The derived outline grows from 277 to 278 rows, 879.36 by
+1,058.40 um (930,714 um2, within the 935,000 um2 outline limit). Top run
+r22 was floorplanned on the 1,054.62 um lane, so the top must be
+floorplanned again on this one.
+
+4. Trials
+=========
+
+Three trial lanes were built from nothing with the unchanged flow at
+4 threads (``make LANE=build/lane-h4 THREADS=4 lane``, about 2.5 minutes
+each). The first two took values measured on fewer lane layouts, and each
+moved some figures past them, the first by up to 0.22 ns (the transition
+at ``in_valid``) and the second by up to 0.03 ns, so the tables were
+widened to cover them. The third is built to the final trial constraints,
+its own figures lie within the tables, and it is the trial of record
+below. The second differed from it in six table entries, by 0.01 to
+0.03 ns. The trial's figures against lane run r10 are
+given in the following table. Sign-off figures come from its slack, clocks
+and electrical checks, on a scratch copy of the lane's configuration that
+names the trial's files.
+
++---------------------------------------+--------------------+--------------------+
+| Figure                                | r10                | Trial              |
++=======================================+====================+====================+
+| synthesized cells                     | 28,157             | 27,998             |
++---------------------------------------+--------------------+--------------------+
+| logic area with scan flops (um2)      | 565,616            | 566,263            |
++---------------------------------------+--------------------+--------------------+
+| outline (um)                          | 879.36 x 1,054.62  | 879.36 x 1,058.40  |
++---------------------------------------+--------------------+--------------------+
+| final cells, fill aside               | 33,212             | 32,651             |
++---------------------------------------+--------------------+--------------------+
+| cell area (um2)                       | 625,066            | 623,693            |
++---------------------------------------+--------------------+--------------------+
+| setup / hold, flow (ns)               | +0.032 / +0.056    | +0.027 / +0.030    |
++---------------------------------------+--------------------+--------------------+
+| setup / hold, sign-off (ns)           | +0.037 / +0.052    | +0.064 / +0.008    |
++---------------------------------------+--------------------+--------------------+
+| clock latency, slow (ns)              | 2.21               | 2.12               |
++---------------------------------------+--------------------+--------------------+
+| hold cells in the lane                | 468                | 375                |
++---------------------------------------+--------------------+--------------------+
+| hold cells on output paths            | 27, on 22 of 37    | 0                  |
++---------------------------------------+--------------------+--------------------+
+| hold cells on input paths             | 124                | 7                  |
++---------------------------------------+--------------------+--------------------+
+| buffers of the 33 sample outputs      | 33 ``buf_1``       | 29 ``buf_8``,      |
+|                                       |                    | 3 ``buf_4``,       |
+|                                       |                    | 1 ``buf_2``        |
++---------------------------------------+--------------------+--------------------+
+
+The worst sign-off hold path is ``in_shift[0]`` into its register at the
+fast corner, whose minimum delay is 0.00. The verdicts were::
+
+   PASS  electrical   19 of 19 items passed, 95 s
+   PASS  slack        42 of 42 items passed, 95 s
+   PASS  clocks       10 of 10 items passed, 148 s
+   figures: period_ns=6.25 setup_slack_ns=0.064279 hold_slack_ns=0.007632
+
+The budget check ran on the flat sessions of the trial lane under top run
+r22 (``make CHECKS=build/h4/checks LANE_FINAL=build/lane-h4/final
+check-flat``), with the budget script writing its table beside them,
+because ``check-budgets`` itself writes the committed table. The flat
+session reads the constraints after the parasitics, and then stops on the
+timer's warning that the trial's parasitics hold a loop of resistors: the
+net of ``kern_data[15]`` reaches its antenna diode over two parallel paths
+of about 20 ohm. The timer cuts one of them, which can only read slower,
+so that warning was added to the make variable of harmless timer warnings
+for this run. The worst lane part of each
+port and the faults are listed in the following table, in ns.
+
++-----------------+---------+-------------+-------------+------------+------------+
+| Port            | Faults  | Lane, r10   | Lane, trial | Top, r10   | Top, trial |
++=================+=========+=============+=============+============+============+
+| cfg_addr[8:0]   | 2 to 0  | 1.029       | 0.893       | 0.431      | 0.547      |
++-----------------+---------+-------------+-------------+------------+------------+
+| cfg_data[31:0]  | 7 to 0  | 1.034       | 0.867       | 0.836      | 0.822      |
++-----------------+---------+-------------+-------------+------------+------------+
+| cfg_valid       | 0       | 0.935       | 0.778       | 0.348      | 0.452      |
++-----------------+---------+-------------+-------------+------------+------------+
+| in_data[27:0]   | 109     | 1.252       | 0.979       | 4.101      | 4.200      |
+|                 | to 0    |             |             |            |            |
++-----------------+---------+-------------+-------------+------------+------------+
+| in_shift[4:0]   | 0       | 0.997       | 0.873       | 0.363      | 0.417      |
++-----------------+---------+-------------+-------------+------------+------------+
+| in_valid        | 0       | 0.977       | 0.777       | 0.297      | 0.467      |
++-----------------+---------+-------------+-------------+------------+------------+
+| kern_data[27:0] | 6 to 0  | 1.034       | 0.810       | 0.492      | 0.556      |
++-----------------+---------+-------------+-------------+------------+------------+
+| out_data[27:0]  | 96      | 1.760       | 0.984       | 4.521      | 4.397      |
+|                 | to 0    |             |             |            |            |
++-----------------+---------+-------------+-------------+------------+------------+
+| out_exp[2:0]    | 12      | 1.823       | 1.112       | 2.133      | 1.933      |
+|                 | to 4    |             |             |            |            |
++-----------------+---------+-------------+-------------+------------+------------+
+| out_first       | 4 to 0  | 1.515       | 0.884       | 2.238      | 1.998      |
++-----------------+---------+-------------+-------------+------------+------------+
+| out_valid       | 4 to 0  | 1.443       | 0.975       | 2.390      | 2.188      |
++-----------------+---------+-------------+-------------+------------+------------+
+| pass_mode[1:0]  | 0       | 0.916       | 0.774       | 0.435      | 0.505      |
++-----------------+---------+-------------+-------------+------------+------------+
+| pass_start      | 0       | 0.964       | 0.903       | 0.327      | 0.443      |
++-----------------+---------+-------------+-------------+------------+------------+
+| rst_n           | 4 to 0  | 1.097       | 0.881       | 4.320      | 4.398      |
++-----------------+---------+-------------+-------------+------------+------------+
+| scan_in[3:0]    | 0       | 1.250 shift | 0.991 shift | port       | port       |
++-----------------+---------+-------------+-------------+------------+------------+
+| scan_out[3:0]   | 0       | 1.681 shift | 0.970 shift | port       | port       |
++-----------------+---------+-------------+-------------+------------+------------+
+
+The check ends with four faults, all on ``out_exp`` of ``u_lane0`` and
+``u_lane1``::
+
+   func u_lane1/out_exp[0]: lane part 1.112 ns over its budget of 1.000 ns (u_lane1/out_exp[0]$_DFF_PN0_ to g_lane[1].u_port.frame_exp[0]$_DFF_P_)
+   BUDGET FAIL: 4 faults
+
+Repair gave ``out_exp[0]`` a ``buf_2``, which drives the top's 152 fF to
+its port register in 0.431 ns. The second trial had a ``buf_8`` there and
+ended with no fault, its worst lane part being ``out_data`` at 0.999 ns.
+The lane's own timing cannot tell these apart: sign-off gives
+``out_exp[0]`` +0.113 ns of output setup slack. The budget check counts
+the lane's part from the mean early clock arrival of the flat design, so
+it charges the lane with the early-to-late spread of the whole clock path,
+the top's tree to the lane pin included, which the lane's constraints do
+not see. In the same flat sessions the functional setup slack rose from
++0.054 to +0.064 ns, and the worst hold slack through a lane pin fell from
++0.088 to +0.043 ns at the fast corner (``in_shift[0]`` of ``u_lane3``).
+
+5. Top side
+===========
+
+The remaining faults need a top-side buffer, an
+``sg13g2_buf_4`` beside every lane signal pin, so that no lane output
+drives a top wire. The top's placement script adds them in its port buffer
+step, after the chip ports are buffered and before the timing-driven
+placement: for each lane instance and each of its 150 signal pins other
+than ``clk``, ``test_mode`` and ``scan_en``, one ``insert_buffer
+-buffer_cell sg13g2_buf_4`` with ``-load_pins`` on the lane pin for an
+input, or with ``-net`` on the pin's net for an output, ``-location`` a
+row from the pin into the top, and ``-buffer_name`` and ``-net_name``
+given. The short net between each buffer and its pin is then set
+dont-touch, so that repair neither removes the buffer nor puts a hold
+buffer or a diode on it. That is 600 buffers and 8,700 um2, in the centre
+gap beside the pin fields. The antenna step at the lane pins then finds no
+long net, and the lane's constraints can return to a ``buf_4`` driver and
+about 10 fF, once the tables are measured again on that top.
+
+6. Open
+=======
+
+- Sign-off's constraint check fails on the trial in both modes: every
+  minimum port delay above 0.0 is easier than the lane configuration's
+  port budget allows (``min at most 0``), and every data input lacks a
+  driving cell (``no set_driving_cell for both edges, min and max``). The
+  early run of the lane that CI makes fails on the same items. The port
+  budgets of the lane configuration must take the measured minimum delays,
+  and the driving cells come back with the top's pin buffers. A driving
+  cell that gives the top's 1.23 ns transition adds its own 0.9 ns delay
+  to the lane's side, so it cannot stand in for the routed top.
+- With minimum delays of 0.0, timing of the second trial's layout puts the
+  hold slack of ``in_data`` at +0.024 ns and of the outputs at +0.075 to
+  +0.093 ns, below the flow's 0.1 ns repair margin, so the padding would
+  come back.
+- The flat hold of ``axi_rst_n`` at the slow corner moved from -0.046 to
+  -0.108 ns. Its input delay counts from the mean of both levels'
+  registers, and the trial's tree reaches the lane registers about 0.08 ns
+  earlier.
+- The flat check splits paths at the slow corner only, so the budget table
+  has no fast-corner rows.
+- The committed budget table, the lane's full sign-off and equivalence
+  proof, and the top on the trial's views were not run, and the top was
+  not floorplanned on the taller lane.
+
+7. Decision
+===========
+
+The trial constraints were not taken into the lane. They fail sign-off's
+constraint check, since a minimum port delay above 0.0 is easier than the
+specification's port budget, and they change the lane's outline under the
+frozen RTL. The lane keeps the constraints of lane run r10, and the lane
+budgets stay open in signoff/pending. The next step is the top-side pin
+buffers of section 5, after which the budgets are measured again.
