@@ -79,6 +79,59 @@ foreach port {test_mode scan_en} {
 }
 
 # ----------------------------------------------------------------------------
+# Lane pin buffers
+# ----------------------------------------------------------------------------
+
+# Each lane signal pin gets a buffer beside it on the top's side, so that no
+# lane output drives a top wire and every lane input sees the driver that
+# the lane's constraints assume (datasheet, section 9). The short net
+# between buffer and pin is held, so that repair neither removes the buffer
+# nor pads that net.
+set lane_pin_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $lane} continue
+  set inward [expr {[$inst getOrient] in {R0 MY} ? -1 : 1}]
+  set field_xs {}
+  set field_y 0
+  set buffers {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin_name [[$iterm getMTerm] getName]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $pin_name in $lane_pin_skip} continue
+    lassign [$iterm getAvgXY] found x y
+    set place [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + $inward * $lane_pin_reach}]]
+    set pin [get_pins "[$inst getName]/$pin_name"]
+    set name lane_pin_$lane_pin_buffers
+    if {[$iterm isInputSignal]} {
+      set buffer [insert_buffer -buffer_cell $lane_pin_buffer -load_pins $pin -location $place \
+        -buffer_name $name -net_name ${name}_net]
+    } else {
+      set buffer [insert_buffer -buffer_cell $lane_pin_buffer -net [get_nets -of_objects $pin] \
+        -location $place -buffer_name $name -net_name ${name}_net]
+    }
+    set_dont_touch [get_nets -of_objects $pin]
+    lappend buffers [$block findInst [get_full_name [get_cells -of_objects [get_pins -of_objects \
+      [get_nets -of_objects $pin] -filter "direction == [expr {[$iterm isInputSignal] ? "output" : "input"}]"]]]]
+    lappend field_xs [ord::dbu_to_microns $x]
+    set field_y [ord::dbu_to_microns $y]
+    incr lane_pin_buffers
+  }
+
+  # The buffers keep to a box in front of the lane's pin field.
+  set x1 [expr {[tcl::mathfunc::min {*}$field_xs] - $lane_pin_margin}]
+  set x2 [expr {[tcl::mathfunc::max {*}$field_xs] + $lane_pin_margin}]
+  set y1 [expr {$inward < 0 ? $field_y - $lane_pin_depth : $field_y}]
+  set y2 [expr {$inward < 0 ? $field_y : $field_y + $lane_pin_depth}]
+  set region [odb::dbRegion_create $block "pins_[$inst getName]"]
+  odb::dbBox_create $region {*}[lmap value [list $x1 $y1 $x2 $y2] {ord::microns_to_dbu $value}]
+  $region setRegionType INCLUSIVE
+  foreach buffer $buffers {
+    $region addInst $buffer
+  }
+}
+puts "lane pins: $lane_pin_buffers buffers"
+
+# ----------------------------------------------------------------------------
 # Timing-driven placement
 # ----------------------------------------------------------------------------
 

@@ -50,7 +50,7 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $lane} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
     if {[[$iterm getMTerm] getName] eq "clk" || [net_span $net] < $antenna_net_um} continue
     if {[$iterm isInputSignal]} {
       add_diode $net [lrange [$iterm getAvgXY] 1 2]

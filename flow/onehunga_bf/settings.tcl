@@ -157,6 +157,14 @@ set sram_m5_offset 12.0
 set place_density  0.75
 set place_seed     1
 set port_buffer    sg13g2_buf_4
+
+# Lane pin buffers: cell, pins left out, the first place's distance from
+# the pin, and the box in front of each pin field that holds them (um)
+set lane_pin_buffer sg13g2_buf_4
+set lane_pin_skip   {clk test_mode scan_en}
+set lane_pin_reach  6.0
+set lane_pin_margin 10.0
+set lane_pin_depth  40.0
 set slew_margin    10
 set cap_margin     10
 
