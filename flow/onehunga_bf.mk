@@ -134,13 +134,19 @@ $(TOP)/final/onehunga_bf.png: $(TOP)/final.odb scripts/layout_image.tcl
 	  IMAGE_LEFS="$(TOP_TECH_LEF) $(TOP_CELL_LEF) $(TOP_SRAM_LEF) $(LANE_LEF)" \
 	  scripts/timed.sh image $(TOP_LOGS) openroad -no_init -exit scripts/layout_image.tcl
 
+# A smaller picture of the merged GDS, lanes and SRAMs as frames, cut to
+# 16 colours; runs/onehunga_bf-layout.png is a copy of it.
+$(TOP)/final/onehunga_bf.frames.png: $(TOP)/final/onehunga_bf.gds scripts/layout_picture.py
+	@scripts/timed.sh picture $(TOP_LOGS) $(PYTHON_EXE) scripts/layout_picture.py $< $@ 420
+	@convert $@ -colors 16 PNG8:$@
+
 # ----------------------------------------------------------------------------
 # Top targets
 # ----------------------------------------------------------------------------
 
 .PHONY: onehunga_bf onehunga_bf-synth onehunga_bf-floorplan onehunga_bf-place \
   onehunga_bf-cts onehunga_bf-route onehunga_bf-finish onehunga_bf-gds \
-  onehunga_bf-image onehunga_bf-eco onehunga_bf-report onehunga_bf-shift onehunga_bf-early onehunga_bf-signoff onehunga_bf-clean
+  onehunga_bf-image onehunga_bf-picture onehunga_bf-eco onehunga_bf-report onehunga_bf-shift onehunga_bf-early onehunga_bf-signoff onehunga_bf-clean
 
 onehunga_bf-synth:     $(TOP)/synth/onehunga_bf.v
 onehunga_bf-floorplan: $(TOP)/floorplan.odb
@@ -150,6 +156,7 @@ onehunga_bf-route:     $(TOP)/route.odb
 onehunga_bf-finish:    $(TOP)/fill.odb
 onehunga_bf-gds:       $(TOP)/final/onehunga_bf.gds
 onehunga_bf-image:     $(TOP)/final/onehunga_bf.png
+onehunga_bf-picture:   $(TOP)/final/onehunga_bf.frames.png
 onehunga_bf-eco:       $(TOP)/final.odb
 onehunga_bf-report:    $(TOP)/reports/final.metrics
 onehunga_bf-shift:     $(TOP)/reports/shift.metrics
