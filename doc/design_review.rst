@@ -102,23 +102,23 @@ The findings are listed in the following table.
 |       | the proof does not see.                       |          | unchanged.                                   | check.                                   |
 +-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
 | DR-16 | Beam output registers are clocked at 3.8 to   | high     | Port delays count from the mean clock        | Sign-off slack and clocks (port skew) on |
-|       | 4.1 ns, and 2.96 ns from register to pin is   |          | arrival at the registers (reference pin),    | top run r28.                             |
+|       | 4.1 ns, and 2.96 ns from register to pin is   |          | arrival at the registers (reference pin),    | top run r29.                             |
 |       | left only if the port delays count from the   |          | which the datasheet now states in section 9; |                                          |
 |       | clock's source, not from the tree.            |          | port registers are held within 0.5 ns of it. |                                          |
 +-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
-| DR-17 | Lanes are 279 rows high, so a top row         | high     | None needed: rows within 0.4 um of a lane    | LVS and DRC of sign-off on top run r28;  |
+| DR-17 | Lanes are 279 rows high, so a top row         | high     | None needed: rows within 0.4 um of a lane    | LVS and DRC of sign-off on top run r29;  |
 |       | abutting a lane edge would meet the lane's    |          | are cut by the macro halo, so no top row     | the lane's edge N-well is not checked at |
 |       | VSS rail with its own VDD rail.               |          | meets a lane edge. The lane's N-well at its  | the top (open).                          |
 |       |                                               |          | edge is inside the lane, which the top's DRC |                                          |
 |       |                                               |          | takes as a black box.                        |                                          |
 +-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
-| DR-18 | The die is 11,555 um2 under the 7.0 mm2       | medium   | The lane RTL is frozen, so its outline does  | Sign-off goals on top run r28.           |
+| DR-18 | The die is 11,555 um2 under the 7.0 mm2       | medium   | The lane RTL is frozen, so its outline does  | Sign-off goals on top run r29.           |
 |       | limit, so one more lane row or two channel    |          | not move. Sign-off's goal check fails the    |                                          |
 |       | rows break it.                                |          | die above 7.0 mm2.                           |                                          |
 +-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
 | DR-19 | The top registers spread 0.3 ns before        | medium   | The SRAM taps drive the clock pins, which    | Own flat check (skew and insertion) on   |
-|       | routing and the SRAM clock pins were not      |          | land within 0.1 ns of the register mean      | top run r28.                             |
-|       | listed, leaving little of the 0.6 ns for      |          | (tree report of r28); the root and lane      |                                          |
+|       | routing and the SRAM clock pins were not      |          | land within 0.1 ns of the register mean      | top run r29.                             |
+|       | listed, leaving little of the 0.6 ns for      |          | (tree report of r29); the root and lane      |                                          |
 |       | routing.                                      |          | chains are held, which brought the mean to   |                                          |
 |       |                                               |          | 3.2 ns.                                      |                                          |
 +-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
@@ -131,7 +131,7 @@ The findings are listed in the following table.
 |       | corner, so about 1,540 input nets need 0.7 to |          | cells at the tree stage), and the channels   | record of r28.                           |
 |       | 0.9 ns of delay cells.                        |          | hold them at 0.75 placement density.         |                                          |
 +-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
-| DR-22 | Rows in the centre gap and west strip run     | medium   | The 2.0 um macro halo keeps cells off the    | Sign-off DRC on top run r28.             |
+| DR-22 | Rows in the centre gap and west strip run     | medium   | The 2.0 um macro halo keeps cells off the    | Sign-off DRC on top run r29.             |
 |       | past SRAM side edges, where a cell 0.48 um    |          | SRAM sides.                                  |                                          |
 |       | away leaves under 0.26 um against 1.8 um      |          |                                              |                                          |
 |       | (NW.b1).                                      |          |                                              |                                          |
@@ -140,13 +140,13 @@ The findings are listed in the following table.
 |       | control_regs on ctl_clk in channel 1 are 575  |          | of its registers before the tree is built,   | r28.                                     |
 |       | um apart, across two SRAM rows.               |          | so ctl_clk's tree stands in channel 1.       |                                          |
 +-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
-| DR-24 | Section 11 gave the lane places of top run    | low      | The table gives the places of top run r28.   | Floorplan check on top run r28.          |
+| DR-24 | Section 11 gave the lane places of top run    | low      | The table gives the places of top run r29.   | Floorplan check on top run r29.          |
 |       | r22.                                          |          |                                              |                                          |
 +-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
 | DR-25 | The east SRAMs end at the die edge, so their  | low      | Kept; the integration notes give a keep-out  | Integration notes, section on keep-outs. |
 |       | N-well reaches 0.225 um past the die.         |          | of 2.4 um beside the east edge.              |                                          |
 +-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
-| DR-26 | An SRAM tap at the centroid of the capture    | low      | The datasheet no longer asks capture         | Sign-off slack on top run r28.           |
+| DR-26 | An SRAM tap at the centroid of the capture    | low      | The datasheet no longer asks capture         | Sign-off slack on top run r29.           |
 |       | registers may clock some of them up to 45 ps  |          | registers to be no earlier than the macro;   |                                          |
 |       | before the macro.                             |          | the read paths are timed with the derates on |                                          |
 |       |                                               |          | the branches below the tap.                  |                                          |

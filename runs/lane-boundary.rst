@@ -231,5 +231,39 @@ The trial constraints were not taken into the lane. They fail sign-off's
 constraint check, since a minimum port delay above 0.0 is easier than the
 specification's port budget, and they change the lane's outline under the
 frozen RTL. The lane keeps the constraints of lane run r10, and the lane
-budgets stay open in signoff/pending. The next step is the top-side pin
-buffers of section 5, after which the budgets are measured again.
+budgets stay open in signoff/pending. The top-side pin buffers of
+section 5 followed in top run r34 (section 8).
+
+8. Top-side buffers
+===================
+
+Top run r34 puts an ``sg13g2_buf_4`` on the top's side of each of the 600
+lane signal pins (all but ``clk``, ``test_mode`` and ``scan_en``), held in
+a box 40 um deep in front of each lane's pin field, with the short net to
+the pin left untouched by repair. The nets between buffer and pin are 6
+to 101 um long (median 35 um). The lane and its constraints are those of
+lane run r10. The budget check on r34 against r29 is given in the
+following table.
+
++------------------------------------+------------------+------------------+
+| Figure                             | r29              | r34              |
++====================================+==================+==================+
+| budget faults                      | 250              | 64               |
++------------------------------------+------------------+------------------+
+| worst lane part (ns)               | 1.849, out_exp   | 1.116            |
++------------------------------------+------------------+------------------+
+| top setup / hold, flow (ns)        | +0.075 / +0.020  | +0.028 / +0.030  |
++------------------------------------+------------------+------------------+
+| flat setup / hold, slow (ns)       | +0.054 / +0.122  | +0.045 / -0.011  |
++------------------------------------+------------------+------------------+
+| flat hold, fast (ns)               | +0.020           | +0.003           |
++------------------------------------+------------------+------------------+
+| cells                              | 39,141           | 39,682           |
++------------------------------------+------------------+------------------+
+
+The faults left are lane parts of 1.0 to 1.12 ns on ``out_data``,
+``out_exp``, ``out_valid``, ``cfg_data``, ``in_data`` and ``kern_data``,
+which still include the early-to-late spread of the clock path to the
+lane pin. The flat hold miss is ``axi_rst_n`` into its synchronizer, whose
+window between setup and hold is about 0.13 ns. Both stay open in
+signoff/pending.

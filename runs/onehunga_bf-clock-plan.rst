@@ -1,5 +1,5 @@
 ==============================================
-Top runs r25 to r31: clock plan and floorplan
+Top runs r25 to r33: clock plan and floorplan
 ==============================================
 
 1. Cause
@@ -144,3 +144,32 @@ entry's clock gate drives registers in channels 3 and 4, and the gate's
 tree crosses the SRAM rows between them. The flat hold miss on
 ``axi_rst_n`` is gone (+0.122 ns at the slow corner), since the two means
 now agree.
+
+Four attempts at the late end did not close the skew, as listed in the
+following table.
+
++-----------+--------------------------------------------+---------------------------------------+
+| Run       | Change                                     | Result                                |
++===========+============================================+=======================================+
+| r30       | each clock gate whose registers stand in   | flat skew 0.794 ns; the beam output   |
+|           | two channels moved to the spine, with a    | read mux missed setup by 0.251 ns     |
+|           | buffer per channel at its share's centroid | after three ECO rounds                |
+|           | (17 gates)                                 |                                       |
++-----------+--------------------------------------------+---------------------------------------+
+| r31       | as r30, the share buffers at the gap ends  | 839 more cells at the tree stage,     |
+|           |                                            | -0.901 ns after global route; stopped |
++-----------+--------------------------------------------+---------------------------------------+
+| r32, r33  | the beam output held to channel 4 by a     | global route overflow: 3,615 nets     |
+|           | placement region, with and without split   | across channels 3 and 4 for 1,630     |
+|           | gates                                      | tracks                                |
++-----------+--------------------------------------------+---------------------------------------+
+| on r29    | the router's own repair of the routed      | its round was undone: hold -0.131 ns  |
+|           | tree, 0.3 ns skew limit                    |                                       |
++-----------+--------------------------------------------+---------------------------------------+
+
+In r30 the gate's net from the spine to a share at its centroid ran over
+the SRAM rows on Metal5 and then had no upright way down, and a buffer
+drove 0.264 pF. The flow of r29 is kept, and the skew stays open in
+signoff/pending with the figure of r29. A beam output whose entries are
+placed in one channel, by the band's order or a region sized for it, is
+the next attempt.

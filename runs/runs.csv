@@ -104,3 +104,8 @@ onehunga_bf-r26,onehunga_bf,2026-12-21,0a30d6e,final,-0.040,-0.04,0.031,0,0,7591
 onehunga_bf-r27,onehunga_bf,2026-12-21,0a30d6e,final,-0.040,-0.04,0.030,0,0,759218,39127,trial: r26 with the ECO sizing the port path's hold buffer for both slacks; no size meets both
 onehunga_bf-r28,onehunga_bf,2026-12-21,468e41c,final,0.000,0.00,0.020,0,0,757307,39109,root and lane chains held as built 450 um apart: register mean 3.23 ns at the tree stage; setup +0.013; one SRAM input slew miss left by skipped ECO rounds (sign-off electrical fails)
 onehunga_bf-r29,onehunga_bf,2026-12-21,8770288,final,0.000,0.00,0.020,0,0,757594,39141,r28 with ECO rounds skipped only without limit misses: setup +0.075; flat skew 0.722 ns (beam output entries across channels 3 and 4) and insertion 3.912 ns
+onehunga_bf-r30,onehunga_bf,2026-12-21,8770288,final,-0.251,-1.03,0.025,0,0,759622,39024,trial: clock gates with registers in two channels moved to the spine with a buffer per channel at each share's centroid (17 gates); flat skew 0.794 ns; the beam output read mux misses by 0.251 ns
+onehunga_bf-r31,onehunga_bf,2026-12-21,8770288,route,-0.901,-11.40,0.033,,,778294,39990,trial: as r30 with the share buffers at the gap ends; the tree stage took 839 cells more and global route ended at -0.901 ns; stopped
+onehunga_bf-r32,onehunga_bf,2026-12-21,8770288,route,,,,overflow,,,,trial: beam output held to channel 4 by a placement region; global route overflow (3615 nets across channels 3 and 4 for 1630 tracks); stopped
+onehunga_bf-r33,onehunga_bf,2026-12-21,8770288,route,,,,overflow,,,,trial: as r32 with the clock gates of r31 split (24); same overflow; stopped
+onehunga_bf-r34,onehunga_bf,2026-12-21,d5c3431,final,0.000,0.00,0.030,0,0,771060,39682,a buf_4 on the top's side of each of the 600 lane signal pins: lane budget faults 250 to 64; setup +0.028; flat skew 0.721 ns; flat hold -0.011 ns at slow on axi_rst_n; hand-off layout (build/onehunga_bf)
