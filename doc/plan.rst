@@ -815,7 +815,11 @@ Every lane input is registered at its pin and every lane output comes from
 a register, so the lane's side of each boundary path is at most 1.0 ns of
 wire and buffering. The top's side gets the other 5.06 ns, which holds the
 margin shared by both sides, so the lane's constraints set 5.06 ns of
-outside delay on every signal port. The budget table of every lane port is
+outside delay on every signal port. The lane's constraints also assume a
+``buf_4`` driving each input and 10 fF on each output, so the top puts an
+``sg13g2_buf_4`` beside every lane signal pin but the clock and the test
+controls (600 in all), in a box 40 um deep in front of each pin field, and
+no lane output drives a top wire. The budget table of every lane port is
 written by the flow from the placed views and kept with the hand-off.
 
 A macro read takes 5.15 to 5.3 ns at the slow corner and up to 5.57 ns
