@@ -787,6 +787,32 @@ The element input, clock, resets and test pins are on the west edge, the
 beam output on the east edge, and AXI on the north edge above the west
 strip.
 
+The top's cells by region in the final layout of top run r34 are listed
+in the following table, with the share of each region's row area that
+they take. The channel rows of the table reach 1.26 um past the channel
+edges, to the SRAMs.
+
++-------------+--------+-----------------+-------------+
+| Region      | Cells  | Cell area (um2) | Row use     |
++=============+========+=================+=============+
+| channel 1   | 5,093  | 101,822         | 0.567       |
++-------------+--------+-----------------+-------------+
+| channel 2   | 5,531  | 107,550         | 0.649       |
++-------------+--------+-----------------+-------------+
+| channel 3   | 6,625  | 141,275         | 0.787       |
++-------------+--------+-----------------+-------------+
+| channel 4   | 7,338  | 147,035         | 0.666       |
++-------------+--------+-----------------+-------------+
+| channel 5   | 5,772  | 93,579          | 0.484       |
++-------------+--------+-----------------+-------------+
+| centre gap  | 7,942  | 155,833         | 0.473       |
++-------------+--------+-----------------+-------------+
+| west strip  | 1,368  | 23,830          | 0.254       |
++-------------+--------+-----------------+-------------+
+
+The crossings of the SRAM rows were not counted against their upright
+tracks for this floorplan.
+
 9. Timing budgets
 =================
 

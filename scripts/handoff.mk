@@ -8,10 +8,10 @@ HANDOFF_LOGS := $(HANDOFF_WORK)/logs
 
 # Runs whose layouts sign-off judged, by their names in runs/runs.csv, and
 # the folders of those sign-off runs
-HANDOFF_TOP_RUN      ?= onehunga_bf-r22
+HANDOFF_TOP_RUN      ?= onehunga_bf-r34
 HANDOFF_LANE_RUN     ?= lane-r10
-HANDOFF_TOP_SIGNOFF  ?= build/signoff/top-full3
-HANDOFF_LANE_SIGNOFF ?= build/signoff/lane-full1
+HANDOFF_TOP_SIGNOFF  ?= build/signoff/top-full5
+HANDOFF_LANE_SIGNOFF ?= build/signoff/lane-full3
 
 HANDOFF_RECORDS = --runs runs/runs.csv --top-signoff $(HANDOFF_TOP_SIGNOFF) \
   --lane-signoff $(HANDOFF_LANE_SIGNOFF)

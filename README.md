@@ -8,69 +8,82 @@ lockstep; the top level holds the 20 shared SRAMs, the crossbar, the element
 loader, the beam output, the pass sequencer and the AXI4-Lite registers. It
 is built in IHP SG13G2 at 160 MHz, with an internal I/Q width of 14 bits.
 
-![Top level as routed in run r22, lanes as abstracts](runs/onehunga_bf-layout.png)
+![Routed top of run r34: four lanes, the band of 20 SRAMs in five face pairs, the channels and the centre gap](runs/onehunga_bf-layout.png)
 
-**The design is not signed off.** The lane partition passes every sign-off
-check (SIGNOFF PASS, run lane-r10). The top level passes 28 of sign-off's
-checks, timing and clocks in both modes at every corner among them, and
-stands at SIGNOFF OPEN (run top-full3): its DRC fails one N-well spacing
-rule at the 20 SRAM edges and its die is over the specification's area.
-These and the own checks' misses stand in `signoff/pending`.
+The picture shows the merged GDS of top run r34 one level deep: the four
+lanes (879.36 x 1,054.62 um), the SRAM band between them with its five
+channels, and the centre gap that carries the clock spine and the lane
+streams.
+
+**Both levels are signed off.** The lane and the top each give SIGNOFF PASS
+in sign-off (runs lane-full3 and top-full5, recorded in
+`runs/signoff.csv`). Two of the project's own checks still miss their
+targets and stand in `signoff/pending`: the clock skew across both levels
+(0.721 ns against 0.6 ns) and the lane port budgets (64 faults). The flat
+hold of the control reset input misses by 0.011 ns in the flat timing.
 
 ## Targets and results
 
 Figures name the run that gave them; the runs are in `runs/runs.csv` and
-their records in `runs/`. Lane figures are from the full sign-off run
-lane-r10, on the lane RTL and flow of commit 904790b, which are unchanged
-at the commit below. Top figures are from the full sign-off run of top run
-r22 (commit eb6d368; sign-off run top-full3 at commit 7b5e484, recorded in
-`runs/signoff.csv`) and the project's own checks on the same layout.
+their records in `runs/`. Lane figures are from sign-off run lane-full3 on
+lane run lane-r10 (lane RTL and flow unchanged since commit 904790b; the
+abstract's supply pins since commit f63eb2a). Top figures are from sign-off
+run top-full5 on top run r34 (flow of commit d5c3431), and from the
+project's own checks on the same layouts (`make checks`).
 
 | Target (slow corner, 1.08 V, 125 C, 5% OCV) | Specification | Lane | Top |
 | --- | --- | --- | --- |
-| setup slack at 6.25 ns | >= 0 | +0.037 ns | +0.046 ns |
-| hold slack, slow and fast corners | >= 0 | +0.052 ns | +0.055 ns |
-| recovery and removal | >= 0 | met | met |
-| control clock 12.5 ns, scan shift 40 ns | met | shift setup +16.3 ns | shift setup +16.3 ns, hold +0.055 ns |
-| element input 2.8 ns, beam output 3.1 ns, AXI 5.0 / 5.6 ns | in the SDC | - | met; port registers within 0.34 ns of the mean clock |
-| flat timing of both levels | >= 0 | - | setup +0.054 ns; hold -0.050 ns at slow on axi_rst_n: open |
-| clock skew across both levels | <= 0.6 ns | 0.095 ns in the lane | 1.918 ns (own flat check): open |
-| insertion delay to any flop or SRAM | <= 5.1 ns | 2.21 ns | 5.209 ns late (own flat check): open |
-| lane starting utilization | 66% | 66.7% at the floorplan | - |
+| setup slack at 6.25 ns | >= 0 | +0.037 ns | +0.030 ns |
+| hold slack, slow and fast corners | >= 0 | +0.052 ns | +0.029 ns |
+| control clock 12.5 ns, scan shift 40 ns | met | shift setup +16.3 ns | met in sign-off slack |
+| element input 2.8 ns, beam output 3.1 ns, AXI 5.0 / 5.6 ns | in the SDC | - | met; port registers within sign-off's port skew |
+| flat timing of both levels, both RC corners | >= 0 | - | setup +0.045 ns; hold +0.003 ns at fast, -0.011 ns at slow on axi_rst_n: open |
+| clock skew across both levels | <= 0.6 ns | 0.095 ns in the lane | 0.721 ns at slow, 0.366 ns at fast (own flat check): open |
+| insertion delay to any flop or SRAM | <= 5.1 ns | 2.21 ns | 3.970 ns (own flat check) |
+| lane port budgets (lane part 1.0 ns, sum 6.06 ns) | no fault | - | 64 faults, worst lane part 1.116 ns: open |
 | routing layers, grid | lane Metal1-4, grid Metal5 and TopMetal1; top up to Metal5, grid TopMetal1-2 | met (sign-off routing, grid) | met (sign-off routing, grid) |
 | router and antenna violations | 0 | 0 and 0 | 0 and 0 |
-| DRC and LVS of the GDS | clean | clean | LVS clean; DRC 20 NW.b1 markers: open |
-| channel between lanes | <= 25 um | - | 24.96 um |
-| static IR drop per rail | 3%, 1.5% a level | 0.079% (sign-off) | 0.098% (sign-off) |
-| die area | <= 7.0 mm2 | 0.927 mm2 per lane | 7.46 mm2: open |
+| DRC and LVS of the GDS | clean | clean | clean |
+| channel between lanes | <= 25 um | - | 4.80 um |
+| static IR drop per rail | 3%, 1.5% a level | 0.079% (sign-off) | 0.178% VSS, 0.112% VDD (sign-off) |
+| power at the workload | - | 44.0 mW | 220.4 mW (sign-off) |
+| die area | <= 7.0 mm2 (lane 935,000 um2) | 927,395 um2 per lane | 6.988 mm2 (1,819.68 x 3,840.48 um) |
 | throughput | one bin per 2,600 cycles | - | 2,236 cycles (bench workload) |
-| cells | lane about 28,000, top about 22,000 | 28,157 synthesized | 22,672 synthesized, 42,855 placed |
+| cells | lane about 28,000, top about 22,000 | 28,157 synthesized | 22,672 synthesized, 39,682 routed |
 | coverage | 90% of lines and branches | 100%, 100% | 100%, 99.9% |
 
 ## Status
 
 Closed: the datasheet, interface description, integration notes and design
-review; the bit-accurate model and its cases; the whole RTL at full size,
-frozen at commit bd58ab4 (below); the self-checking bench, with coverage
-and mutants checked in CI; constraints by mode at both levels; the Tcl
-flow of both levels to GDS, with the top repaired on sign-off's own
-extraction; the lane's full sign-off (SIGNOFF PASS); the top's timing,
-clocks, power, IR, LVS, gate-level simulation and equivalence in sign-off;
-the routed top's proof against the RTL (12 s); scan shift through all 20
-chains and the four-state reset check.
+review, the latter with a second review of the floorplan and clock plan;
+the bit-accurate model and its cases; the whole RTL at full size, frozen
+at commit bd58ab4; the self-checking bench, with coverage and mutants
+checked in CI and an assertion that no beam buffer read past entry 8
+reaches the outputs; constraints by mode at both levels; the Tcl flow of
+both levels to GDS in about 10 minutes; full sign-off at both levels
+(SIGNOFF PASS); the top's die inside 7.0 mm2 and its DRC clean, by a
+planned clock tree whose nets do not cross the SRAM rows and by channels
+whose edge rows turn their P-well to the SRAMs (runs/onehunga_bf-clock-plan.rst);
+buffers on the top's side of every lane pin (runs/lane-boundary.rst);
+scan shift through all 20 chains, the four-state reset check, the flow
+gate and the lanes' supply vias; the hand-off views (`make handoff`).
 
-Open, each with its figure in `signoff/pending`: the top's die area
-(7.46 mm2; a 6.996 mm2 floorplan routes but does not close timing, run
-r23); the N-well spacing at the SRAM edges (a larger SRAM clearance clears
-it, run r24, but that run's tree failed port skew); the flat hold of the
-control reset input, the clock skew and insertion across both levels, the
-lane port budgets, and the flow reports that the CI gate needs. The
-surviving mutants are listed in `tb/README.rst`.
+Open, each with its figure in `signoff/pending`:
 
-RTL freeze: the RTL is frozen at commit bd58ab4. Its last changes came
-from sign-off's reports (the transpose hold registers, for the RTL check)
-and are in runs/onehunga_bf-eco.rst. A later RTL change needs a reason from
-a report, a review or a failing test.
+- Clock skew across both levels, 0.721 ns against 0.6 ns. Lane and top
+  registers share their mean; the late end is the beam output's entry
+  registers, whose clock gates drive registers in two channels across the
+  SRAM rows. Four attempts are in the clock plan record.
+- Lane port budgets, 64 faults, the worst lane part 1.116 ns against
+  1.0 ns, on outputs into the top's pin buffers.
+- Flat hold of ``axi_rst_n`` at the slow corner, -0.011 ns. Its window
+  between setup and hold is about 0.13 ns, and the flat timing counts its
+  input delay from the mean of both levels' registers.
+- Not run: the kit's extra DRC rules and density rules at the top. The
+  surviving mutants are listed in `tb/README.rst`.
+
+RTL freeze: the RTL is frozen at commit bd58ab4. A later RTL change needs
+a reason from a report, a review or a failing test.
 
 ## Using the repository
 
@@ -80,15 +93,18 @@ a report, a review or a failing test.
 | bench on the RTL through sign-off | `make bench` |
 | lane to GDS and views | `make lane` |
 | top to GDS | `make onehunga_bf` |
+| picture of the top | `make onehunga_bf-picture` |
 | the project's own checks | `make checks` |
 | every level from nothing, and sign-off | `make signoff` |
+| hand-off views and manifest | `make handoff` |
 | reference model check and cases | `python3 model/check_model.py`, `python3 model/make_cases.py --check` |
 
 The project needs the installed sign-off command `signoff`, which is the
 project's sign-off, and the synthesis, place-and-route, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst), with the
-IHP SG13G2 kit in `$PDK_ROOT` and OpenROAD's platform files in `$FLOW_HOME`.
-`build/` holds every result and is never committed.
+IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD's platform files in `$FLOW_HOME`
+and KLayout's Python module in `$PYTHON_EXE` for the picture. `build/`
+holds every result and is never committed.
 
 | Folder | Content |
 | --- | --- |
