@@ -13,39 +13,40 @@ over AXI4-Lite from the north. The ports and their behaviour are given in
 the interface description, and the numbers that set the layout in the
 datasheet (sections 7 to 11).
 
-The figures below come from the layouts that sign-off judged: top run r22
-(sign-off run top-full3) and lane run lane-r10 (sign-off run lane-full1).
-The lane passes sign-off. The top stands at SIGNOFF OPEN, with 20 N-well
-spacing markers at the SRAM edges and a die over the specification's
-7.0 mm2. Both items, and the clock across both levels (section 5), stand
-open in the sign-off records and will change the figures of a later
-layout.
+The figures below come from the layouts that sign-off judged: top run r34
+(sign-off run top-full5) and lane run lane-r10 (sign-off run lane-full3).
+Both levels pass sign-off, and the die of 6.988 mm2 is within the
+specification's 7.0 mm2. The project's own checks on top run r34 leave
+three items open in the sign-off records: the clock skew across both
+levels (section 5), the flat hold of ``axi_rst_n`` (section 9) and 64
+faults in the lane port budgets, whose worst lane part is 1.116 ns against
+1.0 ns. Closing them will change the figures of a later layout.
 
 2. Outline and pins
 ===================
 
-The outline of top run r22 is 1,929.12 um wide and 3,866.94 um high
-(7.46 mm2), with its origin at the lower-left corner. Every signal pin is
+The outline of top run r34 is 1,819.68 um wide and 3,840.48 um high
+(6.988 mm2), with its origin at the lower-left corner. Every signal pin is
 a 0.20 x 0.72 um shape on the die edge. The pins are placed by side as
 given in the following table.
 
 +-------+----------------------------------------+------+-----------------------+-------------------------+
 | Side  | Ports                                  | Pins | Layers                | Span along the edge     |
 +=======+========================================+======+=======================+=========================+
-| west  | clk, rst_n, axi_rst_n, test_mode,      | 112  | Metal3 (71),          | y 1,887.06 to           |
-|       | scan_en, scan_in, scan_out, elem_*     |      | Metal5 (41)           | 1,987.86 um             |
+| west  | clk, rst_n, axi_rst_n, test_mode,      | 112  | Metal3 (75),          | y 1,890.42 to           |
+|       | scan_en, scan_in, scan_out, elem_*     |      | Metal5 (37)           | 1,987.86 um             |
 +-------+----------------------------------------+------+-----------------------+-------------------------+
-| east  | beam_*                                 | 78   | Metal3 (60),          | y 1,535.94 to           |
-|       |                                        |      | Metal5 (18)           | 1,643.46 um             |
+| east  | beam_*                                 | 78   | Metal3 (58),          | y 1,546.02 to           |
+|       |                                        |      | Metal5 (20)           | 1,647.66 um             |
 +-------+----------------------------------------+------+-----------------------+-------------------------+
-| north | axi_* except axi_rst_n, ctl_phase      | 115  | Metal2 (64),          | x 0.48 to 102.24 um     |
-|       |                                        |      | Metal4 (51)           |                         |
+| north | axi_* except axi_rst_n, ctl_phase      | 115  | Metal2 (57),          | x 0.48 to 55.20 um      |
+|       |                                        |      | Metal4 (58)           |                         |
 +-------+----------------------------------------+------+-----------------------+-------------------------+
 
-The clock pin ``clk`` is on Metal3 at y 1,959.30 um. The south edge has no
+The clock pin ``clk`` is on Metal3 at y 1,981.14 um. The south edge has no
 pins. The west and east spans face channels 3 and 4 of the band, and the
-north span ends at x 102.24 um, clear of the lanes, which start at
-x 102.72 um.
+north span ends at x 55.20 um, clear of the lanes, which start at
+x 56.16 um.
 
 3. Layers and keep-outs
 =======================
@@ -53,20 +54,20 @@ x 102.72 um.
 The block uses every routing layer of the kit. Signals run on Metal2 to
 Metal5, and the grid on Metal1, TopMetal1 and TopMetal2. The use of each
 layer is given in the following table, with the signal wire lengths of
-sign-off run top-full3.
+sign-off run top-full5.
 
 +-----------+----------------------------------------------------+------------------------+
 | Layer     | Use in the block                                   | Over the outline       |
 +===========+====================================================+========================+
 | Metal1    | cell rails (0.44 um), no signal wire               | closed                 |
 +-----------+----------------------------------------------------+------------------------+
-| Metal2    | signals (0.785 m), north pins                      | closed                 |
+| Metal2    | signals (0.683 m), north pins                      | closed                 |
 +-----------+----------------------------------------------------+------------------------+
-| Metal3    | signals (1.474 m), west and east pins              | closed                 |
+| Metal3    | signals (1.341 m), west and east pins              | closed                 |
 +-----------+----------------------------------------------------+------------------------+
-| Metal4    | signals (1.055 m), north pins, SRAM supply pins    | closed                 |
+| Metal4    | signals (0.878 m), north pins, SRAM supply pins    | closed                 |
 +-----------+----------------------------------------------------+------------------------+
-| Metal5    | signals (1.457 m), west and east pins, SRAM supply | closed                 |
+| Metal5    | signals (1.326 m), west and east pins, SRAM supply | closed                 |
 |           | straps (2.0 um)                                    |                        |
 +-----------+----------------------------------------------------+------------------------+
 | TopMetal1 | grid straps (2.2 um), the lanes' own straps        | closed                 |
@@ -83,23 +84,30 @@ straps. The pins are reached from outside the outline on their own
 layers.
 
 Inside the outline, rows are cut 2.0 um in x and 0.4 um in y around every
-SRAM and lane. The plain channel between the lanes (24.96 um) and the
-strips beside the lanes at the west edge (x 0 to 102.72 um) and the east
-edge (x 1,886.40 to 1,929.12 um) hold no rows and carry wires only.
+SRAM and lane. In top run r34 the plain channel between the lanes
+(x 935.52 to 940.32 um, 4.80 um wide) and the strip beside the lanes at
+the west edge (x 0 to 56.16 um) hold no rows and carry wires only.
+
+The east column of lanes and SRAMs ends at the east edge with no strip
+beside it. The SRAM's N-well reaches 0.225 um past its outline, and so
+past the die beside each SRAM of that column. The chip must therefore
+keep 2.4 um beside the east edge clear of its own cells and N-well.
 
 4. Power
 ========
 
-The supply pins are the TopMetal2 straps, 51 for VDD and 51 for VSS,
-each 5.0 um wide and running the full width of the die. Each net has a
-75.6 um pitch, with VSS centred at y = 20.0 + 75.6k um and VDD at
-y = 57.8 + 75.6k um (k = 0 to 50). The chip's grid joins the straps on
+The supply pins of top run r34 are the TopMetal2 straps, 51 for VDD and
+51 for VSS, each 5.0 um wide and running the full width of the die. Each
+net has a 75.6 um pitch, with VSS centred at y = 20.0 + 75.6k um and VDD
+at y = 57.8 + 75.6k um (k = 0 to 50). The chip's grid joins the straps on
 TopMetal2. The final DEF also marks the ends of Metal1 rails, Metal5
 straps and TopMetal1 straps at the die edge as pin shapes. They are ends
 of the block's own grid and are not meant as supply points.
 
-Inside, the straps feed TopMetal1 straps (2.2 um at a 75.6 um pitch) over
-the band and its channels, and these feed the Metal1 rails of the cells.
+Inside, the straps feed TopMetal1 straps of 2.2 um at a 75.6 um pitch,
+with VSS centred at x = 10.0 + 75.6k um and VDD at x = 47.8 + 75.6k um
+(k = 0 to 23). They run over the band and its channels, the pair in the
+west strip over the full height, and feed the Metal1 rails of the cells.
 Metal5 straps (2.0 um at a 40 um pitch) cross each SRAM's Metal4 supply
 pins and reach up to TopMetal1. The SRAMs' VDDARRAY! pins are on VDD. Each
 lane brings its own grid on Metal5 and TopMetal1 up to TopMetal1 strap
@@ -114,17 +122,17 @@ supplies on each level's supply pins.
 +--------+--------+------------------------------+------------------------------+--------------+
 | Level  | Share  | VDD                          | VSS                          | Run          |
 +========+========+==============================+==============================+==============+
-| top    | 1.5%   | 0.097% (1.17 mV)             | 0.098% (1.17 mV)             | top-full3    |
+| top    | 1.5%   | 0.112% (1.34 mV)             | 0.178% (2.13 mV)             | top-full5    |
 +--------+--------+------------------------------+------------------------------+--------------+
-| lane   | 1.5%   | 0.079% (0.95 mV)             | 0.054% (0.65 mV)             | lane-full1   |
+| lane   | 1.5%   | 0.079% (0.95 mV)             | 0.054% (0.65 mV)             | lane-full3   |
 +--------+--------+------------------------------+------------------------------+--------------+
 
 The top's analysis holds every TopMetal2 strap at the supply along its
 whole length. A chip grid that feeds the straps only at the die edges
-adds the drop along 1,929 um of strap, which the chip's own analysis must
-cover. The block draws 216.1 mW in the bench workload at the typical
-corner (sign-off run top-full3), in which each lane counts with the
-44.0 mW of its own run.
+adds the drop along 1,820 um of strap, which the chip's own analysis must
+cover. The block draws 220.4 mW in the bench workload at the typical
+corner (sign-off run top-full5), in which each lane counts with the
+44.0 mW of its own run (sign-off run lane-full3).
 
 5. Clocks
 =========
@@ -143,15 +151,15 @@ registers, which the hand-off constraints fix through one reference
 register for each clock. The neighbours' registers must be clocked that
 much later than the block's ``clk`` pin for the port delays of the
 specification to hold on their side. The mean arrivals of sign-off run
-top-full3 are given in the following table.
+top-full5 are given in the following table.
 
 +---------+------------------+------------------+------------------+----------------------------+
 | Clock   | Slow (ns)        | Typical (ns)     | Fast (ns)        | Port registers, farthest   |
 |         |                  |                  |                  | from the mean (slow)       |
 +=========+==================+==================+==================+============================+
-| clk     | 3.584            | 2.257            | 1.522            | 0.342 ns of 157            |
+| clk     | 3.366            | 2.142            | 1.471            | 0.060 ns of 157            |
 +---------+------------------+------------------+------------------+----------------------------+
-| ctl_clk | 3.400            | 2.156            | 1.463            | 0.127 ns of 111            |
+| ctl_clk | 3.354            | 2.155            | 1.493            | 0.041 ns of 111            |
 +---------+------------------+------------------+------------------+----------------------------+
 
 The lane's timing views carry the insertion delay of its clock pin as
@@ -160,12 +168,14 @@ fastest input slew to the maximum path at the slowest, it runs from 1.935
 to 2.589 ns at the slow corner, from 1.225 to 1.687 ns at the typical
 corner and from 0.844 to 1.178 ns at the fast corner (lane run lane-r10).
 
-Across both levels the clock misses the specification in top run r22.
-The latest arrival at any flop or SRAM is 5.209 ns at the slow corner
-against 5.1 ns, on the capture registers of plane B bank 3 behind their
-SRAM's tree, and the skew between the earliest and latest midpoints is
-1.918 ns at the slow corner and 1.055 ns at the fast corner against
-0.6 ns.
+In the flat check on top run r34 with lane run lane-r10, the clock across
+both levels meets the specification's insertion and misses its skew. The
+latest arrival at any flop or SRAM is 3.970 ns at the slow corner against
+5.1 ns. The skew between the earliest and latest midpoints is 0.721 ns at
+the slow corner and 0.366 ns at the fast corner against 0.6 ns. The late
+end is the beam output's entry registers (midpoints up to 3.781 ns at the
+slow corner), whose clock gates drive registers in channels 3 and 4
+across the SRAM rows.
 
 6. Resets
 =========
@@ -196,40 +206,40 @@ The block is built to the port delays of the specification. The
 constraints give each port that the specification does not name the
 delay of its neighbour's interface. The worst slack at each interface
 with the hand-off constraints is given in the following table, over the
-slow and fast corners of top run r22 in functional mode. The room left
+slow and fast corners of top run r34 in functional mode. The room left
 inside the block is derived in the datasheet, section 9.
 
 +----------------------+---------+---------------------------+----------------+-------------+------------+
 | Ports                | Clock   | Delay                     | Set by         | Setup slack | Hold slack |
 |                      |         |                           |                | (ns)        | (ns)       |
 +======================+=========+===========================+================+=============+============+
-| elem_valid,          | clk     | 2.8 ns in                 | specification  | 1.103       | 0.146      |
+| elem_valid,          | clk     | 2.8 ns in                 | specification  | 1.358       | 0.164      |
 | elem_header,         |         |                           |                |             |            |
 | elem_data            |         |                           |                |             |            |
 +----------------------+---------+---------------------------+----------------+-------------+------------+
-| elem_ready           | clk     | 3.1 ns out                | constraints    | 0.388       | 0.350      |
+| elem_ready           | clk     | 3.1 ns out                | constraints    | 1.459       | 0.256      |
 +----------------------+---------+---------------------------+----------------+-------------+------------+
-| beam_valid,          | clk     | 3.1 ns out                | specification  | 1.198       | 0.272      |
+| beam_valid,          | clk     | 3.1 ns out                | specification  | 0.355       | 0.138      |
 | beam_last, beam_bin, |         |                           |                |             |            |
 | beam_exp, beam_data  |         |                           |                |             |            |
 +----------------------+---------+---------------------------+----------------+-------------+------------+
-| beam_ready           | clk     | 2.8 ns in                 | constraints    | 0.258       | 0.150      |
+| beam_ready           | clk     | 2.8 ns in                 | constraints    | 0.028       | 0.395      |
 +----------------------+---------+---------------------------+----------------+-------------+------------+
-| AXI4-Lite inputs     | ctl_clk | 5.0 ns in                 | specification  | 4.831       | 0.131      |
+| AXI4-Lite inputs     | ctl_clk | 5.0 ns in                 | specification  | 4.386       | 0.097      |
 +----------------------+---------+---------------------------+----------------+-------------+------------+
-| AXI4-Lite outputs    | ctl_clk | 5.6 ns out                | specification  | 3.538       | 0.246      |
+| AXI4-Lite outputs    | ctl_clk | 5.6 ns out                | specification  | 4.588       | 0.204      |
 +----------------------+---------+---------------------------+----------------+-------------+------------+
-| ctl_phase            | clk     | 3.1 ns out                | constraints    | 0.620       | 0.509      |
+| ctl_phase            | clk     | 3.1 ns out                | constraints    | 1.259       | 0.288      |
 +----------------------+---------+---------------------------+----------------+-------------+------------+
-| rst_n                | clk     | 2.8 ns in                 | constraints    | 1.938       | 0.179      |
+| rst_n                | clk     | 2.8 ns in                 | constraints    | 1.801       | 0.215      |
 +----------------------+---------+---------------------------+----------------+-------------+------------+
-| axi_rst_n            | clk     | 5.0 ns in                 | constraints    | 0.047       | 0.061      |
+| axi_rst_n            | clk     | 5.0 ns in                 | constraints    | 0.092       | 0.030      |
 +----------------------+---------+---------------------------+----------------+-------------+------------+
 
 The constraints drive every input from a ``sg13g2_buf_4`` and load every
 output with 10 fF. In scan shift each side of a port path gets half of
 the 40 ns period less uncertainty (19.905 ns), and the worst port slack is
-16.235 ns for setup (``scan_out``) and 0.116 ns for hold (``axi_wready``).
+15.795 ns for setup (``scan_in``) and 0.077 ns for hold (``axi_araddr``).
 
 8. Hand-off views
 =================
@@ -249,8 +259,8 @@ digests in SHA256SUMS). The views are listed in the following table.
 | gds/lane.gds                     | the lane alone                                                |
 +----------------------------------+---------------------------------------------------------------+
 | lef/lane.lef                     | lane abstract with 153 signal pins on Metal2 and Metal4, VDD  |
-|                                  | and VSS on TopMetal1 with their Metal1 rail ends, and         |
-|                                  | obstructions on Metal1 to TopMetal1                           |
+|                                  | and VSS on the TopMetal1 straps that the top's grid joins (19 |
+|                                  | and 20), and obstructions on Metal1 to TopMetal1              |
 +----------------------------------+---------------------------------------------------------------+
 | lib/lane_slow.lib, lane_typ.lib, | lane timing views, one session per corner, with the clock     |
 | lane_fast.lib                    | pin's insertion delay                                         |
@@ -284,7 +294,7 @@ factor times both corners at 1.0.
 
 The views hold no abstract or timing model of ``onehunga_bf`` itself. The
 chip's floorplan takes the outline, pins, layers and supply straps of
-sections 2 to 4 from the final DEF of top run r22.
+sections 2 to 4 from the final DEF of top run r34.
 
 9. Flat timing on the hand-off views
 ====================================
@@ -302,18 +312,18 @@ these steps:
 
 ``make handoff-flat`` runs this session for both modes on build/handoff
 and writes its reports to build/checks/handoff-flat. The results for top
-run r22 with lane run lane-r10 are given in the following table.
+run r34 with lane run lane-r10 are given in the following table.
 
 +-------+--------+-----------------+----------------+
 | Mode  | Corner | Setup WNS (ns)  | Hold WNS (ns)  |
 +=======+========+=================+================+
-| func  | slow   | 0.047           | 0.081          |
+| func  | slow   | 0.028           | 0.114          |
 +-------+--------+-----------------+----------------+
-| func  | fast   | 0.591           | 0.055          |
+| func  | fast   | 0.643           | 0.030          |
 +-------+--------+-----------------+----------------+
-| shift | slow   | 16.147          | 0.145          |
+| shift | slow   | 15.856          | 0.223          |
 +-------+--------+-----------------+----------------+
-| shift | fast   | 18.525          | 0.055          |
+| shift | fast   | 18.254          | 0.058          |
 +-------+--------+-----------------+----------------+
 
 Every path meets setup and hold, and every driver with a load is
@@ -321,8 +331,9 @@ annotated. The clock across both levels misses the specification as
 given in section 5. The flat reports in timing/ come from make
 check-flat, which reads the committed constraints in the flat session
 itself. There the port delays count from the mean over the registers of
-both levels, and the control reset's hold at the slow corner is
--0.046 ns, so the two sets of reports differ on that path.
+both levels, and the control reset's hold is -0.011 ns at the slow corner
+and +0.003 ns at the fast corner (flat check on top run r34), so the two
+sets of reports differ on that path.
 
 10. Test
 ========
