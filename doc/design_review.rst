@@ -101,53 +101,53 @@ The findings are listed in the following table.
 |       | pointer past 8 would send a wrong beat that   |          | 8 or below in RTL runs. The RTL is           | four-state simulator and with the bound  |
 |       | the proof does not see.                       |          | unchanged.                                   | check.                                   |
 +-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
-| DR-16 | Beam output registers are clocked at 3.8 to   | high     | Port delays count from the mean clock        | Sign-off slack and clocks (port skew) on |
-|       | 4.1 ns, and 2.96 ns from register to pin is   |          | arrival at the registers (reference pin),    | top run r29.                             |
+| DR-16 | Beam output registers are clocked at 3.8 to   | high     | Port delays count from the mean clock        | Sign-off slack and clocks (port skew),   |
+|       | 4.1 ns, and 2.96 ns from register to pin is   |          | arrival at the registers (reference pin),    | run top-full5 on top run r34.            |
 |       | left only if the port delays count from the   |          | which the datasheet now states in section 9; |                                          |
 |       | clock's source, not from the tree.            |          | port registers are held within 0.5 ns of it. |                                          |
 +-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
-| DR-17 | Lanes are 279 rows high, so a top row         | high     | None needed: rows within 0.4 um of a lane    | LVS and DRC of sign-off on top run r29;  |
-|       | abutting a lane edge would meet the lane's    |          | are cut by the macro halo, so no top row     | the lane's edge N-well is not checked at |
-|       | VSS rail with its own VDD rail.               |          | meets a lane edge. The lane's N-well at its  | the top (open).                          |
+| DR-17 | Lanes are 279 rows high, so a top row         | high     | None needed: rows within 0.4 um of a lane    | LVS and DRC of sign-off run top-full5 on |
+|       | abutting a lane edge would meet the lane's    |          | are cut by the macro halo, so no top row     | top run r34; the lane's edge N-well is   |
+|       | VSS rail with its own VDD rail.               |          | meets a lane edge. The lane's N-well at its  | not checked at the top (open).           |
 |       |                                               |          | edge is inside the lane, which the top's DRC |                                          |
 |       |                                               |          | takes as a black box.                        |                                          |
 +-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
-| DR-18 | The die is 11,555 um2 under the 7.0 mm2       | medium   | The lane RTL is frozen, so its outline does  | Sign-off goals on top run r29.           |
-|       | limit, so one more lane row or two channel    |          | not move. Sign-off's goal check fails the    |                                          |
+| DR-18 | The die is 11,555 um2 under the 7.0 mm2       | medium   | The lane RTL is frozen, so its outline does  | Sign-off goals, run top-full5 (6.988     |
+|       | limit, so one more lane row or two channel    |          | not move. Sign-off's goal check fails the    | mm2).                                    |
 |       | rows break it.                                |          | die above 7.0 mm2.                           |                                          |
 +-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
-| DR-19 | The top registers spread 0.3 ns before        | medium   | The SRAM taps drive the clock pins, which    | Own flat check (skew and insertion) on   |
-|       | routing and the SRAM clock pins were not      |          | land within 0.1 ns of the register mean      | top run r29.                             |
+| DR-19 | The top registers spread 0.3 ns before        | medium   | The SRAM taps drive the clock pins, which    | Own flat check on top run r34: insertion |
+|       | routing and the SRAM clock pins were not      |          | land within 0.1 ns of the register mean      | 3.970 ns, skew 0.721 ns (open).          |
 |       | listed, leaving little of the 0.6 ns for      |          | (tree report of r29); the root and lane      |                                          |
 |       | routing.                                      |          | chains are held, which brought the mean to   |                                          |
 |       |                                               |          | 3.2 ns.                                      |                                          |
 +-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
-| DR-20 | Lane boundary paths share the clock only to   | medium   | Open: the lane budget check charges this     | Own lane budget check (open in           |
-|       | the hub, so 5% OCV takes about 0.33 ns of the |          | spread to the lane's part. A buffer at each  | signoff/pending).                        |
-|       | 6.06 ns that the lane and top budgets split.  |          | lane pin on the top's side is the next step  |                                          |
-|       |                                               |          | (run record lane boundary).                  |                                          |
+| DR-20 | Lane boundary paths share the clock only to   | medium   | Open: the lane budget check charges this     | Own lane budget check on top run r34     |
+|       | the hub, so 5% OCV takes about 0.33 ns of the |          | spread to the lane's part. The top's buffers | (open in signoff/pending).               |
+|       | 6.06 ns that the lane and top budgets split.  |          | at the lane pins took the faults from 250 to |                                          |
+|       |                                               |          | 64 (run record lane boundary).               |                                          |
 +-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
-| DR-21 | SRAM input hold is 0.9 to 1.06 ns at the slow | medium   | Accepted: hold repair pads them (about 2,500 | Cell counts by kind in the top run       |
-|       | corner, so about 1,540 input nets need 0.7 to |          | cells at the tree stage), and the channels   | record of r28.                           |
+| DR-21 | SRAM input hold is 0.9 to 1.06 ns at the slow | medium   | Accepted: hold repair pads them (about 2,500 | Cell counts by kind in the clock plan    |
+|       | corner, so about 1,540 input nets need 0.7 to |          | cells at the tree stage), and the channels   | record (r29).                            |
 |       | 0.9 ns of delay cells.                        |          | hold them at 0.75 placement density.         |                                          |
 +-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
-| DR-22 | Rows in the centre gap and west strip run     | medium   | The 2.0 um macro halo keeps cells off the    | Sign-off DRC on top run r29.             |
-|       | past SRAM side edges, where a cell 0.48 um    |          | SRAM sides.                                  |                                          |
+| DR-22 | Rows in the centre gap and west strip run     | medium   | The 2.0 um macro halo keeps cells off the    | Sign-off DRC, run top-full5 on top run   |
+|       | past SRAM side edges, where a cell 0.48 um    |          | SRAM sides.                                  | r34.                                     |
 |       | away leaves under 0.26 um against 1.8 um      |          |                                              |                                          |
 |       | (NW.b1).                                      |          |                                              |                                          |
 +-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
-| DR-23 | The clock divider in channel 3 and            | medium   | The divider's clock gate moves to the median | Sign-off clocks (port skew) on top run   |
-|       | control_regs on ctl_clk in channel 1 are 575  |          | of its registers before the tree is built,   | r28.                                     |
+| DR-23 | The clock divider in channel 3 and            | medium   | The divider's clock gate moves to the median | Sign-off clocks (port skew 0.041 ns on   |
+|       | control_regs on ctl_clk in channel 1 are 575  |          | of its registers before the tree is built,   | ctl_clk), run top-full5.                 |
 |       | um apart, across two SRAM rows.               |          | so ctl_clk's tree stands in channel 1.       |                                          |
 +-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
-| DR-24 | Section 11 gave the lane places of top run    | low      | The table gives the places of top run r29.   | Floorplan check on top run r29.          |
-|       | r22.                                          |          |                                              |                                          |
+| DR-24 | Section 11 gave the lane places of top run    | low      | The table gives the places of top run r29,   | Floorplan check on top runs r29 and r34. |
+|       | r22.                                          |          | whose floorplan r34 keeps.                   |                                          |
 +-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
 | DR-25 | The east SRAMs end at the die edge, so their  | low      | Kept; the integration notes give a keep-out  | Integration notes, section on keep-outs. |
 |       | N-well reaches 0.225 um past the die.         |          | of 2.4 um beside the east edge.              |                                          |
 +-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
-| DR-26 | An SRAM tap at the centroid of the capture    | low      | The datasheet no longer asks capture         | Sign-off slack on top run r29.           |
-|       | registers may clock some of them up to 45 ps  |          | registers to be no earlier than the macro;   |                                          |
+| DR-26 | An SRAM tap at the centroid of the capture    | low      | The datasheet no longer asks capture         | Sign-off slack, run top-full5 on top run |
+|       | registers may clock some of them up to 45 ps  |          | registers to be no earlier than the macro;   | r34.                                     |
 |       | before the macro.                             |          | the read paths are timed with the derates on |                                          |
 |       |                                               |          | the branches below the tap.                  |                                          |
 +-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+

@@ -449,3 +449,37 @@ Each new or changed check was run once on a damaged copy of its input in
 The gate reads the functional SDC only, so the shift SDC's names are left
 to sign-off's own constraint check. The budget table was not rebuilt on
 the new flat sessions.
+
+8. Own checks on top run r34
+============================
+
+``make -k checks`` ran on top run r34 and lane run lane-r10, the layouts
+of release 1.0. Its verdicts are listed in the following table.
+
++---------------+------------------------------------------------------------+
+| Check         | Result                                                     |
++===============+============================================================+
+| flat, func    | FLAT FAIL, 2 faults: setup +0.045 ns slow and +0.672 ns    |
+|               | fast; hold -0.011 ns slow (``axi_rst_n``) and +0.003 ns    |
+|               | fast; skew 0.721 ns slow and 0.366 ns fast; insertion      |
+|               | 3.970 ns                                                   |
++---------------+------------------------------------------------------------+
+| flat, shift   | FLAT FAIL, 1 fault: setup +15.994 ns, hold +0.053 ns at    |
+|               | fast; the same skew                                        |
++---------------+------------------------------------------------------------+
+| lane budgets  | BUDGET FAIL, 64 faults, worst lane part 1.116 ns           |
++---------------+------------------------------------------------------------+
+| scan shift    | SCAN PASS, 4 lane chains and 20 top chains                 |
++---------------+------------------------------------------------------------+
+| reset, four   | XCHECK PASS on the RTL and the netlists                    |
+| states        |                                                            |
++---------------+------------------------------------------------------------+
+| flow gate     | FLOW GATE PASS at both levels                              |
++---------------+------------------------------------------------------------+
+| supply vias   | SUPPLY VIAS PASS, 156 TopMetal1 shapes, 2,184 vias         |
++---------------+------------------------------------------------------------+
+
+On top run r29, before the top's lane pin buffers, the flat hold met
+(+0.122 ns slow, +0.020 ns fast), the skew was 0.722 ns and the budgets
+had 250 faults. The supply item of the gate passes since the lane
+abstract carries its supply pins on TopMetal1 alone.
