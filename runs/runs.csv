@@ -111,5 +111,5 @@ onehunga_bf-r33,onehunga_bf,2026-12-21,8770288,route,,,,overflow,,,,trial: as r3
 onehunga_bf-r34,onehunga_bf,2026-12-21,d5c3431,final,0.000,0.00,0.030,0,0,771060,39682,a buf_4 on the top's side of each of the 600 lane signal pins: lane budget faults 250 to 64; setup +0.028; flat skew 0.721 ns; flat hold -0.011 ns at slow on axi_rst_n; hand-off layout (build/onehunga_bf)
 onehunga_bf-r34,onehunga_bf,2026-12-21,9f1ee3d,signoff,0.030,0.00,0.029,0,0,771060,39682,full sign-off run top-full5 with --record: SIGNOFF PASS (30 checks); die 6.988 mm2; DRC clean; IR 0.178%; power 220.4 mW
 lane-r10,lane,2026-12-21,9f1ee3d,signoff,0.037,0.00,0.052,0,0,625066,33212,full sign-off run lane-full3 with --record: SIGNOFF PASS under the lane limits with the outline goal (927,395 um2 against 935,000) and the abstract's supply pins on TopMetal1 alone
-lane-r10,lane,2026-12-21,9f1ee3d,signoff,0.037,0.00,0.052,0,0,625066,33212,release run lane-release (signoff --release): SIGNOFF PASS with 30 checks; and from a clean clone of d6b3b1f by make signoff: SIGNOFF PASS
-onehunga_bf-r34,onehunga_bf,2026-12-21,9f1ee3d,signoff,0.030,0.00,0.029,0,0,771060,39682,release run top-release (signoff --release): SIGNOFF PASS with 31 checks; and from a clean clone of d6b3b1f by make signoff: SIGNOFF PASS, the same figures
+lane-r10,lane,2026-12-21,a029ee9,signoff,0.037,0.00,0.052,0,0,625066,33212,release run lane-release (signoff --release): SIGNOFF PASS with 30 checks; and from a clean clone of d6b3b1f by make signoff: SIGNOFF PASS
+onehunga_bf-r34,onehunga_bf,2026-12-21,a029ee9,signoff,0.030,0.00,0.029,0,0,771060,39682,release run top-release (signoff --release): SIGNOFF PASS with 31 checks; and from a clean clone of d6b3b1f by make signoff: SIGNOFF PASS, the same figures
