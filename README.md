@@ -19,10 +19,11 @@ streams.
 in sign-off (runs lane-full3 and top-full5, recorded in
 `runs/signoff.csv`), with the release bars too (lane-release,
 top-release). Release 1.0 is commit d6b3b1f, whose `make signoff` from a
-clean clone gives these figures (runs/release-1.0.rst). Two of the project's own checks still miss their
-targets and stand in `signoff/pending`: the clock skew across both levels
-(0.721 ns against 0.6 ns) and the lane port budgets (64 faults). The flat
-hold of the control reset input misses by 0.011 ns in the flat timing.
+clean clone gives these figures (runs/release-1.0.rst). Three figures of
+the project's own checks still miss their targets and stand in
+`signoff/pending`: the clock skew across both levels (0.721 ns against
+0.6 ns), the lane port budgets (64 faults) and the flat hold of the
+control reset input (-0.011 ns).
 
 ## Targets and results
 
