@@ -15,6 +15,7 @@ set table     [setting BUDGET_TABLE doc/lane_budgets.rst]
 set lane_sdc  [setting BUDGET_LANE_SDC constraints/lane.%s.sdc]
 set top_sdc   [setting BUDGET_TOP_SDC constraints/onehunga_bf.%s.sdc]
 set modes     {func shift}
+set corners   {slow fast}
 set tolerance 0.0005
 
 set failures {}
@@ -143,6 +144,27 @@ foreach mode $modes {
 # Paths from the flat session
 # ----------------------------------------------------------------------------
 
+set columns {mode corner lane port direction startpoint endpoint outer boundary arrival slack mean_early mean_late}
+
+# A row without a path has a dash from its startpoint to its slack
+proc parsed {fields mode} {
+  if {[llength $fields] != [llength $::columns]} {
+    return 0
+  }
+  lassign $fields row_mode corner lane port direction start end outer boundary arrival slack mean_early mean_late
+  if {$row_mode ne $mode || $corner ni $::corners || $direction ni {input output} || $lane eq "" || $port eq ""} {
+    return 0
+  }
+  if {![string is double -strict $mean_early] || ![string is double -strict $mean_late]} {
+    return 0
+  }
+  if {$start eq "-"} {
+    return [expr {[lsearch -all -not -exact [list $end $outer $boundary $arrival $slack] -] eq ""}]
+  }
+  return [expr {$outer in {register port} && $end ne "" && $boundary ne ""
+    && [string is double -strict $arrival] && [string is double -strict $slack]}]
+}
+
 set rows {}
 foreach mode $modes {
   set file $flat/$mode.ports.tsv
@@ -151,21 +173,35 @@ foreach mode $modes {
   }
   set channel [open $file]
   set header [split [gets $channel] \t]
-  if {[llength $header] != 12} {
+  if {$header ne $columns} {
     give_up "$file: unexpected header"
   }
-  set count 0
+  set pins {}
   while {[gets $channel line] >= 0} {
     set fields [split $line \t]
-    if {[llength $fields] != 12} {
+    if {![parsed $fields $mode]} {
       give_up "$file: unparsed line '$line'"
     }
+    lassign [lrange $fields 1 3] corner lane port
+    if {[dict exists $pins $corner $lane/$port]} {
+      give_up "$file: $lane/$port is listed twice at the $corner corner"
+    }
+    dict set pins $corner $lane/$port 1
     lappend rows $fields
-    incr count
   }
   close $channel
-  if {$count == 0} {
+  if {![dict size $pins]} {
     give_up "$file has no ports"
+  }
+
+  # Each corner with the same lane pins
+  foreach corner $corners {
+    if {![dict exists $pins $corner]} {
+      give_up "$file has no ports at the $corner corner"
+    }
+    if {[lsort [dict keys [dict get $pins $corner]]] ne [lsort [dict keys [dict get $pins [lindex $corners 0]]]]} {
+      give_up "$file: the $corner corner lists other lane pins than the [lindex $corners 0] corner"
+    }
   }
 }
 
@@ -182,11 +218,15 @@ foreach mode $modes {
 # held to its budget there.
 file mkdir $out
 set detail [open $out/lane_budgets.tsv w]
-puts $detail [join {mode lane port direction lane_budget top_budget available lane_used top_used slack startpoint endpoint} \t]
+puts $detail [join {mode corner lane port direction lane_budget top_budget available lane_used top_used slack startpoint endpoint} \t]
 set groups {}
 set members {}
+set corner_faults {}
+foreach corner $corners {
+  dict set corner_faults $corner {}
+}
 foreach row $rows {
-  lassign $row mode lane port direction start end outer boundary arrival slack mean_early mean_late
+  lassign $row mode corner lane port direction start end outer boundary arrival slack mean_early mean_late
   if {$port in {test_mode scan_en}} continue
 
   set lane_constraints [dict get $constraints lane $mode]
@@ -221,13 +261,13 @@ foreach row $rows {
   }
 
   set key [list $mode [regsub {\[\d+\]$} $port ""] $direction]
-  dict set groups $key lane_budget $lane_budget
-  dict set groups $key top_budget $top_budget
-  dict set groups $key available $available
+  dict set groups $key $corner lane_budget $lane_budget
+  dict set groups $key $corner top_budget $top_budget
+  dict set groups $key $corner available $available
   dict set members $key $port 1
 
   if {$start eq "-"} {
-    puts $detail [join [list $mode $lane $port $direction $lane_budget $top_budget $available - - - - -] \t]
+    puts $detail [join [list $mode $corner $lane $port $direction $lane_budget $top_budget $available - - - - -] \t]
     continue
   }
   if {$direction eq "input"} {
@@ -244,17 +284,19 @@ foreach row $rows {
   } else {
     set top_used "port"
   }
-  puts $detail [join [list $mode $lane $port $direction \
+  puts $detail [join [list $mode $corner $lane $port $direction \
     [format %.3f $lane_budget] [format %.3f $top_budget] [format %.3f $available] \
     [format %.3f $lane_used] $top_used [format %.3f $slack] $start $end] \t]
 
   foreach {side used budget} $sides {
     if {$used > $budget + $tolerance} {
-      lappend failures [format "%s %s/%s: %s part %.3f ns over its budget of %.3f ns (%s to %s)" \
-        $mode $lane $port $side $used $budget $start $end]
+      set failure [format "%s %s %s/%s: %s part %.3f ns over its budget of %.3f ns (%s to %s)" \
+        $mode $corner $lane $port $side $used $budget $start $end]
+      lappend failures $failure
+      dict lappend corner_faults $corner $failure
     }
-    if {![dict exists $groups $key $side] || $used > [lindex [dict get $groups $key $side] 0]} {
-      dict set groups $key $side [list $used $lane/$port]
+    if {![dict exists $groups $key $corner $side] || $used > [lindex [dict get $groups $key $corner $side] 0]} {
+      dict set groups $key $corner $side [list $used $lane/$port]
     }
   }
 }
@@ -265,34 +307,39 @@ close $detail
 # ----------------------------------------------------------------------------
 
 # Every port is listed in functional mode, and the scan ports, whose setup
-# is false in that mode, in shift mode.
+# is false in that mode, in shift mode, one row a corner.
 set body {}
 foreach key [lsort -index 1 [dict keys $groups]] {
   lassign $key mode name direction
   if {[string match scan_* $name] ? $mode ne "shift" : $mode ne "func"} continue
-  set group [dict get $groups $key]
   set width [dict size [dict get $members $key]]
   set label [expr {$width > 1 ? "$name\[[expr {$width - 1}]:0\]" : $name}]
-  set sum [expr {[dict get $group lane_budget] + [dict get $group top_budget]}]
-  if {[dict exists $group lane]} {
-    lassign [dict get $group lane] lane_used lane_at
-    set lane_used [format %.3f $lane_used]
-    if {[dict exists $group top]} {
-      lassign [dict get $group top] top_used top_at
-      set top_used [format %.3f $top_used]
-    } else {
-      lassign {"port" -} top_used top_at
+  foreach corner $corners {
+    if {![dict exists $groups $key $corner]} {
+      give_up "$mode $label has no rows at the $corner corner"
     }
-  } else {
-    lassign {"no path" "no path" - -} lane_used top_used lane_at top_at
+    set group [dict get $groups $key $corner]
+    set sum [expr {[dict get $group lane_budget] + [dict get $group top_budget]}]
+    if {[dict exists $group lane]} {
+      lassign [dict get $group lane] lane_used lane_at
+      set lane_used [format %.3f $lane_used]
+      if {[dict exists $group top]} {
+        lassign [dict get $group top] top_used top_at
+        set top_used [format %.3f $top_used]
+      } else {
+        lassign {"port" -} top_used top_at
+      }
+    } else {
+      lassign {"no path" "no path" - -} lane_used top_used lane_at top_at
+    }
+    lappend body [list $label $direction $mode $corner \
+      [format %.3f [dict get $group lane_budget]] [format %.3f [dict get $group top_budget]] \
+      [format %.3f $sum] $lane_used $top_used $lane_at $top_at]
   }
-  lappend body [list $label $direction $mode \
-    [format %.3f [dict get $group lane_budget]] [format %.3f [dict get $group top_budget]] \
-    [format %.3f $sum] $lane_used $top_used $lane_at $top_at]
 }
 set header {
-  {Port Dir Mode Lane Top Sum Lane Top "Worst lane" "Worst top"}
-  {"" "" "" budget budget "" used used part part}
+  {Port Dir Mode Corner Lane Top Sum Lane Top "Worst lane" "Worst top"}
+  {"" "" "" "" budget budget "" used used part part}
 }
 set widths {}
 for {set column 0} {$column < [llength [lindex $header 0]]} {incr column} {
@@ -320,10 +367,11 @@ puts $channel "Each path between the top and a lane is split at the lane's edge.
 puts $channel "budget is its share of the period less setup uncertainty, which its own"
 puts $channel "constraints leave inside the lane, counted from the mean clock arrival at its"
 puts $channel "flops. The top has the rest, so the uncertainty is taken once, on the top's"
-puts $channel "side. The used times are measured at the slow corner in the flat timing of"
-puts $channel "both final netlists with their extracted parasitics, and the net across the"
-puts $channel "lane's edge counts with the top. The worst bit of each port over the four"
-puts $channel "lanes is given in the following table, in ns. A port marked 'no path' has no"
+puts $channel "side. The used times are measured at the slow and at the fast corner in the"
+puts $channel "flat timing of both final netlists with their extracted parasitics, and the"
+puts $channel "net across the lane's edge counts with the top. Both corners are held to the"
+puts $channel "same budgets. The worst bit of each port over the four lanes is given at"
+puts $channel "each corner in the following table, in ns. A port marked 'no path' has no"
 puts $channel "timed path in its mode, because it is unread inside the lane or held by case"
 puts $channel "analysis. Where the top's end of a path is a chip port (marked 'port'), the"
 puts $channel "port's own delay takes part of the top's share, and only the lane's part is"
@@ -339,12 +387,22 @@ close $channel
 # ----------------------------------------------------------------------------
 
 puts "budget table: $table, every bit in $out/lane_budgets.tsv"
+puts "faults by corner: [join [lmap {corner found} $corner_faults {list $corner [llength $found]}] {, }]"
 set failures [dict keys [dict create {*}[concat {*}[lmap failure $failures {list $failure 1}]]]]
 if {[llength $failures]} {
-  foreach failure [lrange $failures 0 19] {
+  # The first faults of the fast corner too, which the slow corner's would hide
+  set shown [lrange $failures 0 19]
+  foreach corner [lrange $corners 1 end] {
+    foreach failure [lrange [dict get $corner_faults $corner] 0 9] {
+      if {$failure ni $shown} {
+        lappend shown $failure
+      }
+    }
+  }
+  foreach failure $shown {
     puts "  $failure"
   }
   puts "BUDGET FAIL: [llength $failures] faults"
   exit 1
 }
-puts "BUDGET PASS: [llength $rows] lane pins"
+puts "BUDGET PASS: [expr {[llength $rows] / [llength $corners]}] lane pins"

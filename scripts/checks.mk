@@ -49,8 +49,8 @@ for mode in func shift; do \
     FLAT_TOP_SPEF=$(word 1,$(FLAT_SPEFS)) FLAT_TOP_SPEF_FAST=$(word 2,$(FLAT_SPEFS)) \
     FLAT_LANE_SPEF=$(word 3,$(FLAT_SPEFS)) FLAT_LANE_SPEF_FAST=$(word 4,$(FLAT_SPEFS)) \
     FLAT_INSERTION_LIMIT=$(FLAT_INSERTION_LIMIT) FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) \
-    FLAT_QUIET_WARNINGS="$(PNR_QUIET_WARNINGS)" timeout $(CHECK_TIMEOUT) $(PNR_RUN) scripts/flat_timing.tcl > $(CHECKS)/flat/$$mode.log 2>&1; \
-  [ -s $$summary ] || echo "FLAT FAIL ($$mode): the session ended early, see $(CHECKS)/flat/$$mode.log" > $$summary; \
+    FLAT_QUIET_WARNINGS="$(PNR_QUIET_WARNINGS)" timeout $(CHECK_TIMEOUT) $(PNR_RUN) scripts/flat_timing.tcl > $(CHECKS)/flat/session-$$mode.log 2>&1; \
+  [ -s $$summary ] || echo "FLAT FAIL ($$mode): the session ended early, see $(CHECKS)/flat/session-$$mode.log" > $$summary; \
 done
 endef
 

@@ -314,60 +314,62 @@ close $channel
 # Paths through the lane ports
 # ----------------------------------------------------------------------------
 
-# The worst setup path through each lane pin at the slow corner, split where
-# it crosses the lane's edge. The arrival at a lane input is taken at the
-# first cell inside the lane, and at a lane output at the last cell inside,
-# so the net across the edge counts with the top.
+# The worst setup path through each lane pin at each corner, split where it
+# crosses the lane's edge. The arrival at a lane input is taken at the first
+# cell inside the lane, and at a lane output at the last cell inside, so the
+# net across the edge counts with the top.
 set channel [open $out/$mode.ports.tsv w]
-puts $channel [join {mode lane port direction startpoint endpoint outer boundary arrival slack mean_early mean_late} \t]
-foreach lane $lanes {
-  lassign [dict get $lane_means slow $lane] mean_early mean_late
-  foreach pin [get_pins $lane/*] {
-    set port [get_property $pin name]
-    if {$port eq "clk"} continue
-    set direction [get_property $pin direction]
-    with_output_to_variable text {
-      report_checks -through $pin -path_delay max -corner slow -format full -fields {input_pin} -digits 4
-    }
-    if {![regexp -line {^Startpoint: (\S+)} $text -> start]} {
-      puts $channel [join [list $mode $lane $port $direction - - - - - - $mean_early $mean_late] \t]
-      continue
-    }
-    regexp -line {^Endpoint: (\S+)} $text -> end
-
-    # Whether the top's end of the path is a register or a chip port
-    set outer register
-    if {[regexp {Startpoint: \S+\s+\(input port} $text] || [regexp {Endpoint: \S+\s+\(output port} $text]} {
-      set outer port
-    }
-    if {![regexp -line {^\s*(-?[0-9.]+)\s+slack} $text -> slack]} {
-      give_up "no slack in the path through [get_full_name $pin]"
-    }
-    set boundary ""
-    set arrival ""
-    set inside 0
-    foreach line [split [lindex [split [string map {"data arrival time" \x01} $text] \x01] 0] \n] {
-      if {![regexp {^\s*-?[0-9.]+\s+(-?[0-9.]+)\s+[v^]\s+(\S+)\s} $line -> time point]} continue
-      set here [string match $lane/* $point]
-      if {$direction eq "input" && $here} {
-        set boundary $point
-        set arrival $time
-        break
+puts $channel [join {mode corner lane port direction startpoint endpoint outer boundary arrival slack mean_early mean_late} \t]
+foreach corner [dict keys $libraries] {
+  foreach lane $lanes {
+    lassign [dict get $lane_means $corner $lane] mean_early mean_late
+    foreach pin [get_pins $lane/*] {
+      set port [get_property $pin name]
+      if {$port eq "clk"} continue
+      set direction [get_property $pin direction]
+      with_output_to_variable text {
+        report_checks -through $pin -path_delay max -corner $corner -format full -fields {input_pin} -digits 4
       }
-      if {$direction eq "output"} {
-        if {$here} {
+      if {![regexp -line {^Startpoint: (\S+)} $text -> start]} {
+        puts $channel [join [list $mode $corner $lane $port $direction - - - - - - $mean_early $mean_late] \t]
+        continue
+      }
+      regexp -line {^Endpoint: (\S+)} $text -> end
+
+      # Whether the top's end of the path is a register or a chip port
+      set outer register
+      if {[regexp {Startpoint: \S+\s+\(input port} $text] || [regexp {Endpoint: \S+\s+\(output port} $text]} {
+        set outer port
+      }
+      if {![regexp -line {^\s*(-?[0-9.]+)\s+slack} $text -> slack]} {
+        give_up "no slack in the path through [get_full_name $pin] ($corner)"
+      }
+      set boundary ""
+      set arrival ""
+      set inside 0
+      foreach line [split [lindex [split [string map {"data arrival time" \x01} $text] \x01] 0] \n] {
+        if {![regexp {^\s*-?[0-9.]+\s+(-?[0-9.]+)\s+[v^]\s+(\S+)\s} $line -> time point]} continue
+        set here [string match $lane/* $point]
+        if {$direction eq "input" && $here} {
           set boundary $point
           set arrival $time
-          set inside 1
-        } elseif {$inside} {
           break
         }
+        if {$direction eq "output"} {
+          if {$here} {
+            set boundary $point
+            set arrival $time
+            set inside 1
+          } elseif {$inside} {
+            break
+          }
+        }
       }
+      if {$boundary eq ""} {
+        give_up "path through [get_full_name $pin] does not cross the lane edge ($corner)"
+      }
+      puts $channel [join [list $mode $corner $lane $port $direction $start $end $outer $boundary $arrival $slack $mean_early $mean_late] \t]
     }
-    if {$boundary eq ""} {
-      give_up "path through [get_full_name $pin] does not cross the lane edge"
-    }
-    puts $channel [join [list $mode $lane $port $direction $start $end $outer $boundary $arrival $slack $mean_early $mean_late] \t]
   }
 }
 close $channel
