@@ -159,3 +159,25 @@ check-supply-vias:
 	if [ -s $(SUPPLY_REPORT) ]; then cat $(SUPPLY_REPORT); \
 	else echo "SUPPLY VIAS FAIL: the session ended early, see $(CHECKS)/supply/onehunga_bf.log"; status=1; fi; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Crossings of the SRAM rows
+# ----------------------------------------------------------------------------
+
+# Nets across each SRAM row of the band against the upright tracks there.
+# It is an analysis and stays out of checks, but it fails when it finds no
+# regions, SRAMs, tracks or rows.
+ROWS_DB     ?= $(TOP_FINAL)/../final.odb
+ROWS_OUT     = $(CHECKS)/rows
+ROWS_REPORT  = $(ROWS_OUT)/row_crossings.rpt
+
+.PHONY: row-crossings
+
+row-crossings:
+	@mkdir -p $(ROWS_OUT) && rm -f $(ROWS_REPORT)
+	@env ROWS_DB=$(ROWS_DB) ROWS_OUT=$(ROWS_OUT) TOP_BUILD=$(ROWS_OUT) LANE_VIEWS=$(LANE_FINAL) \
+	  timeout $(CHECK_TIMEOUT) $(PNR_RUN) scripts/row_crossings.tcl > $(ROWS_OUT)/row_crossings.log 2>&1; status=$$?; \
+	if [ -s $(ROWS_REPORT) ]; then cat $(ROWS_REPORT); \
+	else echo "ROW CROSSINGS FAIL: the session ended early, see $(ROWS_OUT)/row_crossings.log"; status=1; fi; \
+	tail -n 1 $(ROWS_REPORT) 2>/dev/null | grep -q '^ROW CROSSINGS DONE' || status=1; \
+	exit $$status
