@@ -2,8 +2,7 @@
 # abstract.tcl  Lane timing view of one corner
 # ============================================================================
 
-# Each corner is written in a session of its own, with the parasitics of
-# its own RC corner from sign-off's extractor: with several corners
+# Each corner is written in a session of its own: with several corners
 # loaded, a view takes the slow clock-to-output.
 set view_corner $::env(LANE_CORNER)
 set session_corners [list $view_corner]
@@ -24,6 +23,6 @@ read_db $build/final.odb
 # otherwise count in every arc of the model.
 set ::clock_tree_built 1
 read_sdc $build/final/$design.views.sdc
-read_spef $build/final/parasitics/$view_corner.spef
+read_spef $build/final/$design.spef
 
 write_timing_model -library_name ${design}_$view_corner $build/final/${design}_$view_corner.lib
