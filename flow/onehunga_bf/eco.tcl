@@ -74,6 +74,115 @@ remove_fillers
 set before [net_pins]
 
 # ----------------------------------------------------------------------------
+# Clock gates with late registers
+# ----------------------------------------------------------------------------
+
+# A clock gate whose registers stand on both sides of an SRAM row drives a
+# net that the router takes round the row through the centre gap, which the
+# tree builder's estimate does not see (r34: the beam output's entries up to
+# 0.4 ns behind the mean). Such a gate takes its clock from higher in its own
+# branch, at the level that keeps its registers closest to a band of
+# clock_gate_window either side of the mean of the top's registers. The
+# branch ends at the channel's node, since the spine, hub and chains above
+# it serve the whole band.
+proc clock_mid {pin} {
+  with_output_to_variable text [list report_arrival -scene $::clock_gate_corner -digits 4 $pin]
+  if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  if {[regexp {\(\w+ \^\) r [-0-9.]+:[-0-9.]+} $text]} {
+    return ""
+  }
+  error "no rising clock arrival at [get_full_name $pin]"
+}
+
+proc gated_registers {pin} {
+  set found {}
+  set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+  foreach load $loads {
+    set cell [get_cells -of_objects $load]
+    if {[regexp {^sg13g2_(buf|inv)_} [get_property $cell ref_name]]} {
+      set found [concat $found [gated_registers [get_pins -of_objects $cell -filter "direction == output"]]]
+    } else {
+      lappend found $load
+    }
+  }
+  return $found
+}
+
+proc clock_branch {pin} {
+  set branch {}
+  while 1 {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} break
+    set cell [get_cells -of_objects $driver]
+    set name [get_full_name $cell]
+    if {[regexp {^clock_(spine|hub|root|lane)_} $name]} break
+    lappend branch $driver
+    if {[string match clock_node_* $name]} break
+    set pin [get_pins $name/A]
+  }
+  return $branch
+}
+
+proc rehang_late_gates {window} {
+  set times {}
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set time [clock_mid $pin]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set low  [expr {$mean - $window}]
+  set high [expr {$mean + $window}]
+  set moved 0
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp_1"] {
+    set gate [get_full_name $cell]
+    set clock_pin [get_pins $gate/CLK]
+    set now [clock_mid $clock_pin]
+    if {$now eq ""} continue
+    set times {}
+    foreach pin [gated_registers [get_pins $gate/GCLK]] {
+      set time [clock_mid $pin]
+      if {$time ne ""} {
+        lappend times $time
+      }
+    }
+    if {![llength $times]} continue
+    set earliest [tcl::mathfunc::min {*}$times]
+    set latest   [tcl::mathfunc::max {*}$times]
+    if {$latest <= $high} continue
+
+    # Excursion outside the band for each level of the branch
+    set best_net ""
+    set best [expr {$latest - $high}]
+    set best_saving 0.0
+    foreach driver [lrange [clock_branch $clock_pin] 1 end] {
+      set net [get_nets -of_objects $driver]
+      if {[llength [get_pins -of_objects $net -filter "direction == input"]] >= $::clock_gate_fanout} continue
+      set saving [expr {$now - [clock_mid $driver]}]
+      set excursion [expr {max(0.0, $latest - $saving - $high, $low - ($earliest - $saving))}]
+      if {$excursion < $best - 0.005} {
+        set best $excursion
+        set best_net $net
+        set best_saving $saving
+      }
+    }
+    puts [format "rehang_late_gates: %s registers %.3f to %.3f ns, band %.3f to %.3f" \
+      $gate $earliest $latest $low $high]
+    if {$best_net eq ""} continue
+    set iterm [sta::sta_to_db_pin $clock_pin]
+    $iterm disconnect
+    $iterm connect [sta::sta_to_db_net $best_net]
+    puts [format "rehang_late_gates: %s hangs from %s, %.3f ns earlier" \
+      $gate [get_full_name $best_net] $best_saving]
+    incr moved
+  }
+  return $moved
+}
+
+# ----------------------------------------------------------------------------
 # Hold buffers behind the input ports
 # ----------------------------------------------------------------------------
 
@@ -156,6 +265,7 @@ unset_dont_use [get_lib_cells [lmap cell $eco_scan_sizes {string cat */ $cell}]]
 
 routing_layers
 global_route -start_incremental
+rehang_late_gates $clock_gate_window
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin

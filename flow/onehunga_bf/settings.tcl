@@ -191,6 +191,12 @@ set clock_trunk_step    450.0
 set clock_edge_offset   6.0
 set clock_spine_offset  8.0
 
+# Clock wires of the tree's estimate (kohm/um, pF/um): the clock nets of
+# r34 longer than 300 um read 1.40 ohm/um in the extracted parasitics,
+# vias included, against the platform's 2.49, and all clock nets 0.140
+# fF/um.
+set clock_wire_rc {1.40e-3 1.40e-4}
+
 # Hold into the SRAMs needs 0.1 ns of margin.
 set setup_margin   0.0
 set hold_margin    0.1
@@ -221,6 +227,13 @@ set eco_setup_margin   0.2
 set eco_hold_margin    0.02
 set eco_scan_sizes     {sg13g2_sdfrbpq_2 sg13g2_sdfrbp_2}
 set port_hold_sizes    {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1}
+
+# Clock gates whose registers lie more than the window from the mean of the
+# top's registers (ns, at the corner named) hang higher in their branch, on
+# a net of fewer loads than the library's fanout limit.
+set clock_gate_window  0.25
+set clock_gate_corner  slow
+set clock_gate_fanout  8
 
 # Fill cells only: decap cells break rule M1.b.
 set fill_cells     {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -51,6 +51,10 @@ if {$stage_input eq "netlist"} {
 # are read, so the wire RC is set first. Sessions that read parasitics read
 # the constraints again after them.
 source $platform/setRC.tcl
+
+# The platform's clock wire resistance is that of the lower layers, while
+# the tree's long nets run on Metal4 and Metal5.
+set_wire_rc -clock -resistance [lindex $clock_wire_rc 0] -capacitance [lindex $clock_wire_rc 1]
 set_dont_use $dont_use
 
 if {[info exists clock_tree_built] && $clock_tree_built} {
