@@ -31,48 +31,6 @@ proc save_views {} {
   write_sdc     $views/$::design.sdc
 }
 
-# A round whose input meets timing on its extracted wires, with a clean
-# route, hands that layout on unchanged, since every round of rerouting
-# moves other paths too.
-set input_count $build/reports/$stage_input.violations
-set clean_route 0
-if {[file exists $input_count]} {
-  set channel [open $input_count]
-  set clean_route [expr {[string trim [read $channel]] eq "router_violations 0"}]
-  close $channel
-}
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
-                      [sta::max_fanout_violation_count]}]
-if {$clean_route && $electrical == 0 && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
-  puts "eco: $stage_input meets timing and limits, saved as $stage_output unchanged"
-  file copy -force $input_count $build/reports/$stage_output.violations
-  file copy -force $build/reports/$stage_input.antenna.rpt $build/reports/$stage_output.antenna.rpt
-  save_views
-  exit
-}
-
-# ----------------------------------------------------------------------------
-# Pins of every net before the repair
-# ----------------------------------------------------------------------------
-
-proc net_pins {} {
-  set pins {}
-  foreach net [$::block getNets] {
-    if {[$net isSpecial]} continue
-    set names {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend names [$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]
-    }
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
-}
-
-set block [ord::get_db_block]
-remove_fillers
-set before [net_pins]
-
 # ----------------------------------------------------------------------------
 # Clock gates with late registers
 # ----------------------------------------------------------------------------
@@ -84,7 +42,9 @@ set before [net_pins]
 # branch, at the level that keeps its registers closest to a band of
 # clock_gate_window either side of the mean of the top's registers. The
 # branch ends at the channel's node, since the spine, hub and chains above
-# it serve the whole band.
+# it serve the whole band. Only the rounds named in clock_gate_rounds move
+# gates, so that the last round's moves are measured once more before the
+# flat check judges them.
 proc clock_mid {pin} {
   with_output_to_variable text [list report_arrival -scene $::clock_gate_corner -digits 4 $pin]
   if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -125,7 +85,24 @@ proc clock_branch {pin} {
   return $branch
 }
 
-proc rehang_late_gates {window} {
+# Tree buffers that drive nothing once a gate has left their net go, and
+# so does every buffer above them that is left without a load.
+proc remove_idle_clock_buffers {net} {
+  set removed 0
+  while {[llength [$net getITerms]] == 1} {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if {![string match clkbuf_* [$driver getName]]} break
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    set net $input
+  }
+  return $removed
+}
+
+# With apply 0 the procedure only counts the gates above the band.
+proc rehang_late_gates {window apply} {
   set times {}
   foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
     set time [clock_mid $pin]
@@ -136,6 +113,7 @@ proc rehang_late_gates {window} {
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   set low  [expr {$mean - $window}]
   set high [expr {$mean + $window}]
+  set late 0
   set moved 0
   foreach cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp_1"] {
     set gate [get_full_name $cell]
@@ -153,6 +131,8 @@ proc rehang_late_gates {window} {
     set earliest [tcl::mathfunc::min {*}$times]
     set latest   [tcl::mathfunc::max {*}$times]
     if {$latest <= $high} continue
+    incr late
+    if {!$apply} continue
 
     # Excursion outside the band for each level of the branch
     set best_net ""
@@ -173,14 +153,60 @@ proc rehang_late_gates {window} {
       $gate $earliest $latest $low $high]
     if {$best_net eq ""} continue
     set iterm [sta::sta_to_db_pin $clock_pin]
+    set old_net [$iterm getNet]
     $iterm disconnect
     $iterm connect [sta::sta_to_db_net $best_net]
-    puts [format "rehang_late_gates: %s hangs from %s, %.3f ns earlier" \
-      $gate [get_full_name $best_net] $best_saving]
+    set removed [remove_idle_clock_buffers $old_net]
+    puts [format "rehang_late_gates: %s hangs from %s, %.3f ns earlier, %d idle buffers removed" \
+      $gate [get_full_name $best_net] $best_saving $removed]
     incr moved
   }
-  return $moved
+  return [expr {$apply ? $moved : $late}]
 }
+
+# A round whose input meets timing on its extracted wires, with a clean
+# route and no clock gate to move, hands that layout on unchanged, since
+# every round of rerouting moves other paths too.
+set input_count $build/reports/$stage_input.violations
+set clean_route 0
+if {[file exists $input_count]} {
+  set channel [open $input_count]
+  set clean_route [expr {[string trim [read $channel]] eq "router_violations 0"}]
+  close $channel
+}
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
+                      [sta::max_fanout_violation_count]}]
+set clock_gates_done [expr {$stage_output ni $clock_gate_rounds || [rehang_late_gates $clock_gate_window 0] == 0}]
+if {$clean_route && $electrical == 0 && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 &&
+    $clock_gates_done} {
+  puts "eco: $stage_input meets timing and limits, saved as $stage_output unchanged"
+  file copy -force $input_count $build/reports/$stage_output.violations
+  file copy -force $build/reports/$stage_input.antenna.rpt $build/reports/$stage_output.antenna.rpt
+  save_views
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Pins of every net before the repair
+# ----------------------------------------------------------------------------
+
+proc net_pins {} {
+  set pins {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} continue
+    set names {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend names [$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+set block [ord::get_db_block]
+remove_fillers
+set before [net_pins]
 
 # ----------------------------------------------------------------------------
 # Hold buffers behind the input ports
@@ -265,7 +291,9 @@ unset_dont_use [get_lib_cells [lmap cell $eco_scan_sizes {string cat */ $cell}]]
 
 routing_layers
 global_route -start_incremental
-rehang_late_gates $clock_gate_window
+if {$stage_output in $clock_gate_rounds} {
+  rehang_late_gates $clock_gate_window 1
+}
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin

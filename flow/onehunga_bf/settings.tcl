@@ -230,10 +230,11 @@ set port_hold_sizes    {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13
 
 # Clock gates whose registers lie more than the window from the mean of the
 # top's registers (ns, at the corner named) hang higher in their branch, on
-# a net of fewer loads than the library's fanout limit.
+# a net of fewer loads than the library's fanout limit, in the rounds named.
 set clock_gate_window  0.25
 set clock_gate_corner  slow
 set clock_gate_fanout  8
+set clock_gate_rounds  {eco1 eco2}
 
 # Fill cells only: decap cells break rule M1.b.
 set fill_cells     {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
