@@ -13,7 +13,9 @@ of cases (DR-11 to DR-14) was found later by reading the plan against the
 requirements, and each was checked on the design as it stands. DR-15
 was found in the top's equivalence check. The floorplan and clock plan of
 top run r26 (datasheet, sections 7.1 and 8) were reviewed again against
-the requirements alone, which gave DR-16 to DR-27.
+the requirements alone, which gave DR-16 to DR-27. The hanging of late
+clock gates in the ECO rounds (datasheet, section 7.1) was reviewed in
+the same way, which gave DR-28 to DR-32.
 
 2. Findings
 ===========
@@ -154,4 +156,28 @@ The findings are listed in the following table.
 | DR-27 | The lane tree latency was 2.15 ns (lane run   | low      | Both sections give lane run r10: 2.15 ns     | Datasheet, sections 7.1 and 9.           |
 |       | r10) in one section and 2.2 ns (lane run r9)  |          | slow and 0.93 ns fast.                       |                                          |
 |       | in another, with no fast-corner figure.       |          |                                              |                                          |
++-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+| DR-28 | An ECO round whose input met timing on a      | high     | A round skips only when no clock gate lies   | ECO rounds of top run r42; own flat      |
+|       | clean route handed it on unchanged before the |          | above the band as well (datasheet, section   | check, skew 0.542 ns.                    |
+|       | late clock gates were measured, so a layout   |          | 7.1).                                        |                                          |
+|       | like r34 would keep its 0.721 ns skew.        |          |                                              |                                          |
++-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+| DR-29 | The saving of a move is read at the new       | medium   | Gates move in the first two rounds only, and | Top run r42: the last round moved no     |
+|       | driver's output and misses the wire to the    |          | the last round and the flat check measure    | gate; own flat check.                    |
+|       | gate, 0.02 to 0.05 ns in r40, and moves in    |          | the result.                                  |                                          |
+|       | the last round were never measured again.     |          |                                              |                                          |
++-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+| DR-30 | A gate that leaves a leaf net leaves that     | medium   | Buffers left without a load are removed with | Top run r42: no clock buffer without a   |
+|       | net's buffer driving nothing, still switching |          | their nets, up the branch.                   | load in the final database.              |
+|       | at 160 MHz (five buffers and three above them |          |                                              |                                          |
+|       | in r40).                                      |          |                                              |                                          |
++-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+| DR-31 | The band bounds only the late end of a gate's | medium   | Section 7.1 states that a move is chosen to  | Own flat check on top run r42: top 3.037 |
+|       | registers, and the skew split of 0.25 ns for  |          | keep the gate's earliest register inside the | to 3.579 ns, lanes 3.062 to 3.243 ns.    |
+|       | the top does not match a band 0.5 ns wide.    |          | band too, and that the flat check judges the |                                          |
+|       |                                               |          | sum.                                         |                                          |
++-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+| DR-32 | Section 7.1 said every clock gate is          | low      | The section names the clk gates and the      | Datasheet, section 7.1.                  |
+|       | measured, but gates and registers of ctl_clk  |          | totals per gate.                             |                                          |
+|       | are left out, and a gate can move twice.      |          |                                              |                                          |
 +-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+

@@ -725,6 +725,43 @@ the two levels' means agree (3.15 ns routed), the lanes' registers span
 0.18 ns and the top's 0.72 ns, whose late end is the beam output's entry
 registers behind clock gates whose registers stand in two channels.
 
+Such a gate's first net reaches its far channel only through the centre
+gap, at two to three times the length that the builder estimates, so the
+gate is hung too low. The first two ECO rounds on the extracted wires
+therefore measure, at the slow corner, the registers behind every clock
+gate of ``clk`` (the gates of ``ctl_clk`` are left alone). A gate whose
+latest register lies more than 0.25 ns after the mean of the top's ``clk``
+registers takes its clock from a higher net of its own branch, up to its
+channel's node. The level is the one that leaves the gate's registers
+least outside the band of the mean plus or minus 0.25 ns, at either end,
+on a net of fewer than eight loads. Tree
+buffers that the move leaves without a load are removed. The last round
+moves no gate, and the flat check judges the result. The band leaves the
+top's gated registers 0.5 ns, and the 0.6 ns across both levels is held
+by the flat check on the routed layouts, not by the split given above.
+The builder's estimate takes 1.40 ohm/um for clock wires, which the long
+clock nets read when extracted, against the platform's 2.49 ohm/um for the
+lower layers. In top run r42 the two rounds hung the nine entry gates and
+one gate of plane A between 0.10 and 0.34 ns higher in all, four of them
+twice, and removed 11 idle buffers. The flat check gives the figures in
+the following table.
+
++---------------------+--------------------+--------------------+
+| Figure (r42)        | Slow corner        | Fast corner        |
++=====================+====================+====================+
+| lanes' registers    | 3.062 to 3.243 ns  | 1.355 to 1.444 ns  |
++---------------------+--------------------+--------------------+
+| top's registers     | 3.037 to 3.579 ns  | 1.308 to 1.628 ns  |
++---------------------+--------------------+--------------------+
+| skew, both levels   | 0.542 ns           | 0.320 ns           |
++---------------------+--------------------+--------------------+
+| insertion           | 3.758 ns           | 1.709 ns           |
++---------------------+--------------------+--------------------+
+
+The builder still draws each gated tree on its own estimate, so a gate
+whose registers spread further than the band cannot be mended by hanging
+it higher (top run r38, 0.822 ns).
+
 8. Floorplan
 ============
 

@@ -267,3 +267,41 @@ which still include the early-to-late spread of the clock path to the
 lane pin. The flat hold miss is ``axi_rst_n`` into its synchronizer, whose
 window between setup and hold is about 0.13 ns. Both stay open in
 signoff/pending.
+
+9. Pessimism of the top's tree
+==============================
+
+The lane's own constraints count its port delays from a register near the
+mean of its clock arrivals, and static timing removes the pessimism of the
+clock path that this register shares with the launching or capturing
+register, the top's tree to the lane pin included. The flat check counts
+the lane's part from the mean early arrival of the lane's registers with
+no such credit, so it charges the lane with the early-to-late spread of
+the top's tree as well. At the slow corner of top run r42 that spread at
+the lane pins is 0.101 to 0.102 ns::
+
+   u_lane0/clk  (clk ^) r 0.9625:1.0639
+   u_lane3/clk  (clk ^) r 0.9658:1.0674
+
+The port paths of the flat sessions were split again with that spread
+taken from the lane's part and given to the top's, as given in the
+following table.
+
++------------------+----------------------------+----------------------------+
+| Run              | Flat check                 | Spread given to the top    |
++==================+============================+============================+
+| r40              | 60 lane faults, worst      | 2 lane faults, worst       |
+|                  | 1.111 ns; no top fault     | 1.010 ns; 1 top fault      |
+|                  |                            | (``u_lane1/out_data[27]``, |
+|                  |                            | 5.132 ns)                  |
++------------------+----------------------------+----------------------------+
+| r42              | 60 lane faults, worst      | 2 lane faults, worst       |
+|                  | 1.111 ns; no top fault     | 1.009 ns (``out_data``);   |
+|                  |                            | top's worst part 5.028 ns  |
++------------------+----------------------------+----------------------------+
+
+The split leaves faults on both layouts and moves one to the top's side on
+r40, so it does not remove them. The check was not changed, and the lane
+budgets stay open in signoff/pending with the figures of r42: 60 faults
+at the slow corner, none at the fast, and a worst lane part of 1.111 ns.
+The fast corner's worst lane part is 0.447 ns.

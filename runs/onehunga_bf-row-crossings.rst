@@ -57,7 +57,8 @@ the west strip 210, and the via stacks under the TopMetal1 straps take 26
 tracks of each layer in the gap and 11 in the strip. No track crosses an
 SRAM. The macro's Metal2 is covered by its obstructions, and its Metal4 by
 obstructions and supply pins that leave no gap wider than 0.26 um over its
-height. The report gives the tracks of each opening::
+height. The floorplan and congestion records of the earlier runs took
+the gaps in the SRAM's Metal4 as open to the router, which they are not. The report gives the tracks of each opening::
 
    row  between                         y1        y2  middle through  clock  tracks   over  ratio
    2    channel 1, channel 2       2322.18   2561.58     606     341     32     968      0   0.66

@@ -483,3 +483,55 @@ On top run r29, before the top's lane pin buffers, the flat hold met
 (+0.122 ns slow, +0.020 ns fast), the skew was 0.722 ns and the budgets
 had 250 faults. The supply item of the gate passes since the lane
 abstract carries its supply pins on TopMetal1 alone.
+
+9. Own checks on top run r42
+============================
+
+``make -k checks`` ran on top run r42 and lane run lane-r10. The flat
+sessions now split the lane port paths at both corners, and the late clock
+gates of the beam output are hung higher by the ECO rounds
+(runs/onehunga_bf-clock-gates.rst). The verdicts are listed in the
+following table.
+
++---------------+------------------------------------------------------------+
+| Check         | Result                                                     |
++===============+============================================================+
+| flat, func    | FLAT PASS: setup +0.054 ns slow and +0.645 ns fast; hold   |
+|               | +0.082 ns slow and +0.028 ns fast; skew 0.542 ns slow and  |
+|               | 0.320 ns fast; insertion 3.758 ns                          |
++---------------+------------------------------------------------------------+
+| flat, shift   | FLAT PASS: setup +16.059 ns, hold +0.038 ns at fast; the   |
+|               | same skew                                                  |
++---------------+------------------------------------------------------------+
+| lane budgets  | BUDGET FAIL, 60 faults, all at the slow corner, worst lane |
+|               | part 1.111 ns; the fast corner's worst lane part 0.447 ns  |
++---------------+------------------------------------------------------------+
+| scan shift    | SCAN PASS, 4 lane chains and 20 top chains                 |
++---------------+------------------------------------------------------------+
+| reset, four   | XCHECK PASS on the RTL and the netlists                    |
+| states        |                                                            |
++---------------+------------------------------------------------------------+
+| flow gate     | FLOW GATE PASS at both levels                              |
++---------------+------------------------------------------------------------+
+| supply vias   | SUPPLY VIAS PASS, 156 TopMetal1 shapes, 2,184 vias         |
++---------------+------------------------------------------------------------+
+
+The budget table and the row count were each seen to fail on bad input,
+as listed in the following table.
+
++----------------+-------------------------------------+----------------------------------------------------+
+| Check          | Bad input                           | Verdict                                            |
++================+=====================================+====================================================+
+| lane budgets   | port table with the fast rows of    | ``BUDGET FAIL: ... func.ports.tsv has no ports at  |
+|                | func removed                        | the fast corner``                                  |
++----------------+-------------------------------------+----------------------------------------------------+
+| lane budgets   | one fast row removed; an arrival of | ``BUDGET FAIL: ... the fast corner lists other     |
+|                | ``4.1x7``; a corner named ``typ``   | lane pins than the slow corner``; ``BUDGET FAIL:   |
+|                |                                     | ... unparsed line``                                |
++----------------+-------------------------------------+----------------------------------------------------+
+| lane budgets   | one fast ``out_first`` arrival      | ``faults by corner: slow 64, fast 1`` and          |
+|                | raised (on r34's sessions)          | ``BUDGET FAIL: 65 faults``                         |
++----------------+-------------------------------------+----------------------------------------------------+
+| row crossings  | r34's database with its 20 SRAMs    | ``ROW CROSSINGS FAIL: no instance of               |
+|                | removed                             | RM_IHPSG13_1P_256x64_c2_bm_bist in ...``           |
++----------------+-------------------------------------+----------------------------------------------------+

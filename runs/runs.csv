@@ -113,3 +113,13 @@ onehunga_bf-r34,onehunga_bf,2026-12-21,9f1ee3d,signoff,0.030,0.00,0.029,0,0,7710
 lane-r10,lane,2026-12-21,9f1ee3d,signoff,0.037,0.00,0.052,0,0,625066,33212,full sign-off run lane-full3 with --record: SIGNOFF PASS under the lane limits with the outline goal (927,395 um2 against 935,000) and the abstract's supply pins on TopMetal1 alone
 lane-r10,lane,2026-12-21,a029ee9,signoff,0.037,0.00,0.052,0,0,625066,33212,release run lane-release (signoff --release): SIGNOFF PASS with 30 checks; and from a clean clone of d6b3b1f by make signoff: SIGNOFF PASS
 onehunga_bf-r34,onehunga_bf,2026-12-21,a029ee9,signoff,0.030,0.00,0.029,0,0,771060,39682,release run top-release (signoff --release): SIGNOFF PASS with 31 checks; and from a clean clone of d6b3b1f by make signoff: SIGNOFF PASS, the same figures
+onehunga_bf-r35,onehunga_bf,2026-12-21,5ab26ec,final,0.000,0.00,0.023,0,0,779555,40003,trial: the tree's estimate takes 1.40 ohm/um for clock wires (extracted on r34) against the platform's 2.49; flat skew 0.788 ns; flat hold -0.035 ns slow
+onehunga_bf-r36,onehunga_bf,2026-12-21,5ab26ec,final,0.000,0.00,0.024,0,0,771285,39709,trial: each ECO round hangs a clock gate whose registers lie over 0.25 ns after the top's mean higher in its branch; flat skew 0.632 ns; flat hold -0.013 ns slow
+onehunga_bf-r37,onehunga_bf,2026-12-21,5ab26ec,final,0.000,0.00,0.030,0,0,779595,40011,trial: both changes of r35 and r36; flat skew 0.543 ns slow and 0.324 ns fast; flat hold +0.083 ns slow and +0.028 ns fast; flat checks pass
+onehunga_bf-r38,onehunga_bf,2026-12-21,b492b20,final,-0.371,-8.61,0.023,0,0,773943,40559,as r37 on lane views taken per RC corner from sign-off's extractor; entry gate trees spread over 0.8 ns; flat skew 0.822 ns; recovery into the kernel store misses; not taken
+onehunga_bf-r39,onehunga_bf,2026-12-21,b492b20,final,-0.371,-8.61,0.023,0,0,773943,40559,trial: r38 with a hold margin of 0.05 ns at the tree stage; layout identical to r38
+onehunga_bf-r41,onehunga_bf,2026-12-21,b492b20,final,-0.371,-8.61,0.023,0,0,773943,40559,trial: r38 with each rehang bounded by the setup slack at the gate's registers; the same miss; not taken
+onehunga_bf-r40,onehunga_bf,2026-12-21,93dbbe5,final,0.000,0.00,0.030,0,0,779595,40011,r37 rebuilt from the committed settings on the lane views of lane-r10; identical layout; flat skew 0.543 ns; hand-off layout (build/onehunga_bf)
+onehunga_bf-r40,onehunga_bf,2026-12-21,93dbbe5,signoff,0.010,0.00,0.030,0,0,779595,40011,full sign-off run top-full6 with --record: SIGNOFF PASS (30 checks); five clock buffers left driving nothing by the rehang; superseded by r42
+onehunga_bf-r42,onehunga_bf,2026-12-21,44f20fd,final,0.000,0.00,0.038,0,0,779152,39974,late clock gates move in the first two ECO rounds only and idle tree buffers go; flat skew 0.542 ns; flat hold +0.082 ns slow and +0.028 ns fast; hand-off layout (build/onehunga_bf)
+onehunga_bf-r42,onehunga_bf,2026-12-21,44f20fd,signoff,0.010,0.00,0.038,0,0,779152,39974,full sign-off run top-full7 with --record: SIGNOFF PASS (30 checks); die 6.988 mm2; DRC clean; IR 0.156% VSS; power 222.7 mW

@@ -13,15 +13,15 @@ lane,synth_cells,28157
 lane,timed_endpoints,23686
 lane,wire_length_um,1.17366e+06
 onehunga_bf,bench_bin_cycles,2236
-onehunga_bf,cell_area_um2,771060
+onehunga_bf,cell_area_um2,779152
 onehunga_bf,core_area_um2,3.1503e+06
 onehunga_bf,die_area_um2,6.98844e+06
 onehunga_bf,excepted_endpoints,40
 onehunga_bf,exceptions,8
-onehunga_bf,hold_slack_ns,0.028882
+onehunga_bf,hold_slack_ns,0.037576
 onehunga_bf,period_ns,6.25
-onehunga_bf,power_mw,220.442
-onehunga_bf,setup_slack_ns,0.029846
+onehunga_bf,power_mw,222.651
+onehunga_bf,setup_slack_ns,0.010219
 onehunga_bf,synth_cells,22672
 onehunga_bf,timed_endpoints,34049
-onehunga_bf,wire_length_um,4.227e+06
+onehunga_bf,wire_length_um,4.28162e+06

@@ -8,9 +8,9 @@ HANDOFF_LOGS := $(HANDOFF_WORK)/logs
 
 # Runs whose layouts sign-off judged, by their names in runs/runs.csv, and
 # the folders of those sign-off runs
-HANDOFF_TOP_RUN      ?= onehunga_bf-r34
+HANDOFF_TOP_RUN      ?= onehunga_bf-r42
 HANDOFF_LANE_RUN     ?= lane-r10
-HANDOFF_TOP_SIGNOFF  ?= build/signoff/top-full5
+HANDOFF_TOP_SIGNOFF  ?= build/signoff/top-full7
 HANDOFF_LANE_SIGNOFF ?= build/signoff/lane-full3
 
 HANDOFF_RECORDS = --runs runs/runs.csv --top-signoff $(HANDOFF_TOP_SIGNOFF) \
