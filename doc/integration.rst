@@ -13,19 +13,20 @@ over AXI4-Lite from the north. The ports and their behaviour are given in
 the interface description, and the numbers that set the layout in the
 datasheet (sections 7 to 11).
 
-The figures below come from the layouts that sign-off judged: top run r34
-(sign-off run top-full5) and lane run lane-r10 (sign-off run lane-full3).
+The figures below come from the layouts that sign-off judged: top run r42
+(sign-off run top-full7) and lane run lane-r10 (sign-off run lane-full3).
 Both levels pass sign-off, and the die of 6.988 mm2 is within the
-specification's 7.0 mm2. The project's own checks on top run r34 leave
-three items open in the sign-off records: the clock skew across both
-levels (section 5), the flat hold of ``axi_rst_n`` (section 9) and 64
-faults in the lane port budgets, whose worst lane part is 1.116 ns against
-1.0 ns. Closing them will change the figures of a later layout.
+specification's 7.0 mm2. The project's own checks on top run r42 pass
+except the lane port budgets, which have 60 faults at the slow corner and
+none at the fast corner. Their worst lane part is 1.111 ns against 1.0 ns.
+The clock across both levels (section 5) and the flat hold of
+``axi_rst_n`` (section 9) meet the specification. Closing the budget
+faults will change the figures of a later layout.
 
 2. Outline and pins
 ===================
 
-The outline of top run r34 is 1,819.68 um wide and 3,840.48 um high
+The outline of top run r42 is 1,819.68 um wide and 3,840.48 um high
 (6.988 mm2), with its origin at the lower-left corner. Every signal pin is
 a 0.20 x 0.72 um shape on the die edge. The pins are placed by side as
 given in the following table.
@@ -54,20 +55,20 @@ x 56.16 um.
 The block uses every routing layer of the kit. Signals run on Metal2 to
 Metal5, and the grid on Metal1, TopMetal1 and TopMetal2. The use of each
 layer is given in the following table, with the signal wire lengths of
-sign-off run top-full5.
+sign-off run top-full7.
 
 +-----------+----------------------------------------------------+------------------------+
 | Layer     | Use in the block                                   | Over the outline       |
 +===========+====================================================+========================+
 | Metal1    | cell rails (0.44 um), no signal wire               | closed                 |
 +-----------+----------------------------------------------------+------------------------+
-| Metal2    | signals (0.683 m), north pins                      | closed                 |
+| Metal2    | signals (0.681 m), north pins                      | closed                 |
 +-----------+----------------------------------------------------+------------------------+
-| Metal3    | signals (1.341 m), west and east pins              | closed                 |
+| Metal3    | signals (1.337 m), west and east pins              | closed                 |
 +-----------+----------------------------------------------------+------------------------+
-| Metal4    | signals (0.878 m), north pins, SRAM supply pins    | closed                 |
+| Metal4    | signals (0.886 m), north pins, SRAM supply pins    | closed                 |
 +-----------+----------------------------------------------------+------------------------+
-| Metal5    | signals (1.326 m), west and east pins, SRAM supply | closed                 |
+| Metal5    | signals (1.377 m), west and east pins, SRAM supply | closed                 |
 |           | straps (2.0 um)                                    |                        |
 +-----------+----------------------------------------------------+------------------------+
 | TopMetal1 | grid straps (2.2 um), the lanes' own straps        | closed                 |
@@ -84,7 +85,7 @@ straps. The pins are reached from outside the outline on their own
 layers.
 
 Inside the outline, rows are cut 2.0 um in x and 0.4 um in y around every
-SRAM and lane. In top run r34 the plain channel between the lanes
+SRAM and lane. In top run r42 the plain channel between the lanes
 (x 935.52 to 940.32 um, 4.80 um wide) and the strip beside the lanes at
 the west edge (x 0 to 56.16 um) hold no rows and carry wires only.
 
@@ -96,7 +97,7 @@ keep 2.4 um beside the east edge clear of its own cells and N-well.
 4. Power
 ========
 
-The supply pins of top run r34 are the TopMetal2 straps, 51 for VDD and
+The supply pins of top run r42 are the TopMetal2 straps, 51 for VDD and
 51 for VSS, each 5.0 um wide and running the full width of the die. Each
 net has a 75.6 um pitch, with VSS centred at y = 20.0 + 75.6k um and VDD
 at y = 57.8 + 75.6k um (k = 0 to 50). The chip's grid joins the straps on
@@ -122,7 +123,7 @@ supplies on each level's supply pins.
 +--------+--------+------------------------------+------------------------------+--------------+
 | Level  | Share  | VDD                          | VSS                          | Run          |
 +========+========+==============================+==============================+==============+
-| top    | 1.5%   | 0.112% (1.34 mV)             | 0.178% (2.13 mV)             | top-full5    |
+| top    | 1.5%   | 0.136% (1.64 mV)             | 0.156% (1.87 mV)             | top-full7    |
 +--------+--------+------------------------------+------------------------------+--------------+
 | lane   | 1.5%   | 0.079% (0.95 mV)             | 0.054% (0.65 mV)             | lane-full3   |
 +--------+--------+------------------------------+------------------------------+--------------+
@@ -130,8 +131,8 @@ supplies on each level's supply pins.
 The top's analysis holds every TopMetal2 strap at the supply along its
 whole length. A chip grid that feeds the straps only at the die edges
 adds the drop along 1,820 um of strap, which the chip's own analysis must
-cover. The block draws 220.4 mW in the bench workload at the typical
-corner (sign-off run top-full5), in which each lane counts with the
+cover. The block draws 222.7 mW in the bench workload at the typical
+corner (sign-off run top-full7), in which each lane counts with the
 44.0 mW of its own run (sign-off run lane-full3).
 
 5. Clocks
@@ -151,15 +152,15 @@ registers, which the hand-off constraints fix through one reference
 register for each clock. The neighbours' registers must be clocked that
 much later than the block's ``clk`` pin for the port delays of the
 specification to hold on their side. The mean arrivals of sign-off run
-top-full5 are given in the following table.
+top-full7 are given in the following table.
 
 +---------+------------------+------------------+------------------+----------------------------+
 | Clock   | Slow (ns)        | Typical (ns)     | Fast (ns)        | Port registers, farthest   |
 |         |                  |                  |                  | from the mean (slow)       |
 +=========+==================+==================+==================+============================+
-| clk     | 3.366            | 2.142            | 1.471            | 0.060 ns of 157            |
+| clk     | 3.334            | 2.120            | 1.453            | 0.067 ns of 157            |
 +---------+------------------+------------------+------------------+----------------------------+
-| ctl_clk | 3.354            | 2.155            | 1.493            | 0.041 ns of 111            |
+| ctl_clk | 3.350            | 2.148            | 1.488            | 0.022 ns of 111            |
 +---------+------------------+------------------+------------------+----------------------------+
 
 The lane's timing views carry the insertion delay of its clock pin as
@@ -168,14 +169,17 @@ fastest input slew to the maximum path at the slowest, it runs from 1.935
 to 2.589 ns at the slow corner, from 1.225 to 1.687 ns at the typical
 corner and from 0.844 to 1.178 ns at the fast corner (lane run lane-r10).
 
-In the flat check on top run r34 with lane run lane-r10, the clock across
-both levels meets the specification's insertion and misses its skew. The
-latest arrival at any flop or SRAM is 3.970 ns at the slow corner against
-5.1 ns. The skew between the earliest and latest midpoints is 0.721 ns at
-the slow corner and 0.366 ns at the fast corner against 0.6 ns. The late
-end is the beam output's entry registers (midpoints up to 3.781 ns at the
-slow corner), whose clock gates drive registers in channels 3 and 4
-across the SRAM rows.
+In the flat check on top run r42 with lane run lane-r10, the clock across
+both levels meets the specification's insertion and skew. The latest
+arrival at any flop or SRAM is 3.758 ns at the slow corner against 5.1 ns.
+The skew between the earliest and latest midpoints is 0.542 ns at the slow
+corner and 0.320 ns at the fast corner against 0.6 ns. At the slow corner
+the lanes' midpoints run from 3.062 to 3.243 ns and the top's from 3.037
+to 3.579 ns. The late end is the beam output's entry registers, whose
+clock gates drive registers in channels 3 and 4 across the SRAM rows. The
+ECO rounds hang these gates higher in their branch, as given in the
+datasheet, section 7.1, and in the run record "Top runs r35 to r42: late
+clock gates behind SRAM rows".
 
 6. Resets
 =========
@@ -206,40 +210,40 @@ The block is built to the port delays of the specification. The
 constraints give each port that the specification does not name the
 delay of its neighbour's interface. The worst slack at each interface
 with the hand-off constraints is given in the following table, over the
-slow and fast corners of top run r34 in functional mode. The room left
+slow and fast corners of top run r42 in functional mode. The room left
 inside the block is derived in the datasheet, section 9.
 
 +----------------------+---------+---------------------------+----------------+-------------+------------+
 | Ports                | Clock   | Delay                     | Set by         | Setup slack | Hold slack |
 |                      |         |                           |                | (ns)        | (ns)       |
 +======================+=========+===========================+================+=============+============+
-| elem_valid,          | clk     | 2.8 ns in                 | specification  | 1.358       | 0.164      |
+| elem_valid,          | clk     | 2.8 ns in                 | specification  | 1.594       | 0.128      |
 | elem_header,         |         |                           |                |             |            |
 | elem_data            |         |                           |                |             |            |
 +----------------------+---------+---------------------------+----------------+-------------+------------+
-| elem_ready           | clk     | 3.1 ns out                | constraints    | 1.459       | 0.256      |
+| elem_ready           | clk     | 3.1 ns out                | constraints    | 1.174       | 0.294      |
 +----------------------+---------+---------------------------+----------------+-------------+------------+
-| beam_valid,          | clk     | 3.1 ns out                | specification  | 0.355       | 0.138      |
+| beam_valid,          | clk     | 3.1 ns out                | specification  | 0.578       | 0.135      |
 | beam_last, beam_bin, |         |                           |                |             |            |
 | beam_exp, beam_data  |         |                           |                |             |            |
 +----------------------+---------+---------------------------+----------------+-------------+------------+
-| beam_ready           | clk     | 2.8 ns in                 | constraints    | 0.028       | 0.395      |
+| beam_ready           | clk     | 2.8 ns in                 | constraints    | 0.065       | 0.400      |
 +----------------------+---------+---------------------------+----------------+-------------+------------+
-| AXI4-Lite inputs     | ctl_clk | 5.0 ns in                 | specification  | 4.386       | 0.097      |
+| AXI4-Lite inputs     | ctl_clk | 5.0 ns in                 | specification  | 4.826       | 0.102      |
 +----------------------+---------+---------------------------+----------------+-------------+------------+
-| AXI4-Lite outputs    | ctl_clk | 5.6 ns out                | specification  | 4.588       | 0.204      |
+| AXI4-Lite outputs    | ctl_clk | 5.6 ns out                | specification  | 4.729       | 0.246      |
 +----------------------+---------+---------------------------+----------------+-------------+------------+
-| ctl_phase            | clk     | 3.1 ns out                | constraints    | 1.259       | 0.288      |
+| ctl_phase            | clk     | 3.1 ns out                | constraints    | 1.135       | 0.320      |
 +----------------------+---------+---------------------------+----------------+-------------+------------+
-| rst_n                | clk     | 2.8 ns in                 | constraints    | 1.801       | 0.215      |
+| rst_n                | clk     | 2.8 ns in                 | constraints    | 1.808       | 0.211      |
 +----------------------+---------+---------------------------+----------------+-------------+------------+
-| axi_rst_n            | clk     | 5.0 ns in                 | constraints    | 0.092       | 0.030      |
+| axi_rst_n            | clk     | 5.0 ns in                 | constraints    | 0.012       | 0.059      |
 +----------------------+---------+---------------------------+----------------+-------------+------------+
 
 The constraints drive every input from a ``sg13g2_buf_4`` and load every
 output with 10 fF. In scan shift each side of a port path gets half of
 the 40 ns period less uncertainty (19.905 ns), and the worst port slack is
-15.795 ns for setup (``scan_in``) and 0.077 ns for hold (``axi_araddr``).
+15.880 ns for setup (``scan_in``) and 0.071 ns for hold (``axi_araddr``).
 
 8. Hand-off views
 =================
@@ -294,7 +298,7 @@ factor times both corners at 1.0.
 
 The views hold no abstract or timing model of ``onehunga_bf`` itself. The
 chip's floorplan takes the outline, pins, layers and supply straps of
-sections 2 to 4 from the final DEF of top run r34.
+sections 2 to 4 from the final DEF of top run r42.
 
 9. Flat timing on the hand-off views
 ====================================
@@ -312,28 +316,28 @@ these steps:
 
 ``make handoff-flat`` runs this session for both modes on build/handoff
 and writes its reports to build/checks/handoff-flat. The results for top
-run r34 with lane run lane-r10 are given in the following table.
+run r42 with lane run lane-r10 are given in the following table.
 
 +-------+--------+-----------------+----------------+
 | Mode  | Corner | Setup WNS (ns)  | Hold WNS (ns)  |
 +=======+========+=================+================+
-| func  | slow   | 0.028           | 0.114          |
+| func  | slow   | 0.012           | 0.188          |
 +-------+--------+-----------------+----------------+
-| func  | fast   | 0.643           | 0.030          |
+| func  | fast   | 0.611           | 0.038          |
 +-------+--------+-----------------+----------------+
-| shift | slow   | 15.856          | 0.223          |
+| shift | slow   | 15.942          | 0.222          |
 +-------+--------+-----------------+----------------+
-| shift | fast   | 18.254          | 0.058          |
+| shift | fast   | 18.282          | 0.038          |
 +-------+--------+-----------------+----------------+
 
 Every path meets setup and hold, and every driver with a load is
-annotated. The clock across both levels misses the specification as
+annotated. The clock across both levels meets the specification as
 given in section 5. The flat reports in timing/ come from make
 check-flat, which reads the committed constraints in the flat session
 itself. There the port delays count from the mean over the registers of
-both levels, and the control reset's hold is -0.011 ns at the slow corner
-and +0.003 ns at the fast corner (flat check on top run r34), so the two
-sets of reports differ on that path.
+both levels, and the control reset's hold is +0.082 ns at the slow corner
+and +0.028 ns at the fast corner (flat check on top run r42). The two
+sets of reports therefore differ on that path, and both meet.
 
 10. Test
 ========

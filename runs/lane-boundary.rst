@@ -305,3 +305,17 @@ r40, so it does not remove them. The check was not changed, and the lane
 budgets stay open in signoff/pending with the figures of r42: 60 faults
 at the slow corner, none at the fast, and a worst lane part of 1.111 ns.
 The fast corner's worst lane part is 0.447 ns.
+
+10. Lane built to a smaller share
+=================================
+
+In a trial that was not committed, the lane's layout flow read its port
+delays with the outside's share grown by that 0.10 ns, so that its own
+timing would leave the spread room on every port path, while synthesis
+and sign-off read the specification's share. The lane kept its outline
+and pins, but its tree came out 0.23 ns shorter at the slow corner, its
+setup missed by 0.014 ns in the flow's last report, and the budget check
+under top run r42 gave 61 faults at the slow corner against 60. The flat
+check failed as well, with hold -0.105 ns at the slow corner and a skew of
+0.695 ns, since the lanes' registers moved early against the top's. The
+lane of run r10 was kept.
