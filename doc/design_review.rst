@@ -118,15 +118,15 @@ The findings are listed in the following table.
 |       | limit, so one more lane row or two channel    |          | not move. Sign-off's goal check fails the    | mm2).                                    |
 |       | rows break it.                                |          | die above 7.0 mm2.                           |                                          |
 +-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
-| DR-19 | The top registers spread 0.3 ns before        | medium   | The SRAM taps drive the clock pins, which    | Own flat check on top run r34: insertion |
-|       | routing and the SRAM clock pins were not      |          | land within 0.1 ns of the register mean      | 3.970 ns, skew 0.721 ns (open).          |
+| DR-19 | The top registers spread 0.3 ns before        | medium   | The SRAM taps drive the clock pins, which    | Own flat check on top run r42: insertion |
+|       | routing and the SRAM clock pins were not      |          | land within 0.1 ns of the register mean      | 3.758 ns, skew 0.542 ns.                 |
 |       | listed, leaving little of the 0.6 ns for      |          | (tree report of r29); the root and lane      |                                          |
 |       | routing.                                      |          | chains are held, which brought the mean to   |                                          |
 |       |                                               |          | 3.2 ns.                                      |                                          |
 +-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
-| DR-20 | Lane boundary paths share the clock only to   | medium   | Open: the lane budget check charges this     | Own lane budget check on top run r34     |
-|       | the hub, so 5% OCV takes about 0.33 ns of the |          | spread to the lane's part. The top's buffers | (open in signoff/pending).               |
-|       | 6.06 ns that the lane and top budgets split.  |          | at the lane pins took the faults from 250 to |                                          |
+| DR-20 | Lane boundary paths share the clock only to   | medium   | Open: the lane budget check charges this     | Own lane budget check on top run r42, 60 |
+|       | the hub, so 5% OCV takes about 0.33 ns of the |          | spread to the lane's part. The top's buffers | faults at the slow corner (open in       |
+|       | 6.06 ns that the lane and top budgets split.  |          | at the lane pins took the faults from 250 to | signoff/pending).                        |
 |       |                                               |          | 64 (run record lane boundary).               |                                          |
 +-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
 | DR-21 | SRAM input hold is 0.9 to 1.06 ns at the slow | medium   | Accepted: hold repair pads them (about 2,500 | Cell counts by kind in the clock plan    |

@@ -847,8 +847,35 @@ edges, to the SRAMs.
 | west strip  | 1,368  | 23,830          | 0.254       |
 +-------------+--------+-----------------+-------------+
 
-The crossings of the SRAM rows were not counted against their upright
-tracks for this floorplan.
+No upright track passes over an SRAM, since the macro's Metal2 is
+covered by its obstructions and its Metal4 by obstructions and supply pins.
+A net that joins two channels therefore crosses each SRAM row between
+them in the centre gap or the west strip, which give every row 968 tracks
+of Metal2 and Metal4 after the via stacks under the TopMetal1 straps. The
+nets with pins on both sides of each row's middle line in top run r34 are
+given against those tracks in the following table.
+
++------+-----------------------------+----------------+-------+--------+-------+
+| Row  | Between                     | Signal nets    | Clock | Tracks | Ratio |
++======+=============================+================+=======+========+=======+
+| 1    | north lanes and channel 1   | 422            | 14    | 968    | 0.45  |
++------+-----------------------------+----------------+-------+--------+-------+
+| 2    | channels 1 and 2            | 606            | 32    | 968    | 0.66  |
++------+-----------------------------+----------------+-------+--------+-------+
+| 3    | channels 2 and 3            | 420            | 23    | 968    | 0.46  |
++------+-----------------------------+----------------+-------+--------+-------+
+| 4    | channels 3 and 4            | 567            | 32    | 968    | 0.62  |
++------+-----------------------------+----------------+-------+--------+-------+
+| 5    | channels 4 and 5            | 504            | 12    | 968    | 0.53  |
++------+-----------------------------+----------------+-------+--------+-------+
+| 6    | channel 5 and south lanes   | 302            | 23    | 968    | 0.34  |
++------+-----------------------------+----------------+-------+--------+-------+
+
+The global route's reserves leave about 775 of the 968 tracks, which puts
+row 2 at 0.82. Its crossings come from the kernel store, whose AXI write
+registers in channel 1 feed the kernel SRAMs that face channel 2, and from
+the control registers that feed the pass sequencer in channel 2. The
+count is made by ``make row-crossings``.
 
 9. Timing budgets
 =================

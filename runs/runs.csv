@@ -123,3 +123,4 @@ onehunga_bf-r40,onehunga_bf,2026-12-21,93dbbe5,final,0.000,0.00,0.030,0,0,779595
 onehunga_bf-r40,onehunga_bf,2026-12-21,93dbbe5,signoff,0.010,0.00,0.030,0,0,779595,40011,full sign-off run top-full6 with --record: SIGNOFF PASS (30 checks); five clock buffers left driving nothing by the rehang; superseded by r42
 onehunga_bf-r42,onehunga_bf,2026-12-21,44f20fd,final,0.000,0.00,0.038,0,0,779152,39974,late clock gates move in the first two ECO rounds only and idle tree buffers go; flat skew 0.542 ns; flat hold +0.082 ns slow and +0.028 ns fast; hand-off layout (build/onehunga_bf)
 onehunga_bf-r42,onehunga_bf,2026-12-21,44f20fd,signoff,0.010,0.00,0.038,0,0,779152,39974,full sign-off run top-full7 with --record: SIGNOFF PASS (30 checks); die 6.988 mm2; DRC clean; IR 0.156% VSS; power 222.7 mW
+onehunga_bf-r42,onehunga_bf,2026-12-22,d144331,signoff,0.010,0.00,0.038,0,0,779152,39974,release run top-release2 (signoff --release): SIGNOFF PASS with 31 checks; and from a clean clone of d144331 by make signoff: SIGNOFF PASS at both levels in 30 min 19 s, the same figures

@@ -17,8 +17,9 @@ streams.
 
 **Both levels are signed off.** The lane and the top each give SIGNOFF PASS
 in sign-off (runs lane-full3 and top-full7, recorded in
-`runs/signoff.csv`). Release 1.1 is the commit whose `make signoff` from a
-clean clone is recorded in runs/release-1.1.rst. The
+`runs/signoff.csv`), with the release bars too (lane-release,
+top-release2). Release 1.1 is commit d144331, whose `make signoff` from a
+clean clone gives these figures (runs/release-1.1.rst). The
 project's own checks pass on the same layouts, the clock skew across both
 levels (0.542 ns against 0.6 ns) and the flat timing included, except the
 lane port budgets, which stand in `signoff/pending` with 60 faults at the
