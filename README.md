@@ -106,6 +106,7 @@ a reason from a report, a review or a failing test.
 | top to GDS | `make onehunga_bf` |
 | picture of the top | `make onehunga_bf-picture` |
 | the project's own checks | `make checks` |
+| nets across each SRAM row against its tracks | `make row-crossings` |
 | every level from nothing, and sign-off | `make signoff` |
 | hand-off views and manifest | `make handoff` |
 | reference model check and cases | `python3 model/check_model.py`, `python3 model/make_cases.py --check` |
