@@ -234,6 +234,110 @@ def case_updates():
     return stream
 
 
+# ============================================================================
+# Exponent reach
+# ============================================================================
+
+CORNERS = np.array([32767 + 32767j, -32768 + 32767j, -32768 - 32768j, 32767 - 32768j])
+REACHED_EXPONENT = 16
+
+
+def corner_values(values):
+    real = np.where(values.real >= 0, 32767, -32768)
+    imag = np.where(values.imag >= 0, 32767, -32768)
+    return real + 1j * imag
+
+
+def table_weights(coefficients, table):
+    weight_i, weight_q = model.sine_weight(model.phase_generator(*coefficients), table)
+    return (weight_i + 1j * weight_q) / 32768
+
+
+def paired_kernel(beams):
+    """Corner-valued row kernel with a chirp on the 32 taps that reach each beam."""
+    taps = np.zeros(model.FRAME, dtype=complex)
+    for beam in beams:
+        for i in range(model.POINTS):
+            taps[(beam - i) % model.FRAME] += np.exp(1j * np.pi * i * i / model.POINTS)
+    return corner_values(np.fft.fft(taps))
+
+
+def row_responses(registers, table, bin_index, kernel, beams):
+    """Gain from each element of a row to each beam after P2."""
+    coefficients = model.bin_coefficients(registers, bin_index, 0)[0]
+    pre = table_weights(coefficients["pre"], table)
+    post = table_weights(coefficients["post"], table)
+    frequencies = np.arange(model.FRAME)
+    responses = []
+    for beam in beams:
+        delays = beam - np.arange(model.POINTS)
+        turns = np.outer(delays, frequencies) / model.FRAME
+        convolution = np.exp(2j * np.pi * turns) @ (kernel / 32768)
+        responses.append(post[beam] * pre * convolution)
+    return np.array(responses)
+
+
+def matched_row(responses):
+    """Corner samples that raise |I| + |Q| of the weaker of two beams."""
+    def weaker(row):
+        outputs = responses @ row
+        return np.min(np.abs(outputs.real) + np.abs(outputs.imag))
+
+    # Best relative phase of the two matched rows, then single-sample moves
+    matched = np.conj(responses) / np.sum(np.abs(responses), axis=1, keepdims=True)
+    starts = [corner_values(matched[0] + matched[1] * np.exp(1j * np.pi * step / 8))
+              for step in range(16)]
+    row = max(starts, key=weaker)
+    for _ in range(3):
+        for n in range(model.POINTS):
+            scores = []
+            for value in CORNERS:
+                row[n] = value
+                scores.append(weaker(row))
+            row[n] = CORNERS[int(np.argmax(scores))]
+    return row.real.astype(np.int64), row.imag.astype(np.int64)
+
+
+def kernel_axis_writes(bin_index, axis, words):
+    return [(model.KERNEL_WINDOW + 4 * model.kernel_index(bin_index, axis, sample), word)
+            for sample, word in enumerate(words)]
+
+
+def case_high_exponents():
+    # A table of -32768 entries and a row kernel of corner values give the
+    # rows nearly the largest gain that the passes allow, shared by two
+    # beams. Equal rows then add up in both columns, and the P3 exponents of
+    # those columns reach 16.
+    registers = setup.standard_registers()
+    table = [-32768] * 512
+    plan = [(1, (1, 17)), (5, (5, 21)), (9, (9, 25)), (13, (13, 29)), (14, (14, 30))]
+    stream = Stream(registers, table)
+
+    writes = setup.register_writes(registers) + setup.table_writes(table)
+    rows = []
+    for bin_index, beams in plan:
+        kernel = paired_kernel(beams)
+        row_words = [model.pack_sample(value.real, value.imag) for value in kernel]
+        writes += kernel_axis_writes(bin_index, 0, row_words)
+        writes += kernel_axis_writes(bin_index, 1, setup.kernel_words(registers, bin_index, 1))
+        rows.append(matched_row(row_responses(registers, table, bin_index, kernel, beams)))
+    writes.append(setup.enable_write())
+    stream.write_group(writes)
+
+    for (bin_index, _), (real, imag) in zip(plan, rows):
+        stream.add_bin(bin_index, 0, (np.tile(real, (32, 1)), np.tile(imag, (32, 1))))
+
+    # Exponents reached, by the model
+    model.column_exponents.clear()
+    model.run_stream(stream.beats, stream.writes)
+    for (bin_index, beams), exponents in zip(plan, model.column_exponents):
+        for beam in beams:
+            if exponents[beam] < REACHED_EXPONENT:
+                raise RuntimeError(f"high_exponents: bin {bin_index} column {beam} reaches "
+                                   f"P3 exponent {exponents[beam]}, not {REACHED_EXPONENT}")
+    return stream
+
+
 CASE_BUILDERS = {
     "sustained": case_sustained,
     "full_scale": case_full_scale,
@@ -243,6 +347,7 @@ CASE_BUILDERS = {
     "extreme_coefficients": case_extreme_coefficients,
     "header_errors": case_header_errors,
     "updates": case_updates,
+    "high_exponents": case_high_exponents,
 }
 
 

@@ -32,6 +32,9 @@ BEATS_PER_BIN = 512
 # Saturation events per unit, for the corner cases
 saturations = Counter()
 
+# Plane A exponents after P3, one array per bin, for the corner cases
+column_exponents = []
+
 
 # ============================================================================
 # Number format
@@ -391,6 +394,7 @@ def process_bin(bin_index, focus_range, data_i, data_q, registers, table, kernel
                                                 coefficients[1]["pre"], table,
                                                 *column_kernel, width)
     exponent_a = largest + shift
+    column_exponents.append(exponent_a)
 
     # P4, columns
     plane_b_i, plane_b_q, shift = inverse_frame(plane_a_i, plane_a_q, 0,

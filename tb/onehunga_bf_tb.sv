@@ -1654,7 +1654,7 @@ module onehunga_bf_tb;
   task automatic run_corners();
     watchdog_cycles = 150000;
     start_up();
-    play_cases('{"full_scale", "single_tone", "point_target"});
+    play_cases('{"full_scale", "single_tone", "point_target", "high_exponents"});
   endtask
 
   task automatic run_bin_edges();
