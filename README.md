@@ -90,8 +90,12 @@ Open:
   The top's result is that sensitive to small changes upstream, since the
   tree builder draws the gated trees across an SRAM row on an estimate
   that does not see the detour.
-- Not run: the kit's extra DRC rules and density rules at the top. The
-  surviving mutants are listed in `tb/README.rst`.
+- Not run: the kit's extra DRC rules and density rules at the top.
+
+The four mutants that survive sign-off's mutation check change nothing at
+the ports, and `tb/README.rst` gives the reason for each. The case
+high_exponents of test=corners kills the one survivor that did show at
+the ports.
 
 RTL freeze: the RTL is frozen at commit bd58ab4. A later RTL change needs
 a reason from a report, a review or a failing test.
