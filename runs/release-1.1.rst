@@ -73,7 +73,9 @@ Its figures equal those of sign-off runs lane-full3 and top-full7, digit
 for digit, and its top layout is the one of r42. The lock check does not
 apply in a clone, which has no locked limits beside it to compare with.
 A dry run of the CI script on a clean clone of b120219, with an empty home
-folder, passed 13 of 13 steps in 18 min 15 s and built the same top.
+folder, passed 13 of 13 steps in 18 min 15 s and built the same top, and
+so did one on 6596885, after the bench gained the case high_exponents,
+in 17 min 35 s.
 
 4. Own checks
 =============
