@@ -9,8 +9,10 @@
 # EQ_RESET (name:value, held for EQ_RESET_CYCLES ticks at the start),
 # EQ_CLOCKS, EQ_WALL, EQ_THREADS, EQ_UNKNOWNS (exact: an unknown of the RTL
 # must be matched in every value, golden_x free; any: it may take any value,
-# golden_x dont_care). The exit code is the checker's own, and only 0 is a
-# pass.
+# golden_x dont_care), EQ_REGISTERS (free: the ports proved, mode replace;
+# paired: register by register, mode strict), EQ_TIE_LOW (cell pins tied to
+# 0 in the netlist's copy). The exit code is the checker's own, and only 0
+# is a pass.
 
 set -euo pipefail
 
@@ -22,6 +24,11 @@ case ${EQ_UNKNOWNS:-exact} in
   exact) golden_x=free ;;
   any)   golden_x=dont_care ;;
   *)     echo "eqcheck_job.sh: EQ_UNKNOWNS is exact or any, not $EQ_UNKNOWNS" >&2; exit 2 ;;
+esac
+case ${EQ_REGISTERS:-free} in
+  free)   mode=replace ;;
+  paired) mode=strict ;;
+  *)      echo "eqcheck_job.sh: EQ_REGISTERS is free or paired, not $EQ_REGISTERS" >&2; exit 2 ;;
 esac
 
 # The checker refuses paths through links and inputs beside the job, so the
@@ -40,9 +47,10 @@ gatesyn ref --top "$EQ_TOP" "${lib_words[@]}" "${remove_words[@]}" \
   --threads "$EQ_THREADS" --findings "$work/in/findings.txt" \
   -o "$work/in/ref.v" $EQ_SOURCES
 
-# Netlist, with the removed outputs turned into inner wires
+# Netlist, with the removed outputs turned into inner wires and the pins of
+# EQ_TIE_LOW tied to 0
 python3 - "$EQ_NETLIST" "$work/in/net.v" "$EQ_TOP" ${EQ_REMOVE:-} <<'PY'
-import re, sys
+import os, re, sys
 source, target, top, ports = sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4:]
 text = open(source).read()
 head = re.search(r"module\s+" + re.escape(top) + r"\s*\((.*?)\);", text, re.S)
@@ -54,6 +62,10 @@ for port in ports:
                           r"wire\1" + port + ";", text)
     if count != 1:
         sys.exit(f"port {port}: {count} declarations")
+for pin in os.environ.get("EQ_TIE_LOW", "").split():
+    text, count = re.subn(r"\." + re.escape(pin) + r"\(\s*(?:\\\S+\s+|[^()\s]+)\s*\)",
+                          "." + pin + "(1'b0)", text)
+    print(f"eqcheck_job.sh: {count} {pin} pins tied to 0")
 open(target, "w").write(text)
 PY
 
@@ -70,7 +82,7 @@ fi
   echo "verilog_design1_top: '$EQ_TOP'"
   echo "verilog_design2_top: '$EQ_TOP'"
   echo "liberty_files: [$(printf "'%s', " $EQ_LIBS ${EQ_MACRO_LIBS:-} | sed 's/, $//')]"
-  echo "mode: replace"
+  echo "mode: $mode"
   echo "golden_x: $golden_x"
   echo "coarse_cells: true"
   echo "clock: [$(printf "'%s', " $EQ_CLOCKS | sed 's/, $//')]"
