@@ -82,10 +82,14 @@ $(LANE)/synth/lane.v: $(LANE)/synth.stamp
 # Lane equivalence
 # ----------------------------------------------------------------------------
 
+# Register by register, so that each register's next state is proved and
+# not only the ports. The scan data pins are tied low in the check's copy of
+# the routed netlist, since they are unread with scan_en at 0 and the check
+# would otherwise take the chains for readers that the RTL lacks.
 LANE_EQ_ENV = EQ_TOP=lane EQ_SOURCES="$$(cat $(LANE)/synth/sources.txt)" EQ_LIBS="$(CELL_SLOW)" \
   EQ_MACRO_LIBS="$(SINE_SLOW)" EQ_REMOVE=scan_out EQ_CONSTANTS="scan_en:0 test_mode:0" \
   EQ_CLOCKS=clk EQ_WALL=$(EQUIV_WALL) EQ_THREADS=$(THREADS) \
-  EQ_STAGES=$(LANE)/synth/stages
+  EQ_STAGES=$(LANE)/synth/stages EQ_REGISTERS=paired EQ_TIE_LOW=SCD
 
 $(LANE)/equiv.synth.pass: $(LANE)/synth/lane.v
 	@env $(LANE_EQ_ENV) EQ_NETLIST=$< EQ_DIR=$(LANE)/equiv/synth \
