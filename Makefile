@@ -241,7 +241,7 @@ check-floorplan-top: build/onehunga_bf/place.odb
 # Bench and sign-off
 # ----------------------------------------------------------------------------
 
-.PHONY: bench signoff ci check-floorplan-lane check-floorplan-top
+.PHONY: bench signoff signoff-checks signoff-summary ci check-floorplan-lane check-floorplan-top
 
 # The checks of every landing
 ci:
@@ -250,9 +250,37 @@ ci:
 bench:
 	signoff run signoff/onehunga_bf.toml --only lock,design,bench
 
+# Own checks on the finished layouts, each with the key that lists its
+# miss in signoff/pending
+SIGNOFF_CHECKS := check-flat:flat-timing check-budgets:lane-budgets check-scan:scan-shift \
+  check-x:four-state check-flow-gate:flow-gate check-supply-vias:supply-vias
+
+SIGNOFF_RECORDS ?= build/signoff
+SIGNOFF_RESULTS  = $(CHECKS)/signoff
+
 # Every level is built from nothing and its routed netlist proved against
-# the RTL, then each is judged.
+# the RTL, then each is judged by sign-off and by the own checks. A level's
+# sign-off folder goes with its build, so that a run which never starts
+# leaves no earlier report behind to be read.
 signoff:
-	$(foreach level,$(LEVELS),rm -rf build/$(level) &&) true
+	rm -rf $(foreach level,$(LEVELS),build/$(level) $(SIGNOFF_RECORDS)/$(level))
 	$(MAKE) $(LEVELS) lane-equiv-final
-	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml &&) true
+	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --out $(SIGNOFF_RECORDS)/$(level);) true
+	$(MAKE) signoff-checks
+	$(MAKE) signoff-summary
+
+# Every check runs whatever the one before gave, and its log and exit
+# status are left for the summary.
+signoff-checks:
+	@rm -rf $(SIGNOFF_RESULTS) && mkdir -p $(SIGNOFF_RESULTS)
+	@for pair in $(SIGNOFF_CHECKS); do \
+	  check=$${pair%%:*}; \
+	  echo "=== $$check"; \
+	  $(MAKE) --no-print-directory $$check 2>&1 | tee $(SIGNOFF_RESULTS)/$$check.log; \
+	  echo $${PIPESTATUS[0]} > $(SIGNOFF_RESULTS)/$$check.status; \
+	done
+
+signoff-summary:
+	@scripts/signoff_summary.py --pending signoff/pending --results $(SIGNOFF_RESULTS) \
+	  $(foreach level,$(LEVELS),--level $(level)=$(SIGNOFF_RECORDS)/$(level)) \
+	  $(foreach pair,$(SIGNOFF_CHECKS),--check $(pair))

@@ -2,7 +2,7 @@
 # checks.mk  The project's own checks beside sign-off
 # ============================================================================
 
-CHECKS      := build/checks
+CHECKS      ?= build/checks
 TOP_FINAL   ?= build/onehunga_bf/final
 LANE_FINAL  ?= build/lane/final
 CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -61,9 +61,12 @@ check-flat:
 	  tail -n 1 $(CHECKS)/flat/$$mode.summary | grep -q '^FLAT PASS' || status=1; \
 	done; exit $$status
 
+# The committed table, which a trial run can write elsewhere
+BUDGET_TABLE ?= doc/lane_budgets.rst
+
 check-budgets:
 	@$(flat_sessions)
-	@FLAT_OUT=$(CHECKS)/flat BUDGET_OUT=$(CHECKS)/budgets BUDGET_TABLE=doc/lane_budgets.rst \
+	@FLAT_OUT=$(CHECKS)/flat BUDGET_OUT=$(CHECKS)/budgets BUDGET_TABLE=$(BUDGET_TABLE) \
 	  tclsh scripts/budget_table.tcl
 
 # ----------------------------------------------------------------------------

@@ -2,16 +2,18 @@
 # handoff.mk  Hand-off views of the judged layouts
 # ============================================================================
 
-HANDOFF      := build/handoff
+HANDOFF      ?= build/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_LOGS := $(HANDOFF_WORK)/logs
 
-# Runs whose layouts sign-off judged, by their names in runs/runs.csv, and
-# the folders of those sign-off runs
-HANDOFF_TOP_RUN      ?= onehunga_bf-r42
-HANDOFF_LANE_RUN     ?= lane-r10
-HANDOFF_TOP_SIGNOFF  ?= build/signoff/top-full7
-HANDOFF_LANE_SIGNOFF ?= build/signoff/lane-full3
+# Sign-off runs of the layouts in TOP_FINAL and LANE_FINAL, where make
+# signoff leaves them. A layout is listed as the build in its folder, made
+# from the checked-out commit, unless its run in runs/runs.csv is named
+# (onehunga_bf-r42 with top-full7, lane-r10 with lane-full3).
+HANDOFF_TOP_RUN      ?=
+HANDOFF_LANE_RUN     ?=
+HANDOFF_TOP_SIGNOFF  ?= build/signoff/onehunga_bf
+HANDOFF_LANE_SIGNOFF ?= build/signoff/lane
 
 HANDOFF_RECORDS = --runs runs/runs.csv --top-signoff $(HANDOFF_TOP_SIGNOFF) \
   --lane-signoff $(HANDOFF_LANE_SIGNOFF)
@@ -52,7 +54,7 @@ handoff:
 	done
 
 	@python3 scripts/handoff.py collect --out $(HANDOFF) $(HANDOFF_RECORDS) \
-	  --top-run $(HANDOFF_TOP_RUN) --lane-run $(HANDOFF_LANE_RUN) \
+	  $(if $(HANDOFF_TOP_RUN),--top-run $(HANDOFF_TOP_RUN)) $(if $(HANDOFF_LANE_RUN),--lane-run $(HANDOFF_LANE_RUN)) \
 	  --top-final $(TOP_FINAL) --lane-final $(LANE_FINAL) \
 	  --flat $(CHECKS)/flat --budgets doc/lane_budgets.rst
 

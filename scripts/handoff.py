@@ -51,6 +51,16 @@ def run_row(rows, name):
     return found[-1]
 
 
+def checkout():
+    head = git("rev-parse", "--short=7", "HEAD").strip()
+    changed = [line[3:] for line in git("status", "--porcelain", "--untracked-files=all").splitlines()
+               if line.strip() and not line[3:].startswith("build")]
+    return head, changed
+
+
+# A sign-off run in the folder named after its configuration is the one
+# that make signoff leaves, and it is taken as run on the checked-out
+# commit. A recorded run is found by its name in the notes of the run table.
 def signoff_record(folder, rows):
     report_path = os.path.join(folder, "report.json")
     try:
@@ -59,9 +69,14 @@ def signoff_record(folder, rows):
         fail(f"sign-off record {report_path}: {error}")
         return None
     name = os.path.basename(os.path.normpath(folder))
-    commits = [row["commit"] for row in rows if re.search(rf"\b{re.escape(name)}\b", row["note"])]
+    unrecorded = name == report.get("name")
+    if unrecorded:
+        commits = [checkout()[0]]
+    else:
+        commits = [row["commit"] for row in rows if re.search(rf"\b{re.escape(name)}\b", row["note"])]
     return {
         "name": name,
+        "unrecorded": unrecorded,
         "verdict": report.get("verdict", "?"),
         "inputs": report.get("inputs", {}),
         "commit": commits[-1] if commits else "?",
@@ -332,7 +347,7 @@ def main():
     rows = list(csv.DictReader(open(arguments.runs)))
     if arguments.step == "constraints":
         return judged_constraints(arguments, rows)
-    missing = [name for name in ("top_run", "lane_run", "top_final", "lane_final", "flat", "budgets")
+    missing = [name for name in ("top_final", "lane_final", "flat", "budgets")
                if getattr(arguments, name) is None]
     if missing:
         parser.error("collect needs " + ", ".join("--" + name.replace("_", "-") for name in missing))
@@ -344,8 +359,15 @@ def collect(arguments, rows):
     top = arguments.top_final
     lane = arguments.lane_final
 
+    # A layout of no named run is the build in its folder, made from the
+    # checked-out commit
+    head, changed = checkout()
+    made_commit = head + ("+" if changed else "")
     runs = {}
-    for level, name in (("onehunga_bf", arguments.top_run), ("lane", arguments.lane_run)):
+    for level, name, final in (("onehunga_bf", arguments.top_run, top), ("lane", arguments.lane_run, lane)):
+        if name is None:
+            runs[level] = (os.path.dirname(os.path.normpath(final)), {"commit": made_commit, "stage": "final"})
+            continue
         row = run_row(rows, name)
         if row is None:
             fail(f"run {name} is not in {arguments.runs}")
@@ -457,14 +479,10 @@ def collect(arguments, rows):
         shutil.copyfile(source, target)
 
     # Commits
-    head = git("rev-parse", "HEAD").strip()
-    changed = [line[3:] for line in git("status", "--porcelain", "--untracked-files=all").splitlines()
-               if line.strip() and not line[3:].startswith("build")]
     flat_sources = ["scripts/flat_timing.tcl", "constraints/onehunga_bf.func.sdc", "constraints/onehunga_bf.shift.sdc"]
     flat_commit = git("log", "-1", "--format=%h", "--", *flat_sources).strip()
     if any(path in changed for path in flat_sources):
         flat_commit += "+"
-    made_commit = head[:7] + ("+" if changed else "")
 
     def run_of(level):
         if level == "both":
@@ -489,19 +507,24 @@ def collect(arguments, rows):
 
     # Manifest
     lines = ["Onehunga-BF hand-off", "====================", ""]
-    lines.append(f"hand-off commit   {head}" + (" with uncommitted changes to " + ", ".join(changed) if changed else ""))
+    lines.append(f"hand-off commit   {git('rev-parse', 'HEAD').strip()}" + (" with uncommitted changes to " + ", ".join(changed) if changed else ""))
     lines.append(f"made              {datetime.datetime.now(datetime.timezone.utc):%Y-%m-%d %H:%M} UTC")
     lines.append("")
-    lines.append(f"{'level':<12} {'run':<16} {'stage':<8} {'commit':<8} {'sign-off run':<13} {'its commit':<10} verdict")
+    name_width = max(16, *(len(name) for name, row in runs.values()))
+    lines.append(f"{'level':<12} {'run':<{name_width}} {'stage':<8} {'commit':<8} {'sign-off run':<13} {'its commit':<10} verdict")
     for level in ("onehunga_bf", "lane"):
         name, row = runs[level]
         record = signoffs[level] or {"name": "?", "commit": "?", "verdict": "?"}
-        lines.append(f"{level:<12} {name:<16} {row['stage']:<8} {row['commit']:<8} "
+        lines.append(f"{level:<12} {name:<{name_width}} {row['stage']:<8} {row['commit']:<8} "
                      f"{record['name']:<13} {record['commit']:<10} SIGNOFF {record['verdict']}")
     for mode, verdict in verdicts.items():
         lines.append(f"flat timing, {mode:<5} {verdict}")
     lines.append("")
     lines.append("A commit with + had uncommitted changes to the generator. SHA256SUMS holds the full digests.")
+    if arguments.top_run is None or arguments.lane_run is None:
+        lines.append("A run named by its build folder is not in runs/runs.csv and is given the commit checked out for the hand-off.")
+    if any(record and record["unrecorded"] for record in signoffs.values()):
+        lines.append("A sign-off run named after its level is the one that make signoff left, and is given the same commit.")
     lines.append("work/ holds the constraints as sign-off read them and the logs of the sessions that wrote sdc/.")
     lines.append("")
     width = max(len(entry[0]) for entry in entries)
