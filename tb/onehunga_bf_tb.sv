@@ -1992,6 +1992,27 @@ module onehunga_bf_tb;
     axi_read_check(REG_BIN_STEP, 32'h0);
     check_status(32'h0, 32'h0000_1F0F, "after both resets");
     axi_read_check(kernel_address(0, 0, 0), 32'h1357_9BDF);
+
+    // Bins in test_mode
+    // Each lane bypasses its own synchronizer too, and only the beams show
+    // that the lanes leave their reset together with the top.
+    wait_cycles(1);
+    test_mode = 1'b1;
+    wait_cycles(4);
+    resets_before = core_resets_ended;
+    drive_core_reset(1'b0, low_edge);
+    wait_cycles(2);
+    drive_core_reset(1'b1, high_edge);
+    wait_cycles(4);
+    if (core_resets_ended != resets_before + 1) begin
+      note_error("the first cycle after the core reset before the bins in test_mode was not checked");
+    end
+
+    load_case("single_tone");
+    play();
+    check_case_end();
+    wait_cycles(4);
+    test_mode = 1'b0;
   endtask
 
   // ==========================================================================
