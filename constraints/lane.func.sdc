@@ -7,7 +7,9 @@ source /opt/signoff/sdc.tcl
 set period       6.25
 set setup_margin 0.19
 set hold_margin  0.05
-set lane_share   1.00
+set input_share  1.05
+set output_share 1.00
+set pin_spread   0.10
 
 # ----------------------------------------------------------------------------
 # Clock clk
@@ -50,10 +52,14 @@ set_max_fanout 8 [current_design]
 # ----------------------------------------------------------------------------
 
 # Every input is registered at its pin and every output leaves a register.
-# The lane side of a boundary path gets lane_share, and the top side the rest
+# The lane side of a boundary path gets its share, and the top side the rest
 # of the period less uncertainty, counted from the mean clock arrival at the
-# lane registers.
-set outside [expr {$period - $setup_margin - $lane_share}]
+# lane registers (datasheet, section 9). In the top, the lane's clock pin
+# arrives early and late by pin_spread apart, which a port path takes on the
+# lane's side while the lane's own paths share it. The port delays carry it
+# so that the lane is built with room for it on its port paths alone.
+set input_outside  [expr {$period - $setup_margin - $input_share + $pin_spread}]
+set output_outside [expr {$period - $setup_margin - $output_share + $pin_spread}]
 set clock_reference [at_mean_arrival clk]
 
 # Reset, synchronized by the top
@@ -73,10 +79,10 @@ set scan_in  [get_ports {scan_in[*]}]
 set scan_out [get_ports {scan_out[*]}]
 
 foreach inputs [list $reset_in $control_in $sample_in $scan_in] {
-  set_input_delay -max $outside {*}$clock_reference $inputs
-  set_input_delay -min 0.0      {*}$clock_reference $inputs
+  set_input_delay -max $input_outside {*}$clock_reference $inputs
+  set_input_delay -min 0.0            {*}$clock_reference $inputs
 }
 foreach outputs [list $sample_out $scan_out] {
-  set_output_delay -max $outside {*}$clock_reference $outputs
-  set_output_delay -min 0.0      {*}$clock_reference $outputs
+  set_output_delay -max $output_outside {*}$clock_reference $outputs
+  set_output_delay -min 0.0             {*}$clock_reference $outputs
 }

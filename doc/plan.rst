@@ -902,15 +902,63 @@ block follow from the neighbours' delays in the following table.
 +------------------+--------+-------------+------------------------------------+
 
 Every lane input is registered at its pin and every lane output comes from
-a register, so the lane's side of each boundary path is at most 1.0 ns of
-wire and buffering. The top's side gets the other 5.06 ns, which holds the
-margin shared by both sides, so the lane's constraints set 5.06 ns of
-outside delay on every signal port. The lane's constraints also assume a
-``buf_4`` driving each input and 10 fF on each output, so the top puts an
-``sg13g2_buf_4`` beside every lane signal pin but the clock and the test
-controls (600 in all), in a box 40 um deep in front of each pin field, and
-no lane output drives a top wire. The budget table of every lane port is
-written by the flow from the placed views and kept with the hand-off.
+a register, so the lane's side of each boundary path is the port register
+and its pin, and the top's side the wire and buffers to its own register.
+The lane's budget of a port is written from that structure at the slow
+corner, as the sum of the terms in the following table, and the top's
+budget is the rest of the 6.06 ns. The budget table counts the lane's part
+of a flat path from the mean early arrival at the lane's registers for an
+output, and from the mean late arrival for an input, so the lane's side
+carries the early-to-late spread of the whole clock path to its port
+register, 10% of the 3.3 ns insertion of the lanes' registers (section
+7.1), the top's tree to the lane pin included. Cell delays are those of the
+kit's slow library at the loads of the plan, with the 5% late derate.
+
++----------------------------------------------+---------+---------+
+| Term (ns, slow corner)                       | Input   | Output  |
++==============================================+=========+=========+
+| clock spread at the port register            | 0.33    | 0.33    |
++----------------------------------------------+---------+---------+
+| port register's offset from the lane's mean, | 0.075   | 0.075   |
+| half the lane's 0.15 ns skew share           |         |         |
++----------------------------------------------+---------+---------+
+| pin net and port buffer (``buf_1`` to        | 0.15    | 0.19    |
+| ``buf_4``)                                   |         |         |
++----------------------------------------------+---------+---------+
+| hold padding, two buffers ahead of an input  | 0.22    | 0       |
+| register                                     |         |         |
++----------------------------------------------+---------+---------+
+| register setup or clock-to-output            | 0.34    | 0.39    |
+| (``sdfrbpq``)                                |         |         |
++----------------------------------------------+---------+---------+
+| credit of the clock path that the top's      | -0.07   | 0       |
+| register shares, 10% of the 0.67 ns to the   |         |         |
+| hub, which an input's lane side keeps        |         |         |
++----------------------------------------------+---------+---------+
+| sum                                          | 1.045   | 0.985   |
++----------------------------------------------+---------+---------+
+| lane budget, rounded up to 0.05 ns           | 1.05    | 1.00    |
++----------------------------------------------+---------+---------+
+| top budget                                   | 5.01    | 5.06    |
++----------------------------------------------+---------+---------+
+
+An output takes no hold padding, because its hold check at the lane pin
+has a port delay of 0 and the register's own clock-to-output. The layout
+flow removes the hold buffers that repair adds there at the SRAM's hold
+margin, and those ahead of an input register that hold can spare. The same
+budgets hold at the fast corner, where every term is smaller.
+
+The lane's constraints give each port the top's budget as its outside
+delay, plus the early-to-late spread of the lane's clock pin in the top
+(0.10 ns at the slow corner in top run r42, 5% either way on the top's
+1.0 ns to the pin). The lane is thus built with room for that spread on
+its port paths alone, while its own paths share it. The lane's
+constraints also assume a ``buf_4`` driving each input and 10 fF on each
+output, so the top puts an ``sg13g2_buf_4`` beside every lane signal pin
+but the clock and the test controls (600 in all), in a box 40 um deep in
+front of each pin field, and no lane output drives a top wire. The budget
+table of every lane port is written from the flat timing of both final
+layouts and kept with the hand-off.
 
 A macro read takes 5.15 to 5.3 ns at the slow corner and up to 5.57 ns
 with the derate. With about 0.3 ns of register setup only 0.2 ns is left,

@@ -110,7 +110,9 @@ proc read_constraints {file} {
     give_up "$file: $message"
   }
   set result [$sdc eval {set recorded}]
-  dict set result share [$sdc eval {expr {[info exists lane_share] ? $lane_share : ""}}]
+  foreach {key name} {input input_share output output_share spread pin_spread} {
+    dict set result $key [$sdc eval [list expr "\[info exists $name\] ? \$$name : \"\""]]
+  }
   interp delete $sdc
   return $result
 }
@@ -244,13 +246,19 @@ foreach row $rows {
   set lane_period [dict get $lane_constraints clocks $clock]
   set lane_margin [dict get $lane_constraints uncertainty $clock]
   set available [expr {[dict get $top_constraints clocks $clock] - [dict get $top_constraints uncertainty $clock]}]
-  set lane_budget [expr {$lane_period - $lane_margin - $delay}]
+  # The lane's port delays carry the spread of its clock pin in the top on
+  # top of the top's budget, so the spread goes back to the lane's side.
+  set spread [dict get $lane_constraints spread]
+  if {$spread eq ""} {
+    set spread 0.0
+  }
+  set lane_budget [expr {$lane_period - $lane_margin - $delay + $spread}]
 
   # The top has the rest of the period less uncertainty once the lane has
-  # its share, so the lane's constraints must leave the lane exactly that
-  # share, with no margin of their own. An SDC without a share splits the
-  # period by its port delays alone.
-  set share [dict get $lane_constraints share]
+  # its share, so the lane's constraints must leave the lane exactly the
+  # share of the port's direction, with no margin of their own. An SDC
+  # without shares splits the period by its port delays alone.
+  set share [dict get $lane_constraints $direction]
   if {$share eq ""} {
     set share $lane_budget
   }

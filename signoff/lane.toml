@@ -20,12 +20,14 @@ name = "shift"
 sdc  = ["constraints/lane.shift.sdc"]
 
 # Port budgets
-# The lane's side of every boundary path is at most 1.0 ns of the 6.06 ns
-# period less setup uncertainty, so the outside takes 5.06 ns.
+# The lane's side of a boundary path is 1.05 ns of the 6.06 ns period less
+# setup uncertainty for an input and 1.00 ns for an output (datasheet,
+# section 9), so the outside takes 5.01 and 5.06 ns. The constraints add
+# the spread of the lane's clock pin in the top to both.
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
-input_ns  = [0.0, 5.06]
+input_ns  = [0.0, 5.01]
 output_ns = [0.0, 5.06]
 driver    = "sg13g2_buf_4"
 load_ff   = 10

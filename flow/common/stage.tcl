@@ -11,6 +11,34 @@ proc save_stage {name} {
   write_def $::build/$name.def
 }
 
+# Extracted parasitics read at each corner's RC, as sign-off reads them:
+# 12% more wire capacitance than nominal at the slow corner and 12% less at
+# the fast one
+proc read_rc_corners {spef} {
+  set source [open $spef]
+  set text [read $source]
+  close $source
+  foreach corner $::session_corners {
+    set scale [dict get {slow 1.12 fast 0.88 typ 1.0} $corner]
+    if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled] != 1} {
+      error "$spef: no capacitance unit line of 1 PF"
+    }
+    set target [open [file rootname $spef].$corner.spef w]
+    puts -nonewline $target $scaled
+    close $target
+    read_spef -corner $corner [file rootname $spef].$corner.spef
+  }
+}
+
+# Netlist and estimated parasitics of a stage ahead of routing, one SPEF a
+# corner, for the flat clock check across both levels
+proc save_estimates {name source} {
+  set folder $::build/$name
+  file mkdir $folder
+  write_verilog $folder/$::design.v
+  estimate_parasitics $source -spef_file $folder/estimated.spef
+}
+
 # ----------------------------------------------------------------------------
 # Timing and size
 # ----------------------------------------------------------------------------

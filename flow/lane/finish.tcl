@@ -28,7 +28,7 @@ write_def $out/$design.def
 
 extract_parasitics -ext_model_file $rc_rules
 write_spef $out/$design.spef
-read_spef $out/$design.spef
+read_rc_corners $out/$design.spef
 
 report_stage final 50
 report_clock_spread final

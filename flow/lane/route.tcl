@@ -60,20 +60,21 @@ detailed_route \
 # Repair on extracted wires
 # ----------------------------------------------------------------------------
 
-# The pin registers' paths have a narrow window between the 1.0 ns setup
-# share and hold from an input delay of 0. Hold repair pads them past what
-# hold needs, and the estimates of global routes miss the window by a few
+# The pin registers' paths have a narrow window between their setup share
+# and hold from a port delay of 0. Hold repair pads them past what hold
+# needs, and the estimates of global routes miss the window by a few
 # picoseconds, so one round of repair runs on the extracted routes and then
-# gives the input paths back the padding that they can spare.
+# gives the port paths back the padding that they can spare.
 extract_parasitics -ext_model_file $rc_rules
 write_spef $build/route.spef
-read_spef $build/route.spef
+read_rc_corners $build/route.spef
 report_stage detailed_route
 
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-trim_input_hold $port_least_hold $port_setup_target
+trim_input_hold $port_least_hold $port_setup_target $port_buffer
+trim_output_hold $port_least_hold $port_buffer
 detailed_placement
 global_route -end_incremental
 
