@@ -148,7 +148,8 @@ LANE_CORNERS := slow typ fast
 $(LANE)/final/lane.views.sdc: $(LANE)/final.odb $(LANE_SDC)
 	@grep -v '^ *set_driving_cell' $(LANE_SDC) > $@
 
-$(LANE)/final/lane_%.lib: $(LANE)/final/lane.views.sdc flow/lane/abstract.tcl
+$(LANE)/final/lane_%.lib: $(LANE)/final/lane.views.sdc $(LANE)/final/parasitics/slow.spef \
+  flow/lane/abstract.tcl
 	@scripts/timed.sh view_$* $(LANE_LOGS) env LANE_BUILD=$(LANE) LANE_CORNER=$* \
 	  PNR_HOOK=$(PNR_HOOK) $(PNR_RUN) flow/lane/abstract.tcl
 

@@ -2,8 +2,9 @@
 # abstract.tcl  Lane timing view of one corner
 # ============================================================================
 
-# Each corner is written in a session of its own: with several corners
-# loaded, a view takes the slow clock-to-output.
+# Each corner is written in a session of its own, with the parasitics of
+# its own RC corner from sign-off's extractor: with several corners loaded,
+# a view takes the slow clock-to-output.
 set view_corner $::env(LANE_CORNER)
 set session_corners [list $view_corner]
 set stage_input final
@@ -23,6 +24,6 @@ read_db $build/final.odb
 # otherwise count in every arc of the model.
 set ::clock_tree_built 1
 read_sdc $build/final/$design.views.sdc
-read_spef $build/final/$design.spef
+read_spef $build/final/parasitics/$view_corner.spef
 
 write_timing_model -library_name ${design}_$view_corner $build/final/${design}_$view_corner.lib
