@@ -171,3 +171,34 @@ onehunga_bf-signoff: onehunga_bf
 
 onehunga_bf-clean:
 	rm -rf $(TOP)
+
+# ----------------------------------------------------------------------------
+# Clock tree ahead of routing
+# ----------------------------------------------------------------------------
+
+# Clock gates whose registers stand on both sides of an SRAM row, placed and
+# after the tree, and the flat clock arrival across both levels at the tree
+# and at global route on the stages' estimated parasitics. The estimates
+# leave nets without wires unannotated, which the timer reports.
+TREE_CHECKS := $(TOP)/tree
+TREE_QUIET  := $(PNR_QUIET_WARNINGS) STA-3366
+
+.PHONY: onehunga_bf-tree
+
+onehunga_bf-tree:
+	@mkdir -p $(TREE_CHECKS)
+	@for stage in place cts; do \
+	  SPANS_DB=$(TOP)/$$stage.odb SPANS_REPORT=$(TREE_CHECKS)/$$stage.spans.rpt \
+	    $(PNR_RUN) scripts/gate_spans.tcl > $(TREE_CHECKS)/$$stage.spans.log 2>&1 || exit 1; \
+	  tail -n 1 $(TREE_CHECKS)/$$stage.spans.log; \
+	done
+	@for stage in cts grt; do \
+	  env FLAT_MODE=func FLAT_OUT=$(TREE_CHECKS)/$$stage LANE_FINAL=$(LANE_FINAL) \
+	    FLAT_TOP_NETLIST=$(TOP)/$$stage/onehunga_bf.v \
+	    FLAT_TOP_SPEF=$(TOP)/$$stage/estimated_slow.spef FLAT_TOP_SPEF_FAST=$(TOP)/$$stage/estimated_fast.spef \
+	    FLAT_INSERTION_LIMIT=$(FLAT_INSERTION_LIMIT) FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) \
+	    FLAT_QUIET_WARNINGS="$(TREE_QUIET)" timeout $(CHECK_TIMEOUT) $(PNR_RUN) scripts/flat_timing.tcl \
+	    > $(TREE_CHECKS)/$$stage.log 2>&1; \
+	  grep -q '^clock arrival' $(TREE_CHECKS)/$$stage/func.summary || { tail -n 3 $(TREE_CHECKS)/$$stage/func.summary; exit 1; }; \
+	  echo "$$stage:"; sed -n '/^clock arrival/,/^$$/p' $(TREE_CHECKS)/$$stage/func.summary | grep -E 'skew|top |u_lane0'; \
+	done

@@ -161,6 +161,9 @@ proc rehang_late_gates {window apply} {
       $gate [get_full_name $best_net] $best_saving $removed]
     incr moved
   }
+  if {$apply} {
+    puts [format "rehang_late_gates: %d gates above the band %.3f to %.3f ns, %d moved" $late $low $high $moved]
+  }
   return [expr {$apply ? $moved : $late}]
 }
 

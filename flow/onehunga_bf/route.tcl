@@ -88,6 +88,7 @@ check_placement -verbose
 
 estimate_parasitics -global_routing
 save_stage grt
+save_estimates grt -global_routing
 report_stage grt
 report_channels $build/reports/grt.channels.rpt
 report_sram_reads $build/reports/grt.sram.rpt

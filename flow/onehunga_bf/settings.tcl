@@ -184,6 +184,12 @@ set cts_buf_distance 100
 set cts_max_skew     0.15
 set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
 
+# Units whose clock gates get a copy in each channel of their registers.
+# With copies in the pass sequencer or the element feed as well, the tree
+# builder gives up skew on purpose and the tree comes 0.4 to 0.7 ns later
+# (r45, CTS trials in runs/onehunga_bf-gate-split.rst).
+set clock_gate_split {u_beam_output.* u_transpose_buffer.*}
+
 # Clock plan: buffer cell, spacing of the root and lane chains, and the
 # offsets of the chains from the die edge and from the spine (um)
 set clock_plan_cell     sg13g2_buf_16
