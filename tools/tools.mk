@@ -42,7 +42,9 @@ EQUIV_WALL   ?= 3600
 SIM          := poppy
 SIM_RUN       = $(SIM) sim
 
-# Thread cap of the simulator, and the timer's warning on a session linked
-# without LEF views, which the flat timing check reads past
+# Thread cap of the simulator, and the timer's warnings that the flat
+# timing check reads past: a session linked without LEF views, and a net
+# whose extracted wires close a loop, which this timer solves as drawn (a
+# lane net to an antenna diode in lane run r13)
 SIM_THREADS         ?= --threads $(THREADS)
-PNR_QUIET_WARNINGS  ?= LPN-0068
+PNR_QUIET_WARNINGS  ?= LPN-0068 STA-3290
