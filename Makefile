@@ -153,6 +153,11 @@ $(LANE)/final/lane_%.lib: $(LANE)/final/lane.views.sdc $(LANE)/final/parasitics/
 	@scripts/timed.sh view_$* $(LANE_LOGS) env LANE_BUILD=$(LANE) LANE_CORNER=$* \
 	  PNR_HOOK=$(PNR_HOOK) $(PNR_RUN) flow/lane/abstract.tcl
 
+# The lane's mean clock latency at each corner, which the top's last rounds
+# balance the lane clock pins with
+$(LANE)/final/lane.clock.rpt: $(LANE)/final.odb
+	@cp $(LANE)/reports/final.clock.rpt $@
+
 $(LANE)/final/lane.gds: $(LANE)/final.odb scripts/gds_merge.py
 	@scripts/timed.sh gds $(LANE_LOGS) klayout -zz -r scripts/gds_merge.py \
 	  -rd def=$(LANE)/final.def -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SINE_LEF)" \
@@ -182,7 +187,7 @@ lane-place:         $(LANE)/place.odb
 lane-cts:           $(LANE)/cts.odb
 lane-route:         $(LANE)/route.odb
 lane-finish:        $(LANE)/final.odb
-lane-views:         $(LANE_CORNERS:%=$(LANE)/final/lane_%.lib)
+lane-views:         $(LANE_CORNERS:%=$(LANE)/final/lane_%.lib) $(LANE)/final/lane.clock.rpt
 lane-gds:           $(LANE)/final/lane.gds
 lane-image:         $(LANE)/final/lane.png
 lane-equiv-final:   $(LANE)/equiv.final.pass

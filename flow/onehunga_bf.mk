@@ -22,7 +22,8 @@ TOP_SRAM_SLOW = $(TOP_SRAM_KIT)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib
 LANE_VIEWS  ?= build/lane/final
 LANE_LEF    ?= $(LANE_VIEWS)/lane.lef
 LANE_GDS    ?= $(LANE_VIEWS)/lane.gds
-LANE_LIBS   := $(LANE_VIEWS)/lane_slow.lib $(LANE_VIEWS)/lane_fast.lib $(LANE_VIEWS)/lane_typ.lib
+LANE_LIBS   := $(LANE_VIEWS)/lane_slow.lib $(LANE_VIEWS)/lane_fast.lib $(LANE_VIEWS)/lane_typ.lib \
+  $(LANE_VIEWS)/lane.clock.rpt
 
 # ----------------------------------------------------------------------------
 # Top sources
@@ -179,9 +180,11 @@ onehunga_bf-clean:
 # Clock gates whose registers stand on both sides of an SRAM row, placed and
 # after the tree, and the flat clock arrival across both levels at the tree
 # and at global route on the stages' estimated parasitics. The estimates
-# leave nets without wires unannotated, which the timer reports.
+# leave nets without wires unannotated, and against them the timer also
+# reports the lane's looped net as loads without resistors, which these
+# judgements of the tree read past.
 TREE_CHECKS := $(TOP)/tree
-TREE_QUIET  := $(PNR_QUIET_WARNINGS) STA-3366
+TREE_QUIET  := $(PNR_QUIET_WARNINGS) STA-3366 STA-3192
 
 .PHONY: onehunga_bf-tree
 

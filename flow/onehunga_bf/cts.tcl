@@ -93,6 +93,24 @@ foreach inst [$block getInsts] {
 }
 puts "clock gates by channel: $split_gates gates split, $gate_copies copies"
 
+# A copy's test enable joins the leaf of the scan_en tree that fed its
+# gate, which can take that leaf past the library's fanout limit of 8 (a
+# net of more than nine pins). Only the repair of the placement buffers
+# nets under case analysis, so it runs again here where a copy did so.
+set crowded 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $clock_gate_cells} continue
+  set net [[$inst findITerm SCE] getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]] > 9} {
+    incr crowded
+  }
+}
+if {$crowded} {
+  estimate_parasitics -placement
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
+}
+puts "clock gates by channel: $crowded test enable nets over the fanout limit"
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

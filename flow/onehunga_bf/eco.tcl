@@ -167,6 +167,68 @@ proc rehang_late_gates {window apply} {
   return [expr {$apply ? $moved : $late}]
 }
 
+# ----------------------------------------------------------------------------
+# Lane clock pins against the top's registers
+# ----------------------------------------------------------------------------
+
+# The tree builder hangs the lane clock pins on its own estimate of the
+# lanes' chains, which the extracted wires find faster: in r48 the lanes'
+# registers came 0.14 ns before the top's mean at the tree and 0.24 ns on
+# the routed layout. A lane's registers lie its own mean latency behind its
+# pin (the lane's clock report, which comes with its views). Where the
+# lanes' mean lies more than half a buffer before the top's, each lane
+# clock pin takes that many buffers of lane_pin_cell beside it. With apply
+# 0 the procedure only counts the buffers that it would add.
+proc lane_latency {} {
+  set file $::lane_views/lane.clock.rpt
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line "^$::clock_gate_corner +registers +\\d+ +mean (\\S+) ns" $text -> mean]} {
+    error "$file: no mean latency at the $::clock_gate_corner corner"
+  }
+  return $mean
+}
+
+proc balance_lane_pins {apply} {
+  set times {}
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set time [clock_mid $pin]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  set top_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set latency [lane_latency]
+  set pins [get_pins -of_objects [get_cells -filter "ref_name == $::lane" *] -filter "name == clk"]
+  set lane_mean [expr {[tcl::mathop::+ {*}[lmap pin $pins {clock_mid $pin}]] / [llength $pins]} + $latency]
+  set gap [expr {$top_mean - $lane_mean}]
+
+  # Delay of one buffer, from the cell that drives the first lane pin
+  set driver [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]
+  set driver_cell [get_full_name [get_cells -of_objects $driver]]
+  set step [expr {[clock_mid $driver] - [clock_mid [get_pins $driver_cell/A]]}]
+  set count [expr {max(0, min($::lane_pin_buffers, int(floor($gap / $step + 0.5))))}]
+  puts [format "balance_lane_pins: top's registers %.3f ns, lanes' %.3f ns, gap %.3f ns, %d buffers of %.3f ns a pin" \
+    $top_mean $lane_mean $gap $count $step]
+  if {!$apply || !$count} {
+    return $count
+  }
+  foreach pin $pins {
+    set lane [get_full_name [get_cells -of_objects $pin]]
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    $net setDoNotTouch 0
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    for {set index 0} {$index < $count} {incr index} {
+      set name "clock_lane_pin_${lane}_$index"
+      insert_buffer -buffer_cell $::lane_pin_cell -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name $name -net_name ${name}_net
+    }
+  }
+  return $count
+}
+
 # A round whose input meets timing on its extracted wires, with a clean
 # route and no clock gate to move, hands that layout on unchanged, since
 # every round of rerouting moves other paths too.
@@ -179,7 +241,8 @@ if {[file exists $input_count]} {
 }
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
                       [sta::max_fanout_violation_count]}]
-set clock_gates_done [expr {$stage_output ni $clock_gate_rounds || [rehang_late_gates $clock_gate_window 0] == 0}]
+set clock_gates_done [expr {$stage_output ni $clock_gate_rounds ||
+  ([rehang_late_gates $clock_gate_window 0] == 0 && [balance_lane_pins 0] == 0)}]
 if {$clean_route && $electrical == 0 && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 &&
     $clock_gates_done} {
   puts "eco: $stage_input meets timing and limits, saved as $stage_output unchanged"
@@ -257,13 +320,15 @@ proc trim_port_hold {least_hold setup_target} {
 }
 
 # A port path whose setup and hold window is narrower than the two margins
-# (axi_rst_n has about 0.13 ns) keeps missing one of them. Each of its hold
-# buffers takes the size that leaves the smaller of its two slacks largest.
-proc balance_port_hold {sizes} {
+# (axi_rst_n has about 0.13 ns) keeps missing one of them, or meets one with
+# all the room (top run r50: setup +0.01 ns, hold +0.04 ns). Each hold
+# buffer of a path short of the setup margin takes the size that leaves the
+# smaller of its two slacks largest.
+proc balance_port_hold {sizes setup_margin} {
   set resized 0
   foreach port [all_inputs -no_clocks] {
     foreach end [get_fanout -from $port -endpoints_only] {
-      if {[get_property $end slack_max] >= 0} continue
+      if {[get_property $end slack_max] >= $setup_margin} continue
       foreach buffer [port_hold_buffers $end] {
         set kept [get_property [get_cells $buffer] ref_name]
         set best [expr {min([get_property $end slack_max], [get_property $end slack_min])}]
@@ -296,12 +361,13 @@ routing_layers
 global_route -start_incremental
 if {$stage_output in $clock_gate_rounds} {
   rehang_late_gates $clock_gate_window 1
+  balance_lane_pins 1
 }
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 trim_port_hold $eco_hold_margin $eco_setup_margin
-balance_port_hold $port_hold_sizes
+balance_port_hold $port_hold_sizes $eco_setup_margin
 detailed_placement
 global_route -end_incremental
 

@@ -74,7 +74,7 @@ set band_gap       4.5
 # channels carry the crossbar and the drain and get the most rows, in the
 # south beside the element pair.
 set face_pairs {
-  {*kernel_store*   {0 1 2 3} 26 {kernel_store control_regs}}
+  {*kernel_store*   {0 1 2 3} 24 {kernel_store control_regs}}
   {*kernel_store*   {4 5 6 7} 24 {kernel_store pass_sequencer}}
   {*element_store*  {0 1 2 3} 26 {element_store element_loader clock_divider reset_sync}}
   {*u_plane_b*      {0 1 2 3} 32 {transpose_buffer beam_output}}
@@ -241,6 +241,12 @@ set clock_gate_window  0.25
 set clock_gate_corner  slow
 set clock_gate_fanout  8
 set clock_gate_rounds  {eco1 eco2}
+
+# The lanes' registers are brought to the mean of the top's registers, at
+# the same corner and in the same rounds, by buffers of this cell ahead of
+# each lane clock pin, at most lane_pin_buffers a pin.
+set lane_pin_cell      sg13g2_buf_16
+set lane_pin_buffers   3
 
 # Fill cells only: decap cells break rule M1.b.
 set fill_cells     {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
