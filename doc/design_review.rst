@@ -15,7 +15,10 @@ was found in the top's equivalence check. The floorplan and clock plan of
 top run r26 (datasheet, sections 7.1 and 8) were reviewed again against
 the requirements alone, which gave DR-16 to DR-27. The hanging of late
 clock gates in the ECO rounds (datasheet, section 7.1) was reviewed in
-the same way, which gave DR-28 to DR-32.
+the same way, which gave DR-28 to DR-32. The copies of clock gates per
+channel (section 7.1) and the lane port budgets written from the path
+structure (section 9) were reviewed against the requirements and those
+sections, which gave DR-33 to DR-37.
 
 2. Findings
 ===========
@@ -124,10 +127,11 @@ The findings are listed in the following table.
 |       | routing.                                      |          | chains are held, which brought the mean to   |                                          |
 |       |                                               |          | 3.2 ns.                                      |                                          |
 +-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
-| DR-20 | Lane boundary paths share the clock only to   | medium   | Open: the lane budget check charges this     | Own lane budget check on top run r42, 60 |
-|       | the hub, so 5% OCV takes about 0.33 ns of the |          | spread to the lane's part. The top's buffers | faults at the slow corner (open in       |
-|       | 6.06 ns that the lane and top budgets split.  |          | at the lane pins took the faults from 250 to | signoff/pending).                        |
-|       |                                               |          | 64 (run record lane boundary).               |                                          |
+| DR-20 | Lane boundary paths share the clock only to   | medium   | The budgets of section 9 count this spread   | Own lane budget check on top run r51 and |
+|       | the hub, so 5% OCV takes about 0.33 ns of the |          | on the lane's side (1.05 ns for an input and | lane run r13: no fault at either corner  |
+|       | 6.06 ns that the lane and top budgets split.  |          | 1.00 ns for an output), and the lane's port  | (r42: 60 at the slow corner).            |
+|       |                                               |          | padding goes (run record lane boundary,      |                                          |
+|       |                                               |          | section 11).                                 |                                          |
 +-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
 | DR-21 | SRAM input hold is 0.9 to 1.06 ns at the slow | medium   | Accepted: hold repair pads them (about 2,500 | Cell counts by kind in the clock plan    |
 |       | corner, so about 1,540 input nets need 0.7 to |          | cells at the tree stage), and the channels   | record (r29).                            |
@@ -180,4 +184,32 @@ The findings are listed in the following table.
 | DR-32 | Section 7.1 said every clock gate is          | low      | The section names the clk gates and the      | Datasheet, section 7.1.                  |
 |       | measured, but gates and registers of ctl_clk  |          | totals per gate.                             |                                          |
 |       | are left out, and a gate can move twice.      |          |                                              |                                          |
++-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+| DR-33 | An input's lane side keeps the 0.07 ns credit | high     | Kept as margin: the lane meets the tighter   | Lane run r13: setup +0.074 ns in         |
+|       | of the clock path that it shares with the     |          | figure. Section 9 names the credit and the   | sign-off run lane-full4; budget table on |
+|       | top's register, which the lane's own timing   |          | side that keeps it.                          | top run r51.                             |
+|       | cannot earn, so the lane is built to 0.95 ns  |          |                                              |                                          |
+|       | where the table allows 0.98 ns.               |          |                                              |                                          |
++-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+| DR-34 | An output at lane slack 0 exceeds 1.00 ns by  | medium   | Kept: the lane's outputs have 0.18 ns or     | Budget table on top run r51: worst       |
+|       | the measured pin spread (0.101 ns, not 0.10)  |          | more of their own slack once the hold        | output lane part 0.972 ns.               |
+|       | and a pin load up to 17.6 fF.                 |          | buffers go, and the table judges the routed  |                                          |
+|       |                                               |          | pair.                                        |                                          |
++-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+| DR-35 | Section 7.1 gave the lanes' registers a       | medium   | Section 7.1 gives the measured spans and     | Datasheet, sections 7.1 and 9; own flat  |
+|       | spread of 0.1 ns and the levels a 0.15, 0.25  |          | leaves the sum to the flat check; the offset | check on top run r51.                    |
+|       | and 0.2 ns share, while r47 shows 0.215 ns in |          | term of section 9 cites the lane's port      |                                          |
+|       | the lanes and 0.318 ns in the top; the offset |          | registers, at most 0.064 ns from the mean in |                                          |
+|       | term of section 9 rested on the share.        |          | lane run r13.                                |                                          |
++-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+| DR-36 | A copied clock gate joins the scan_en leaf of | medium   | The tree stage runs that repair again when a | Top runs r49 to r51: largest test enable |
+|       | its gate after the only repair of nets under  |          | copy takes a test enable net past the limit. | load 8, no net repaired; sign-off        |
+|       | case analysis, which can take a leaf to 9     |          |                                              | electrical on r51.                       |
+|       | loads against the fanout limit of 8.          |          |                                              |                                          |
++-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+| DR-37 | The plan quotes top runs r43 to r47 and lane  | medium   | The run table and the gate copy record hold  | runs/runs.csv,                           |
+|       | run r13, which the run table did not hold,    |          | every run; the lane boundary record, section | runs/onehunga_bf-gate-split.rst,         |
+|       | and cites a run record that did not exist;    |          | 11, says what differs from section 10 (the   | runs/lane-boundary.rst.                  |
+|       | section 10 of the lane boundary record had    |          | lane's port padding and each corner's RC).   |                                          |
+|       | failed with the same spread.                  |          |                                              |                                          |
 +-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+

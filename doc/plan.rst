@@ -712,55 +712,82 @@ are listed in the following table.
 |                               |                                  | 3.3 ns    |
 +-------------------------------+----------------------------------+-----------+
 
-The lane's own tree takes 2.15 ns at the slow corner from its pin to its
-registers (mean of lane run r10), so the lanes' registers land at about
-3.3 ns with the top's (mean 3.23 ns). The delay between the hub and the
-nodes is the builder's balance of the top against that lane latency. The
-skew budget of 0.6 ns across both levels is split as 0.15 ns within the
-lane (its registers spread by 0.1 ns in lane run r10), 0.25 ns within the
-top (the tree builder's limit of 0.15 ns and what routing adds) and
-0.2 ns between the levels (the lane pins' latency against the top's mean),
-and the flat check judges the sum on the routed layouts. In top run r29
-the two levels' means agree (3.15 ns routed), the lanes' registers span
-0.18 ns and the top's 0.72 ns, whose late end is the beam output's entry
-registers behind clock gates whose registers stand in two channels.
+The lane's own tree takes 2.13 ns at the slow corner from its pin to its
+registers (mean of lane run r13), so the lanes' registers land at about
+3.2 ns with the top's. The delay between the hub and the nodes is the
+builder's balance of the top against that lane latency. The skew limit of
+0.6 ns across both levels is judged by the flat check on the routed
+layouts. In top run r51 the lanes' registers span 0.22 ns, the top's
+0.37 ns, and the two means lie 0.02 ns apart, as given in the table at the
+end of this section.
 
 Such a gate's first net reaches its far channel only through the centre
 gap, at two to three times the length that the builder estimates, so the
-gate is hung too low. The first two ECO rounds on the extracted wires
-therefore measure, at the slow corner, the registers behind every clock
-gate of ``clk`` (the gates of ``ctl_clk`` are left alone). A gate whose
-latest register lies more than 0.25 ns after the mean of the top's ``clk``
-registers takes its clock from a higher net of its own branch, up to its
-channel's node. The level is the one that leaves the gate's registers
-least outside the band of the mean plus or minus 0.25 ns, at either end,
-on a net of fewer than eight loads. Tree
-buffers that the move leaves without a load are removed. The last round
-moves no gate, and the flat check judges the result. The band leaves the
-top's gated registers 0.5 ns, and the 0.6 ns across both levels is held
-by the flat check on the routed layouts, not by the split given above.
-The builder's estimate takes 1.40 ohm/um for clock wires, which the long
-clock nets read when extracted, against the platform's 2.49 ohm/um for the
-lower layers. In top run r42 the two rounds hung the nine entry gates and
-one gate of plane A between 0.10 and 0.34 ns higher in all, four of them
-twice, and removed 11 idle buffers. The flat check gives the figures in
-the following table.
+builder hangs the gate too low and its far registers come late (top runs
+r24 to r42). Before the tree is built, every clock gate of ``clk`` in the
+beam output and the transpose buffer whose registers stand in more than
+one channel therefore gets a copy in each further channel, on the same
+enable, test enable and clock pin. The gate keeps the registers of the
+channel that holds most of them, and each copy takes those of its own
+channel, a register in the centre gap or the west strip counting with the
+channel nearest to it. Each gated tree then stays inside one channel and
+the builder balances it on its own estimate. The equivalence checks prove
+the copies at both levels, since each drives the registers of its gate
+with the same function of the clock and the enable.
 
-+---------------------+--------------------+--------------------+
-| Figure (r42)        | Slow corner        | Fast corner        |
-+=====================+====================+====================+
-| lanes' registers    | 3.062 to 3.243 ns  | 1.355 to 1.444 ns  |
-+---------------------+--------------------+--------------------+
-| top's registers     | 3.037 to 3.579 ns  | 1.308 to 1.628 ns  |
-+---------------------+--------------------+--------------------+
-| skew, both levels   | 0.542 ns           | 0.320 ns           |
-+---------------------+--------------------+--------------------+
-| insertion           | 3.758 ns           | 1.709 ns           |
-+---------------------+--------------------+--------------------+
+The clock divider's gate, whose output is the source of ``ctl_clk``, and
+the gates of ``ctl_clk`` stay whole, since their copies would take the
+divided clock itself across the rows (top run r43: 0.4 ns more behind the
+divider, and the whole tree 1.2 ns later to match). The gates of the pass
+sequencer and the element feed stay whole too. With copies there the
+builder gives up skew on purpose, because it finds a hold at a clock gate
+that it cannot mend, and balances every sink to the latest, 0.4 to 0.7 ns
+later (top run r45). The registers of these gates lie in the centre gap and
+the channel beside it, or their gates feed ``ctl_clk`` registers whose
+period is 12.5 ns.
 
-The builder still draws each gated tree on its own estimate, so a gate
-whose registers spread further than the band cannot be mended by hanging
-it higher (top run r38, 0.822 ns).
+The builder hangs the lane clock pins on its own estimate of the lane
+chains, which the extracted wires find faster (top run r50: the lanes'
+registers 0.09 ns before the top's mean when routed). The first two ECO
+rounds on the extracted wires therefore compare, at the slow corner, the
+mean of the top's registers with the lanes' mean, which is each lane
+pin's arrival plus the lane's own mean latency from the clock report that
+comes with its views. Where the gap holds half a buffer or more, each lane
+clock pin takes that many ``buf_16`` beside it, rounded to the nearest,
+at most three. In top run r51 the first round adds one buffer a pin and
+the second none.
+
+The same rounds still measure the registers behind every clock gate of
+``clk`` and hang a gate whose latest register lies more than 0.25 ns
+after the mean of the top's registers from a higher net of its own
+branch. In top runs r44 to r51 they find no such gate and move none. The
+builder's estimate takes 1.40 ohm/um for clock wires, which the long clock
+nets read when extracted, against the platform's 2.49 ohm/um for the
+lower layers. The flat check gives the figures in the following table, at
+the tree and at global route on the estimated parasitics (``make
+onehunga_bf-tree``) and on the routed layouts of top run r51 with lane run
+r13. The estimate at global route is the most pessimistic of the three.
+
++----------------------------+--------------------+--------------------+--------------------+
+| Figure (r51, slow corner)  | Tree               | Global route       | Routed             |
++============================+====================+====================+====================+
+| clock gates with registers | 34 of 113 placed,  | 16 of 133          | 16 of 133          |
+| on both sides of an SRAM   | 16 of 133 after    |                    |                    |
+| row                        | the copies         |                    |                    |
++----------------------------+--------------------+--------------------+--------------------+
+| lanes' registers           | 3.046 to 3.272 ns  | 2.985 to 3.182 ns  | 3.087 to 3.307 ns  |
++----------------------------+--------------------+--------------------+--------------------+
+| top's registers            | 3.032 to 3.274 ns  | 3.013 to 3.501 ns  | 3.060 to 3.429 ns  |
++----------------------------+--------------------+--------------------+--------------------+
+| skew, both levels          | 0.242 ns           | 0.516 ns           | 0.369 ns           |
++----------------------------+--------------------+--------------------+--------------------+
+| skew at the fast corner    | 0.166 ns           | 0.268 ns           | 0.227 ns           |
++----------------------------+--------------------+--------------------+--------------------+
+| insertion                  | 3.438 ns           | 3.676 ns           | 3.601 ns           |
++----------------------------+--------------------+--------------------+--------------------+
+
+The figures at the tree and at global route come before the lane pins'
+buffers, which the ECO rounds add.
 
 8. Floorplan
 ============
@@ -772,36 +799,36 @@ its scan flops, plus the sine-table SRAM with its halo, on a width that
 the top sets (879.36 um) and a height in whole rows. The lane's signal
 pins lie on its bottom edge within 74 um of its bottom-right corner, one
 to a 0.48 um track, alternately on Metal2 and Metal4, so that they land on
-a top track in all four placements. The regions of the top in top run r29
+a top track in all four placements. The regions of the top in top run r51
 are listed in the following table, with y from the south edge.
 
 +------------------------------+-------------------------+---------------------------------------------+
 | Region                       | Place (um)              | Content                                     |
 +==============================+=========================+=============================================+
-| die                          | 1,819.68 x 3,840.48     | 6.988 mm2                                   |
+| die                          | 1,819.68 x 3,844.26     | 6.995 mm2                                   |
 +------------------------------+-------------------------+---------------------------------------------+
-| lanes u_lane2 (MX), u_lane3  | y 0 to 1,054.62         | 879.36 x 1,054.62 each                      |
+| lanes u_lane2 (MX), u_lane3  | y 0 to 1,058.40         | 879.36 x 1,058.40 each                      |
 | (R180)                       |                         |                                             |
 +------------------------------+-------------------------+---------------------------------------------+
-| band                         | y 1,059.32 to 2,781.16  | 20 SRAMs in five face pairs                 |
+| band                         | y 1,066.88 to 2,781.16  | 20 SRAMs in five face pairs                 |
 +------------------------------+-------------------------+---------------------------------------------+
-| channel 1 (26 rows)          | y 2,562.84 to 2,661.12  | kernel K0 to K3, control_regs               |
+| channel 1 (24 rows)          | y 2,570.40 to 2,661.12  | kernel K0 to K3, control_regs               |
 +------------------------------+-------------------------+---------------------------------------------+
-| channel 2 (24 rows)          | y 2,230.20 to 2,320.92  | kernel K4 to K7, pass_sequencer             |
+| channel 2 (24 rows)          | y 2,237.76 to 2,328.48  | kernel K4 to K7, pass_sequencer             |
 +------------------------------+-------------------------+---------------------------------------------+
-| channel 3 (26 rows)          | y 1,890.00 to 1,988.28  | element store, loader, clock divider,       |
+| channel 3 (26 rows)          | y 1,897.56 to 1,995.84  | element store, loader, clock divider,       |
 |                              |                         | reset synchronizers, clock root             |
 +------------------------------+-------------------------+---------------------------------------------+
-| channel 4 (32 rows)          | y 1,527.12 to 1,648.08  | plane B and its crossbar slice, beam output |
+| channel 4 (32 rows)          | y 1,534.68 to 1,655.64  | plane B and its crossbar slice, beam output |
 +------------------------------+-------------------------+---------------------------------------------+
-| channel 5 (28 rows)          | y 1,179.36 to 1,285.20  | plane A and its crossbar slice              |
+| channel 5 (28 rows)          | y 1,186.92 to 1,292.76  | plane A and its crossbar slice              |
 +------------------------------+-------------------------+---------------------------------------------+
 | centre gap                   | x 840.64 to 1,035.20    | lane streams, kernel broadcast, cfg bus,    |
 |                              |                         | clock spine                                 |
 +------------------------------+-------------------------+---------------------------------------------+
 | west strip                   | x 0 to 56.16            | AXI pins and their route to the band        |
 +------------------------------+-------------------------+---------------------------------------------+
-| lanes u_lane0 (R0), u_lane1  | y 2,785.86 to 3,840.48  | as the south row                            |
+| lanes u_lane0 (R0), u_lane1  | y 2,785.86 to 3,844.26  | as the south row                            |
 | (MY)                         |                         |                                             |
 +------------------------------+-------------------------+---------------------------------------------+
 | plain channel between lanes  | x 935.52 to 940.32      | 4.80 um                                     |
@@ -820,11 +847,15 @@ centre gap, and each holds an even number of rows from an N row, so that
 both edge rows turn their P-well halves to the SRAMs. The SRAM's N-well
 reaches 0.225 um past its outline, and an edge row that turned its N-well
 to the SRAM left 0.645 um against the 1.8 um of rule NW.b1 (top run r22).
+Channel 1 holds 24 rows, since the lane of run r13 is one row taller than
+before and the die must stay within 7.0 mm2. It had the most room to give
+(row use 0.57 in top run r34), while channel 5 at 26 rows moved the clock
+tree 0.4 ns later (top run r48).
 The element input, clock, resets and test pins are on the west edge, the
 beam output on the east edge, and AXI on the north edge above the west
 strip.
 
-The top's cells by region in the final layout of top run r34 are listed
+The top's cells by region in the final layout of top run r51 are listed
 in the following table, with the share of each region's row area that
 they take. The channel rows of the table reach 1.26 um past the channel
 edges, to the SRAMs.
@@ -832,19 +863,19 @@ edges, to the SRAMs.
 +-------------+--------+-----------------+-------------+
 | Region      | Cells  | Cell area (um2) | Row use     |
 +=============+========+=================+=============+
-| channel 1   | 5,093  | 101,822         | 0.567       |
+| channel 1   | 4,674  | 90,637          | 0.547       |
 +-------------+--------+-----------------+-------------+
-| channel 2   | 5,531  | 107,550         | 0.649       |
+| channel 2   | 5,439  | 102,031         | 0.616       |
 +-------------+--------+-----------------+-------------+
-| channel 3   | 6,625  | 141,275         | 0.787       |
+| channel 3   | 6,626  | 143,251         | 0.798       |
 +-------------+--------+-----------------+-------------+
-| channel 4   | 7,338  | 147,035         | 0.666       |
+| channel 4   | 7,176  | 145,827         | 0.661       |
 +-------------+--------+-----------------+-------------+
-| channel 5   | 5,772  | 93,579          | 0.484       |
+| channel 5   | 6,035  | 98,371          | 0.509       |
 +-------------+--------+-----------------+-------------+
-| centre gap  | 7,942  | 155,833         | 0.473       |
+| centre gap  | 7,866  | 157,018         | 0.479       |
 +-------------+--------+-----------------+-------------+
-| west strip  | 1,368  | 23,830          | 0.254       |
+| west strip  | 1,380  | 24,569          | 0.263       |
 +-------------+--------+-----------------+-------------+
 
 No upright track passes over an SRAM, since the macro's Metal2 is
@@ -919,8 +950,8 @@ kit's slow library at the loads of the plan, with the 5% late derate.
 +==============================================+=========+=========+
 | clock spread at the port register            | 0.33    | 0.33    |
 +----------------------------------------------+---------+---------+
-| port register's offset from the lane's mean, | 0.075   | 0.075   |
-| half the lane's 0.15 ns skew share           |         |         |
+| port register's offset from the lane's mean  | 0.075   | 0.075   |
+| (lane run r13: at most 0.064 ns)             |         |         |
 +----------------------------------------------+---------+---------+
 | pin net and port buffer (``buf_1`` to        | 0.15    | 0.19    |
 | ``buf_4``)                                   |         |         |
@@ -967,8 +998,8 @@ macro and its capture registers share a clock buffer (section 7.1), so
 that the derates act only on the short branches below it.
 
 Clock insertion is at most 5.1 ns to any flop or macro, and the skew at
-most 0.6 ns across both levels. The lane's tree takes 2.15 ns at the slow
-corner and 0.93 ns at the fast one (mean of lane run r10), and the top's
+most 0.6 ns across both levels. The lane's tree takes 2.13 ns at the slow
+corner and 0.89 ns at the fast one (mean of lane run r13), and the top's
 tree is balanced against that latency from the lane's timing views.
 
 The static IR drop of 3% per rail is shared as 1.5% at the top and 1.5% in

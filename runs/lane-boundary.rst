@@ -319,3 +319,76 @@ under top run r42 gave 61 faults at the slow corner against 60. The flat
 check failed as well, with hold -0.105 ns at the slow corner and a skew of
 0.695 ns, since the lanes' registers moved early against the top's. The
 lane of run r10 was kept.
+
+11. Budgets from the path structure
+===================================
+
+The fifth attempt changed the budgets, the lane's constraints and the
+lane's last repair together, with the table's measurement as it was. The
+datasheet, section 9, now writes each budget from the structure of the
+port path, before any measurement: 1.05 ns for an input and 1.00 ns for an
+output, the top having 5.01 and 5.06 ns. The largest term on the lane's
+side is the early-to-late spread of the whole clock path to the port
+register, 0.33 ns, which the plan's uniform 1.0 ns had left out. The
+lane's constraints add the 0.10 ns spread of its clock pin in the top to
+every port delay, so that the lane is built with that room on its port
+paths and not on its own.
+
+The hold buffers were the other half of the lane's part. Lane run r10
+carried a ``buf_1`` hold buffer ahead of every output port, 0.21 ns at the
+slow corner, against an output hold check that needs none, and two ahead
+of each input register. The lane runs of this attempt are listed in the
+following table, with setup at the slow corner and hold at the fast one,
+timed alone on sign-off's extraction.
+
++------+-------------------------------------------+---------+--------+---------------------------+
+| Run  | Change                                    | Setup   | Hold   | Port padding removed      |
++======+===========================================+=========+========+===========================+
+| r11  | budgets and spread in the constraints,    | -0.003  | +0.034 | 16 input and 15 output    |
+|      | output hold buffers removed               |         |        | hold buffers              |
++------+-------------------------------------------+---------+--------+---------------------------+
+| r12  | the last repair reads each corner's RC,   | -0.004  | +0.029 | 31 input and 15 output    |
+|      | where it read nominal capacitance         |         |        | buffers, 19 port buffers  |
+|      |                                           |         |        | back from delay cells     |
++------+-------------------------------------------+---------+--------+---------------------------+
+| r13  | hold buffers on both sides of an input's  | +0.057  | +0.029 | 33 input and 15 output    |
+|      | port buffer                               |         |        | buffers, 19 port buffers  |
++------+-------------------------------------------+---------+--------+---------------------------+
+
+In r11 and r12 the worst input, ``in_data[9]``, kept a hold buffer ahead
+of its port buffer, which repair had also made a delay cell::
+
+   in_data[9] (in)                        0.027    7.415
+   hold8155/X (sg13g2_buf_1)              0.116    7.531
+   input70/X (sg13g2_dlygate4sd1_1)       0.247    7.778
+   -0.004   slack (VIOLATED)
+
+The trim walked back from the register and stopped at the port buffer.
+From r13 it walks past it. Synthesis reads the tighter output delays and
+gave 27,695 cells against 27,607, which takes the lane's derived outline
+one row taller, to the frozen 879.36 by 1,058.40 um (930,715 um2 against
+the 935,000 um2 goal). Lane run r13 gives SIGNOFF PASS in sign-off run
+lane-full4, with setup +0.074 ns and hold +0.024 ns.
+
+On top run r51 the budget table has no fault at either corner. The worst
+parts at the slow corner are given in the following table (r42 for
+comparison, under the old budgets of 1.0 and 5.06 ns).
+
++-------------+--------------------+--------------------+
+| Port        | r42: lane / top    | r51: lane / top    |
++=============+====================+====================+
+| out_data    | 1.111 / 4.927      | 0.972 / 5.021      |
++-------------+--------------------+--------------------+
+| in_data     | 1.005 / 4.743      | 0.950 / 5.006      |
++-------------+--------------------+--------------------+
+| kern_data   | 1.018 / 0.995      | 0.930 / 0.812      |
++-------------+--------------------+--------------------+
+| out_exp     | 1.102 / 1.498      | 0.888 / 1.596      |
++-------------+--------------------+--------------------+
+
+The fresh review of the change found that an input's lane side keeps the
+credit of the clock path shared with the top's register, 0.07 ns, which
+the lane's own timing cannot earn, so the lane is built to 0.95 ns where
+the table allows it 1.05 ns less that credit. The lane meets the tighter
+figure (r13: +0.057 ns), and the constraints keep it as margin
+(doc/design_review.rst, DR-33).

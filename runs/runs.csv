@@ -124,3 +124,17 @@ onehunga_bf-r40,onehunga_bf,2026-12-21,93dbbe5,signoff,0.010,0.00,0.030,0,0,7795
 onehunga_bf-r42,onehunga_bf,2026-12-21,44f20fd,final,0.000,0.00,0.038,0,0,779152,39974,late clock gates move in the first two ECO rounds only and idle tree buffers go; flat skew 0.542 ns; flat hold +0.082 ns slow and +0.028 ns fast; hand-off layout (build/onehunga_bf)
 onehunga_bf-r42,onehunga_bf,2026-12-21,44f20fd,signoff,0.010,0.00,0.038,0,0,779152,39974,full sign-off run top-full7 with --record: SIGNOFF PASS (30 checks); die 6.988 mm2; DRC clean; IR 0.156% VSS; power 222.7 mW
 onehunga_bf-r42,onehunga_bf,2026-12-22,d144331,signoff,0.010,0.00,0.038,0,0,779152,39974,release run top-release2 (signoff --release): SIGNOFF PASS with 31 checks; and from a clean clone of d144331 by make signoff: SIGNOFF PASS at both levels in 30 min 19 s, the same figures
+lane-r11,lane,2026-12-22,2b791a2,final,-0.003,0.00,0.034,0,0,622833,32728,trial before the commit named: port budgets from the path structure (1.05 ns in, 1.00 ns out) with the 0.10 ns pin spread in the port delays; output hold buffers removed (15); one row taller outline (930,715 um2); setup and hold timed alone on sign-off's extraction
+lane-r12,lane,2026-12-22,2b791a2,final,-0.004,0.00,0.029,0,0,622682,32738,trial before the commit named: the last repair reads each corner's RC where it read nominal capacitance; 31 input and 15 output hold buffers removed and 19 port buffers back from delay cells; in_data[9] keeps a hold buffer ahead of its port buffer
+lane-r13,lane,2026-12-22,2b791a2,final,0.057,0.00,0.029,0,0,622668,32736,hold buffers trimmed on both sides of an input's port buffer (33 input and 15 output); lane of the hand-off (build/lane)
+lane-r13,lane,2026-12-22,d43f6cf,signoff,0.074,0.00,0.024,0,0,622668,32736,full sign-off run lane-full4 with --record: SIGNOFF PASS (29 checks); die 930,710 um2 against the 935,000 um2 goal
+lane-r13,lane,2026-12-22,d43f6cf,signoff,0.074,0.00,0.024,0,0,622668,32736,release run lane-release2 (signoff --release): SIGNOFF PASS with 30 checks
+onehunga_bf-r43,onehunga_bf,2026-12-22,e717d7e,cts,,,,,,,,trial on the flow of this commit with the settings named: clock gates copied per channel in every unit, ctl_clk too (50 copies), on lane-r10 views; insertion 4.77 ns on the tree's estimate, stopped
+onehunga_bf-r44,onehunga_bf,2026-12-22,e717d7e,final,0.015,0.00,0.007,0,0,776068,39524,trial on the flow of this commit with the settings named: every clk gate copied per channel (28), lane-r10 views; flat skew 0.316 ns slow and 0.137 ns fast; flat hold -0.018 ns fast (axi_rst_n); rehang moved no gate
+onehunga_bf-r45,onehunga_bf,2026-12-22,e717d7e,final,-0.042,-0.04,0.024,0,0,773954,39835,trial on the flow of this commit with the settings named: as r44 on lane-r13 views (31 copies); tree builder gave up skew on purpose (CTS-0925); flat skew 0.445 ns; axi_rst_n setup -0.042 ns and flat hold -0.051 ns; die 7.009 mm2
+onehunga_bf-r46,onehunga_bf,2026-12-22,e717d7e,final,0.000,0.00,0.032,0,0,758973,38811,trial on the flow of this commit with the settings named: copies in the beam output and plane A (13); flat skew 0.554 ns; flat hold -0.057 ns (axi_rst_n); no budget fault; die 7.009 mm2
+onehunga_bf-r47,onehunga_bf,2026-12-22,e717d7e,final,0.000,0.00,0.051,0,0,761988,38765,trial on the flow of this commit with the settings named: copies in the beam output and transpose buffer (20); flat skew 0.417 ns slow and 0.165 ns fast; flat setup +0.119 and hold +0.053 ns; no budget fault; die 7.009 mm2 over the limit
+onehunga_bf-r48,onehunga_bf,2026-12-22,e717d7e,final,0.000,0.00,0.000,0,0,771797,39708,trial on the flow of this commit with the settings named: as r47 with channel 5 at 26 rows (die 6.995 mm2); tree 0.4 ns later; flat skew 0.453 ns; flat hold -0.083 ns (axi_rst_n); 2 budget faults
+onehunga_bf-r49,onehunga_bf,2026-12-22,e717d7e,final,0.000,0.00,0.020,0,0,761106,39109,trial on the flow of this commit with the settings named: as r47 with channel 1 at 24 rows (die 6.995 mm2); flat skew 0.426 ns; flat setup +0.054 and hold +0.004 ns fast; no budget fault
+onehunga_bf-r50,onehunga_bf,2026-12-22,e717d7e,final,0.000,0.00,0.043,0,0,762338,39274,trial on the flow of this commit with the settings named: as r49 with the lane clock pins brought to the top's mean (one buf_16 a pin); flat skew 0.369 ns slow and 0.228 ns fast; flat hold +0.073 ns; axi_rst_n setup +0.006 ns flat
+onehunga_bf-r51,onehunga_bf,2026-12-22,d43f6cf,final,0.000,0.00,0.041,0,0,762102,39244,as r50 with the port hold buffers balanced short of the setup margin; flat skew 0.369 ns slow and 0.227 ns fast; flat setup +0.016 ns and hold +0.072 ns; budget table without fault; hand-off layout (build/onehunga_bf)

@@ -8,94 +8,101 @@ lockstep; the top level holds the 20 shared SRAMs, the crossbar, the element
 loader, the beam output, the pass sequencer and the AXI4-Lite registers. It
 is built in IHP SG13G2 at 160 MHz, with an internal I/Q width of 14 bits.
 
-![Routed top of run r42: four lanes, the band of 20 SRAMs in five face pairs, the channels and the centre gap](runs/onehunga_bf-layout.png)
+![Routed top of run r51: four lanes, the band of 20 SRAMs in five face pairs, the channels and the centre gap](runs/onehunga_bf-layout.png)
 
-The picture shows the merged GDS of top run r42 one level deep: the four
-lanes (879.36 x 1,054.62 um), the SRAM band between them with its five
+The picture shows the merged GDS of top run r51 one level deep: the four
+lanes (879.36 x 1,058.40 um), the SRAM band between them with its five
 channels, and the centre gap that carries the clock spine and the lane
 streams.
 
-**Both levels are signed off.** The lane and the top each give SIGNOFF PASS
-in sign-off (runs lane-full3 and top-full7, recorded in
-`runs/signoff.csv`), with the release bars too (lane-release,
-top-release2). Release 1.1 is commit d144331, whose `make signoff` from a
-clean clone gives these figures (runs/release-1.1.rst). The
-project's own checks pass on the same layouts, the clock skew across both
-levels (0.542 ns against 0.6 ns) and the flat timing included, except the
-lane port budgets, which stand in `signoff/pending` with 60 faults at the
-slow corner.
+**Both levels are signed off, and the project's own checks pass.** The
+lane and the top each give SIGNOFF PASS in sign-off (runs lane-full4 and
+top-full8, recorded in `runs/signoff.csv`), with the release bars too
+(lane-release2, top-release3). The own checks pass on the same layouts:
+flat timing of both levels, the clock skew across both levels (0.369 ns
+against 0.6 ns), the lane port budget table with no fault at either
+corner, scan shift, the four-state check, the flow gate and the lanes'
+supply vias. Nothing stands in `signoff/pending`. Release 1.2 and its
+clean-clone run are recorded in runs/release-1.2.rst.
 
 ## Targets and results
 
 Figures name the run that gave them; the runs are in `runs/runs.csv` and
-their records in `runs/`. Lane figures are from sign-off run lane-full3 on
-lane run lane-r10 (lane RTL and flow unchanged since commit 904790b; the
-abstract's supply pins since commit f63eb2a). Top figures are from sign-off
-run top-full7 on top run r42 (flow of commit 44f20fd), and from the
-project's own checks on the same layouts (`make checks`).
+their records in `runs/`. Lane figures are from sign-off run lane-full4 on
+lane run r13, and top figures from sign-off run top-full8 on top run r51,
+both built by the flow of commit d43f6cf, and from the project's own
+checks on the same layouts (`make checks`).
 
 | Target (slow corner, 1.08 V, 125 C, 5% OCV) | Specification | Lane | Top |
 | --- | --- | --- | --- |
-| setup slack at 6.25 ns | >= 0 | +0.037 ns | +0.010 ns |
-| hold slack, slow and fast corners | >= 0 | +0.052 ns | +0.038 ns |
-| control clock 12.5 ns, scan shift 40 ns | met | shift setup +16.3 ns | met in sign-off slack |
+| setup slack at 6.25 ns | >= 0 | +0.074 ns | +0.018 ns |
+| hold slack, slow and fast corners | >= 0 | +0.024 ns | +0.041 ns |
+| control clock 12.5 ns, scan shift 40 ns | met | shift setup +15.4 ns | met in sign-off slack |
 | element input 2.8 ns, beam output 3.1 ns, AXI 5.0 / 5.6 ns | in the SDC | - | met; port registers within sign-off's port skew |
-| flat timing of both levels, both RC corners | >= 0 | - | setup +0.054 ns; hold +0.082 ns at slow, +0.028 ns at fast (own flat check) |
-| clock skew across both levels | <= 0.6 ns | 0.095 ns in the lane | 0.542 ns at slow, 0.320 ns at fast (own flat check) |
-| insertion delay to any flop or SRAM | <= 5.1 ns | 2.21 ns | 3.758 ns (own flat check) |
-| lane port budgets (lane part 1.0 ns, sum 6.06 ns), both corners | no fault | - | 60 faults at slow, worst lane part 1.111 ns; none at fast: open |
+| flat timing of both levels, both RC corners | >= 0 | - | setup +0.016 ns; hold +0.166 ns at slow, +0.072 ns at fast (own flat check) |
+| clock skew across both levels | <= 0.6 ns | 0.124 ns in the lane | 0.369 ns at slow, 0.227 ns at fast (own flat check) |
+| insertion delay to any flop or SRAM | <= 5.1 ns | 2.15 ns | 3.601 ns (own flat check) |
+| lane port budgets (inputs 1.05 ns, outputs 1.00 ns of 6.06 ns), both corners | no fault | - | no fault; worst lane part 0.972 ns (`out_data`), worst top part 5.006 ns of 5.01 (`in_data`) |
 | routing layers, grid | lane Metal1-4, grid Metal5 and TopMetal1; top up to Metal5, grid TopMetal1-2 | met (sign-off routing, grid) | met (sign-off routing, grid) |
 | router and antenna violations | 0 | 0 and 0 | 0 and 0 |
 | DRC and LVS of the GDS | clean | clean | clean |
 | channel between lanes | <= 25 um | - | 4.80 um |
-| static IR drop per rail | 3%, 1.5% a level | 0.079% (sign-off) | 0.156% VSS, 0.136% VDD (sign-off) |
-| power at the workload | - | 44.0 mW | 222.7 mW (sign-off) |
-| die area | <= 7.0 mm2 (lane 935,000 um2) | 927,395 um2 per lane | 6.988 mm2 (1,819.68 x 3,840.48 um) |
+| static IR drop per rail | 3%, 1.5% a level | 0.077% (sign-off) | 0.122% (sign-off) |
+| power at the workload | - | 44.0 mW | 217.0 mW (sign-off) |
+| die area | <= 7.0 mm2 (lane 935,000 um2) | 930,715 um2 per lane | 6.995 mm2 (1,819.68 x 3,844.26 um) |
 | throughput | one bin per 2,600 cycles | - | 2,236 cycles (bench workload) |
-| cells | lane about 28,000, top about 22,000 | 28,157 synthesized | 22,672 synthesized, 39,974 routed |
+| cells | lane about 28,000, top about 22,000 | 28,167 synthesized | 22,699 synthesized, 39,244 routed |
 | coverage | 90% of lines and branches | 100%, 100% | 100%, 99.9% |
 
 ## Status
 
 Closed: the datasheet, interface description, integration notes and design
-review, the latter with reviews of the floorplan and clock plan and of the
-ECO's clock gate moves; the bit-accurate model and its cases; the whole
-RTL at full size, frozen at commit bd58ab4; the self-checking bench, with
-coverage and mutants checked in CI and an assertion that no beam buffer
-read past entry 8 reaches the outputs; constraints by mode at both levels;
-the Tcl flow of both levels to GDS in about 10 minutes; full sign-off at
-both levels (SIGNOFF PASS); the top's die inside 7.0 mm2 and its DRC
-clean, by a planned clock tree whose nets do not cross the SRAM rows and by
-channels whose edge rows turn their P-well to the SRAMs
-(runs/onehunga_bf-clock-plan.rst); the clock skew and flat timing across
-both levels, by ECO rounds that hang the clock gates whose trees cross an
-SRAM row higher in their branch (runs/onehunga_bf-clock-gates.rst);
-buffers on the top's side of every lane pin (runs/lane-boundary.rst); the
-lane budget table at both corners; a count of the nets across each SRAM
-row against its tracks (runs/onehunga_bf-row-crossings.rst); scan shift
-through all 20 chains, the four-state reset check, the flow gate and the
-lanes' supply vias; the hand-off views (`make handoff`).
+review, the latter with reviews of the floorplan and clock plan, of the
+ECO's clock gate moves and of the clock gate copies and lane budgets; the
+bit-accurate model and its cases; the whole RTL at full size, frozen at
+commit bd58ab4; the self-checking bench, with coverage and mutants checked
+in CI and an assertion that no beam buffer read past entry 8 reaches the
+outputs; constraints by mode at both levels; the Tcl flow of both levels to
+GDS in about 10 minutes; full sign-off at both levels (SIGNOFF PASS); the
+top's die inside 7.0 mm2 and its DRC clean, by a planned clock tree whose
+nets do not cross the SRAM rows (runs/onehunga_bf-clock-plan.rst); gated
+trees of the beam output and the transpose buffer kept inside one channel
+by copies of their clock gates, so that the ECO rounds move no gate, and
+the lanes' clock pins brought to the top's mean in the ECO rounds
+(runs/onehunga_bf-gate-split.rst); the lane port budgets, written from the
+path structure and met with the lane's spare port padding removed
+(runs/lane-boundary.rst, section 11); lane timing views from the
+extraction of each view's own RC corner; the lane's equivalence proof
+register by register, the 548 multiplier registers that sign-off's RTL
+check leaves to random cycles included (runs/lane-equivalence.rst); scan
+shift through all 20 chains, the four-state reset check, the flow gate and
+the lanes' supply vias; `make signoff` with one verdict line a level and
+one for the own checks; the hand-off views (`make handoff`, no arguments
+needed after `make signoff`).
 
 Open:
 
-- Lane port budgets, 60 faults at the slow corner and none at the fast,
-  the worst lane part 1.111 ns against 1.0 ns (`signoff/pending`). The
-  lane part takes the early-to-late spread of the top's tree to the lane
-  pin, 0.10 ns at the slow corner, and four attempts are recorded in
-  runs/lane-boundary.rst.
-- The lanes' timing views take the router's own nominal extraction at all
-  three corners. Views per RC corner from sign-off's extractor moved the
-  lane's clock tree paths by about 5 ps, and the top's flow on them gave
-  top run r38, whose gated trees spread too far for the skew (0.822 ns).
-  The top's result is that sensitive to small changes upstream, since the
-  tree builder draws the gated trees across an SRAM row on an estimate
-  that does not see the detour.
+- Sign-off's RTL check of the lane still leaves 547 compare points (the
+  multipliers' product and result registers) to 20,000 random cycles. The
+  project's own equivalence proof covers them (runs/lane-equivalence.rst),
+  so they rest on that proof and not on sign-off's.
+- The copies of clock gates leave 16 of the 133 gates with registers on
+  both sides of an SRAM row: the clock divider's gate, the twelve `ctl_clk`
+  gates, the element feed's unpack gate and two gates of the pass
+  sequencer. Copies there
+  cost the tree builder's skew on purpose (runs/onehunga_bf-gate-split.rst,
+  section 4). None of them lies late in r51.
+- The `axi_rst_n` path to its synchronizer has a window of about 0.06 ns
+  between setup at the slow corner (+0.016 ns flat, +0.018 ns in sign-off)
+  and hold at the fast corner.
+- The `in_data` top part is 5.006 ns of its 5.01 ns budget in r51.
 - Not run: the kit's extra DRC rules and density rules at the top.
 
-The four mutants that survive sign-off's mutation check change nothing at
-the ports, and `tb/README.rst` gives the reason for each. The case
-high_exponents of test=corners kills the one survivor that did show at
-the ports.
+The four mutants that survive the top's mutation check and five that
+survive the lane's change nothing at the ports, and `tb/README.rst` gives
+the reason for each. Bins in test mode kill the lane's reset bypass
+mutant, and the case high_exponents of test=corners the one survivor of
+the top that showed at the ports.
 
 RTL freeze: the RTL is frozen at commit bd58ab4. A later RTL change needs
 a reason from a report, a review or a failing test.
@@ -111,8 +118,9 @@ a reason from a report, a review or a failing test.
 | picture of the top | `make onehunga_bf-picture` |
 | the project's own checks | `make checks` |
 | nets across each SRAM row against its tracks | `make row-crossings` |
-| every level from nothing, and sign-off | `make signoff` |
-| hand-off views and manifest | `make handoff` |
+| every level from nothing, sign-off and the own checks, one verdict line each | `make signoff` (`make signoff-summary` prints the lines again) |
+| the clock tree ahead of routing: gates across SRAM rows, flat skew at the tree and global route | `make onehunga_bf-tree` |
+| hand-off views and manifest, after `make signoff` | `make handoff` |
 | reference model check and cases | `python3 model/check_model.py`, `python3 model/make_cases.py --check` |
 
 The project needs the installed sign-off command `signoff`, which is the
