@@ -13,38 +13,39 @@ over AXI4-Lite from the north. The ports and their behaviour are given in
 the interface description, and the numbers that set the layout in the
 datasheet (sections 7 to 11).
 
-The figures below come from the layouts that sign-off judged: top run r42
-(sign-off run top-full7) and lane run lane-r10 (sign-off run lane-full3).
-Both levels pass sign-off, and the die of 6.988 mm2 is within the
-specification's 7.0 mm2. The project's own checks on top run r42 pass
-except the lane port budgets, which have 60 faults at the slow corner and
-none at the fast corner. Their worst lane part is 1.111 ns against 1.0 ns.
-The clock across both levels (section 5) and the flat hold of
-``axi_rst_n`` (section 9) meet the specification. Closing the budget
-faults will change the figures of a later layout.
+The figures below come from the layouts that sign-off judged: top run r51
+(sign-off run top-full8), built by the flow of commit d43f6cf, and lane
+run r13 (sign-off run lane-full4). Both levels pass sign-off, at the
+release bars as well (sign-off runs top-release3 and lane-release2, with
+the same figures), and the die of 6.995 mm2 is within the specification's
+7.0 mm2. The project's own checks on top run r51 with lane run r13 pass,
+the lane port budgets included, which have no fault at either corner. The
+clock across both levels (section 5) and the flat hold of ``axi_rst_n``
+(section 9) meet the specification. ``make handoff`` collects the views of
+these layouts (section 8).
 
 2. Outline and pins
 ===================
 
-The outline of top run r42 is 1,819.68 um wide and 3,840.48 um high
-(6.988 mm2), with its origin at the lower-left corner. Every signal pin is
+The outline of top run r51 is 1,819.68 um wide and 3,844.26 um high
+(6.995 mm2), with its origin at the lower-left corner. Every signal pin is
 a 0.20 x 0.72 um shape on the die edge. The pins are placed by side as
 given in the following table.
 
 +-------+----------------------------------------+------+-----------------------+-------------------------+
 | Side  | Ports                                  | Pins | Layers                | Span along the edge     |
 +=======+========================================+======+=======================+=========================+
-| west  | clk, rst_n, axi_rst_n, test_mode,      | 112  | Metal3 (75),          | y 1,890.42 to           |
-|       | scan_en, scan_in, scan_out, elem_*     |      | Metal5 (37)           | 1,987.86 um             |
+| west  | clk, rst_n, axi_rst_n, test_mode,      | 112  | Metal3 (71),          | y 1,897.98 to           |
+|       | scan_en, scan_in, scan_out, elem_*     |      | Metal5 (41)           | 1,995.42 um             |
 +-------+----------------------------------------+------+-----------------------+-------------------------+
-| east  | beam_*                                 | 78   | Metal3 (58),          | y 1,546.02 to           |
-|       |                                        |      | Metal5 (20)           | 1,647.66 um             |
+| east  | beam_*                                 | 78   | Metal3 (57),          | y 1,551.06 to           |
+|       |                                        |      | Metal5 (21)           | 1,655.22 um             |
 +-------+----------------------------------------+------+-----------------------+-------------------------+
 | north | axi_* except axi_rst_n, ctl_phase      | 115  | Metal2 (57),          | x 0.48 to 55.20 um      |
 |       |                                        |      | Metal4 (58)           |                         |
 +-------+----------------------------------------+------+-----------------------+-------------------------+
 
-The clock pin ``clk`` is on Metal3 at y 1,981.14 um. The south edge has no
+The clock pin ``clk`` is on Metal3 at y 1,988.70 um. The south edge has no
 pins. The west and east spans face channels 3 and 4 of the band, and the
 north span ends at x 55.20 um, clear of the lanes, which start at
 x 56.16 um.
@@ -55,20 +56,20 @@ x 56.16 um.
 The block uses every routing layer of the kit. Signals run on Metal2 to
 Metal5, and the grid on Metal1, TopMetal1 and TopMetal2. The use of each
 layer is given in the following table, with the signal wire lengths of
-sign-off run top-full7.
+sign-off run top-full8.
 
 +-----------+----------------------------------------------------+------------------------+
 | Layer     | Use in the block                                   | Over the outline       |
 +===========+====================================================+========================+
 | Metal1    | cell rails (0.44 um), no signal wire               | closed                 |
 +-----------+----------------------------------------------------+------------------------+
-| Metal2    | signals (0.681 m), north pins                      | closed                 |
+| Metal2    | signals (0.712 m), north pins                      | closed                 |
 +-----------+----------------------------------------------------+------------------------+
-| Metal3    | signals (1.337 m), west and east pins              | closed                 |
+| Metal3    | signals (1.340 m), west and east pins              | closed                 |
 +-----------+----------------------------------------------------+------------------------+
-| Metal4    | signals (0.886 m), north pins, SRAM supply pins    | closed                 |
+| Metal4    | signals (0.871 m), north pins, SRAM supply pins    | closed                 |
 +-----------+----------------------------------------------------+------------------------+
-| Metal5    | signals (1.377 m), west and east pins, SRAM supply | closed                 |
+| Metal5    | signals (1.373 m), west and east pins, SRAM supply | closed                 |
 |           | straps (2.0 um)                                    |                        |
 +-----------+----------------------------------------------------+------------------------+
 | TopMetal1 | grid straps (2.2 um), the lanes' own straps        | closed                 |
@@ -85,7 +86,7 @@ straps. The pins are reached from outside the outline on their own
 layers.
 
 Inside the outline, rows are cut 2.0 um in x and 0.4 um in y around every
-SRAM and lane. In top run r42 the plain channel between the lanes
+SRAM and lane. In top run r51 the plain channel between the lanes
 (x 935.52 to 940.32 um, 4.80 um wide) and the strip beside the lanes at
 the west edge (x 0 to 56.16 um) hold no rows and carry wires only.
 
@@ -97,7 +98,7 @@ keep 2.4 um beside the east edge clear of its own cells and N-well.
 4. Power
 ========
 
-The supply pins of top run r42 are the TopMetal2 straps, 51 for VDD and
+The supply pins of top run r51 are the TopMetal2 straps, 51 for VDD and
 51 for VSS, each 5.0 um wide and running the full width of the die. Each
 net has a 75.6 um pitch, with VSS centred at y = 20.0 + 75.6k um and VDD
 at y = 57.8 + 75.6k um (k = 0 to 50). The chip's grid joins the straps on
@@ -123,17 +124,17 @@ supplies on each level's supply pins.
 +--------+--------+------------------------------+------------------------------+--------------+
 | Level  | Share  | VDD                          | VSS                          | Run          |
 +========+========+==============================+==============================+==============+
-| top    | 1.5%   | 0.136% (1.64 mV)             | 0.156% (1.87 mV)             | top-full7    |
+| top    | 1.5%   | 0.101% (1.21 mV)             | 0.122% (1.46 mV)             | top-full8    |
 +--------+--------+------------------------------+------------------------------+--------------+
-| lane   | 1.5%   | 0.079% (0.95 mV)             | 0.054% (0.65 mV)             | lane-full3   |
+| lane   | 1.5%   | 0.077% (0.92 mV)             | 0.062% (0.74 mV)             | lane-full4   |
 +--------+--------+------------------------------+------------------------------+--------------+
 
 The top's analysis holds every TopMetal2 strap at the supply along its
 whole length. A chip grid that feeds the straps only at the die edges
 adds the drop along 1,820 um of strap, which the chip's own analysis must
-cover. The block draws 222.7 mW in the bench workload at the typical
-corner (sign-off run top-full7), in which each lane counts with the
-44.0 mW of its own run (sign-off run lane-full3).
+cover. The block draws 217.0 mW in the bench workload at the typical
+corner (sign-off run top-full8), in which each lane counts with the
+44.0 mW of its own run (sign-off run lane-full4).
 
 5. Clocks
 =========
@@ -152,34 +153,45 @@ registers, which the hand-off constraints fix through one reference
 register for each clock. The neighbours' registers must be clocked that
 much later than the block's ``clk`` pin for the port delays of the
 specification to hold on their side. The mean arrivals of sign-off run
-top-full7 are given in the following table.
+top-full8 are given in the following table.
 
 +---------+------------------+------------------+------------------+----------------------------+
 | Clock   | Slow (ns)        | Typical (ns)     | Fast (ns)        | Port registers, farthest   |
 |         |                  |                  |                  | from the mean (slow)       |
 +=========+==================+==================+==================+============================+
-| clk     | 3.334            | 2.120            | 1.453            | 0.067 ns of 157            |
+| clk     | 3.221            | 2.031            | 1.377            | 0.121 ns of 157            |
 +---------+------------------+------------------+------------------+----------------------------+
-| ctl_clk | 3.350            | 2.148            | 1.488            | 0.022 ns of 111            |
+| ctl_clk | 3.297            | 2.095            | 1.419            | 0.094 ns of 111            |
 +---------+------------------+------------------+------------------+----------------------------+
 
 The lane's timing views carry the insertion delay of its clock pin as
 minimum and maximum clock tree paths. From the minimum path at the
-fastest input slew to the maximum path at the slowest, it runs from 1.935
-to 2.589 ns at the slow corner, from 1.225 to 1.687 ns at the typical
-corner and from 0.844 to 1.178 ns at the fast corner (lane run lane-r10).
+fastest input slew to the maximum path at the slowest, it runs from 1.954
+to 2.619 ns at the slow corner, from 1.237 to 1.706 ns at the typical
+corner and from 0.857 to 1.188 ns at the fast corner (lane run r13). The
+mean latency from the lane's clock pin to its registers is 2.125 ns at the
+slow corner and 0.892 ns at the fast corner. The lane reports it in
+lane.clock.rpt, which comes with its views.
 
-In the flat check on top run r42 with lane run lane-r10, the clock across
-both levels meets the specification's insertion and skew. The latest
-arrival at any flop or SRAM is 3.758 ns at the slow corner against 5.1 ns.
-The skew between the earliest and latest midpoints is 0.542 ns at the slow
-corner and 0.320 ns at the fast corner against 0.6 ns. At the slow corner
-the lanes' midpoints run from 3.062 to 3.243 ns and the top's from 3.037
-to 3.579 ns. The late end is the beam output's entry registers, whose
-clock gates drive registers in channels 3 and 4 across the SRAM rows. The
-ECO rounds hang these gates higher in their branch, as given in the
-datasheet, section 7.1, and in the run record "Top runs r35 to r42: late
-clock gates behind SRAM rows".
+The top's tree is balanced against that latency. Every clock gate of
+``clk`` in the beam output and the transpose buffer whose registers stand
+in more than one channel is copied into each further channel before the
+tree is built, so that each gated tree stays inside one channel. The ECO
+rounds then compare the mean of the top's registers with that of the
+lanes' registers, taken from each lane pin's arrival and the lane's mean
+latency, and bring the lane clock pins to the top's mean with ``buf_16``
+cells beside them (one a pin in top run r51). This is given in the
+datasheet, section 7.1, and in the run record "Top runs r43 to r51: gated
+trees within one channel, lanes in step".
+
+In the flat check on top run r51 with lane run r13, the clock across both
+levels meets the specification's insertion and skew. The latest arrival
+at any flop or SRAM is 3.601 ns at the slow corner against 5.1 ns. The
+skew between the earliest and latest midpoints is 0.369 ns at the slow
+corner and 0.227 ns at the fast corner against 0.6 ns. At the slow corner
+the lanes' midpoints run from 3.087 to 3.307 ns and the top's from 3.060
+to 3.429 ns. The top's early end is the kernel store's address registers
+and its late end the control registers on ``ctl_clk``.
 
 6. Resets
 =========
@@ -208,42 +220,62 @@ section 7.
 
 The block is built to the port delays of the specification. The
 constraints give each port that the specification does not name the
-delay of its neighbour's interface. The worst slack at each interface
-with the hand-off constraints is given in the following table, over the
-slow and fast corners of top run r42 in functional mode. The room left
-inside the block is derived in the datasheet, section 9.
+delay of its neighbour's interface. The delay at each interface is given
+in the following table. The room left inside the block is derived in the
+datasheet, section 9.
 
-+----------------------+---------+---------------------------+----------------+-------------+------------+
-| Ports                | Clock   | Delay                     | Set by         | Setup slack | Hold slack |
-|                      |         |                           |                | (ns)        | (ns)       |
-+======================+=========+===========================+================+=============+============+
-| elem_valid,          | clk     | 2.8 ns in                 | specification  | 1.594       | 0.128      |
-| elem_header,         |         |                           |                |             |            |
-| elem_data            |         |                           |                |             |            |
-+----------------------+---------+---------------------------+----------------+-------------+------------+
-| elem_ready           | clk     | 3.1 ns out                | constraints    | 1.174       | 0.294      |
-+----------------------+---------+---------------------------+----------------+-------------+------------+
-| beam_valid,          | clk     | 3.1 ns out                | specification  | 0.578       | 0.135      |
-| beam_last, beam_bin, |         |                           |                |             |            |
-| beam_exp, beam_data  |         |                           |                |             |            |
-+----------------------+---------+---------------------------+----------------+-------------+------------+
-| beam_ready           | clk     | 2.8 ns in                 | constraints    | 0.065       | 0.400      |
-+----------------------+---------+---------------------------+----------------+-------------+------------+
-| AXI4-Lite inputs     | ctl_clk | 5.0 ns in                 | specification  | 4.826       | 0.102      |
-+----------------------+---------+---------------------------+----------------+-------------+------------+
-| AXI4-Lite outputs    | ctl_clk | 5.6 ns out                | specification  | 4.729       | 0.246      |
-+----------------------+---------+---------------------------+----------------+-------------+------------+
-| ctl_phase            | clk     | 3.1 ns out                | constraints    | 1.135       | 0.320      |
-+----------------------+---------+---------------------------+----------------+-------------+------------+
-| rst_n                | clk     | 2.8 ns in                 | constraints    | 1.808       | 0.211      |
-+----------------------+---------+---------------------------+----------------+-------------+------------+
-| axi_rst_n            | clk     | 5.0 ns in                 | constraints    | 0.012       | 0.059      |
-+----------------------+---------+---------------------------+----------------+-------------+------------+
++----------------------+---------+---------------------------+----------------+
+| Ports                | Clock   | Delay                     | Set by         |
++======================+=========+===========================+================+
+| elem_valid,          | clk     | 2.8 ns in                 | specification  |
+| elem_header,         |         |                           |                |
+| elem_data            |         |                           |                |
++----------------------+---------+---------------------------+----------------+
+| elem_ready           | clk     | 3.1 ns out                | constraints    |
++----------------------+---------+---------------------------+----------------+
+| beam_valid,          | clk     | 3.1 ns out                | specification  |
+| beam_last, beam_bin, |         |                           |                |
+| beam_exp, beam_data  |         |                           |                |
++----------------------+---------+---------------------------+----------------+
+| beam_ready           | clk     | 2.8 ns in                 | constraints    |
++----------------------+---------+---------------------------+----------------+
+| AXI4-Lite inputs     | ctl_clk | 5.0 ns in                 | specification  |
++----------------------+---------+---------------------------+----------------+
+| AXI4-Lite outputs    | ctl_clk | 5.6 ns out                | specification  |
++----------------------+---------+---------------------------+----------------+
+| ctl_phase            | clk     | 3.1 ns out                | constraints    |
++----------------------+---------+---------------------------+----------------+
+| rst_n                | clk     | 2.8 ns in                 | constraints    |
++----------------------+---------+---------------------------+----------------+
+| axi_rst_n            | clk     | 5.0 ns in                 | constraints    |
++----------------------+---------+---------------------------+----------------+
 
 The constraints drive every input from a ``sg13g2_buf_4`` and load every
 output with 10 fF. In scan shift each side of a port path gets half of
-the 40 ns period less uncertainty (19.905 ns), and the worst port slack is
-15.880 ns for setup (``scan_in``) and 0.071 ns for hold (``axi_araddr``).
+the 40 ns period less uncertainty (19.905 ns).
+
+The worst port paths of sign-off run top-full8 in functional mode are
+given in the following table. Sign-off reads the committed constraints
+and times the lanes as their views. The slack of every port with the
+hand-off constraints is written by ``make handoff`` to
+sdc/onehunga_bf.MODE.ports.rpt, whose worst slacks for top run r51 in
+functional mode are +0.019 ns of setup and +0.041 ns of hold.
+
++-------------------------+------------------+------------------------------+
+| Check                   | Slack (ns)       | Port and corner              |
++=========================+==================+==============================+
+| input setup             | +0.018           | ``axi_rst_n``, slow          |
++-------------------------+------------------+------------------------------+
+| input hold              | +0.041           | ``axi_rst_n``, fast          |
++-------------------------+------------------+------------------------------+
+| output setup            | +0.778           | ``beam_data[16]``, slow      |
++-------------------------+------------------+------------------------------+
+| output hold             | +0.240           | ``axi_bvalid``, fast         |
++-------------------------+------------------+------------------------------+
+
+In shift mode the worst output setup slack is 15.519 ns at the slow corner
+(``scan_out[5]``, from lane 1) and the worst output hold slack 0.241 ns at
+the fast corner (``beam_data[43]``).
 
 8. Hand-off views
 =================
@@ -253,7 +285,15 @@ into build/handoff. It refuses a GDS, abstract or timing view whose
 digest differs from the one that the sign-off run recorded, takes the
 constraints from git as that run read them, and checks each view's
 content before it lists it in MANIFEST.txt with its run and commit (full
-digests in SHA256SUMS). The views are listed in the following table.
+digests in SHA256SUMS). After ``make signoff`` it needs no arguments, and
+reads the sign-off runs in build/signoff/onehunga_bf and build/signoff/lane.
+For recorded runs, the runs and their sign-off folders are named::
+
+   make handoff HANDOFF_TOP_RUN=onehunga_bf-r51 HANDOFF_LANE_RUN=lane-r13 \
+     HANDOFF_TOP_SIGNOFF=build/signoff/top-full8 \
+     HANDOFF_LANE_SIGNOFF=build/signoff/lane-full4
+
+The views are listed in the following table.
 
 +----------------------------------+---------------------------------------------------------------+
 | File                             | Content                                                       |
@@ -266,8 +306,10 @@ digests in SHA256SUMS). The views are listed in the following table.
 |                                  | and VSS on the TopMetal1 straps that the top's grid joins (19 |
 |                                  | and 20), and obstructions on Metal1 to TopMetal1              |
 +----------------------------------+---------------------------------------------------------------+
-| lib/lane_slow.lib, lane_typ.lib, | lane timing views, one session per corner, with the clock     |
-| lane_fast.lib                    | pin's insertion delay                                         |
+| lib/lane_slow.lib, lane_typ.lib, | lane timing views with the clock pin's insertion delay, each  |
+| lane_fast.lib                    | written in a session of its own from the parasitics of its    |
+|                                  | own RC corner (slow: maximum RC, typical: nominal, fast:      |
+|                                  | minimum RC)                                                   |
 +----------------------------------+---------------------------------------------------------------+
 | netlist/onehunga_bf.v, lane.v,   | final netlists, and the same with supply connections          |
 | and .pwr.v of each               |                                                               |
@@ -291,14 +333,25 @@ names its reference register pin. They source no file, and a fresh
 session reads each of them with no warning beyond those of the committed
 constraints.
 
-The two corner files of a level differ only in their ``*C_UNIT`` line,
-which scales the extracted capacitance by 1.12 (slow) and 0.88 (fast).
-The resistance is nominal in both. A reader that ignores the unit's
-factor times both corners at 1.0.
+The parasitics of both levels come from the open extractor that sign-off
+runs, with the kit's rules, on each level's final DEF. It writes one
+nominal file, and the corner files of a level differ from it only in
+their ``*C_UNIT`` line, which scales the extracted capacitance by 1.12
+(slow) and 0.88 (fast). The resistance is nominal in all of them. A
+reader that ignores the unit's factor times every corner at 1.0. The
+lane's timing views are written from the same files of lane run r13,
+lane_slow.lib from the file at 1.12, lane_typ.lib from the file at 1.0
+and lane_fast.lib from the file at 0.88, so they match sign-off's maximum,
+nominal and minimum RC. The lane's clock report (lane.clock.rpt) goes with the
+views to the top's ECO rounds, but is not part of build/handoff.
 
 The views hold no abstract or timing model of ``onehunga_bf`` itself. The
 chip's floorplan takes the outline, pins, layers and supply straps of
-sections 2 to 4 from the final DEF of top run r42.
+sections 2 to 4 from the final DEF of top run r51.
+
+For top run r51 and lane run r13, ``make handoff`` with the arguments
+above collected 36 files, each checked against sign-off runs top-full8 and
+lane-full4.
 
 9. Flat timing on the hand-off views
 ====================================
@@ -315,29 +368,47 @@ these steps:
 4. Read sdc/onehunga_bf.MODE.sdc.
 
 ``make handoff-flat`` runs this session for both modes on build/handoff
-and writes its reports to build/checks/handoff-flat. The results for top
-run r42 with lane run lane-r10 are given in the following table.
+and writes its reports to build/checks/handoff-flat. Its results for top
+run r51 with lane run r13 are given in the following table.
 
 +-------+--------+-----------------+----------------+
 | Mode  | Corner | Setup WNS (ns)  | Hold WNS (ns)  |
 +=======+========+=================+================+
-| func  | slow   | 0.012           | 0.188          |
+| func  | slow   | 0.019           | 0.166          |
 +-------+--------+-----------------+----------------+
-| func  | fast   | 0.611           | 0.038          |
+| func  | fast   | 0.638           | 0.041          |
 +-------+--------+-----------------+----------------+
-| shift | slow   | 15.942          | 0.222          |
+| shift | slow   | 15.263          | 0.166          |
 +-------+--------+-----------------+----------------+
-| shift | fast   | 18.282          | 0.038          |
+| shift | fast   | 18.153          | 0.072          |
++-------+--------+-----------------+----------------+
+
+The flat reports in timing/ come from ``make check-flat``, which reads the
+same netlists and parasitics from the layouts' own folders and the
+committed constraints in the flat session itself. There the port delays
+count from the mean over the registers of both levels. Its results on top
+run r51 with lane run r13 are given in the following table.
+
++-------+--------+-----------------+----------------+
+| Mode  | Corner | Setup WNS (ns)  | Hold WNS (ns)  |
++=======+========+=================+================+
+| func  | slow   | 0.016           | 0.166          |
++-------+--------+-----------------+----------------+
+| func  | fast   | 0.598           | 0.072          |
++-------+--------+-----------------+----------------+
+| shift | slow   | 15.260          | 0.166          |
++-------+--------+-----------------+----------------+
+| shift | fast   | 18.188          | 0.072          |
 +-------+--------+-----------------+----------------+
 
 Every path meets setup and hold, and every driver with a load is
 annotated. The clock across both levels meets the specification as
-given in section 5. The flat reports in timing/ come from make
-check-flat, which reads the committed constraints in the flat session
-itself. There the port delays count from the mean over the registers of
-both levels, and the control reset's hold is +0.082 ns at the slow corner
-and +0.028 ns at the fast corner (flat check on top run r42). The two
-sets of reports therefore differ on that path, and both meet.
+given in section 5. The worst setup path is the control reset input
+``axi_rst_n`` into its synchronizer, whose hold is +0.199 ns at the slow
+corner and +0.078 ns at the fast corner. With the hand-off constraints
+the port delays count from the reference registers that the block's own
+session chose, so the figures of ``make handoff-flat`` can differ from
+these on that path.
 
 10. Test
 ========

@@ -535,3 +535,58 @@ as listed in the following table.
 | row crossings  | r34's database with its 20 SRAMs    | ``ROW CROSSINGS FAIL: no instance of               |
 |                | removed                             | RM_IHPSG13_1P_256x64_c2_bm_bist in ...``           |
 +----------------+-------------------------------------+----------------------------------------------------+
+
+10. Own checks on top run r51
+=============================
+
+``make checks`` ran on top run r51 and lane run r13, the layouts of
+sign-off runs top-full8 and lane-full4, at 4 threads. The lane port
+budgets are now those of the datasheet, section 9 (1.05 ns for a lane
+input and 1.00 ns for an output). The clock gates of the beam output and
+the transpose buffer are copied per channel and the lane clock pins are
+brought to the top's mean in the ECO rounds (run record "Top runs r43 to
+r51: gated trees within one channel, lanes in step"). The verdicts are
+listed in the following table.
+
++---------------+------------------------------------------------------------+
+| Check         | Result                                                     |
++===============+============================================================+
+| flat, func    | FLAT PASS: setup +0.016 ns slow and +0.598 ns fast; hold   |
+|               | +0.166 ns slow and +0.072 ns fast; skew 0.369 ns slow and  |
+|               | 0.227 ns fast; insertion 3.601 ns                          |
++---------------+------------------------------------------------------------+
+| flat, shift   | FLAT PASS: setup +15.260 ns slow and +18.188 ns fast, hold |
+|               | +0.072 ns at fast; the same skew                           |
++---------------+------------------------------------------------------------+
+| lane budgets  | BUDGET PASS, 1,216 lane pins, no fault at either corner;   |
+|               | worst lane part 0.972 ns (``out_data``, of 1.00 ns) and    |
+|               | 0.950 ns (``in_data``, of 1.05 ns) at slow, 0.403 ns at    |
+|               | fast                                                       |
++---------------+------------------------------------------------------------+
+| scan shift    | SCAN PASS, 4 lane chains of 1,388 or 1,389 flops and 20    |
+|               | top chains, the top's own 4 of 1,747 or 1,748              |
++---------------+------------------------------------------------------------+
+| reset, four   | XCHECK PASS on the RTL and the netlists                    |
+| states        |                                                            |
++---------------+------------------------------------------------------------+
+| flow gate     | FLOW GATE PASS at both levels: lane setup +0.063 ns and    |
+|               | hold +0.028 ns, top setup +0.019 ns and hold +0.041 ns     |
++---------------+------------------------------------------------------------+
+| supply vias   | SUPPLY VIAS PASS, 156 TopMetal1 shapes, 2,184 vias         |
++---------------+------------------------------------------------------------+
+
+The worst functional path of the flat check is the control reset input
+``axi_rst_n`` into its synchronizer, at +0.016 ns setup and +0.199 ns hold
+at the slow corner. Its flat hold at the fast corner is +0.078 ns, where
+it was +0.028 ns on r42, since the means of the top's and the lanes'
+registers now lie 0.02 ns apart (datasheet, section 7.1). The lanes' registers span 3.087 to 3.307 ns at the slow corner
+and the top's 3.060 to 3.429 ns. The tightest budget is the top's part of
+``in_data``, 5.006 ns of its 5.01 ns, on the path into
+``u_lane2/in_data[17]``. Every driver with a load is annotated, and 104
+drive none.
+
+The lane's wiring check lists two loops, which the gate does not count.
+No check was run on a damaged input for this section. The row count
+(``make row-crossings``) is not part of ``make checks`` and was not run on
+r51. The flat timing on the hand-off views (``make handoff-flat``) passes
+in both modes, with setup +0.019 ns and hold +0.041 ns in functional mode.

@@ -138,3 +138,5 @@ onehunga_bf-r48,onehunga_bf,2026-12-22,e717d7e,final,0.000,0.00,0.000,0,0,771797
 onehunga_bf-r49,onehunga_bf,2026-12-22,e717d7e,final,0.000,0.00,0.020,0,0,761106,39109,trial on the flow of this commit with the settings named: as r47 with channel 1 at 24 rows (die 6.995 mm2); flat skew 0.426 ns; flat setup +0.054 and hold +0.004 ns fast; no budget fault
 onehunga_bf-r50,onehunga_bf,2026-12-22,e717d7e,final,0.000,0.00,0.043,0,0,762338,39274,trial on the flow of this commit with the settings named: as r49 with the lane clock pins brought to the top's mean (one buf_16 a pin); flat skew 0.369 ns slow and 0.228 ns fast; flat hold +0.073 ns; axi_rst_n setup +0.006 ns flat
 onehunga_bf-r51,onehunga_bf,2026-12-22,d43f6cf,final,0.000,0.00,0.041,0,0,762102,39244,as r50 with the port hold buffers balanced short of the setup margin; flat skew 0.369 ns slow and 0.227 ns fast; flat setup +0.016 ns and hold +0.072 ns; budget table without fault; hand-off layout (build/onehunga_bf)
+onehunga_bf-r51,onehunga_bf,2026-12-22,26e0e4f,signoff,0.018,0.00,0.041,0,0,762102,39244,full sign-off run top-full8 with --record: SIGNOFF PASS (30 checks); die 6.995 mm2; DRC clean; IR 0.122%; power 217.0 mW
+onehunga_bf-r51,onehunga_bf,2026-12-22,26e0e4f,signoff,0.018,0.00,0.041,0,0,762102,39244,release run top-release3 (signoff --release): SIGNOFF PASS with 31 checks
