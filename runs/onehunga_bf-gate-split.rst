@@ -157,6 +157,34 @@ layout, made no copy.
 5. Gates left whole
 ===================
 
+The clock gates of r51 with registers on both sides of an SRAM row, on the
+placed layout before the copies and after the tree, are given by unit in
+the following table (``make onehunga_bf-tree``, whose reports list every
+gate with its registers by region).
+
++--------------------------------------+-----------+-----------+
+| Unit                                 | Placed    | After the |
+|                                      |           | tree      |
++======================================+===========+===========+
+| beam output                          | 11        | 0         |
++--------------------------------------+-----------+-----------+
+| transpose buffer                     | 8         | 0         |
++--------------------------------------+-----------+-----------+
+| control registers (``ctl_clk``)      | 12        | 12        |
++--------------------------------------+-----------+-----------+
+| clock divider                        | 0         | 1         |
++--------------------------------------+-----------+-----------+
+| pass sequencer                       | 2         | 2         |
++--------------------------------------+-----------+-----------+
+| element feed                         | 1         | 1         |
++--------------------------------------+-----------+-----------+
+| total                                | 34 of 113 | 16 of 133 |
++--------------------------------------+-----------+-----------+
+
+The clock divider's gate counts after the tree only, because its sinks
+are then the gates of ``ctl_clk`` behind the tree's buffers, some of which
+stand in channel 2.
+
 After the copies, 16 of the 133 clock gates of r51 still have registers on
 both sides of an SRAM row (21 in r47): the twelve gates of ``ctl_clk`` in
 the control registers, the clock divider's gate, whose output is the
