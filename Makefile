@@ -215,10 +215,15 @@ check-floorplan-lane: $(LANE)/place.odb
 # beam buffer's read pointer has four bits for nine entries, so the RTL reads
 # an unknown at pointer values that no run from reset reaches; the proof
 # lets an unknown of the RTL take any value, where it otherwise has to show
-# that the pointer never passes 8 and found no answer in 1,700 s.
+# that the pointer never passes 8 and found no answer in 1,700 s. The scan
+# data pins are tied low in the check's copy of the netlist, as in the
+# lane's, since with scan_en at 0 they are unread. Otherwise the check can
+# take a chain's link for a reader that the RTL lacks, and it gave no
+# answer on top run r51 at u_pass_sequencer.last_mode_q[0], whose scan
+# data comes from another unit's register.
 TOP_EQ_RTL := $(shell scripts/rtl_files.py onehunga_bf rtl --blackbox lane)
 TOP_EQ_ENV  = EQ_TOP=onehunga_bf EQ_SOURCES="$(TOP_EQ_RTL)" EQ_LIBS="$(CELL_SLOW)" \
-  EQ_UNKNOWNS=any \
+  EQ_UNKNOWNS=any EQ_TIE_LOW=SCD \
   EQ_MACRO_LIBS="$(SRAM_KIT)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib $(realpath $(LANE)/final/lane_slow.lib)" \
   EQ_REMOVE=scan_out EQ_CONSTANTS="scan_en:0 test_mode:0" \
   EQ_RESET="rst_n:0 axi_rst_n:0" EQ_RESET_CYCLES=4 \
