@@ -140,3 +140,4 @@ onehunga_bf-r50,onehunga_bf,2026-12-22,e717d7e,final,0.000,0.00,0.043,0,0,762338
 onehunga_bf-r51,onehunga_bf,2026-12-22,d43f6cf,final,0.000,0.00,0.041,0,0,762102,39244,as r50 with the port hold buffers balanced short of the setup margin; flat skew 0.369 ns slow and 0.227 ns fast; flat setup +0.016 ns and hold +0.072 ns; budget table without fault; hand-off layout (build/onehunga_bf)
 onehunga_bf-r51,onehunga_bf,2026-12-22,26e0e4f,signoff,0.018,0.00,0.041,0,0,762102,39244,full sign-off run top-full8 with --record: SIGNOFF PASS (30 checks); die 6.995 mm2; DRC clean; IR 0.122%; power 217.0 mW
 onehunga_bf-r51,onehunga_bf,2026-12-22,26e0e4f,signoff,0.018,0.00,0.041,0,0,762102,39244,release run top-release3 (signoff --release): SIGNOFF PASS with 31 checks
+onehunga_bf-r51,onehunga_bf,2026-12-22,d8cf7eb,signoff,0.018,0.00,0.041,0,0,762102,39244,clean clone of d8cf7eb by make signoff: SIGNOFF PASS at both levels and the own checks pass in 33 min 56 s with the same figures and the same DEF of both levels; make handoff with no arguments collects 36 files
