@@ -22,8 +22,9 @@ top-full8, recorded in `runs/signoff.csv`), with the release bars too
 flat timing of both levels, the clock skew across both levels (0.369 ns
 against 0.6 ns), the lane port budget table with no fault at either
 corner, scan shift, the four-state check, the flow gate and the lanes'
-supply vias. Nothing stands in `signoff/pending`. Release 1.2 and its
-clean-clone run are recorded in runs/release-1.2.rst.
+supply vias. Nothing stands in `signoff/pending`. Release 1.2 is commit
+d98af31; one `make signoff` from a clean clone gives these results and
+`make handoff` then needs no arguments (runs/release-1.2.rst).
 
 ## Targets and results
 
