@@ -2,8 +2,8 @@
 Lane equivalence: the multiplier registers, register by register
 ================================================================
 
-1. Registers at issue
-=====================
+1. Registers left open
+======================
 
 Four multipliers of the lane hold product and result registers that are
 fed by wide sums of shifted partial products. Sign-off run lane-full3 of
