@@ -161,6 +161,9 @@ are listed in the following table.
 +--------+----------------+------+-----------------------------------------------------+
 | 0x0014 | BIN_STEP       | RW   | bits 15:0                                           |
 +--------+----------------+------+-----------------------------------------------------+
+| 0x0018 | DISCARD_COUNT  | RO,  | bits 15:0 HEADER_DISCARDS, bits 31:16 ORPHAN_DROPS  |
+|        |                | WC   | (cleared by a write)                                |
++--------+----------------+------+-----------------------------------------------------+
 | 0x0020 | PRE_C1[0]      | RW   | row axis, signed                                    |
 +--------+----------------+------+-----------------------------------------------------+
 | 0x0024 | PRE_C2[0]      | RW   | row axis, signed                                    |
@@ -181,6 +184,11 @@ are listed in the following table.
 +--------+----------------+------+-----------------------------------------------------+
 | 0x0050 | POST_C2[1]     | RW   |                                                     |
 +--------+----------------+------+-----------------------------------------------------+
+
+DISCARD_COUNT is present in the top from release 1.3, as section 1 of the
+Onehunga-BF beamformer datasheet states. ID is the same in both releases,
+because the change leaves every other register as it was. Software tells
+them apart by a read of 0x0018, which returns DECERR without the register.
 
 The sine table window at 0x1000 to 0x13FF takes word a at offset 4a and is
 write-only. The kernel store window at 0x8000 to 0xBFFF holds, for bin b,
@@ -342,8 +350,23 @@ given in the following table.
 The kernel store and the sine tables keep their contents through every
 reset, and the contents are unknown after power-up. A write that
 completes with SLVERR may or may not have been performed, so software
-repeats it. The error flags record no event while the control reset is in
-force.
+repeats it.
+
+The error flags and DISCARD_COUNT take the loader's events at the
+``ctl_clk`` edges given in section 8. With n and m the edges of a reset as
+above, events near a reset are treated as follows:
+
+- A control reset clears the flags and the fields. They take the events
+  recorded at the first ``ctl_clk`` edge at or after edge m + 2 and at
+  later edges, and no event recorded while the control reset is in force
+  is counted.
+- A core reset alone keeps the flags and the fields, which can still be
+  read and cleared. Events that would be recorded at ``ctl_clk`` edges
+  n + 2 to m + 3 are ignored. A beat that transfers at edge n or n + 1 is
+  therefore never counted, and one that transfers at edge n - 1 is counted
+  only when edge n + 1 is a ``ctl_clk`` edge. No event after the reset is
+  recorded before edge m + 5, so every beat from the first cycle after the
+  reset on is counted.
 
 With m the edge at which a reset pin is first sampled high again, the
 first cycle after the reset ends is the cycle that ends at edge m + 2.
@@ -375,49 +398,80 @@ table. A transfer there is performed normally.
 When the two pins are released at different edges, each domain follows its
 own row, and the divider starts with the first release.
 
+DISCARD_COUNT is read and cleared normally in the first transfers after
+either reset. After a control reset, the first read returns the events
+recorded from the first ``ctl_clk`` edge at or after edge m + 2 up to its
+AR handshake, which is 0 when there are none. After a core reset alone, a
+read accepted at a ``ctl_clk`` edge up to m + 4 includes no event newer
+than edge n + 1.
+
 8. Register fields
 ==================
 
 The fields of the registers of section 3 and their reset values are
-given in the following table. RW fields and the W1C flags return to their
-reset values on a control reset. The RO status fields follow the core and
-are cleared by a core reset. Unlisted bits read 0 and ignore writes.
+given in the following table. RW fields, the W1C flags and the
+DISCARD_COUNT fields return to their reset values on a control reset. The
+other RO fields follow the core and are cleared by a core reset. Unlisted
+bits read 0 and ignore writes. A WC field takes no written value, and a
+write clears it whatever the data, as section 9 states.
 
-+------------------+-------+---------------+--------+--------------+------------+
-| Register         | Bits  | Field         | Access | Reset        | Cleared by |
-+==================+=======+===============+========+==============+============+
-| ID               | 31:0  | ID            | RO     | 0x4F42_0001  | none       |
-+------------------+-------+---------------+--------+--------------+------------+
-| CTRL             | 0     | ENABLE        | RW     | 0            | axi_rst_n  |
-+------------------+-------+---------------+--------+--------------+------------+
-| STATUS           | 0     | BUSY          | RO     | 0            | rst_n      |
-+------------------+-------+---------------+--------+--------------+------------+
-| STATUS           | 1     | HEADER_ERROR  | W1C    | 0            | axi_rst_n  |
-+------------------+-------+---------------+--------+--------------+------------+
-| STATUS           | 2     | ORPHAN_ERROR  | W1C    | 0            | axi_rst_n  |
-+------------------+-------+---------------+--------+--------------+------------+
-| STATUS           | 3     | CORE_RESET    | RO     | 1 during a   | none       |
-|                  |       |               |        | core reset   |            |
-+------------------+-------+---------------+--------+--------------+------------+
-| STATUS           | 12:8  | P1_BIN        | RO     | 0            | rst_n      |
-+------------------+-------+---------------+--------+--------------+------------+
-| BIN_COUNT        | 31:0  | BIN_COUNT     | RO     | 0            | rst_n      |
-+------------------+-------+---------------+--------+--------------+------------+
-| BIN_BASE         | 15:0  | BIN_BASE      | RW     | 0            | axi_rst_n  |
-+------------------+-------+---------------+--------+--------------+------------+
-| BIN_STEP         | 15:0  | BIN_STEP      | RW     | 0            | axi_rst_n  |
-+------------------+-------+---------------+--------+--------------+------------+
-| PRE_C1, PRE_C2,  | 31:0  | value         | RW     | 0            | axi_rst_n  |
-| FRESNEL_K,       |       |               |        |              |            |
-| POST_C1,         |       |               |        |              |            |
-| POST_C2, both    |       |               |        |              |            |
-| axes             |       |               |        |              |            |
-+------------------+-------+---------------+--------+--------------+------------+
++------------------+-------+-----------------+--------+--------------+------------+
+| Register         | Bits  | Field           | Access | Reset        | Cleared by |
++==================+=======+=================+========+==============+============+
+| ID               | 31:0  | ID              | RO     | 0x4F42_0001  | none       |
++------------------+-------+-----------------+--------+--------------+------------+
+| CTRL             | 0     | ENABLE          | RW     | 0            | axi_rst_n  |
++------------------+-------+-----------------+--------+--------------+------------+
+| STATUS           | 0     | BUSY            | RO     | 0            | rst_n      |
++------------------+-------+-----------------+--------+--------------+------------+
+| STATUS           | 1     | HEADER_ERROR    | W1C    | 0            | axi_rst_n  |
++------------------+-------+-----------------+--------+--------------+------------+
+| STATUS           | 2     | ORPHAN_ERROR    | W1C    | 0            | axi_rst_n  |
++------------------+-------+-----------------+--------+--------------+------------+
+| STATUS           | 3     | CORE_RESET      | RO     | 1 during a   | none       |
+|                  |       |                 |        | core reset   |            |
++------------------+-------+-----------------+--------+--------------+------------+
+| STATUS           | 12:8  | P1_BIN          | RO     | 0            | rst_n      |
++------------------+-------+-----------------+--------+--------------+------------+
+| BIN_COUNT        | 31:0  | BIN_COUNT       | RO     | 0            | rst_n      |
++------------------+-------+-----------------+--------+--------------+------------+
+| BIN_BASE         | 15:0  | BIN_BASE        | RW     | 0            | axi_rst_n  |
++------------------+-------+-----------------+--------+--------------+------------+
+| BIN_STEP         | 15:0  | BIN_STEP        | RW     | 0            | axi_rst_n  |
++------------------+-------+-----------------+--------+--------------+------------+
+| DISCARD_COUNT    | 15:0  | HEADER_DISCARDS | RO, WC | 0            | axi_rst_n  |
++------------------+-------+-----------------+--------+--------------+------------+
+| DISCARD_COUNT    | 31:16 | ORPHAN_DROPS    | RO, WC | 0            | axi_rst_n  |
++------------------+-------+-----------------+--------+--------------+------------+
+| PRE_C1, PRE_C2,  | 31:0  | value           | RW     | 0            | axi_rst_n  |
+| FRESNEL_K,       |       |                 |        |              |            |
+| POST_C1,         |       |                 |        |              |            |
+| POST_C2, both    |       |                 |        |              |            |
+| axes             |       |                 |        |              |            |
++------------------+-------+-----------------+--------+--------------+------------+
 
 BUSY is high while any bin lies between the start of its P1 and the
 transfer of its last beat. P1_BIN holds the bin index of the last P1
 started. BIN_COUNT counts ``beam_last`` transfers and wraps at 2^32. A
 flag set by the loader in the same cycle as a write of 1 to it stays set.
+
+DISCARD_COUNT counts the element input's losses as they appear in the
+outcome table of section 4. HEADER_DISCARDS counts the header beats that
+find a bin open with 0 to 511 sample beats, each of which discards the
+partial bin and sets HEADER_ERROR. ORPHAN_DROPS counts the sample beats
+that find no bin open, each of which is dropped as an orphan and sets
+ORPHAN_ERROR. A field counts every such event, whether or not its flag is
+already set. A bin closed by a core reset and a beat that does not transfer
+are not counted.
+
+Each event is recorded at one ``ctl_clk`` edge, the edge at which it sets
+its flag. For a beat that transfers at ``clk`` edge t, this is the first
+``ctl_clk`` edge at or after edge t + 2. For a beat that transfers in the
+first cycle after a core reset, it is the first ``ctl_clk`` edge at or
+after edge t + 3. Every event recorded adds 1 to its field, and a field
+that reaches 0xFFFF stays there until it is cleared. Events near a reset
+are treated as section 7 states, and section 10 gives the outcome of events
+that meet each other or an AXI access.
 
 9. AXI access
 =============
@@ -457,9 +511,17 @@ plus 4 holds sample 2w + 1. Each sample has I in bits 15:0 and Q in bits
 31:16.
 
 Register writes honour each byte strobe, and a byte with its strobe low
-keeps its value. In the W1C flags, a 1 clears the flag only when the
+keeps its value. DISCARD_COUNT is the exception, since its fields are
+cleared whole, as given below. In the W1C flags, a 1 clears the flag only when the
 strobe of byte 0 is set. Writes to the sine and kernel windows ignore the
 strobes and write all 32 bits.
+
+A write to DISCARD_COUNT ignores ``axi_wdata``. A strobe on byte 0 or 1
+clears HEADER_DISCARDS, a strobe on byte 2 or 3 clears ORPHAN_DROPS, and a
+write with no strobe set clears nothing. Every write to 0x0018 is answered
+with OKAY. The write takes effect at the ``ctl_clk`` edge at which
+``axi_bvalid`` rises for it, which is the first ``ctl_clk`` edge after the
+later of its AW and W handshakes.
 
 10. Ordering
 ============
@@ -507,8 +569,31 @@ is free.
 | Loader event and a W1C write   | The flag stays set.                            |
 | to the same flag in one cycle  |                                                |
 +--------------------------------+------------------------------------------------+
+| Two loader events of one kind  | Events that section 8 records at one ctl_clk   |
+| recorded at one ctl_clk edge   | edge add together, up to 0xFFFF. At most two   |
+|                                | are recorded at one edge. The loader raises    |
+|                                | elem_ready in consecutive cycles only in the   |
+|                                | first two cycles after a core reset, where two |
+|                                | beats can be recorded at one edge.             |
++--------------------------------+------------------------------------------------+
+| Loader event and a clearing    | The clear applies to the value from before the |
+| write of the same field at one | edge. After the edge the field holds the       |
+| ctl_clk edge                   | number of events recorded there (1 or 2).      |
+|                                | As with the flags, no event is lost.           |
++--------------------------------+------------------------------------------------+
+| Loader event and a read of     | The read includes every event recorded at or   |
+| DISCARD_COUNT                  | before the ctl_clk edge of its AR handshake,   |
+|                                | and axi_rvalid rises at the next ctl_clk edge. |
+|                                | An event recorded at that next edge or later   |
+|                                | is left to the next read.                      |
++--------------------------------+------------------------------------------------+
+| Clearing write to a field at   | The field is cleared as from any other value,  |
+| 0xFFFF                         | to the number of events recorded at the same   |
+|                                | edge, and counts on from there.                |
++--------------------------------+------------------------------------------------+
 | Two headers in a row           | The first bin is discarded with HEADER_ERROR,  |
-|                                | as in section 4.                               |
+|                                | as in section 4, and HEADER_DISCARDS counts    |
+|                                | one.                                           |
 +--------------------------------+------------------------------------------------+
 | Loader writes and P1 reads of  | They use different buffers and never meet.     |
 | the element store              |                                                |

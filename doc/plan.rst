@@ -37,6 +37,16 @@ Each pass is 8 rounds of 4 frames, one frame per lane, and a frame is 64
 cycles at one sample per cycle per lane. The beam output drains plane B in
 beam order after P4.
 
+The registers, the element input and its error flags are specified in the
+Onehunga-BF interface (sections 3, 4 and 8). From release 1.3 the top also
+holds the read-only register DISCARD_COUNT at offset 0x0018, which counts
+the partial bins discarded by a header and the sample beats dropped as
+orphans, so that host software learns how much the element input lost and
+not only that it lost something. The RTL is frozen, so the register is
+built as the discard-counter ECO on the routed base top. The base layout,
+which make builds from the frozen RTL, has no register at 0x0018 and
+answers reads and writes there with DECERR.
+
 2. Units
 ========
 
@@ -1079,3 +1089,83 @@ the lane LEF with ``in_data[5]`` moved 0.1 um east, the check fails at
 that pin in all four instances. On a scratch copy of the top's DEF with
 ``u_lane1`` moved 0.24 um east, it fails at all 153 pins of ``u_lane1``
 and passes the other three lanes.
+
+12. Discard-counter ECO
+=======================
+
+The register DISCARD_COUNT (Onehunga-BF interface, sections 3 and 8) is a
+change of function made after the RTL freeze, so it is built as an ECO on
+the routed base top. The frozen RTL and the flow stay as they are, and make
+still builds the base top, which is the ECO's start. The change itself is a
+patch to the RTL and the testbench in ``eco/discard_counters/``, which make
+applies to a copy under ``build/onehunga_bf-discard/``.
+
+12.1 Procedure
+--------------
+
+The ECO stage runs on the base's routed database, that of the last repair
+round, in the following steps:
+
+1. The patched top is synthesized with the base's script, settings,
+   constraints and cell list.
+2. Both synthesized netlists are compared register by register. A register
+   is changed where it is new or where its fan-in cone, cut at registers,
+   ports, macro pins and constants, differs. The same holds for output
+   ports and macro input pins.
+3. The fill cells are removed. The decap cells stay in place.
+4. The changed registers' fan-in cones are copied from the patched netlist
+   into the database under new names. Their inputs join the database nets
+   of the same registers, of the port buffers and of the macro pins, since
+   register names match between the two while gate and net names do not.
+5. Gates left without a load are removed, repeatedly, until none is left.
+   Clock tree cells, port buffers, lane pin buffers and macros are never
+   removed.
+6. New registers are scan flops on an existing chain of the control side,
+   inserted in location order, so that full scan holds. Each hangs on a leaf
+   net of the existing clock tree that already clocks its neighbours in
+   function, within the fanout limit of 8, so that no tree cell is added.
+7. Only the new cells are placed. Every start instance is locked during
+   legalization, so no start cell moves.
+8. Timing and electrical rules are repaired on each corner's extracted
+   parasitics of the base. Repair may add buffers and resize cells.
+9. The changed nets are routed incrementally, antennas are repaired, and
+   the free sites are filled. Extraction, the GDS merge, the reports and
+   the hand-off views follow as for the base.
+
+The four lanes and the 20 SRAMs are untouched.
+
+12.2 Frozen parts and targets
+-----------------------------
+
+The ECO has its own sign-off configuration, with the specification's
+limits of the top and a frozen table whose start is the base's routed
+layout. The parts that the ECO must keep, and the cells allowed to differ,
+are given in the following table.
+
++-------------+------------------------------------+----------------------------------+
+| Part        | Kept                               | Allowed to differ                |
++=============+====================================+==================================+
+| ports       | every port and its direction       | none                             |
++-------------+------------------------------------+----------------------------------+
+| pins        | every pin shape, edge and order    | none                             |
++-------------+------------------------------------+----------------------------------+
+| outline     | die and core                       | none                             |
++-------------+------------------------------------+----------------------------------+
+| placement   | every start cell in its place      | the removed gates of the old     |
+|             |                                    | cones, each named                |
++-------------+------------------------------------+----------------------------------+
+| clock tree  | its cells, places and sinks        | the new registers as sinks       |
++-------------+------------------------------------+----------------------------------+
+
+Two goals bound the change. No start cell moves, and the cells added and
+removed together are at most twice the difference between the two
+synthesized netlists. That difference is the number of cells in the
+changed cones of the patched netlist plus those in the changed cones of
+the base. Every held target of the base top holds for the ECO'd top too,
+the flat timing across both levels included.
+
+Sign-off's equivalence check compares the ECO's netlist with the
+synthesized patched RTL, and the project's own equivalence job proves the
+ECO's netlist equal to the patched RTL. The own checks of section 9 and
+the scan shift, four-state and flow checks run on the ECO'd top with the
+lane views.
