@@ -169,3 +169,74 @@ proc macro_clock_pins {} {
   }
   return $pins
 }
+
+# ----------------------------------------------------------------------------
+# Decoupling and fill
+# ----------------------------------------------------------------------------
+
+# Decap cells take decap_share of the free row area before detailed routing,
+# where the router sees their Metal1, at the spots of highest drop first.
+# They are fixed, so that later legalization moves none of them onto drawn
+# wires; the rest of the area is left to repair buffers and, at the end, to
+# fill cells. Each entry of cells is a master and its capacitance in pF.
+proc insert_decaps {share cells net report} {
+  set block [ord::get_db_block]
+  set rows 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set rows [expr {$rows + [ord::dbu_to_microns [$box dx]] * [ord::dbu_to_microns [$box dy]]}]
+  }
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set used [expr {$used + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  set free [expr {$rows - $used}]
+
+  # Capacitance per area of the largest cell sets the target
+  lassign $cells largest largest_cap
+  set master [[ord::get_db] findMaster $largest]
+  set largest_area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  set target [expr {$share * $free * $largest_cap / $largest_area}]
+
+  analyze_power_grid -net $net -corner slow
+  insert_decap -target_cap $target -cells $cells -net $net
+
+  set count 0
+  set area 0.0
+  set capacitance 0.0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![dict exists $cells $name]} continue
+    $inst setPlacementStatus FIRM
+    incr count
+    set master [$inst getMaster]
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    set capacitance [expr {$capacitance + [dict get $cells $name]}]
+  }
+  global_connect
+
+  set file [open $report w]
+  puts $file [format "rows_um2        %.0f" $rows]
+  puts $file [format "free_um2        %.0f" $free]
+  puts $file [format "target_pf       %.1f" $target]
+  puts $file [format "decap_cells     %d" $count]
+  puts $file [format "decap_area_um2  %.0f" $area]
+  puts $file [format "decap_share     %.3f" [expr {$area / $free}]]
+  puts $file [format "decap_pf        %.1f" $capacitance]
+  close $file
+  puts "decap: $count cells, [format %.0f $area] um2, [format %.1f $capacitance] pF"
+}
+
+# Fill cells come and go with each repair round, the decap cells stay
+proc remove_fill {cells} {
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $cells} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  puts "fill: $removed cells removed"
+}

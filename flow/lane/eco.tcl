@@ -21,7 +21,7 @@ foreach {layer adjustment} $layer_adjust {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-remove_fillers
+remove_fill $fill_cells
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

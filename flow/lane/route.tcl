@@ -50,6 +50,8 @@ report_stage repair_route
 # Detailed route
 # ----------------------------------------------------------------------------
 
+insert_decaps $decap_share $decap_cells VDD $build/reports/route.decap.rpt
+
 detailed_route \
   -output_drc $build/reports/route.drc.rpt \
   -bottom_routing_layer Metal1 \

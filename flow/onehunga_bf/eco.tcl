@@ -271,7 +271,7 @@ proc net_pins {} {
 }
 
 set block [ord::get_db_block]
-remove_fillers
+remove_fill $fill_cells
 set before [net_pins]
 
 # ----------------------------------------------------------------------------

@@ -97,6 +97,8 @@ report_sram_reads $build/reports/grt.sram.rpt
 # Detailed route
 # ----------------------------------------------------------------------------
 
+insert_decaps $decap_share $decap_cells VDD $build/reports/route.decap.rpt
+
 detailed_route -output_drc $build/reports/route.drc.rpt -verbose 1
 
 # Hold buffers and long rerouted nets can break the antenna rule again after

@@ -248,5 +248,9 @@ set clock_gate_rounds  {eco1 eco2}
 set lane_pin_cell      sg13g2_buf_16
 set lane_pin_buffers   3
 
-# Fill cells only: decap cells break rule M1.b.
+# Decap cells take half the free area before detailed routing, and fill
+# cells the rest after routing. The capacitance of each cell, in pF, is the
+# typical corner's in runs/decap-capacitance.txt.
+set decap_share    0.5
+set decap_cells    {sg13g2_decap_8 0.03547 sg13g2_decap_4 0.01792}
 set fill_cells     {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
