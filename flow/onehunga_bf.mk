@@ -90,7 +90,7 @@ $(2)/slow.spef: $(TOP)/$(1).odb flow/common/extract.tcl
 endef
 
 $(eval $(call top_stage,floorplan,floorplan,$(TOP)/synth/onehunga_bf.v,$(TOP_SCAN) flow/onehunga_bf/pdn.tcl))
-$(eval $(call top_stage,place,place,$(TOP)/floorplan.odb,$(TOP_SCAN)))
+$(eval $(call top_stage,place,place,$(TOP)/floorplan.odb,$(TOP_SCAN) flow/common/reset_tree.tcl))
 $(eval $(call top_stage,cts,cts,$(TOP)/place.odb))
 $(eval $(call top_stage,route,route,$(TOP)/cts.odb))
 $(eval $(call top_stage,fill,finish,$(TOP)/route.odb))

@@ -138,6 +138,27 @@ puts "lane pins: $lane_pin_buffers buffers"
 global_placement -timing_driven -routability_driven -skip_initial_place \
   -density $place_density -random_seed $place_seed
 
+# Each synchronized reset is rebuilt here as a planned tree, in place of the
+# chains that the placement's repair grew on it. The SRAM rows block the
+# upright layers, so the sinks are clustered first within each channel,
+# the centre gap, the west strip and the areas north and south of the band.
+# Trees built before this placement left worse timing after global route.
+source flow/common/reset_tree.tcl
+set band [band_regions]
+lassign [dict get $band "centre gap"] gap_x1 band_y1 gap_x2 band_y2
+set die [$block getDieArea]
+set die_x [ord::dbu_to_microns [$die xMax]]
+set die_y [ord::dbu_to_microns [$die yMax]]
+set reset_zones {}
+foreach name [concat [lsort -dictionary [lsearch -all -inline [dict keys $band] "channel *"]] \
+    {{centre gap} {west strip}}] {
+  lappend reset_zones [dict get $band $name]
+}
+lappend reset_zones [list 0.0 $band_y2 $die_x $die_y] [list 0.0 0.0 $die_x $band_y1]
+foreach {pin prefix} $reset_trees {
+  reset_tree $pin $prefix $reset_zones
+}
+
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
 
@@ -146,6 +167,9 @@ optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement
+foreach {pin prefix} $reset_trees {
+  report_reset_tree $pin $prefix $session_corners $build/reports/place.$prefix.rpt
+}
 save_stage place
 report_stage place
 

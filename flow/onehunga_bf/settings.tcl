@@ -173,6 +173,28 @@ set sync_cells     {*_reset.stage*}
 set sync_reach     40.0
 
 # ----------------------------------------------------------------------------
+# Reset distribution
+# ----------------------------------------------------------------------------
+
+# Planned trees of the synchronized resets: driver pin and name prefix
+set reset_trees {
+  u_core_reset.u_bypass/X reset_tree_core
+  u_ctl_reset.u_bypass/X  reset_tree_control
+}
+
+# Buffers from the leaves up, the last also for the root and the
+# repeaters. The fanout is the library's limit, and a leaf cluster spans at
+# most the diameter in half perimeter (um). A repeater goes in every span
+# (um) of planned way, about 70 fF and 0.8 kohm of wire, and each buffer
+# stands the pull's share of the way from its cluster's centroid to the
+# point of the cluster's box nearest the root.
+set reset_tree_cells    {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set reset_tree_fanout   8
+set reset_tree_diameter 150.0
+set reset_tree_span     400.0
+set reset_tree_pull     0.5
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 
