@@ -162,7 +162,7 @@ are listed in the following table.
 | 0x0014 | BIN_STEP       | RW   | bits 15:0                                           |
 +--------+----------------+------+-----------------------------------------------------+
 | 0x0018 | DISCARD_COUNT  | RO,  | bits 15:0 HEADER_DISCARDS, bits 31:16 ORPHAN_DROPS  |
-|        |                | WC   | (cleared by a write)                                |
+|        |                | WC   | (a write clears each field whose bytes it strobes)  |
 +--------+----------------+------+-----------------------------------------------------+
 | 0x0020 | PRE_C1[0]      | RW   | row axis, signed                                    |
 +--------+----------------+------+-----------------------------------------------------+
@@ -413,7 +413,8 @@ given in the following table. RW fields, the W1C flags and the
 DISCARD_COUNT fields return to their reset values on a control reset. The
 other RO fields follow the core and are cleared by a core reset. Unlisted
 bits read 0 and ignore writes. A WC field takes no written value, and a
-write clears it whatever the data, as section 9 states.
+write that strobes one of its bytes clears it whatever the data, as
+section 9 states.
 
 +------------------+-------+-----------------+--------+--------------+------------+
 | Register         | Bits  | Field           | Access | Reset        | Cleared by |
@@ -512,8 +513,8 @@ plus 4 holds sample 2w + 1. Each sample has I in bits 15:0 and Q in bits
 
 Register writes honour each byte strobe, and a byte with its strobe low
 keeps its value. DISCARD_COUNT is the exception, since its fields are
-cleared whole, as given below. In the W1C flags, a 1 clears the flag only when the
-strobe of byte 0 is set. Writes to the sine and kernel windows ignore the
+cleared whole, as given below. In the W1C flags, a 1 clears the flag only
+when the strobe of byte 0 is set. Writes to the sine and kernel windows ignore the
 strobes and write all 32 bits.
 
 A write to DISCARD_COUNT ignores ``axi_wdata``. A strobe on byte 0 or 1

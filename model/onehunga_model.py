@@ -29,6 +29,9 @@ FRAME = 64
 BINS = 32
 BEATS_PER_BIN = 512
 
+# DISCARD_COUNT fields saturate here
+DISCARD_LIMIT = 0xFFFF
+
 # Saturation events per unit, for the corner cases
 saturations = Counter()
 
@@ -320,19 +323,25 @@ def bin_coefficients(registers, bin_index, focus_range):
 # ============================================================================
 
 def element_loader(beats, width=IQ_WIDTH):
-    """Beats are (header, data) pairs. Returns the complete bins and flags."""
+    """Beats are (header, data) pairs. Returns the complete bins and flags.
+
+    The flags also hold the DISCARD_COUNT fields, counted from 0 with no
+    clear during the stream.
+    """
     bins = []
-    flags = {"HEADER_ERROR": 0, "ORPHAN_ERROR": 0}
+    flags = {"HEADER_ERROR": 0, "ORPHAN_ERROR": 0, "HEADER_DISCARDS": 0, "ORPHAN_DROPS": 0}
     open_bin = None
     for position, (header, data) in enumerate(beats):
         if header:
             if open_bin is not None:
                 flags["HEADER_ERROR"] = 1
+                flags["HEADER_DISCARDS"] = min(flags["HEADER_DISCARDS"] + 1, DISCARD_LIMIT)
             open_bin = {"bin": data & 0x1F, "range": (data >> 16) & 0xFFFF, "words": []}
             continue
 
         if open_bin is None:
             flags["ORPHAN_ERROR"] = 1
+            flags["ORPHAN_DROPS"] = min(flags["ORPHAN_DROPS"] + 1, DISCARD_LIMIT)
             continue
 
         open_bin["words"].append(data)
@@ -348,6 +357,11 @@ def element_loader(beats, width=IQ_WIDTH):
                          "last_beat": position})
             open_bin = None
     return bins, flags
+
+
+def discard_count(flags):
+    """DISCARD_COUNT register value from the flags of element_loader."""
+    return flags["ORPHAN_DROPS"] << 16 | flags["HEADER_DISCARDS"]
 
 
 # ============================================================================
