@@ -10,6 +10,7 @@ include tools/tools.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 -include flow/onehunga_bf.mk
+-include flow/eco.mk
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
@@ -273,11 +274,14 @@ SIGNOFF_RESULTS  = $(CHECKS)/signoff
 # the RTL, then each is judged by sign-off and by the own checks. A level's
 # sign-off folder goes with its build, so that a run which never starts
 # leaves no earlier report behind to be read.
+# A level that fails to build is still judged, so that every level ends
+# with a verdict line.
 signoff:
 	rm -rf $(foreach level,$(LEVELS),build/$(level) $(SIGNOFF_RECORDS)/$(level))
-	$(MAKE) $(LEVELS) lane-equiv-final
+	-$(MAKE) -k $(LEVELS) lane-equiv-final
 	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --out $(SIGNOFF_RECORDS)/$(level);) true
 	$(MAKE) signoff-checks
+	$(if $(ECO_LEVELS),$(MAKE) signoff-checks-eco)
 	$(MAKE) signoff-summary
 
 # Every check runs whatever the one before gave, and its log and exit
@@ -291,7 +295,14 @@ signoff-checks:
 	  echo $${PIPESTATUS[0]} > $(SIGNOFF_RESULTS)/$$check.status; \
 	done
 
+# The base levels with the base top's own checks, then the ECO's levels
+# with the checks on the ECO's top
 signoff-summary:
-	@scripts/signoff_summary.py --pending signoff/pending --results $(SIGNOFF_RESULTS) \
-	  $(foreach level,$(LEVELS),--level $(level)=$(SIGNOFF_RECORDS)/$(level)) \
-	  $(foreach pair,$(SIGNOFF_CHECKS),--check $(pair))
+	@status=0; \
+	scripts/signoff_summary.py --pending signoff/pending --results $(SIGNOFF_RESULTS) \
+	  $(foreach level,$(filter-out $(ECO_LEVELS),$(LEVELS)),--level $(level)=$(SIGNOFF_RECORDS)/$(level)) \
+	  $(foreach pair,$(SIGNOFF_CHECKS),--check $(pair)) || status=1; \
+	$(if $(ECO_LEVELS),scripts/signoff_summary.py --pending signoff/pending --results $(ECO_CHECKS)/signoff \
+	  $(foreach level,$(ECO_LEVELS),--level $(level)=$(SIGNOFF_RECORDS)/$(level)) \
+	  $(foreach pair,$(SIGNOFF_CHECKS),--check $(pair)) || status=1;) \
+	exit $$status
