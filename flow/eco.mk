@@ -164,6 +164,14 @@ onehunga_bf-discard-clean:
 	rm -rf $(ECO)
 
 # ----------------------------------------------------------------------------
+# Patched testbench
+# ----------------------------------------------------------------------------
+
+.PHONY: bench-discard
+bench-discard: $(ECO)/rtl/sources.txt
+	signoff run signoff/onehunga_bf-discard.toml --only lock,design,bench --out build/signoff/bench-discard
+
+# ----------------------------------------------------------------------------
 # Own checks on the ECO's top
 # ----------------------------------------------------------------------------
 
