@@ -1,27 +1,27 @@
 name,figure,value
 lane,bench_bin_cycles,2236
-lane,cell_area_um2,622668
+lane,cell_area_um2,622484
 lane,core_area_um2,924067
 lane,die_area_um2,930715
 lane,excepted_endpoints,0
 lane,exceptions,4
-lane,hold_slack_ns,0.023858
+lane,hold_slack_ns,0.021298
 lane,period_ns,6.25
-lane,power_mw,43.9647
-lane,setup_slack_ns,0.073646
+lane,power_mw,43.9854
+lane,setup_slack_ns,0.07246
 lane,synth_cells,28167
 lane,timed_endpoints,23686
-lane,wire_length_um,1.16414e+06
+lane,wire_length_um,1.16513e+06
 onehunga_bf,bench_bin_cycles,2236
-onehunga_bf,cell_area_um2,762102
+onehunga_bf,cell_area_um2,759691
 onehunga_bf,core_area_um2,3.14342e+06
 onehunga_bf,die_area_um2,6.99532e+06
 onehunga_bf,excepted_endpoints,40
 onehunga_bf,exceptions,8
-onehunga_bf,hold_slack_ns,0.041032
+onehunga_bf,hold_slack_ns,0.047037
 onehunga_bf,period_ns,6.25
-onehunga_bf,power_mw,217.014
-onehunga_bf,setup_slack_ns,0.018428
-onehunga_bf,synth_cells,22699
-onehunga_bf,timed_endpoints,34089
-onehunga_bf,wire_length_um,4.2966e+06
+onehunga_bf,power_mw,40.2763
+onehunga_bf,setup_slack_ns,0.029255
+onehunga_bf,synth_cells,22634
+onehunga_bf,timed_endpoints,34085
+onehunga_bf,wire_length_um,4.28495e+06
