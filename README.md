@@ -1,5 +1,8 @@
 # Onehunga-BF
 
+**Release 1.3 is open.** At commit 9886955 the lane signs off with decap cells (lane run r14); top run r53, with decap cells and planned reset trees, meets timing but fails sign-off on beam_ready's port buffer; the discard-counter ECO does not close. See runs/release-1.3-status.rst and signoff/pending. Release 1.2 (below) stays buildable at d98af31.
+
+
 Onehunga-BF is the beamformer of a 3D imaging sonar. For each frequency bin
 it turns a 32 x 32 plane of complex element samples into a 32 x 32 grid of
 near-field focused beams, by Bluestein chirp-z transforms along the rows and
