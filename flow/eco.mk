@@ -70,13 +70,14 @@ ECO_LIBS = $(TOP_CELL_SLOW) $(TOP_SRAM_SLOW) $(LANE_VIEWS)/lane_slow.lib
 
 $(ECO)/cones.stamp: $(ECO)/synth/onehunga_bf.v FORCE
 	@scripts/stamp.sh $@ $(ECO_BASE)/synth/onehunga_bf.v $(ECO)/synth/onehunga_bf.v \
-	  scripts/eco_cones.py $(ECO_LIBS)
+	  $(ECO_BASE)/final/onehunga_bf.v scripts/eco_cones.py $(ECO_LIBS)
 
 $(ECO)/cones/edits.tcl: $(ECO)/cones.stamp
 	@scripts/timed.sh cones $(ECO_LOGS) python3 scripts/eco_cones.py \
 	  --base $(ECO_BASE)/synth/onehunga_bf.v --patched $(ECO)/synth/onehunga_bf.v \
+	  --reuse $(ECO_BASE)/final/onehunga_bf.v \
 	  $(foreach lib,$(ECO_LIBS),--liberty $(lib)) --out $(ECO)/cones
-	@cat $(ECO)/cones/summary.txt | sed -n '4,17p'
+	@cat $(ECO)/cones/summary.txt | sed -n '4,18p'
 
 # ----------------------------------------------------------------------------
 # ECO on the routed base

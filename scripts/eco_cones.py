@@ -533,7 +533,10 @@ DISTRIBUTED = {"CLK", "RESET_B", "SET_B"}
 
 
 class Edits:
-    def __init__(self, base, patched, base_cones, patched_cones, anchors, prefix):
+    def __init__(self, base, patched, base_cones, patched_cones, anchors, prefix, reuse=None):
+        self.reuse = reuse
+        self.taken = 0
+        self.inverted = 0
         self.base = base
         self.patched = patched
         self.base_cones = base_cones
@@ -577,19 +580,339 @@ class Edits:
             self.reused += 1
             return self.anchor(number)
         if number in self.made:
-            return ["net", self.made[number]]
+            return self.made[number]
+        if self.reuse is not None and not distributed:
+            found = self.reuse.find(net)
+            if found is not None:
+                routed_net, inverted = found
+                if not inverted:
+                    self.taken += 1
+                    self.made[number] = ["dbnet", routed_net]
+                    return self.made[number]
+                self.inverted += 1
+                self.count += 1
+                index = self.count
+                new_net = f"{self.prefix}net_{index}"
+                self.made[number] = ["net", new_net]
+                self.cells.append((f"{self.prefix}{index}", self.reuse.inverter,
+                                   [["A", ["dbnet", routed_net]], ["Y", ["net", new_net]]],
+                                   f"inverse of {routed_net}"))
+                return self.made[number]
         name, pin = self.patched.driver[net]
         cell_kind, pins = self.patched.instances[name]
         cell = self.patched.cells[cell_kind]
         self.count += 1
         index = self.count
         new_net = f"{self.prefix}net_{index}"
-        self.made[number] = new_net
+        self.made[number] = ["net", new_net]
         connections = [[input_pin, self.reference(pins[input_pin])] for input_pin in cell.inputs() if pins.get(input_pin)]
         connections.append([pin, ["net", new_net]])
         self.cells.append((f"{self.prefix}{index}", cell_kind, connections, name))
         return ["net", new_net]
 
+
+class Reuse:
+    """Nets of the routed base netlist by their function. A net of the
+    patched cones that the routed netlist already computes, or its inverse,
+    is taken from the database in place of a copy of its cone. Random
+    values of the shared cut points find the candidates, and decision
+    diagrams prove each one; a candidate left unproved is not taken."""
+
+    def __init__(self, netlist, cones, simulation, patched_simulation, equal, mask, inverter):
+        self.netlist = netlist
+        self.simulation = simulation
+        self.patched_simulation = patched_simulation
+        self.equal = equal
+        self.mask = mask
+        self.inverter = inverter
+        self.index = {}
+        self.found = {}
+        self.unproved = 0
+        self.cones = cones
+        for net, (name, _pin) in sorted(netlist.driver.items()):
+            kind = cones.kind_of(net)
+            if kind[0] != "gate":
+                continue
+            value = simulation.net(net)
+            if value in (0, mask):
+                continue
+            self.index.setdefault(value, net)
+
+    def find(self, net):
+        if net not in self.found:
+            self.found[net] = self.search(net)
+        return self.found[net]
+
+    def search(self, net):
+        value = self.patched_simulation.net(net)
+        for inverted, key in ((False, value), (True, ~value & self.mask)):
+            candidate = self.index.get(key)
+            if candidate is None:
+                continue
+            verdict = self.equal(candidate, net, inverted)
+            if verdict:
+                return candidate, inverted
+            if verdict is None:
+                self.unproved += 1
+        return None
+
+
+# A changed pin is rebuilt as a select between its base net and a patch:
+# out = S ? X : B, with S and X nets of the patched cone and B the base
+# net at that pin in the routed database. Constant patches take a
+# two-input gate in place of the multiplexer.
+SELECTS = {
+    # (X constant or None, S inverted): (cell, output, {role: pin})
+    (None, False): ("sg13g2_mux2_1", "X", {"S": "S", "X": "A1", "B": "A0"}),
+    (None, True): ("sg13g2_mux2_1", "X", {"S": "S", "X": "A0", "B": "A1"}),
+    (1, False): ("sg13g2_or2_1", "X", {"S": "A", "B": "B"}),
+    (1, True): ("sg13g2_nand2b_1", "Y", {"S": "B", "B": "A_N"}),
+    (0, False): ("sg13g2_nor2b_1", "Y", {"S": "A", "B": "B_N"}),
+    (0, True): ("sg13g2_and2_1", "X", {"S": "A", "B": "B"}),
+}
+
+
+class Rectify:
+    """Patches of changed pins as a select in front of the base net, where
+    that costs fewer new cells than a copy of the pin's whole cone. Random
+    values find the select S, which covers every pattern where patched and
+    base differ, and the patch X, which equals the patched net where S
+    holds; decision diagrams prove out = S ? X : B before it is taken."""
+
+    def __init__(self, edits, patched, patched_cones, simulation, routed, routed_simulation, nodes, node, reset,
+                 mask, pool, tries=400, pair_width=24):
+        self.nodes = nodes
+        self.node = node
+        self.reset = reset
+        self.pair_width = pair_width
+        self.conjunctions = {}
+        self.pool = sorted(set(net for start in pool for net in self.cone_nets_of(patched_cones, patched, start)))
+        self.edits = edits
+        self.patched = patched
+        self.cones = patched_cones
+        self.simulation = simulation
+        self.routed = routed
+        self.routed_simulation = routed_simulation
+        self.routed_elements = routed.state_elements()
+        self.mask = mask
+        self.tries = tries
+        self.taken = 0
+        self.refused = 0
+
+    def cost(self, net, seen):
+        """New cells that referencing a net would add, by random values."""
+        edits = self.edits
+        stack = [net]
+        count = 0
+        while stack:
+            net = stack.pop()
+            kind = self.cones.kind_of(net)
+            if kind[0] == "buffer":
+                if kind[2]:
+                    stack.append(kind[2])
+                continue
+            if kind[0] != "gate":
+                continue
+            number = self.cones.net(net)
+            if number in edits.anchors or number in edits.made or number in seen:
+                continue
+            seen.add(number)
+            if edits.reuse is not None:
+                found = edits.reuse.find(net)
+                if found is not None:
+                    count += 1 if found[1] else 0
+                    continue
+            count += 1
+            cell_kind, pins = self.patched.instances[kind[1]]
+            for pin in self.patched.cells[cell_kind].inputs():
+                if pins.get(pin):
+                    stack.append(pins[pin])
+        return count
+
+    def sample(self, diagrams, node, count):
+        """Values of the cut points on patterns drawn at random from the
+        paths to 1 of a decision diagram; cut points off a path keep
+        random values."""
+        labels = {diagrams.level[variable]: label for label, variable in diagrams.variables.items()}
+        bits = defaultdict(int)
+        held = defaultdict(int)
+        for index in range(count):
+            at = node
+            while at > 1:
+                label = labels[diagrams.level[at]]
+                low, high = diagrams.low[at], diagrams.high[at]
+                take = 1 if low == 0 else 0 if high == 0 else random.getrandbits(1)
+                held[label] |= 1 << index
+                if take:
+                    bits[label] |= 1 << index
+                at = high if take else low
+        mask = (1 << count) - 1
+        return {label: bits[label] | (random.getrandbits(count) & ~held[label] & mask) for label in held}, mask
+
+    def density(self, diagrams, node, memo):
+        """Share of all patterns on which a decision diagram is 1."""
+        if node <= 1:
+            return float(node)
+        if node not in memo:
+            memo[node] = (self.density(diagrams, diagrams.low[node], memo)
+                          + self.density(diagrams, diagrams.high[node], memo)) / 2
+        return memo[node]
+
+    @staticmethod
+    def cone_nets_of(cones, netlist, net):
+        names = cones.cone(net, set())
+        nets = set()
+        for name in names:
+            for pin_net in netlist.instances[name][1].values():
+                if pin_net:
+                    nets.add(pin_net)
+        nets.add(net)
+        return nets
+
+    def cone_nets(self, net):
+        names = self.cones.cone(net, set())
+        nets = set()
+        for name in names:
+            for pin_net in self.patched.instances[name][1].values():
+                if pin_net:
+                    nets.add(pin_net)
+        nets.add(net)
+        return sorted(nets)
+
+    def pin(self, key, pin, patched_net):
+        """A reference for the changed pin, or None for a copy of the cone."""
+        if key not in self.routed_elements:
+            return None
+        base_net = self.routed.instances[self.routed_elements[key]][1].get(pin)
+        if not base_net or base_net.startswith("1'b"):
+            return None
+        try:
+            best = self.search(patched_net, base_net)
+        except TooLarge:
+            self.reset()
+            best = None
+        whole = self.cost(patched_net, set())
+        if best is None or best[0] >= whole:
+            self.refused += 1
+            return None
+        _total, select, inverted, patch = best
+        edits = self.edits
+        if len(select) == 2:
+            select_ref = self.conjunction(select)
+        else:
+            select_ref = edits.reference(select[0][0])
+            inverted = select[0][1]
+        constant = patch[1] if patch[0] == "const" else None
+        cell, output, roles = SELECTS[(constant, inverted)]
+        connections = [[roles["S"], select_ref], [roles["B"], ["dbnet", base_net]]]
+        if constant is None:
+            connections.append([roles["X"], edits.reference(patch[1])])
+        edits.count += 1
+        index = edits.count
+        new_net = f"{edits.prefix}net_{index}"
+        connections.append([output, ["net", new_net]])
+        edits.cells.append((f"{edits.prefix}{index}", cell, connections, f"select in front of {key}/{pin}"))
+        self.taken += 1
+        return ["net", new_net]
+
+    # Two-input AND of two literals, by their polarities: (cell, output,
+    # pin of the first, pin of the second)
+    CONJUNCTIONS = {
+        (False, False): ("sg13g2_and2_1", "X", "A", "B"),
+        (True, True): ("sg13g2_nor2_1", "Y", "A", "B"),
+        (False, True): ("sg13g2_nor2b_1", "Y", "B_N", "A"),
+        (True, False): ("sg13g2_nor2b_1", "Y", "A", "B_N"),
+    }
+
+    def conjunction(self, select):
+        """The net of a two-literal select, made once."""
+        if select in self.conjunctions:
+            return self.conjunctions[select]
+        (first, first_inverted), (second, second_inverted) = select
+        cell, output, first_pin, second_pin = self.CONJUNCTIONS[(first_inverted, second_inverted)]
+        edits = self.edits
+        connections = [[first_pin, edits.reference(first)], [second_pin, edits.reference(second)]]
+        edits.count += 1
+        index = edits.count
+        new_net = f"{edits.prefix}net_{index}"
+        connections.append([output, ["net", new_net]])
+        edits.cells.append((f"{edits.prefix}{index}", cell, connections, "select of changed pins"))
+        self.conjunctions[select] = ["net", new_net]
+        return self.conjunctions[select]
+
+    def select_cost(self, select):
+        if len(select) == 2:
+            if select in self.conjunctions:
+                return 0
+            seen = set()
+            return 1 + self.cost(select[0][0], seen) + self.cost(select[1][0], seen)
+        return self.cost(select[0][0], set())
+
+    def search(self, patched_net, base_net):
+        """The cheapest proved select and patch: (cost, select, inverted,
+        patch), or None."""
+        diagrams, patched_node, base_node = self.nodes(patched_net, base_net)
+        difference = diagrams.ite(patched_node, diagrams.ite(base_node, 0, 1), base_node)
+        if difference == 0:
+            return None
+        # Literals of the pool that hold wherever the two nets differ
+        values, mask = self.sample(diagrams, difference, 256)
+        drawn = Simulation(self.patched, self.cones, values, mask)
+        literals = []
+        for net in self.pool:
+            value = drawn.net(net)
+            for inverted in (False, True):
+                if (~value & mask if inverted else value) == mask:
+                    literals.append((net, inverted))
+        memo = {}
+        scored = []
+        nodes = {}
+        for net, inverted in literals:
+            node = self.node(net)
+            if inverted:
+                node = diagrams.ite(node, 0, 1)
+            nodes[(net, inverted)] = node
+            scored.append((self.density(diagrams, node, memo), ((net, inverted),), node))
+        scored.sort(key=lambda item: item[0])
+        # Conjunctions of two among the tightest literals
+        tight = scored[:self.pair_width]
+        for left in range(len(tight)):
+            for right in range(left + 1, len(tight)):
+                node = diagrams.ite(tight[left][2], tight[right][2], 0)
+                density = self.density(diagrams, node, memo)
+                if density < min(tight[left][0], tight[right][0]):
+                    select = tuple(sorted(tight[left][1] + tight[right][1]))
+                    scored.append((density, select, node))
+        scored.sort(key=lambda item: (item[0], len(item[1])))
+        best = None
+        for _density, select, node in scored[:self.tries]:
+            if best is not None and best[0] <= 1:
+                break
+            select_cost = self.select_cost(select)
+            if best is not None and select_cost + 1 >= best[0]:
+                continue
+            # Patches: nets equal to the patched net wherever the select holds
+            values, mask = self.sample(diagrams, node, 128)
+            drawn = Simulation(self.patched, self.cones, values, mask)
+            target = drawn.net(patched_net)
+            patches = []
+            if target == mask:
+                patches.append((0, ("const", 1)))
+            if target == 0:
+                patches.append((0, ("const", 0)))
+            for net in self.pool:
+                if net != patched_net and drawn.net(net) == target:
+                    patches.append((self.cost(net, set()), ("net", net)))
+            patches.sort(key=lambda item: item[0])
+            for patch_cost, patch in patches:
+                total = select_cost + patch_cost + 1
+                if best is not None and total >= best[0]:
+                    break
+                patch_node = patch[1] if patch[0] == "const" else self.node(patch[1])
+                if diagrams.ite(node, patch_node, base_node) == patched_node:
+                    best = (total, select, False, patch)
+                    break
+        return best
 
 def tcl_word(value):
     if isinstance(value, list):
@@ -613,6 +936,8 @@ def main():
     parser.add_argument("--patterns", type=int, default=4096)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--diagram-limit", type=int, default=2000000)
+    parser.add_argument("--reuse", help="routed netlist of the base, whose nets the ECO may take")
+    parser.add_argument("--inverter", default="sg13g2_inv_1")
     options = parser.parse_args()
     random.seed(options.seed)
 
@@ -686,10 +1011,15 @@ def main():
     functions = {}
     state = {"diagrams": None, "unproved": 0}
 
+    routed = Netlist(options.reuse, cells) if options.reuse else None
+    routed_cones = Cones(routed, loose) if routed else None
+
     def fresh():
         state["diagrams"] = Diagrams(options.diagram_limit)
         state["base"] = Proof(base, base_cones, state["diagrams"], functions)
         state["patched"] = Proof(patched, patched_cones, state["diagrams"], functions)
+        if routed:
+            state["routed"] = Proof(routed, routed_cones, state["diagrams"], functions)
 
     fresh()
 
@@ -744,7 +1074,25 @@ def main():
             if pin not in macro_pins.get(name, []) and number >= 0:
                 anchors[number].append((name, pin))
 
-    edits = Edits(base, patched, base_cones, patched_cones, anchors, options.prefix)
+    # True, False, or None for a proof that outgrew the limit
+    def same_as_routed(routed_net, patched_net, inverted):
+        for attempt in range(2):
+            try:
+                left = state["routed"].net(routed_net)
+                right = state["patched"].net(patched_net)
+                if inverted:
+                    right = state["diagrams"].ite(right, 0, 1)
+                return left == right
+            except TooLarge:
+                fresh()
+        return None
+
+    reuse = None
+    if routed:
+        reuse = Reuse(routed, routed_cones, Simulation(routed, routed_cones, cut_values, mask),
+                      patched_simulation, same_as_routed, mask, options.inverter)
+
+    edits = Edits(base, patched, base_cones, patched_cones, anchors, options.prefix, reuse)
     lines = []
     for key in new:
         name = patched_elements[key]
@@ -756,11 +1104,31 @@ def main():
         for pin in cells[kind].inputs():
             if pins.get(pin):
                 lines.append(["connect", key, pin, edits.reference(pins[pin], pin if pin in DISTRIBUTED else "")])
+    rectify = None
+    if routed:
+        # Decision diagrams of a changed pin's patched and base nets, and
+        # of the pool's nets in the same diagrams; a diagram that outgrows
+        # the limit raises TooLarge, and reset starts afresh.
+        def nodes(patched_net, base_net):
+            return state["diagrams"], state["patched"].net(patched_net), state["routed"].net(base_net)
+
+        def node(net):
+            return state["patched"].net(net)
+
+        rectify = Rectify(edits, patched, patched_cones, patched_simulation, routed, reuse.simulation,
+                          nodes, node, fresh, mask,
+                          [patched.instances[patched_elements[key]][1][pin] for key in changed_pins
+                           for pin in changed_pins[key] if patched.instances[patched_elements[key]][1].get(pin)])
     for key in sorted(changed_pins):
         pins = patched.instances[patched_elements[key]][1]
         for pin in changed_pins[key]:
             if pins.get(pin):
-                lines.append(["connect", key, pin, edits.reference(pins[pin], pin if pin in DISTRIBUTED else "")])
+                reference = None
+                if rectify is not None and pin not in DISTRIBUTED:
+                    reference = rectify.pin(key, pin, pins[pin])
+                if reference is None:
+                    reference = edits.reference(pins[pin], pin if pin in DISTRIBUTED else "")
+                lines.append(["connect", key, pin, reference])
     for name in sorted(macro_pins):
         pins = patched.instances[name][1]
         for pin in macro_pins[name]:
@@ -831,7 +1199,7 @@ def main():
         target.write(f"# ECO edits from {options.base} to {options.patched}\n")
         target.write("# register NAME CELL | connect KEY PIN NET | macro INSTANCE PIN NET | output PORT NET |\n")
         target.write("# remove KEY | anchor LABEL {KEY PIN}.. | cell NAME CELL {PIN NET}..\n")
-        target.write("# NET: net NAME | reg KEY PIN | pin INSTANCE PIN | port NAME | const 0/1 | near LABEL\n\n")
+        target.write("# NET: net NAME | reg KEY PIN | pin INSTANCE PIN | port NAME | const 0/1 | near LABEL | dbnet NAME (a net of the routed base)\n\n")
         for number, label in edits.anchor_lists.items():
             target.write(f"anchor {label} " + " ".join(tcl_word([key, pin]) for key, pin in sorted(anchors[number])) + "\n")
         target.write("\n")
@@ -867,6 +1235,10 @@ def main():
     summary.append(f"ECO                         {len(edits.cells)} cells to add, {len(new)} registers to add, "
                    f"{len(removed)} to remove, {reconnected} pins to reconnect, "
                    f"{edits.reused} nets taken from the database")
+    if reuse:
+        summary.append(f"routed nets taken           {edits.taken} as they are, {edits.inverted} through an inverter "
+                       f"({reuse.unproved} candidates too large to prove, not taken; from {options.reuse})")
+        summary.append(f"changed pins as a select    {rectify.taken} (whole cone copied: {rectify.refused})")
     summary.append("")
     for key in sorted(changed_pins):
         summary.append(f"changed   {key}  " + " ".join(changed_pins[key]))

@@ -318,6 +318,15 @@ proc resolve {ref} {
     port {
       return [port_net $first]
     }
+    dbnet {
+      foreach name [list [db_name $first] $first] {
+        set net [$::block findNet $name]
+        if {$net ne "NULL"} {
+          return $net
+        }
+      }
+      error "eco: net $first of the routed netlist is not in the database"
+    }
     const {
       set tie [new_inst [expr {$first ? "sg13g2_tiehi" : "sg13g2_tielo"}] "${::eco_prefix}tie_[incr ::ties]"]
       set iterm [lindex [output_iterms $tie] 0]
