@@ -14,6 +14,14 @@ if {[info exists ::cts_max_skew]} {
 }
 set ::pnr_repair_options [list -case_ports]
 
+# Settings that the router keeps in the design, set once it is read. Each
+# port keeps the lone buffer behind it, which repair otherwise takes out
+# where that pays (top run r53: beam_ready's buffer replaced by logic,
+# which the specification's port-buffer rule fails).
+proc pnr_design_settings {} {
+  set_opt_config -keep_port_buffers 1
+}
+
 # Rounds of repair on the drawn wires: each round extracts with the given
 # rules, repairs, routes again and undoes a round that ends worse.
 proc repair_on_routes {rounds hold_margin rules} {
