@@ -5,6 +5,16 @@
 set stage_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "fill"}]
 set stage_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "final"}]
 set clock_tree_built 1
+
+# A round may repair in another mode of the constraints (ECO_MODE). The last
+# round takes scan shift, which times the inputs of the control interface
+# on clk and leaves their hold narrower than in function (top run r56:
+# -0.018 ns at u_control_regs.ar_addr_q[9] in shift at the fast corner,
+# +0.044 ns in function). Setup in shift has over 15 ns in hand, so that
+# round adds hold buffers alone.
+if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) ne ""} {
+  set sdc_mode $::env(ECO_MODE)
+}
 source flow/onehunga_bf/setup.tcl
 source flow/onehunga_bf/channels.tcl
 source flow/common/ports.tcl
@@ -28,7 +38,12 @@ proc save_views {} {
   write_def     $views/$::design.def
   write_verilog $views/$::design.v
   write_verilog -include_pwr_gnd $views/$::design.pwr.v
-  write_sdc     $views/$::design.sdc
+  if {[info exists ::sdc_mode] && $::sdc_mode eq "shift"} {
+    # The views' constraints stay those of function, from the round before
+    file copy -force $::build/$::stage_input/$::design.sdc $views/$::design.sdc
+  } else {
+    write_sdc   $views/$::design.sdc
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -350,6 +365,146 @@ proc balance_port_hold {sizes setup_margin} {
 }
 
 # ----------------------------------------------------------------------------
+# Input hold in scan shift
+# ----------------------------------------------------------------------------
+
+# In the shift round, hold repair of the whole design would pad every end
+# that meets hold narrowly, and in function that cost setup elsewhere (top
+# run r57: 114 buffers and 46 resized cells in shift, -0.267 ns of setup in
+# function). The misses of shift are inputs of the control interface, whose
+# input budget in function leaves 7.5 ns of the 12.5 ns ctl_clk period to
+# the register. Each input port's own buffer on
+# a missing path therefore becomes the first of the delay cells, shortest
+# first, that lifts that end's shift hold to the margin.
+set shift_hold_sizes {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+proc pad_input_hold {margin sizes} {
+  set padded 0
+  set paths [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $margin -sort_by_slack]
+  foreach path $paths {
+    set end [get_property $path endpoint]
+    if {[get_property $end slack_min] >= $margin} continue
+    set start [get_property $path startpoint]
+    set start_name [get_full_name $start]
+    if {[string first / $start_name] >= 0} {
+      puts "pad_input_hold: [get_full_name $end] misses hold from $start_name, not an input"
+      continue
+    }
+    set buffer [get_cells -quiet -of_objects [get_pins -quiet -of_objects \
+      [get_nets -of_objects $start] -filter "direction == input"]]
+    if {[llength $buffer] != 1} {
+      puts "pad_input_hold: input $start_name has no lone buffer"
+      continue
+    }
+    set kept [get_property [get_lib_cells -of_objects $buffer] name]
+    foreach size $sizes {
+      replace_cell $buffer $size
+      if {[get_property $end slack_min] >= $margin} break
+    }
+    if {[get_property $end slack_min] < $margin} {
+      replace_cell $buffer $kept
+      puts "pad_input_hold: [get_full_name $end] from $start_name stays short"
+      continue
+    }
+    incr padded
+    puts [format "pad_input_hold: %s %s to %s, hold %.3f ns at %s" [get_full_name $buffer] $kept \
+      [get_property [get_lib_cells -of_objects $buffer] name] [get_property $end slack_min] [get_full_name $end]]
+  }
+  return $padded
+}
+
+# ----------------------------------------------------------------------------
+# Drivers on the last misses
+# ----------------------------------------------------------------------------
+
+# Setup repair on the drawn wires can stop with weak drivers left on the
+# worst paths (top run r55: a buf_1 with 1.6 ns of delay into 0.17 pF on a
+# lane output path, left at -0.192 ns). Each cell on the worst path of each
+# missing end takes, one at a time, the larger size of its own kind that
+# gives that end the most slack, unless the worst slack of the design or
+# any limit gets worse. Sizes stay within the kinds that the flow may use.
+set eco_sizing_paths  100
+set eco_sizing_rounds 3
+
+proc usable_sizes {lib_cell} {
+  set name [get_name $lib_cell]
+  if {![regexp {^(.*)_(\d+)$} $name -> kind drive]} {
+    return {}
+  }
+  set sizes {}
+  foreach other [get_lib_cells -quiet */${kind}_*] {
+    set other_name [get_name $other]
+    if {![regexp {^(.*)_(\d+)$} $other_name -> other_kind other_drive]} continue
+    if {$other_kind ne $kind || $other_drive <= $drive} continue
+    if {![sta::equiv_cells $lib_cell $other]} continue
+    set usable 1
+    foreach pattern $::dont_use {
+      if {[string match $pattern $other_name]} {
+        set usable 0
+      }
+    }
+    if {$usable && [lsearch -exact $sizes $other_name] < 0} {
+      lappend sizes $other_name
+    }
+  }
+  return $sizes
+}
+
+proc limit_faults {} {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
+        [sta::max_fanout_violation_count]}
+}
+
+proc size_path_drivers {paths_per_round rounds} {
+  set sized 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set paths [find_timing_paths -path_delay max -group_path_count $paths_per_round \
+      -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
+    if {![llength $paths]} break
+    set changed 0
+    foreach path $paths {
+      set end [get_property $path endpoint]
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set pin_name [get_full_name $pin]
+        if {[string first / $pin_name] < 0} continue
+        if {[get_property $pin direction] ne "output"} continue
+        set cell [get_cells -of_objects $pin]
+        set inst [sta::sta_to_db_inst $cell]
+        if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+        set lib_cell [get_lib_cells -of_objects $cell]
+        set kept [get_name $lib_cell]
+        set sizes [usable_sizes $lib_cell]
+        if {![llength $sizes]} continue
+        set worst [sta::worst_slack_cmd max]
+        set faults [limit_faults]
+        set best [get_property $end slack_max]
+        set choice $kept
+        foreach size $sizes {
+          replace_cell $cell $size
+          set slack [get_property $end slack_max]
+          if {$slack > $best + 0.001 && [sta::worst_slack_cmd max] >= $worst - 0.0005 &&
+              [limit_faults] <= $faults} {
+            set best $slack
+            set choice $size
+          }
+        }
+        replace_cell $cell $choice
+        if {$choice ne $kept} {
+          incr changed
+          incr sized
+        }
+      }
+    }
+    puts [format "size_path_drivers: round %d, %d cells sized, worst slack %.3f ns" \
+      [expr {$round + 1}] $changed [sta::worst_slack_cmd max]]
+    if {!$changed} break
+  }
+  return $sized
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
@@ -363,11 +518,16 @@ if {$stage_output in $clock_gate_rounds} {
   rehang_late_gates $clock_gate_window 1
   balance_lane_pins 1
 }
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
-trim_port_hold $eco_hold_margin $eco_setup_margin
-balance_port_hold $port_hold_sizes $eco_setup_margin
+if {[info exists sdc_mode] && $sdc_mode eq "shift"} {
+  pad_input_hold $eco_hold_margin $shift_hold_sizes
+} else {
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_timing -setup -setup_margin $eco_setup_margin
+  size_path_drivers $eco_sizing_paths $eco_sizing_rounds
+  repair_timing -hold -hold_margin $eco_hold_margin
+  trim_port_hold $eco_hold_margin $eco_setup_margin
+  balance_port_hold $port_hold_sizes $eco_setup_margin
+}
 detailed_placement
 global_route -end_incremental
 

@@ -78,19 +78,6 @@ foreach port {test_mode scan_en} {
   insert_buffer -buffer_cell $port_buffer -net [get_nets $port] -buffer_name ${port}_port
 }
 
-# The net between each port and its lone buffer is held, so that repair
-# can neither remove the buffer nor hang logic on the port.
-set held_ports 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
-  set master [[[lindex [$net getITerms] 0] getInst] getMaster]
-  if {[$master getName] ne $port_buffer} continue
-  set_dont_touch [get_nets [$net getName]]
-  incr held_ports
-}
-puts "place: $held_ports port nets held"
-
 # ----------------------------------------------------------------------------
 # Lane pin buffers
 # ----------------------------------------------------------------------------

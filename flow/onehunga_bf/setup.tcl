@@ -47,6 +47,11 @@ if {$stage_input eq "netlist"} {
   read_db $build/$stage_input.odb
 }
 
+# Design settings of the router's own, which its hook may define
+if {[llength [info procs pnr_design_settings]]} {
+  pnr_design_settings
+}
+
 # The ports' reference pins take their clock latency when the constraints
 # are read, so the wire RC is set first. Sessions that read parasitics read
 # the constraints again after them.
