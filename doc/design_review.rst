@@ -18,7 +18,10 @@ clock gates in the ECO rounds (datasheet, section 7.1) was reviewed in
 the same way, which gave DR-28 to DR-32. The copies of clock gates per
 channel (section 7.1) and the lane port budgets written from the path
 structure (section 9) were reviewed against the requirements and those
-sections, which gave DR-33 to DR-37.
+sections, which gave DR-33 to DR-37. The discard-counter change (datasheet,
+sections 3 and 8, and the ECO procedure of the plan, section 12) was
+reviewed against the requirements, those sections and the procedure alone,
+which gave DR-38 to DR-47.
 
 2. Findings
 ===========
@@ -213,3 +216,76 @@ The findings are listed in the following table.
 |       | section 10 of the lane boundary record had    |          | lane's port padding and each corner's RC).   |                                          |
 |       | failed with the same spread.                  |          |                                              |                                          |
 +-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+| DR-38 | The ECO takes out fill and decap cells to     | medium   | Spacer cells (fill and decap) are not start  | ECO stage log (decap lines); frozen      |
+|       | make room for its new cells; the frozen       |          | cells of the frozen comparison. The stage    | check of the ECO's sign-off.             |
+|       | comparison could count them as removed start  |          | puts back each decap cell whose sites stay   |                                          |
+|       | cells, and decoupling is lost where the new   |          | free under its own name, fills the rest anew |                                          |
+|       | cells stand.                                  |          | and reports the decap cells and capacitance  |                                          |
+|       |                                               |          | lost.                                        |                                          |
++-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+| DR-39 | The four registers that the patch removes sit | high     | The chain is joined across each removed      | Own scan shift check on the ECO'd top.   |
+|       | on scan chains; a removed register leaves its |          | register, and each new register is stitched  |                                          |
+|       | chain open, and the new ones change the chain |          | ahead of the nearest old scan flop of its    |                                          |
+|       | lengths that the scan shift check expects.    |          | chain. The scan shift check reads the chains |                                          |
+|       |                                               |          | from the ECO's netlist.                      |                                          |
++-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+| DR-40 | The base bench took offset 0x18 as unlisted   | medium   | The patched bench expects OKAY with the      | ``registers`` of the patched bench.      |
+|       | and expected DECERR there.                    |          | count at 0x18 and DECERR at another unlisted |                                          |
+|       |                                               |          | offset.                                      |                                          |
++-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+| DR-41 | Orphan beats arrive one per clk cycle, so two | high     | The loader keeps a 2-bit count of each kind  | ``discard_counts`` (one and two events   |
+|       | events can fall inside one ctl_clk period; a  |          | of event; the control side adds the          | inside one ctl_clk period).              |
+|       | toggle per event loses the second.            |          | difference modulo 4 at each ctl_clk edge (at |                                          |
+|       |                                               |          | most 2 per period).                          |                                          |
++-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+| DR-42 | A core reset alone takes the loader's counts  | medium   | The last-seen counts have no reset and       | ``discard_resets`` (each reset alone in  |
+|       | to 0 while the control side keeps its last-   |          | follow the loader's counts every ctl_clk     | mid-traffic, odd and even core-reset     |
+|       | seen values; the jump would read as events,   |          | edge, and the difference is masked while the | lengths, an access in the first cycle    |
+|       | and an odd or even reset length puts the two  |          | core is in reset, so a core reset alone adds | after).                                  |
+|       | at different phases of ctl_clk.               |          | no false count.                              |                                          |
++-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+| DR-43 | Which byte strobes of a write to 0x18 clear   | medium   | The datasheet (sections 3 and 8) states that | ``discard_counts`` (all 16 strobe        |
+|       | which field was left open.                    |          | a write clears HEADER_DISCARDS when it       | patterns).                               |
+|       |                                               |          | strobes byte 0 or 1 and ORPHAN_DROPS when it |                                          |
+|       |                                               |          | strobes byte 2 or 3, whatever the data.      |                                          |
++-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+| DR-44 | An event in the same cycle as a clearing      | medium   | The clear takes the field to 0 and the event | ``discard_counts`` (an event at the edge |
+|       | write could be lost or counted into the       |          | of that cycle is added after it, as the      | of a clearing write).                    |
+|       | cleared value.                                |          | datasheet states.                            |                                          |
++-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+| DR-45 | The new registers' resets hang on leaves of   | medium   | Each new register joins the nearest leaf net | Sign-off's electrical check of the ECO.  |
+|       | the planned reset tree, which could take a    |          | that has room under the fanout limit.        |                                          |
+|       | leaf past the fanout limit of 8.              |          |                                              |                                          |
++-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+| DR-46 | The plan did not tie the ECO's start to one   | medium   | The frozen start is the routed base of the   | Frozen check of the ECO's sign-off;      |
+|       | base layout, so a rebuilt base would change   |          | same build, which make rebuilds first; the   | hand-off manifest.                       |
+|       | the start under the frozen check.             |          | hand-off manifest says which top it took.    |                                          |
++-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+| DR-47 | Each field saturates at 0xFFFF; a wrap to 0   | medium   | The sum saturates at 0xFFFF for steps of 0   | ``discard_saturation``.                  |
+|       | under further events would read as a clear.   |          | to 3.                                        |                                          |
++-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+
+3. Open weaknesses of the patched bench
+=======================================
+
+A probe of the patched bench (12 runs, 100% of lines and 99.86% of
+branches covered, 29 of 30 mutants of the whole design killed and 17 of
+20 of the control side) found the following weaknesses. None is covered
+by a test yet; each stays listed until one is.
+
+- No run drives the test mode with the counters active; the new registers
+  are checked on their scan chains by the own scan shift check alone.
+- The AXI write address and data never arrive in different cycles, so a
+  clearing write split over two cycles is not exercised.
+- Both resets released in the same cycle are not specified as an order of
+  release, and no run holds both in mid-traffic.
+- At most two events per ctl_clk period is a promise of the loader (one
+  beat per clk cycle); no run injects a third to show that the sum cannot
+  take it.
+- The last-seen counts have no reset; their start value after power-up is
+  covered only by the two-cycle hold of the control reset.
+- The event counts cross from clk to ctl_clk on a half-cycle path, which
+  the bench runs at its nominal timing only.
+- The surviving mutants of the control side are in the base logic: the
+  sine table's write enable, the lane control's shadow gate, the pass
+  sequencer's coefficient arm and the lane control's inverse flag.
