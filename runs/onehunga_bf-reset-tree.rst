@@ -203,12 +203,38 @@ placed with one seed only, so this cause is likely, not proven. rt4 left
 tree cells behind the synchronizer, which led to the level buffers of
 single-node zones in rt5.
 
-5. Not checked
+5. Finished layout
+==================
+
+Top run r58 (commit 043e407) builds the trees in the committed flow and
+runs every stage. Its placement reports (``place.reset_tree_core.rpt``,
+``place.reset_tree_control.rpt``, ideal clocks) are given in the
+following table, slacks in ns.
+
++---------+-------+-------+-------+--------+----------+---------+----------+---------+
+| Reset   | Sinks | Cells | Depth | Spread | Recovery | Removal | Recovery | Removal |
+|         |       |       |       |        | slow     | slow    | fast     | fast    |
++=========+=======+=======+=======+========+==========+=========+==========+=========+
+| core    | 550   | 156   | 5 to 8| 0.591  | 3.590    | 1.670   | 4.880    | 0.690   |
++---------+-------+-------+-------+--------+----------+---------+----------+---------+
+| control | 453   | 75    | 4 to 6| 0.518  | 4.150    | 1.190   | 5.160    | 0.460   |
++---------+-------+-------+-------+--------+----------+---------+----------+---------+
+
+On the finished layout of r58 with the extraction that sign-off uses, the
+worst recovery slack of both resets together is +2.604 ns at the slow
+corner and +4.603 ns at the fast corner, and the worst removal slack is
++0.826 ns at the slow corner and +0.216 ns at the fast corner
+(``final.setup.*.rpt`` and ``final.hold.*.rpt``, group asynchronous).
+Before the trees, r51 had 207 core cells with 25 in series and 95
+control cells with 18 in series (section 1).
+
+6. Not checked
 ==============
 
-The fill, ECO and final stages were not run on the trials, so neither
-sign-off nor the flat checks saw the trees, and the routed repair rounds
-were not measured. The route stage of all trials and of the base run
+The fill, ECO and final stages were not run on the trials rt1 to rt5, so
+neither sign-off nor the flat checks saw their trees, and the routed
+repair rounds were not measured on them; section 5 gives the finished
+layout of r58. The route stage of all trials and of the base run
 places the decap cells before detailed routing, which r51 did not. Shift
 mode and the test-mode bypass of the synchronizers were not timed. Since
 the tree nets are dont_touch, a removal miss after routing can only be

@@ -141,3 +141,10 @@ onehunga_bf-r51,onehunga_bf,2026-12-22,d43f6cf,final,0.000,0.00,0.041,0,0,762102
 onehunga_bf-r51,onehunga_bf,2026-12-22,26e0e4f,signoff,0.018,0.00,0.041,0,0,762102,39244,full sign-off run top-full8 with --record: SIGNOFF PASS (30 checks); die 6.995 mm2; DRC clean; IR 0.122%; power 217.0 mW
 onehunga_bf-r51,onehunga_bf,2026-12-22,26e0e4f,signoff,0.018,0.00,0.041,0,0,762102,39244,release run top-release3 (signoff --release): SIGNOFF PASS with 31 checks
 onehunga_bf-r51,onehunga_bf,2026-12-22,d8cf7eb,signoff,0.018,0.00,0.041,0,0,762102,39244,clean clone of d8cf7eb by make signoff: SIGNOFF PASS at both levels and the own checks pass in 33 min 56 s with the same figures and the same DEF of both levels; make handoff with no arguments collects 36 files
+lane-r14,lane,2026-12-22,5f02ad7,signoff,0.072,,0.021,,0,,,full sign-off run lane-full5: SIGNOFF PASS (29 checks) with 10694 decap cells (121028 um2; 331.6 pF) inserted before detailed routing; DRC clean
+onehunga_bf-r53,onehunga_bf,2026-12-22,144727e,final,0.030,,0.059,,,,,decap cells (19630; 232552 um2; 642.2 pF) and planned reset trees; sign-off run top-full9: setup +0.029 ns and hold +0.047 ns but electrical fails (repair at global route replaced beam_ready's input buffer by logic); drc lvs and levels failed because the lane had not been judged in that build
+onehunga_bf-r54,onehunga_bf,2026-12-22,c6b6981,final,-3.087,,,,0,,,the net between each port and its buffer held (dont_touch): beam_ready's buffer fell to buf_1 and setup is -3.087 ns at u_beam_output.read_pointer_q[3]; sign-off run top-full10 after the lane's: drc lvs levels ir and power (216.7 mW) pass; reverted
+onehunga_bf-r55,onehunga_bf,2026-12-22,af2b46d,final,-0.192,-1.65,0.021,0,0,753805,38209,trial before the commit named: each port buffer held at its size (dont_touch cell) in place of the held port nets of r54; repair left a buf_1 with 1.6 ns of delay on u_lane0/out_data[15] to the transpose buffer; beam_ready paths -0.068 ns
+onehunga_bf-r56,onehunga_bf,2026-12-22,96223db,final,0.040,0.00,0.044,0,0,759194,38707,trial before the commit named: the router keeps each port buffer (hook setting) and the ECO rounds size the drivers of the worst paths; function met; scan shift hold -0.018 ns at u_control_regs.ar_addr_q[9] (fast)
+onehunga_bf-r57,onehunga_bf,2026-12-22,96223db,final,-0.267,,0.044,0,0,,,trial before the commit named: as r56 with the last ECO round repairing hold in scan shift over the whole design (114 buffers; 46 cells resized); shift hold met but function setup -0.267 ns at u_pass_sequencer.u_coefficients.carry_q
+onehunga_bf-r58,onehunga_bf,2026-12-22,043e407,final,0.040,0.00,0.044,0,0,759686,38761,as r56 with the last ECO round in scan shift turning six AXI input buffers into delay cells; shift hold +0.010 ns and setup +15.852 ns; lane views of lane-r15
