@@ -148,3 +148,5 @@ onehunga_bf-r55,onehunga_bf,2026-12-22,af2b46d,final,-0.192,-1.65,0.021,0,0,7538
 onehunga_bf-r56,onehunga_bf,2026-12-22,96223db,final,0.040,0.00,0.044,0,0,759194,38707,trial before the commit named: the router keeps each port buffer (hook setting) and the ECO rounds size the drivers of the worst paths; function met; scan shift hold -0.018 ns at u_control_regs.ar_addr_q[9] (fast)
 onehunga_bf-r57,onehunga_bf,2026-12-22,96223db,final,-0.267,,0.044,0,0,,,trial before the commit named: as r56 with the last ECO round repairing hold in scan shift over the whole design (114 buffers; 46 cells resized); shift hold met but function setup -0.267 ns at u_pass_sequencer.u_coefficients.carry_q
 onehunga_bf-r58,onehunga_bf,2026-12-22,043e407,final,0.040,0.00,0.044,0,0,759686,38761,as r56 with the last ECO round in scan shift turning six AXI input buffers into delay cells; shift hold +0.010 ns and setup +15.852 ns; lane views of lane-r15
+onehunga_bf-r58,onehunga_bf,2026-12-22,043e407,signoff,0.039,0.00,0.011,0,0,759686,38761,full sign-off after the lane's own run: SIGNOFF PASS (30 checks) recorded with --record; 215.9 mW; IR 0.174%; DRC and LVS clean; own checks: flat setup +0.057 ns and hold +0.044 ns (func) and +0.018 ns (shift) but flat skew 0.804 ns at slow (u_pass_sequencer.u_coefficients datapath gate); budget table 1216 pins without fault; scan shift four-state flow gate and supply vias pass
+lane-r15,lane,2026-12-22,96223db,signoff,0.072,0.00,0.021,0,0,622484,32713,lane rebuilt on this machine with the flow of r14 (the router hook's new design settings are called by the top alone); flow setup +0.050 ns; full sign-off SIGNOFF PASS (30 checks) with the figures of r14; lane views of top r58
