@@ -1112,11 +1112,22 @@ round, in the following steps:
    is changed where it is new or where its fan-in cone, cut at registers,
    ports, macro pins and constants, differs. The same holds for output
    ports and macro input pins.
-3. The fill cells are removed. The decap cells stay in place.
+3. The fill and decap cells are removed, so that the new cells find room.
+   Each decap cell that stands on free sites after placement goes back
+   under its own name, the rest of the free sites are filled anew, and the
+   stage reports the decap cells and capacitance lost.
 4. The changed registers' fan-in cones are copied from the patched netlist
    into the database under new names. Their inputs join the database nets
    of the same registers, of the port buffers and of the macro pins, since
    register names match between the two while gate and net names do not.
+   A net of a patched cone that the routed base already computes, or its
+   inverse, is taken from the database instead of copied; simulation finds
+   the candidates and decision diagrams prove each. A changed register pin
+   is rebuilt as a select in front of its base net, out = S ? X : B, where
+   S covers every input pattern on which the patched and base functions
+   differ and X equals the patched function wherever S holds, if that
+   costs fewer cells than a copy of the pin's cone; each select is proved
+   before it is taken.
 5. Gates left without a load are removed, repeatedly, until none is left.
    Clock tree cells, port buffers, lane pin buffers and macros are never
    removed.
@@ -1124,12 +1135,16 @@ round, in the following steps:
    inserted in location order, so that full scan holds. Each hangs on a leaf
    net of the existing clock tree that already clocks its neighbours in
    function, within the fanout limit of 8, so that no tree cell is added.
-7. Only the new cells are placed. Every start instance is locked during
-   legalization, so no start cell moves.
+7. Only the new cells are placed: the placer solves them alone from the
+   centroids of their pins at a target density of 0.55, east of a 300 um
+   keepout along the west die edge, whose routing the control registers
+   and the north wires already fill. Every start instance is locked, so no
+   start cell moves.
 8. Timing and electrical rules are repaired on each corner's extracted
    parasitics of the base. Repair may add buffers and resize cells.
-9. The changed nets are routed incrementally, antennas are repaired, and
-   the free sites are filled. Extraction, the GDS merge, the reports and
+9. The changed nets are routed incrementally, antennas are repaired, the
+   detailed route is called again while violations remain (up to five
+   times), and the free sites are filled. Extraction, the GDS merge, the reports and
    the hand-off views follow as for the base.
 
 The four lanes and the 20 SRAMs are untouched.

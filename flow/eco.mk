@@ -165,6 +165,21 @@ onehunga_bf-discard-clean:
 	rm -rf $(ECO)
 
 # ----------------------------------------------------------------------------
+# Removed start cells in the frozen check's exceptions
+# ----------------------------------------------------------------------------
+
+# The ECO stage lists the start cells that it removed. The configuration's
+# except list is written from it, and the check fails where the two differ.
+ECO_REMOVED = $(ECO)/reports/final.removed_cells.txt
+
+.PHONY: onehunga_bf-discard-except check-eco-except
+onehunga_bf-discard-except: $(ECO)/final.odb
+	python3 scripts/eco_except.py --removed $(ECO_REMOVED) --config signoff/onehunga_bf-discard.toml
+
+check-eco-except:
+	python3 scripts/eco_except.py --check --removed $(ECO_REMOVED) --config signoff/onehunga_bf-discard.toml
+
+# ----------------------------------------------------------------------------
 # Patched testbench
 # ----------------------------------------------------------------------------
 
