@@ -216,16 +216,16 @@ The findings are listed in the following table.
 |       | section 10 of the lane boundary record had    |          | lane's port padding and each corner's RC).   |                                          |
 |       | failed with the same spread.                  |          |                                              |                                          |
 +-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
-| DR-38 | The ECO takes out fill and decap cells to     | medium   | Spacer cells (fill and decap) are not start  | ECO stage log (decap lines); frozen      |
-|       | make room for its new cells; the frozen       |          | cells of the frozen comparison. The stage    | check of the ECO's sign-off.             |
-|       | comparison could count them as removed start  |          | puts back each decap cell whose sites stay   |                                          |
+| DR-38 | The ECO takes out fill and decap cells to     | medium   | Spacer cells (fill and decap) are not start  | ECO run e11: 638 decap cells (21.2 pF)   |
+|       | make room for its new cells; the frozen       |          | cells of the frozen comparison. The stage    | lost, reported by the stage; the frozen  |
+|       | comparison could count them as removed start  |          | puts back each decap cell whose sites stay   | check of its sign-off passes.            |
 |       | cells, and decoupling is lost where the new   |          | free under its own name, fills the rest anew |                                          |
 |       | cells stand.                                  |          | and reports the decap cells and capacitance  |                                          |
 |       |                                               |          | lost.                                        |                                          |
 +-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
-| DR-39 | The four registers that the patch removes sit | high     | The chain is joined across each removed      | Own scan shift check on the ECO'd top.   |
-|       | on scan chains; a removed register leaves its |          | register, and each new register is stitched  |                                          |
-|       | chain open, and the new ones change the chain |          | ahead of the nearest old scan flop of its    |                                          |
+| DR-39 | The four registers that the patch removes sit | high     | The chain is joined across each removed      | Own scan shift check on the ECO'd top:   |
+|       | on scan chains; a removed register leaves its |          | register, and each new register is stitched  | not yet run (open); sign-off's structure |
+|       | chain open, and the new ones change the chain |          | ahead of the nearest old scan flop of its    | check of ECO run e11 passes.             |
 |       | lengths that the scan shift check expects.    |          | chain. The scan shift check reads the chains |                                          |
 |       |                                               |          | from the ECO's netlist.                      |                                          |
 +-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
@@ -253,13 +253,16 @@ The findings are listed in the following table.
 |       | write could be lost or counted into the       |          | of that cycle is added after it, as the      | of a clearing write).                    |
 |       | cleared value.                                |          | datasheet states.                            |                                          |
 +-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
-| DR-45 | The new registers' resets hang on leaves of   | medium   | Each new register joins the nearest leaf net | Sign-off's electrical check of the ECO.  |
-|       | the planned reset tree, which could take a    |          | that has room under the fanout limit.        |                                          |
-|       | leaf past the fanout limit of 8.              |          |                                              |                                          |
+| DR-45 | The new registers' resets hang on leaves of   | medium   | Each new register joins the nearest leaf net | Sign-off's electrical check of ECO run   |
+|       | the planned reset tree, which could take a    |          | that has room under the fanout limit, and    | e11, which fails on it (open).           |
+|       | leaf past the fanout limit of 8.              |          | the nearest leaf when none within reach has  |                                          |
+|       |                                               |          | room. Open: on ECO run e11 two control       |                                          |
+|       |                                               |          | leaves carry 15 and 14 loads, so the         |                                          |
+|       |                                               |          | fallback needs a new leaf buffer.            |                                          |
 +-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
-| DR-46 | The plan did not tie the ECO's start to one   | medium   | The frozen start is the routed base of the   | Frozen check of the ECO's sign-off;      |
-|       | base layout, so a rebuilt base would change   |          | same build, which make rebuilds first; the   | hand-off manifest.                       |
-|       | the start under the frozen check.             |          | hand-off manifest says which top it took.    |                                          |
+| DR-46 | The plan did not tie the ECO's start to one   | medium   | The frozen start is the routed base of the   | Frozen check of the ECO's sign-off on    |
+|       | base layout, so a rebuilt base would change   |          | same build, which make rebuilds first.       | run e11 (passes).                        |
+|       | the start under the frozen check.             |          |                                              |                                          |
 +-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
 | DR-47 | Each field saturates at 0xFFFF; a wrap to 0   | medium   | The sum saturates at 0xFFFF for steps of 0   | ``discard_saturation``.                  |
 |       | under further events would read as a clear.   |          | to 3.                                        |                                          |

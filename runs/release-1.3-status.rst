@@ -2,8 +2,14 @@
 Release 1.3: run status
 =======================
 
-The figures below come from runs of commits 5f02ad7 to 9886955 (flow of
-top run r53) on this machine.
+The figures below come from runs of commits 5f02ad7 to 043e407 on this
+machine, at 4 threads. Release 1.3 is not closed; signoff/pending lists
+each open item.
+
+1. Base levels
+==============
+
+The deciding runs of the base levels are given in the following table.
 
 +----------------------+------------------------------------------------------------+
 | Run                  | Result                                                     |
@@ -12,27 +18,49 @@ top run r53) on this machine.
 |                      | 10,694 decap cells, 121,028 um2, 331.6 pF; DRC clean       |
 +----------------------+------------------------------------------------------------+
 | top r53 (top-full9)  | decap cells and planned reset trees; setup +0.029 ns, hold |
-|                      | +0.047 ns; 19,630 decap cells, 232,552 um2, 642.2 pF; fails|
-|                      | electrical (beam_ready's port buffer replaced by repair);  |
-|                      | drc, lvs and levels failed because the lane had not yet    |
-|                      | been judged in this build                                  |
+|                      | +0.047 ns; fails electrical (beam_ready's port buffer      |
+|                      | replaced by repair); drc, lvs and levels failed because    |
+|                      | the lane had not yet been judged in that build             |
 +----------------------+------------------------------------------------------------+
-| top r54 (top-full10) | port nets held: drc, lvs, levels, ir and power pass        |
-|                      | (216.7 mW), but beam_ready's buffer fell to buf_1 and      |
-|                      | setup is -3.087 ns; reverted                               |
+| top r54 (top-full10) | port nets held: drc, lvs, levels, ir and power pass, but   |
+|                      | beam_ready's buffer fell to buf_1 and setup is -3.087 ns;  |
+|                      | reverted                                                   |
 +----------------------+------------------------------------------------------------+
-| ECO e1 to e5         | cones: 40 changed, 40 new and 4 removed registers, 955     |
-|                      | cells; netlists differ by 1,461 cells. e5: legalization    |
-|                      | shift median 70 um, setup -4.117 ns after repair, 69,538   |
-|                      | router violations at the west edge beside the control      |
-|                      | registers. The ECO does not close.                         |
+| top r55              | port buffer cells held at their size: -0.192 ns, a buf_1   |
+|                      | with 1.6 ns of delay left by repair on a lane output path  |
++----------------------+------------------------------------------------------------+
+| top r56              | the router keeps each port buffer, and the ECO rounds size |
+|                      | the drivers of the worst paths: +0.040 ns, hold +0.044 ns; |
+|                      | scan shift hold -0.018 ns at ar_addr_q[9]                  |
++----------------------+------------------------------------------------------------+
+| top r57              | last ECO round repairs hold in scan shift over the whole   |
+|                      | design: shift met, function setup -0.267 ns                |
++----------------------+------------------------------------------------------------+
+| lane r15             | lane rebuilt on this machine: SIGNOFF PASS, 30 checks,     |
+|                      | with r14's figures                                         |
++----------------------+------------------------------------------------------------+
+| top r58              | last ECO round in scan shift turns six AXI input buffers   |
+|                      | into delay cells: SIGNOFF PASS, 30 checks, after the       |
+|                      | lane's run; setup +0.039 ns, hold +0.011 ns, 215.9 mW, IR  |
+|                      | 0.174%, DRC and LVS clean; 19,627 decap cells, 232,748     |
+|                      | um2, 642.9 pF. Own checks: flat skew 0.804 ns at slow      |
+|                      | (open), all else passes                                    |
 +----------------------+------------------------------------------------------------+
 
-The reset trees on r53: control tree 75 cells, depth 4 to 6, slow recovery
-+4.150 ns and removal +1.190 ns, fast recovery +5.160 ns and removal
-+0.460 ns. The patched testbench passes its 12 runs, with coverage 100%
-of lines and 99.86% of branches and 29 of 30 mutants caught.
+The reset trees of r58 are given in runs/onehunga_bf-reset-tree.rst,
+section 5: core 156 cells, depth 5 to 8; control 75 cells, depth 4 to 6;
+worst recovery +2.604 ns and removal +0.216 ns after routing.
 
-Open: the port buffer of beam_ready, a top sign-off run after the lane's,
-and the ECO, which needs room beside the control registers and reuse of
-base nets in the cones. signoff/pending lists each item.
+2. Discard-counter ECO
+======================
+
+Runs e1 to e10 are recorded in runs/onehunga_bf-discard-eco.rst. The
+patched bench, with the 12 runs of eco/discard_counters/tests.txt, passes
+in CI (make bench-discard).
+
+3. Not run
+==========
+
+The release bars (signoff run --release) and a clean-clone make signoff
+were not run on the layouts of release 1.3, and make handoff has not
+collected them.
