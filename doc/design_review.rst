@@ -223,9 +223,9 @@ The findings are listed in the following table.
 |       | cells stand.                                  |          | and reports the decap cells and capacitance  |                                          |
 |       |                                               |          | lost.                                        |                                          |
 +-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
-| DR-39 | The four registers that the patch removes sit | high     | The chain is joined across each removed      | Own scan shift check on the ECO'd top:   |
-|       | on scan chains; a removed register leaves its |          | register, and each new register is stitched  | not yet run (open); sign-off's structure |
-|       | chain open, and the new ones change the chain |          | ahead of the nearest old scan flop of its    | check of ECO run e11 passes.             |
+| DR-39 | The four registers that the patch removes sit | high     | The chain is joined across each removed      | Own scan shift check on the top of ECO   |
+|       | on scan chains; a removed register leaves its |          | register, and each new register is stitched  | run e11: 20 chains, 96 bits through each |
+|       | chain open, and the new ones change the chain |          | ahead of the nearest old scan flop of its    | after exactly its length.                |
 |       | lengths that the scan shift check expects.    |          | chain. The scan shift check reads the chains |                                          |
 |       |                                               |          | from the ECO's netlist.                      |                                          |
 +-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+

@@ -104,4 +104,15 @@ moved, and 808 spacer cells did not go back (638 decap cells, 21.2 pF).
 The next step is to take out the wires of the net of the last shorts and
 route it alone, as a scripted step of the stage.
 
-Sign-off of e11 with the ECO's configuration is given in the README.
+Sign-off of e11 with the ECO's configuration (build/signoff/onehunga_bf-discard)
+ended SIGNOFF FAIL with 25 checks passed. Frozen, equivalence, placement,
+DRC, bench, coverage, mutants and the goals passed, with the figures
+cells_added 549, cells_removed 25, cells_resized 0, cells_moved 0,
+nets_rerouted 4,852 and eco_cells 574 (at most 2,922). Routing and LVS
+(the 4 shorts), antenna (2 nets), electrical, clocks (slew 796 ps at the
+new registers' clock pins) and slack (setup -3.113 ns, hold -0.477 ns)
+failed, and record, since no run was recorded. The stage's own slacks
+were read on the base's parasitics and missed these: its result needs a
+fresh extraction before it reports. The own checks on the ECO's top pass
+scan shift, four-state, budgets, flow gate and supply vias, and fail flat
+timing (skew 1.500 ns at slow).

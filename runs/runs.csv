@@ -151,4 +151,4 @@ onehunga_bf-r58,onehunga_bf,2026-12-22,043e407,final,0.040,0.00,0.044,0,0,759686
 onehunga_bf-r58,onehunga_bf,2026-12-22,043e407,signoff,0.039,0.00,0.011,0,0,759686,38761,full sign-off after the lane's own run: SIGNOFF PASS (30 checks) recorded with --record; 215.9 mW; IR 0.174%; DRC and LVS clean; own checks: flat setup +0.057 ns and hold +0.044 ns (func) and +0.018 ns (shift) but flat skew 0.804 ns at slow (u_pass_sequencer.u_coefficients datapath gate); budget table 1216 pins without fault; scan shift four-state flow gate and supply vias pass
 lane-r15,lane,2026-12-22,96223db,signoff,0.072,0.00,0.021,0,0,622484,32713,lane rebuilt on this machine with the flow of r14 (the router hook's new design settings are called by the top alone); flow setup +0.050 ns; full sign-off SIGNOFF PASS (30 checks) with the figures of r14; lane views of top r58
 onehunga_bf-discard-e11,onehunga_bf-discard,2026-12-22,32d4ba9,final,0.040,,0.044,,4,,,discard-counter ECO on top r58 (runs/onehunga_bf-discard-eco.rst): 549 cells added and 25 removed; no start cell moved; 4 router shorts and 2 antenna faults left; slacks are the stage's own on the base's parasitics
-onehunga_bf-discard-e11,onehunga_bf-discard,2026-12-22,32d4ba9,signoff,-3.113,,-0.471,,,,,sign-off with signoff/onehunga_bf-discard.toml: frozen equiv placement bench crossings power and constraints pass; routing drc antenna electrical clocks and slack fail (listed in signoff/pending); own equivalence job PASS in 18 s
+onehunga_bf-discard-e11,onehunga_bf-discard,2026-12-22,32d4ba9,signoff,-3.113,,-0.471,,,,,sign-off with signoff/onehunga_bf-discard.toml: frozen equiv placement bench crossings power and constraints pass; routing lvs antenna electrical clocks slack and record fail (listed in signoff/pending) while drc goals mutants and coverage pass; cells added 549 removed 25 moved 0; nets rerouted 4852; own equivalence job PASS in 18 s; own checks pass but flat timing

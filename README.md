@@ -143,15 +143,20 @@ written by `make onehunga_bf-discard-except`), moves no start cell, and
 loses 638 decap cells (21.2 pF). In sign-off with
 `signoff/onehunga_bf-discard.toml`, the frozen check, equivalence with the
 resynthesized patched RTL, placement, the bench, crossings, power and
-constraints pass, and the project's own equivalence job proves the ECO
+constraints, DRC, mutants on the patched RTL and the goals pass (frozen
+figures: 549 cells added, 25 removed, 0 resized, 0 moved, 4,852 nets
+rerouted; eco_cells 574 against 2,922), and the project's own equivalence job proves the ECO
 netlist equal to the patched RTL (`make onehunga_bf-discard-equiv`, 18 s).
-It fails routing and DRC (4 router shorts on one net), antennas (2 nets),
+It fails routing and LVS (4 router shorts on one net; DRC passes), antennas (2 nets),
 electrical and clock slew (new registers on clock and reset leaves chosen
 before the placer moved them up to 400 um), and slack (setup -3.113 ns,
 scan hold -0.471 ns on sign-off's extraction, where the stage's own report
 on the base's parasitics read +0.04 ns). Each stands in `signoff/pending`
-with its cause and next step. The own checks were not run on the ECO's
-top, and `make handoff` still hands off the base top.
+with its cause and next step. The own checks on the ECO's top (`make
+signoff-checks-eco`) pass scan shift through all 20 chains, the
+four-state check, the budget table, the flow gate and the supply vias,
+and fail flat timing (setup -3.100 ns, hold -0.472 ns, skew 1.500 ns at
+slow). `make handoff` still hands off the base top.
 
 CI runs the patched bench (`make bench-discard`) but not the ECO stage or
 its equivalence proof: the base top's build and checks already take about
