@@ -105,6 +105,9 @@ Open:
   the highest level of its branch; a copy per channel or a rebalance of
   its own subtree is the next step. Open in `signoff/pending`.
 - The discard-counter ECO (below) is open.
+- `make signoff-checks-eco` writes the ECO top's budget table over
+  `doc/lane_budgets.rst`, which holds the base top's (r58); the check
+  needs an output path of its own.
 - Not run: the kit's extra DRC rules and density rules at the top, and the
   release bars (`signoff run --release`) on the layouts of release 1.3.
 
