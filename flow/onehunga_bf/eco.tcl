@@ -116,6 +116,77 @@ proc remove_idle_clock_buffers {net} {
   return $removed
 }
 
+# A gate that already hangs at the top of its branch can still have late
+# registers inside its own tree: in r58 the data path gate of the
+# coefficient unit reached 11 of its registers 0.57 ns after the rest,
+# through a leaf buffer 288 um from the buffer that drives it (flat skew
+# 0.804 ns at slow). Such a leaf takes its input from higher in the
+# gate's tree, at the level that keeps its own registers closest to the
+# lower half of the band, on a net with room under the fanout limit. The
+# gate's own output is the highest level. The lower half is the aim, since
+# the saving is read from the drivers' arrivals and the leaf's long input
+# wire stays: in r59, aimed at the band's top edge, leaf 22 of that gate
+# was to come 0.430 ns earlier and came 0.156 ns earlier (flat skew
+# 0.617 ns). Returns the number of leaves moved.
+proc rehang_late_leaves {gate low high} {
+  set aim [expr {($low + $high) / 2.0}]
+  set gclk [get_pins $gate/GCLK]
+  set leaves {}
+  foreach pin [gated_registers $gclk] {
+    set time [clock_mid $pin]
+    if {$time eq ""} continue
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    dict lappend leaves [get_full_name [get_cells -of_objects $driver]] $time
+  }
+  set moved 0
+  dict for {leaf times} $leaves {
+    set earliest [tcl::mathfunc::min {*}$times]
+    set latest   [tcl::mathfunc::max {*}$times]
+    if {$latest <= $high || $leaf eq $gate} continue
+    if {![regexp {^sg13g2_buf_} [get_property [get_cells $leaf] ref_name]]} continue
+    set input [get_pins $leaf/A]
+    set now [clock_mid $input]
+    # Drivers above the leaf, up to the gate's output
+    set branch {}
+    set pin $input
+    while 1 {
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $driver] != 1} break
+      lappend branch $driver
+      set cell [get_cells -of_objects $driver]
+      if {[get_full_name $cell] eq $gate ||
+          ![regexp {^sg13g2_buf_} [get_property $cell ref_name]]} break
+      set pin [get_pins [get_full_name $cell]/A]
+    }
+    set best_net ""
+    set best [expr {$latest - $aim}]
+    set best_saving 0.0
+    foreach driver [lrange $branch 1 end] {
+      set net [get_nets -of_objects $driver]
+      if {[llength [get_pins -of_objects $net -filter "direction == input"]] >= $::clock_gate_fanout} continue
+      set saving [expr {$now - [clock_mid $driver]}]
+      set excursion [expr {max(0.0, $latest - $saving - $aim, $low - ($earliest - $saving))}]
+      if {$excursion < $best - 0.005} {
+        set best $excursion
+        set best_net $net
+        set best_saving $saving
+      }
+    }
+    puts [format "rehang_late_leaves: %s registers %.3f to %.3f ns" $leaf $earliest $latest]
+    if {$best_net eq ""} continue
+    set iterm [sta::sta_to_db_pin $input]
+    set old_net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [sta::sta_to_db_net $best_net]
+    set removed [remove_idle_clock_buffers $old_net]
+    puts [format "rehang_late_leaves: %s hangs from %s, %.3f ns earlier, %d idle buffers removed" \
+      $leaf [get_full_name $best_net] $best_saving $removed]
+    incr moved
+  }
+  return $moved
+}
+
 # With apply 0 the procedure only counts the gates above the band.
 proc rehang_late_gates {window apply} {
   set times {}
@@ -166,7 +237,10 @@ proc rehang_late_gates {window apply} {
     }
     puts [format "rehang_late_gates: %s registers %.3f to %.3f ns, band %.3f to %.3f" \
       $gate $earliest $latest $low $high]
-    if {$best_net eq ""} continue
+    if {$best_net eq ""} {
+      incr moved [rehang_late_leaves $gate $low $high]
+      continue
+    }
     set iterm [sta::sta_to_db_pin $clock_pin]
     set old_net [$iterm getNet]
     $iterm disconnect
