@@ -95,16 +95,22 @@ $(eval $(call top_stage,cts,cts,$(TOP)/place.odb))
 $(eval $(call top_stage,route,route,$(TOP)/cts.odb))
 $(eval $(call top_stage,fill,finish,$(TOP)/route.odb))
 
-# Three rounds of repair on the extracted files, each on the extraction of
+# Four rounds of repair on the extracted files, each on the extraction of
 # the one before; the last writes the hand-off views. A round whose input
-# meets timing passes it on. The last round repairs in the scan shift mode,
-# whose input hold is the narrower.
+# meets timing passes it on. The first two may move clock gates and
+# leaves (clock_gate_rounds), the third repairs in function on the
+# extraction of those moves (top r61: a leaf moved in eco2 clocked
+# u_pass_sequencer.u_coefficients.carry_q 0.4 ns earlier, and the shift
+# round after it left -0.192 ns), and the last repairs in the scan shift
+# mode, whose input hold is the narrower.
 $(eval $(call top_extract,fill,$(TOP)/parasitics/fill))
-$(eval $(call top_stage,eco1,eco,$(TOP)/fill.odb $(TOP)/parasitics/fill/slow.spef,flow/common/ports.tcl,ECO_INPUT=fill ECO_OUTPUT=eco1 ECO_PARASITICS=$(TOP)/parasitics/fill))
+$(eval $(call top_stage,eco1,eco,$(TOP)/fill.odb $(TOP)/parasitics/fill/slow.spef,flow/common/ports.tcl flow/onehunga_bf/sizing.tcl,ECO_INPUT=fill ECO_OUTPUT=eco1 ECO_PARASITICS=$(TOP)/parasitics/fill))
 $(eval $(call top_extract,eco1,$(TOP)/parasitics/eco1))
-$(eval $(call top_stage,eco2,eco,$(TOP)/eco1.odb $(TOP)/parasitics/eco1/slow.spef,flow/common/ports.tcl,ECO_INPUT=eco1 ECO_OUTPUT=eco2 ECO_PARASITICS=$(TOP)/parasitics/eco1))
+$(eval $(call top_stage,eco2,eco,$(TOP)/eco1.odb $(TOP)/parasitics/eco1/slow.spef,flow/common/ports.tcl flow/onehunga_bf/sizing.tcl,ECO_INPUT=eco1 ECO_OUTPUT=eco2 ECO_PARASITICS=$(TOP)/parasitics/eco1))
 $(eval $(call top_extract,eco2,$(TOP)/parasitics/eco2))
-$(eval $(call top_stage,final,eco,$(TOP)/eco2.odb $(TOP)/parasitics/eco2/slow.spef,flow/common/ports.tcl,ECO_INPUT=eco2 ECO_OUTPUT=final ECO_PARASITICS=$(TOP)/parasitics/eco2 ECO_MODE=shift))
+$(eval $(call top_stage,eco3,eco,$(TOP)/eco2.odb $(TOP)/parasitics/eco2/slow.spef,flow/common/ports.tcl flow/onehunga_bf/sizing.tcl,ECO_INPUT=eco2 ECO_OUTPUT=eco3 ECO_PARASITICS=$(TOP)/parasitics/eco2))
+$(eval $(call top_extract,eco3,$(TOP)/parasitics/eco3))
+$(eval $(call top_stage,final,eco,$(TOP)/eco3.odb $(TOP)/parasitics/eco3/slow.spef,flow/common/ports.tcl flow/onehunga_bf/sizing.tcl,ECO_INPUT=eco3 ECO_OUTPUT=final ECO_PARASITICS=$(TOP)/parasitics/eco3 ECO_MODE=shift))
 $(eval $(call top_extract,final,$(TOP)/final/parasitics))
 
 $(TOP)/final/onehunga_bf.def $(TOP)/final/onehunga_bf.v: $(TOP)/final.odb

@@ -9,7 +9,7 @@ import os
 import re
 import sys
 
-STAGES = ["floorplan", "pdn", "place", "cts", "route", "fill", "eco1", "eco2", "final"]
+STAGES = ["floorplan", "pdn", "place", "cts", "route", "fill", "eco1", "eco2", "eco3", "final"]
 ROUTE_PREFIXES = ("global_route", "repair_route", "detailed_route", "grt", "route")
 
 # Item, the reports that may hold it (first current one wins), and the stage

@@ -18,6 +18,7 @@ if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) ne ""} {
 source flow/onehunga_bf/setup.tcl
 source flow/onehunga_bf/channels.tcl
 source flow/common/ports.tcl
+source flow/onehunga_bf/sizing.tcl
 
 # ----------------------------------------------------------------------------
 # Parasitics of the routed input, one file per corner
@@ -127,7 +128,16 @@ proc remove_idle_clock_buffers {net} {
 # the saving is read from the drivers' arrivals and the leaf's long input
 # wire stays: in r59, aimed at the band's top edge, leaf 22 of that gate
 # was to come 0.430 ns earlier and came 0.156 ns earlier (flat skew
-# 0.617 ns). Returns the number of leaves moved.
+# 0.617 ns). Only the leaves of a gate whose registers lie more than
+# clock_leaf_excess (ns) past the band move: in r60 the leaves of a kernel
+# bank's gate, 3 ps past it, moved in the first round as well, and the
+# rounds' repairs then left two lane output paths 0.13 ns past their
+# budget. Every leaf of such a gate past the band moves, since its
+# registers' paths run between the leaves: in r63, with only the leaves
+# more than 0.05 ns past the band moved, u_coefficients.carry_q came
+# 0.45 ns before high_q[26] on a leaf left in place (-0.203 ns). Returns
+# the number of leaves moved.
+set clock_leaf_excess 0.05
 proc rehang_late_leaves {gate low high} {
   set aim [expr {($low + $high) / 2.0}]
   set gclk [get_pins $gate/GCLK]
@@ -238,7 +248,9 @@ proc rehang_late_gates {window apply} {
     puts [format "rehang_late_gates: %s registers %.3f to %.3f ns, band %.3f to %.3f" \
       $gate $earliest $latest $low $high]
     if {$best_net eq ""} {
-      incr moved [rehang_late_leaves $gate $low $high]
+      if {$latest > $high + $::clock_leaf_excess} {
+        incr moved [rehang_late_leaves $gate $low $high]
+      }
       continue
     }
     set iterm [sta::sta_to_db_pin $clock_pin]
@@ -493,89 +505,45 @@ proc pad_input_hold {margin sizes} {
 # ----------------------------------------------------------------------------
 
 # Setup repair on the drawn wires can stop with weak drivers left on the
-# worst paths (top run r55: a buf_1 with 1.6 ns of delay into 0.17 pF on a
-# lane output path, left at -0.192 ns). Each cell on the worst path of each
-# missing end takes, one at a time, the larger size of its own kind that
-# gives that end the most slack, unless the worst slack of the design or
-# any limit gets worse. Sizes stay within the kinds that the flow may use.
+# worst paths; the drivers on them are sized (flow/onehunga_bf/sizing.tcl),
+# paths a round and rounds as given here.
 set eco_sizing_paths  100
 set eco_sizing_rounds 3
+set lane_output_margin 0.17
 
-proc usable_sizes {lib_cell} {
-  set name [get_name $lib_cell]
-  if {![regexp {^(.*)_(\d+)$} $name -> kind drive]} {
-    return {}
-  }
-  set sizes {}
-  foreach other [get_lib_cells -quiet */${kind}_*] {
-    set other_name [get_name $other]
-    if {![regexp {^(.*)_(\d+)$} $other_name -> other_kind other_drive]} continue
-    if {$other_kind ne $kind || $other_drive <= $drive} continue
-    if {![sta::equiv_cells $lib_cell $other]} continue
-    set usable 1
-    foreach pattern $::dont_use {
-      if {[string match $pattern $other_name]} {
-        set usable 0
-      }
-    }
-    if {$usable && [lsearch -exact $sizes $other_name] < 0} {
-      lappend sizes $other_name
+# Hold buffers on a path that misses setup go, nearest the register first,
+# while the hold slack left stays at least_hold or more. A clock leaf that
+# moves higher leaves the hold buffers of its registers' inputs needless
+# (top r61 and r62: hold21763, 0.333 ns, on the path into
+# u_pass_sequencer.u_coefficients.carry_q, whose clock the move of its
+# leaf brought 0.4 ns earlier, left -0.192 ns that repair could not mend).
+proc trim_path_hold {least_hold setup_target} {
+  set removed 0
+  set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max $setup_target]
+  foreach path $paths {
+    set end [get_property $path endpoint]
+    foreach buffer [port_hold_buffers $end] {
+      if {[get_property $end slack_max] >= $setup_target} break
+      if {[get_property $end slack_min] - [buffer_min_delay $buffer] < $least_hold} break
+      remove_buffers [list $buffer]
+      incr removed
     }
   }
-  return $sizes
+  puts "trim_path_hold: $removed hold buffers removed"
 }
 
-proc limit_faults {} {
-  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
-        [sta::max_fanout_violation_count]}
-}
-
-proc size_path_drivers {paths_per_round rounds} {
-  set sized 0
-  for {set round 0} {$round < $rounds} {incr round} {
-    set paths [find_timing_paths -path_delay max -group_path_count $paths_per_round \
-      -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
-    if {![llength $paths]} break
-    set changed 0
-    foreach path $paths {
-      set end [get_property $path endpoint]
-      foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        set pin_name [get_full_name $pin]
-        if {[string first / $pin_name] < 0} continue
-        if {[get_property $pin direction] ne "output"} continue
-        set cell [get_cells -of_objects $pin]
-        set inst [sta::sta_to_db_inst $cell]
-        if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
-        set lib_cell [get_lib_cells -of_objects $cell]
-        set kept [get_name $lib_cell]
-        set sizes [usable_sizes $lib_cell]
-        if {![llength $sizes]} continue
-        set worst [sta::worst_slack_cmd max]
-        set faults [limit_faults]
-        set best [get_property $end slack_max]
-        set choice $kept
-        foreach size $sizes {
-          replace_cell $cell $size
-          set slack [get_property $end slack_max]
-          if {$slack > $best + 0.001 && [sta::worst_slack_cmd max] >= $worst - 0.0005 &&
-              [limit_faults] <= $faults} {
-            set best $slack
-            set choice $size
-          }
-        }
-        replace_cell $cell $choice
-        if {$choice ne $kept} {
-          incr changed
-          incr sized
-        }
-      }
-    }
-    puts [format "size_path_drivers: round %d, %d cells sized, worst slack %.3f ns" \
-      [expr {$round + 1}] $changed [sta::worst_slack_cmd max]]
-    if {!$changed} break
-  }
-  return $sized
+# Paths from the lanes' outputs are held to the lane port budgets, whose
+# top part needs up to 0.16 ns of flat slack beyond zero (the lane part
+# of out_data is 0.84 to 0.99 ns of its 1.00 ns). Repair aims at zero, so
+# the drivers of such paths are sized up to lane_output_margin of slack
+# (top r60 to r62: u_lane3/out_data[6] to the transpose buffer's plane B
+# at +0.03 to +0.04 ns, top part 5.175 to 5.189 ns against 5.060 ns).
+proc size_lane_output_paths {margin paths_per_round rounds} {
+  set pins [get_pins -of_objects [get_cells -filter "ref_name == $::lane" *] -filter "direction == output"]
+  set pins [lsearch -all -inline -not -glob [lmap pin $pins {get_full_name $pin}] */scan_out*]
+  set sized [size_path_drivers $paths_per_round $rounds $margin [get_pins $pins]]
+  puts "size_lane_output_paths: $sized cells sized"
 }
 
 # ----------------------------------------------------------------------------
@@ -600,6 +568,8 @@ if {[info exists sdc_mode] && $sdc_mode eq "shift"} {
   size_path_drivers $eco_sizing_paths $eco_sizing_rounds
   repair_timing -hold -hold_margin $eco_hold_margin
   trim_port_hold $eco_hold_margin $eco_setup_margin
+  trim_path_hold $eco_hold_margin $eco_setup_margin
+  size_lane_output_paths $lane_output_margin $eco_sizing_paths $eco_sizing_rounds
   balance_port_hold $port_hold_sizes $eco_setup_margin
 }
 detailed_placement
