@@ -1131,21 +1131,40 @@ round, in the following steps:
 5. Gates left without a load are removed, repeatedly, until none is left.
    Clock tree cells, port buffers, lane pin buffers and macros are never
    removed.
-6. New registers are scan flops on an existing chain of the control side,
-   inserted in location order, so that full scan holds. Each hangs on a leaf
-   net of the existing clock tree that already clocks its neighbours in
-   function, within the fanout limit of 8, so that no tree cell is added.
-7. Only the new cells are placed: the placer solves them alone from the
+6. Only the new cells are placed: the placer solves them alone from the
    centroids of their pins at a target density of 0.55, east of a 300 um
    keepout along the west die edge, whose routing the control registers
    and the north wires already fill. Every start instance is locked, so no
    start cell moves.
-8. Timing and electrical rules are repaired on each corner's extracted
-   parasitics of the base. Repair may add buffers and resize cells.
-9. The changed nets are routed incrementally, antennas are repaired, the
-   detailed route is called again while violations remain (up to five
-   times), and the free sites are filled. Extraction, the GDS merge, the reports and
-   the hand-off views follow as for the base.
+7. The new registers' clock, reset and scan pins are joined from their
+   legal places. Each hangs on the nearest leaf net of the existing clock
+   tree that clocks its neighbours in function and has room under the
+   fanout limit of 8, so that no tree cell is added; a register more than
+   100 um from every such leaf moves beside one. A reset pin takes the
+   nearest leaf of its reset tree with room; where every leaf is full, the
+   new registers get leaves of their own, up to 8 loads each, copies of the
+   nearest leaf's buffer hung from the first ancestor with room through as
+   many copies as levels climbed, so that they sit as deep in the tree as
+   their neighbours. New registers are scan flops on an existing chain,
+   inserted in location order ahead of the nearest old scan flop, so that
+   full scan holds.
+8. Timing and electrical rules are repaired with the new nets and every
+   base net whose pins changed on placement estimates at twice the
+   platform's wire resistance, and the other nets on the base's extracted
+   parasitics of each corner. Repair may add buffers and resize cells, and
+   the drivers on the worst paths are then sized one at a time. A base net
+   that drives a macro pin reaches the new cells through a tap buffer, and
+   no new register joins a scan chain on such a net.
+9. The changed nets are routed incrementally. The detailed route is called
+   again while violations remain (up to eight times, the nets named in the
+   violations ripped up from the fifth call on), and antennas are repaired
+   in up to four rounds, each followed by the same detailed-route calls.
+10. The routed layout is extracted with the base's extractor and timed. If
+    a check misses, the stage repairs on that extraction, routes the nets
+    that changed in the same way, and extracts again, up to three rounds;
+    the last extraction is the one it reports. The free sites are then
+    filled. Extraction, the GDS merge, the reports and the hand-off views
+    follow as for the base.
 
 The four lanes and the 20 SRAMs are untouched.
 

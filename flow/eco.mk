@@ -17,6 +17,8 @@ ECO           ?= build/onehunga_bf-discard
 ECO_BASE      ?= $(TOP)
 ECO_LOGS       = $(ECO)/logs
 ECO_CHECKS    ?= build/checks-discard
+# Router settings of the ECO's repair, beside the flow's hook
+PNR_ECO_HOOK  ?= tools/pnr_eco_hook.tcl
 
 LEVELS     += onehunga_bf-discard
 ECO_LEVELS := onehunga_bf-discard
@@ -85,7 +87,8 @@ $(ECO)/cones/edits.tcl: $(ECO)/cones.stamp
 
 # The stage reads a copy of the base database, so that a rebuild of the
 # base during the run cannot mix two layouts.
-ECO_FLOW = $(TOP_FLOW) $(TOP_SCAN) flow/onehunga_bf/functional_eco.tcl $(ECO_SETTINGS) $(PNR_HOOK)
+ECO_FLOW = $(TOP_FLOW) $(TOP_SCAN) flow/onehunga_bf/functional_eco.tcl $(ECO_SETTINGS) $(PNR_HOOK) \
+  $(PNR_ECO_HOOK) flow/common/extract.tcl scripts/spef_drop.py flow/onehunga_bf/sizing.tcl
 
 $(ECO)/final.stamp: $(ECO)/cones/edits.tcl FORCE
 	@scripts/stamp.sh $@ $(ECO)/cones/edits.tcl $(ECO_BASE_FILES) $(ECO_FLOW) $(LANE_LEF) \
@@ -96,7 +99,7 @@ $(ECO)/final.odb: $(ECO)/final.stamp
 	@cp $(ECO_BASE)/final.odb $(ECO)/base.odb
 	@cp $(ECO_BASE)/final/parasitics/slow.spef $(ECO_BASE)/final/parasitics/fast.spef $(ECO)/base/
 	@scripts/timed.sh functional_eco $(ECO_LOGS) env TOP_BUILD=$(ECO) LANE_VIEWS=$(LANE_VIEWS) \
-	  LANE_LEF=$(LANE_LEF) PNR_HOOK=$(PNR_HOOK) ECO_EDITS=$(ECO)/cones/edits.tcl \
+	  LANE_LEF=$(LANE_LEF) PNR_HOOK=$(PNR_HOOK) PNR_ECO_HOOK=$(PNR_ECO_HOOK) ECO_EDITS=$(ECO)/cones/edits.tcl \
 	  ECO_PARASITICS=$(ECO)/base ECO_SETTINGS=$(ECO_SETTINGS) \
 	  $(PNR_RUN) flow/onehunga_bf/functional_eco.tcl
 	@rm -rf $(ECO)/base.odb $(ECO)/base
@@ -191,12 +194,15 @@ bench-discard: $(ECO)/rtl/sources.txt
 # Own checks on the ECO's top
 # ----------------------------------------------------------------------------
 
-# The checks read the ECO's top with the base's lane. Without a finished
-# ECO layout none of them can run, and each is left as failed.
+# The checks read the ECO's top with the base's lane, and write the ECO's
+# budget table beside their logs, so that the committed table stays the
+# base's. Without a finished ECO layout none of them can run, and each is
+# left as failed.
 .PHONY: signoff-checks-eco
 signoff-checks-eco:
 	@if [ -f $(ECO)/final/onehunga_bf.gds ] && [ -f $(ECO)/final/parasitics/slow.spef ]; then \
-	  $(MAKE) --no-print-directory signoff-checks CHECKS=$(ECO_CHECKS) TOP_FINAL=$(ECO)/final; \
+	  $(MAKE) --no-print-directory signoff-checks CHECKS=$(ECO_CHECKS) TOP_FINAL=$(ECO)/final \
+	    BUDGET_TABLE=$(ECO_CHECKS)/lane_budgets.rst; \
 	else \
 	  rm -rf $(ECO_CHECKS)/signoff && mkdir -p $(ECO_CHECKS)/signoff; \
 	  for pair in $(SIGNOFF_CHECKS); do \

@@ -6,8 +6,14 @@ set stage_input base
 set stage_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "final"}]
 set clock_tree_built 1
 source flow/onehunga_bf/setup.tcl
+# Router settings of the ECO's own, which its hook may define
+if {[info exists ::env(PNR_ECO_HOOK)] && $::env(PNR_ECO_HOOK) ne ""} {
+  source $::env(PNR_ECO_HOOK)
+}
+source flow/onehunga_bf/sizing.tcl
 
 set eco_prefix       eco_
+set eco_tap_cell     sg13g2_buf_2
 set eco_fanout       $clock_gate_fanout
 set eco_place_rounds 30
 # The new cells keep this far from the west die edge, whose strip carries
@@ -20,7 +26,29 @@ set eco_west_keepout 300.0
 # global route left 1,014 tracks of overflow near (288, 2563) um and the
 # detailed route 866 violations (ECO run e8)
 set eco_place_density 0.55
-set eco_route_rounds  5
+set eco_route_rounds  8
+# From this round of further detailed-route calls on, the nets named in the
+# router's violations lose their wires first (ECO run e11 kept 4 shorts on
+# net3828 through its last three calls; in e15 ripping from the third call
+# took 32 violations to 66)
+set eco_rip_round     5
+# Rounds of antenna repair, each followed by the detailed route's rounds
+# (ECO run e11 left 2 nets over the ratio after the flow's 2)
+set eco_antenna_rounds 4
+# Timing rounds on the stage's own extraction after the first route
+set eco_timing_rounds 3
+# Signal wire resistance and capacitance of the estimates (ohm and pF a
+# micron): twice the platform's resistance (2.07e-3 in its setRC.tcl) and
+# its capacitance
+set eco_wire_rc_estimate_r 4.15e-3
+set eco_wire_rc_estimate_c 1.73e-4
+# Sizing of the drivers on the worst paths after repair (flow/onehunga_bf/
+# sizing.tcl): paths a round and rounds; start cells keep their size
+set eco_sizing_paths  100
+set eco_sizing_rounds 3
+# A new register further than this from every clock leaf with room moves
+# beside one (um); reset and other pins take a net with room this near
+set eco_clock_reach   100.0
 if {[info exists ::env(ECO_SETTINGS)] && $::env(ECO_SETTINGS) ne ""} {
   source $::env(ECO_SETTINGS)
 }
@@ -29,9 +57,12 @@ if {[info exists ::env(ECO_SETTINGS)] && $::env(ECO_SETTINGS) ne ""} {
 # Parasitics of the base, one file per corner
 # ----------------------------------------------------------------------------
 
-proc read_base_parasitics {} {
+proc read_base_parasitics {{folder ""}} {
+  if {$folder eq ""} {
+    set folder $::env(ECO_PARASITICS)
+  }
   foreach corner $::session_corners {
-    read_spef -corner $corner $::env(ECO_PARASITICS)/$corner.spef
+    read_spef -corner $corner $folder/$corner.spef
   }
   read_sdc $::sdc_file
 }
@@ -350,6 +381,34 @@ proc resolve {ref} {
   error "eco: no net kind $kind"
 }
 
+# A base net that drives a macro pin reaches the new cells through a tap
+# buffer of its own, so that the macro's pin keeps its short net and its
+# slew: in ECO run e13 repair hung a buffer 340 um away on the net of
+# three byte-mask pins of a kernel SRAM, whose slew rose to 1.05 ns
+# against the SRAM's 0.6 ns.
+set taps {}
+set tap_count 0
+proc macro_loads {net} {
+  foreach iterm [net_loads $net] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc tap_net {net} {
+  set name [$net getName]
+  if {[dict exists $::taps $name]} {
+    return [dict get $::taps $name]
+  }
+  set buffer [new_inst $::eco_tap_cell "$::eco_prefix[format tap_%d [incr ::tap_count]]"]
+  [$buffer findITerm A] connect $net
+  set out [output_net [$buffer findITerm X] "$::eco_prefix[format tap_net_%d $::tap_count]"]
+  dict set ::taps $name $out
+  return $out
+}
+
 proc attach {inst pin ref} {
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} {
@@ -360,6 +419,10 @@ proc attach {inst pin ref} {
     lappend ::pending [list $inst $pin [lindex $ref 1]]
     $iterm disconnect
     return
+  }
+  if {[dict exists $::new_cells [$inst getName]] && [dict exists $::before [$net getName]] &&
+      [macro_loads $net]} {
+    set net [tap_net $net]
   }
   if {[$iterm getNet] ne "NULL"} {
     $iterm disconnect
@@ -439,7 +502,7 @@ foreach line $lines {
     }
   }
 }
-puts "eco: [dict size $new_cells] cells added, $reconnected pins reconnected"
+puts "eco: [dict size $new_cells] cells added, $reconnected pins reconnected, $tap_count macro nets tapped"
 
 # ----------------------------------------------------------------------------
 # Removed registers
@@ -556,7 +619,7 @@ proc inst_place {inst} {
   if {[dict exists $::places [$inst getName]]} {
     return [dict get $::places [$inst getName]]
   }
-  if {[dict exists $::new_cells [$inst getName]]} {
+  if {[dict exists $::new_cells [$inst getName]] && [$inst getPlacementStatus] eq "NONE"} {
     return {}
   }
   set box [$inst getBBox]
@@ -631,103 +694,11 @@ proc settle_places {rounds} {
   }
 }
 
-settle_places $eco_place_rounds
-
-# ----------------------------------------------------------------------------
-# Clock, reset and scan pins of the new registers
-# ----------------------------------------------------------------------------
-
 proc distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
-# The nearest net of the candidates with room under the fanout limit;
-# clock nets must have room, other nets take the nearest one if none has.
-proc nearest_net {place candidates pin} {
-  set scored {}
-  foreach candidate $candidates {
-    lassign $candidate inst candidate_pin
-    set net [[$inst findITerm $candidate_pin] getNet]
-    if {$net eq "NULL"} continue
-    lappend scored [list [distance $place [inst_place $inst]] $net]
-  }
-  set scored [lsort -real -index 0 $scored]
-  foreach item $scored {
-    set net [lindex $item 1]
-    if {[llength [net_loads $net]] < $::eco_fanout} {
-      return $net
-    }
-  }
-  if {$pin eq "CLK" || ![llength $scored]} {
-    error "eco: no net with room for $pin near $place"
-  }
-  return [lindex $scored 0 1]
-}
-
-foreach item $pending {
-  lassign $item inst pin label
-  set place [inst_place $inst]
-  if {$place eq {}} {
-    error "eco: [$inst getName] has no place"
-  }
-  set candidates {}
-  foreach pair [dict get $anchors $label] {
-    lassign $pair key candidate_pin
-    if {[dict exists $registers $key] || [dict exists $macros $key]} {
-      lappend candidates [list [find_element $key] $candidate_pin]
-    }
-  }
-  [$inst findITerm $pin] connect [nearest_net $place $candidates $pin]
-}
-
-# Scan enable from the nearest scan flop, and each new register into the
-# chain of the nearest old one, ahead of it, in the stitch's order
-set scan_flops {}
-dict for {key inst} $registers {
-  if {[dict exists $new_cells [$inst getName]]} continue
-  if {![string match $scan_flop_pattern [[$inst getMaster] getName]]} continue
-  if {[[$inst findITerm SCD] getNet] eq "NULL"} continue
-  lappend scan_flops [list $inst SCE]
-}
-
-proc serpentine {place} {
-  set band [expr {round($::scan_band * [[ord::get_db_block] getDbUnitsPerMicron])}]
-  set row [expr {[lindex $place 1] / $band}]
-  list $row [expr {$row % 2 ? [lindex $place 0] : -[lindex $place 0]}]
-}
-
-set groups {}
-dict for {name inst} $new_cells {
-  if {[$inst findITerm SCE] eq "NULL"} continue
-  set place [inst_place $inst]
-  [$inst findITerm SCE] connect [nearest_net $place $scan_flops SCE]
-  set best ""
-  foreach candidate $scan_flops {
-    set old [lindex $candidate 0]
-    set gap [distance $place [inst_place $old]]
-    if {$best eq "" || $gap < $best_gap} {
-      set best $old
-      set best_gap $gap
-    }
-  }
-  dict lappend groups [$best getName] [concat [serpentine $place] [list $inst]]
-}
-set stitched 0
-dict for {name members} $groups {
-  set next [$block findInst $name]
-  set scan_in [[$next findITerm SCD] getNet]
-  set members [lsort -integer -index 0 [lsort -integer -index 1 $members]]
-  set net $scan_in
-  foreach member $members {
-    set inst [lindex $member 2]
-    [$inst findITerm SCD] connect $net
-    set net [output_net [$inst findITerm Q] "[register_key [$inst getName]]__scan_q"]
-    incr stitched
-  }
-  [$next findITerm SCD] disconnect
-  [$next findITerm SCD] connect $net
-}
-puts "eco: $stitched new registers stitched ahead of [dict size $groups] old ones"
+settle_places $eco_place_rounds
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -773,7 +744,11 @@ proc place_new_cells {} {
   }
 }
 
-# The new cells keep to the die east of the west keepout.
+# The new cells keep to the die east of the west keepout, the selects in
+# front of the changed registers on the west edge too: placed beside their
+# registers (ECO run e14), those 40 cells left 1,779 router violations at
+# x 0 to 400 um, where the first route of e13, with every new cell east,
+# left none.
 set die [$block getDieArea]
 set eco_region [odb::dbRegion_create $block eco_new_cells]
 odb::dbBox_create $eco_region [ord::microns_to_dbu $eco_west_keepout] [$die yMin] [$die xMax] [$die yMax]
@@ -821,6 +796,264 @@ set count [llength $shifts]
 puts [format "eco: legalization shift median %.1f um, 90%% %.1f um, largest %.1f um (%s)" \
   [lindex $shifts [expr {$count / 2}] 0] [lindex $shifts [expr {$count * 9 / 10}] 0] \
   [lindex $shifts end 0] [lindex $shifts end 1]]
+# ----------------------------------------------------------------------------
+# Clock, reset and scan pins of the new registers
+# ----------------------------------------------------------------------------
+
+# The nets of these pins are chosen here, from the cells' legal places:
+# chosen from the centroids ahead of the placer's solve, they left the new
+# registers on clock leaves up to 400 um away (ECO run e11: clock slew
+# 796 ps) and on reset leaves past the fanout limit (15 loads). From here
+# on a new cell's place is where it stands.
+set places {}
+
+# Distance from a place to the nearest load of a net
+proc net_reach {place net} {
+  set best ""
+  foreach iterm [net_loads $net] {
+    set gap [distance $place [pin_place $iterm]]
+    if {$best eq "" || $gap < $best} {
+      set best $gap
+    }
+  }
+  if {$best eq ""} {
+    set driver [net_driver $net]
+    if {$driver ne ""} {
+      set best [distance $place [pin_place $driver]]
+    }
+  }
+  return $best
+}
+
+# The nets that the same pins of the patched netlist's neighbours use
+proc candidate_nets {label} {
+  set nets {}
+  foreach pair [dict get $::anchors $label] {
+    lassign $pair key pin
+    if {![dict exists $::registers $key] && ![dict exists $::macros $key]} continue
+    set iterm [[find_element $key] findITerm $pin]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [dict exists $::new_cells [[$iterm getInst] getName]]} continue
+    dict set nets [$net getName] $net
+  }
+  return [dict values $nets]
+}
+
+# The nearest of the nets with room under the fanout limit, and its reach
+proc nearest_with_room {place nets} {
+  set best ""
+  set best_gap ""
+  foreach net $nets {
+    if {[llength [net_loads $net]] >= $::eco_fanout} continue
+    set gap [net_reach $place $net]
+    if {$gap eq ""} continue
+    if {$best eq "" || $gap < $best_gap} {
+      set best $net
+      set best_gap $gap
+    }
+  }
+  list $best $best_gap
+}
+
+# Clock pins: the nearest leaf with room. A register further than
+# eco_clock_reach from every such leaf moves beside the leaf's nearest
+# load, east of the keepout, since the tree takes no new cells.
+set reach_dbu [expr {round($eco_clock_reach * [$block getDbUnitsPerMicron])}]
+set keepout_dbu [ord::microns_to_dbu $eco_west_keepout]
+set moved_to_leaf 0
+foreach item $pending {
+  lassign $item inst pin label
+  if {$pin ne "CLK"} continue
+  set place [inst_place $inst]
+  lassign [nearest_with_room $place [candidate_nets $label]] net reach
+  if {$net eq ""} {
+    error "eco: no clock net with room for [$inst getName]"
+  }
+  [$inst findITerm CLK] connect $net
+  if {$reach <= $reach_dbu} continue
+  set target ""
+  foreach iterm [net_loads $net] {
+    if {[$iterm getInst] eq $inst} continue
+    set point [pin_place $iterm]
+    if {$target eq "" || [distance $place $point] < [distance $place $target]} {
+      set target $point
+    }
+  }
+  set master [$inst getMaster]
+  set x [expr {max([lindex $target 0], $keepout_dbu + [$master getWidth])}]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {[lindex $target 1] - [$master getHeight] / 2}]
+  puts [format "eco: %s moves %.0f um to its clock leaf %s" [$inst getName] \
+    [ord::dbu_to_microns [distance $place [inst_place $inst]]] [$net getName]]
+  incr moved_to_leaf
+}
+if {$moved_to_leaf} {
+  place_new_cells
+}
+
+# Reset and other pins: the nearest net with room. Where every reset leaf
+# of the pin's tree is full, the new registers get leaves of their own,
+# eco_fanout loads at most, each a copy of the nearest leaf's buffer. A
+# leaf hangs from the nearest leaf's own input, or, where that is full, from
+# a chain of copies that starts higher up, so that the new registers sit as
+# deep in the tree as their neighbours.
+proc leaf_for_group {label members} {
+  set points [lmap member $members {inst_place [lindex $member 0]}]
+  set place [centroid $points]
+  set nearest ""
+  foreach net [candidate_nets $label] {
+    set gap [net_reach $place $net]
+    if {$nearest eq "" || $gap < $nearest_gap} {
+      set nearest $net
+      set nearest_gap $gap
+    }
+  }
+  set driver [net_driver $nearest]
+  if {$driver eq "" || ![is_buffer [[$driver getInst] getMaster]]} {
+    error "eco: reset net [$nearest getName] has no buffer to copy"
+  }
+  set master_name [[[$driver getInst] getMaster] getName]
+  set parent [[[$driver getInst] findITerm A] getNet]
+  set depth 1
+  while {[llength [net_loads $parent]] >= $::eco_fanout} {
+    set up [net_driver $parent]
+    if {$up eq "" || ![is_buffer [[$up getInst] getMaster]]} {
+      error "eco: no net with room above reset net [$nearest getName]"
+    }
+    set parent [[[$up getInst] findITerm A] getNet]
+    incr depth
+  }
+  set net $parent
+  for {set level $depth} {$level >= 1} {incr level -1} {
+    set name "$::eco_prefix[format reset_leaf_%d_%d [incr ::reset_leaves] $level]"
+    set buffer [new_inst $master_name $name]
+    [$buffer findITerm A] connect $net
+    set net [output_net [$buffer findITerm X] ${name}_net]
+    lappend ::held_nets [$net getName]
+    set master [$buffer getMaster]
+    $buffer setOrient R0
+    $buffer setLocation [expr {[lindex $place 0] - [$master getWidth] / 2}] \
+      [expr {[lindex $place 1] - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    $::eco_region addInst $buffer
+  }
+  foreach member $members {
+    lassign $member inst pin
+    [$inst findITerm $pin] connect $net
+  }
+  puts [format "eco: reset leaf %s (%s, %d levels) for %d registers, from %s" [$net getName] \
+    $master_name $depth [llength $members] [$parent getName]]
+}
+
+set reset_leaves 0
+set unserved {}
+foreach item $pending {
+  lassign $item inst pin label
+  if {$pin eq "CLK"} continue
+  set place [inst_place $inst]
+  set nets [candidate_nets $label]
+  lassign [nearest_with_room $place $nets] net reach
+  if {$net ne "" && $reach <= $reach_dbu} {
+    [$inst findITerm $pin] connect $net
+    continue
+  }
+  if {$pin eq "RESET_B"} {
+    dict lappend unserved $label [list $inst $pin]
+    continue
+  }
+  if {$net eq ""} {
+    set net [lindex [lsort -real -index 0 [lmap candidate $nets {list [net_reach $place $candidate] $candidate}]] 0 1]
+  }
+  [$inst findITerm $pin] connect $net
+}
+dict for {label members} $unserved {
+  set sorted [lsort -integer -index 0 [lmap member $members {
+    concat [lindex [inst_place [lindex $member 0]] 0] $member}]]
+  set count [expr {([llength $sorted] + $eco_fanout - 1) / $eco_fanout}]
+  set size [expr {([llength $sorted] + $count - 1) / $count}]
+  for {set first 0} {$first < [llength $sorted]} {incr first $size} {
+    leaf_for_group $label [lmap member [lrange $sorted $first [expr {$first + $size - 1}]] {lrange $member 1 2}]
+  }
+}
+if {$reset_leaves} {
+  place_new_cells
+}
+
+# Scan enable from the nearest scan flop, and each new register into the
+# chain of the nearest old one, ahead of it, in the stitch's order. An old
+# flop whose scan input net also drives a macro pin is passed over, since
+# the new register's scan input would hang a long wire on that pin's net
+# (ECO run e13: repair's buffers on such nets left three byte-mask pins
+# and a data pin of a kernel SRAM over its 0.6 ns slew limit).
+set scan_flops {}
+dict for {key inst} $registers {
+  if {[dict exists $new_cells [$inst getName]]} continue
+  if {![string match $scan_flop_pattern [[$inst getMaster] getName]]} continue
+  set scan_in [[$inst findITerm SCD] getNet]
+  if {$scan_in eq "NULL" || [macro_loads $scan_in]} continue
+  lappend scan_flops [list $inst SCE]
+}
+
+# The nearest scan enable net, with room where one has it
+proc nearest_net {place candidates} {
+  set scored {}
+  foreach candidate $candidates {
+    lassign $candidate inst candidate_pin
+    set net [[$inst findITerm $candidate_pin] getNet]
+    if {$net eq "NULL"} continue
+    lappend scored [list [distance $place [inst_place $inst]] $net]
+  }
+  set scored [lsort -real -index 0 $scored]
+  foreach item $scored {
+    set net [lindex $item 1]
+    if {[llength [net_loads $net]] < $::eco_fanout} {
+      return $net
+    }
+  }
+  return [lindex $scored 0 1]
+}
+
+proc serpentine {place} {
+  set band [expr {round($::scan_band * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set row [expr {[lindex $place 1] / $band}]
+  list $row [expr {$row % 2 ? [lindex $place 0] : -[lindex $place 0]}]
+}
+
+set groups {}
+dict for {name inst} $new_cells {
+  if {[$inst findITerm SCE] eq "NULL"} continue
+  set place [inst_place $inst]
+  [$inst findITerm SCE] connect [nearest_net $place $scan_flops]
+  set best ""
+  foreach candidate $scan_flops {
+    set old [lindex $candidate 0]
+    set gap [distance $place [inst_place $old]]
+    if {$best eq "" || $gap < $best_gap} {
+      set best $old
+      set best_gap $gap
+    }
+  }
+  dict lappend groups [$best getName] [concat [serpentine $place] [list $inst]]
+}
+set stitched 0
+dict for {name members} $groups {
+  set next [$block findInst $name]
+  set scan_in [[$next findITerm SCD] getNet]
+  set members [lsort -integer -index 0 [lsort -integer -index 1 $members]]
+  set net $scan_in
+  foreach member $members {
+    set inst [lindex $member 2]
+    [$inst findITerm SCD] connect $net
+    set net [output_net [$inst findITerm Q] "[register_key [$inst getName]]__scan_q"]
+    incr stitched
+  }
+  [$next findITerm SCD] disconnect
+  [$next findITerm SCD] connect $net
+}
+puts "eco: $stitched new registers stitched ahead of [dict size $groups] old ones"
+puts "eco: $moved_to_leaf registers moved to their clock leaves, $reset_leaves reset leaf buffers added"
+report_spread hooked
+
 write_db $build/${stage_output}_placed.odb
 
 # ----------------------------------------------------------------------------
@@ -836,14 +1069,48 @@ foreach name $held_nets {
   }
 }
 
+# A base net whose pins changed keeps no base parasitics: the base's
+# extraction describes its old wires, and in ECO run e11 such a net
+# (_03850_, whose driver _19377_ gained loads 400 um away) read 4 fF there
+# and 206 fF on its estimate, so that the repair left a path that sign-off
+# found 3.1 ns short. The base's files are copied without those nets.
+set changed_nets {}
+dict for {name pins} [net_pins] {
+  if {[dict exists $before $name] && [dict get $before $name] ne $pins} {
+    lappend changed_nets $name
+  }
+}
+set eco_spef $build/eco_parasitics
+file mkdir $eco_spef
+set channel [open $eco_spef/changed_nets.txt w]
+puts $channel [join $changed_nets \n]
+close $channel
+foreach corner $session_corners {
+  puts [exec python3 scripts/spef_drop.py --drop $eco_spef/changed_nets.txt \
+    --spef $::env(ECO_PARASITICS)/$corner.spef --out $eco_spef/$corner.spef]
+}
+puts "eco: [llength $changed_nets] base nets changed pins and take estimates"
+
+# Estimates take twice the platform's signal wire resistance: the long
+# new nets read about twice the resistance on extraction that the estimate
+# gives them (flow/common/extract.tcl), and in ECO run e15 the stage's
+# repair on estimates ended at -0.276 ns where the first extraction found
+# -2.310 ns.
+set_wire_rc -signal -resistance $eco_wire_rc_estimate_r -capacitance $eco_wire_rc_estimate_c
 estimate_parasitics -placement
-read_base_parasitics
+read_base_parasitics $eco_spef
+report_parasitic_annotation
 report_slacks placed
 report_stage ${stage_output}_before
 
 unset_dont_use [get_lib_cells [lmap cell $eco_scan_sizes {string cat */ $cell}]]
+# The router's own repair settings for the ECO, which its hook may define
+if {[llength [info procs pnr_eco_settings]]} {
+  pnr_eco_settings
+}
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin
+size_path_drivers $eco_sizing_paths $eco_sizing_rounds
 repair_timing -hold -hold_margin $eco_hold_margin
 place_new_cells
 report_slacks repaired
@@ -868,22 +1135,133 @@ dict for {name pins} [net_pins] {
 }
 puts "eco: $rerouted nets to route again"
 
-detailed_route -output_drc $build/reports/$stage_output.drc.rpt -verbose 1
-for {set round 1} {$round <= $antenna_rounds} {incr round} {
-  if {[check_antennas] == 0} break
-  repair_antennas $antenna_cell -ratio_margin $antenna_margin
-  place_new_cells
-  detailed_route -output_drc $build/reports/$stage_output.drc.rpt -verbose 1
-}
 # The router's search ends with the violations that its iterations left;
 # a further call starts again from the drawn wires and works on those
 # alone (ECO run e9 ended its first call with violations at the west
 # edge; e10 went from 40 to 21 to 8 in two further calls). At most
-# eco_route_rounds further calls run.
-for {set round 1} {$round <= $eco_route_rounds && [detailed_route_num_drvs] > 0} {incr round} {
-  puts "eco: [detailed_route_num_drvs] router violations, detailed route again ($round)"
-  detailed_route -output_drc $build/reports/$stage_output.drc.rpt -verbose 1
+# eco_route_rounds further calls run, and from round eco_rip_round on the
+# nets that the violations name lose their wires first.
+proc violation_nets {} {
+  set nets {}
+  set channel [open $::build/reports/$::stage_output.drc.rpt]
+  foreach line [split [read $channel] \n] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    foreach word $sources {
+      if {[regexp {^net:(.+)$} $word -> name]} {
+        dict set nets $name 1
+      }
+    }
+  }
+  close $channel
+  return [dict keys $nets]
 }
+
+proc route_until_clean {} {
+  detailed_route -output_drc $::build/reports/$::stage_output.drc.rpt -verbose 1
+  for {set round 1} {$round <= $::eco_route_rounds && [detailed_route_num_drvs] > 0} {incr round} {
+    set ripped 0
+    if {$round >= $::eco_rip_round} {
+      foreach name [violation_nets] {
+        set net [$::block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$::block findNet [db_name $name]]
+        }
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+          incr ripped
+        }
+      }
+    }
+    puts "eco: [detailed_route_num_drvs] router violations, detailed route again ($round, $ripped nets ripped up)"
+    detailed_route -output_drc $::build/reports/$::stage_output.drc.rpt -verbose 1
+  }
+}
+
+route_until_clean
+for {set round 1} {$round <= $eco_antenna_rounds} {incr round} {
+  set count [check_antennas]
+  puts "eco: antenna round $round, $count nets over the ratio"
+  if {$count == 0} break
+  repair_antennas $antenna_cell -ratio_margin $antenna_margin
+  place_new_cells
+  route_until_clean
+}
+# ----------------------------------------------------------------------------
+# Timing rounds on the stage's own extraction
+# ----------------------------------------------------------------------------
+
+# The repair above times the new nets on placement estimates, which in ECO
+# run e11 read +0.04 ns where sign-off's extraction found -3.113 ns. Each
+# round here extracts the routed layout with the extractor of the base's
+# parasitics (flow/common/extract.tcl) and times it. Where a check misses,
+# the round repairs on those parasitics, with the start cells still locked,
+# and routes what changed; the last extraction is the one reported.
+proc extract_stage {label} {
+  set folder $::build/eco_extract/$label
+  file mkdir $folder
+  write_def $folder/stage.def
+  exec env EXTRACT_LEFS=[join [list $::tech_lef $::cell_lef $::sram_lef [file normalize $::lane_lef]]] \
+    EXTRACT_DEF=$folder/stage.def EXTRACT_RULES=$::platform/IHP_rcx_patterns.rules \
+    EXTRACT_OUT=$folder THREADS=$::threads \
+    openroad -no_init -no_splash -exit flow/common/extract.tcl > $folder/extract.log 2>@1
+  foreach corner $::session_corners {
+    read_spef -corner $corner $folder/$corner.spef
+  }
+  read_sdc $::sdc_file
+  file delete $folder/stage.def $folder/nominal.spef
+}
+
+proc limit_violations {} {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
+        [sta::max_fanout_violation_count]}
+}
+
+for {set round 0} {1} {incr round} {
+  extract_stage round$round
+  report_slacks "extract$round"
+  set limits [limit_violations]
+  puts [format "eco: extraction %d, setup %.3f ns, hold %.3f ns, %d limit violations" $round \
+    [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}] $limits]
+  if {($limits == 0 && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0) ||
+      $round >= $eco_timing_rounds} break
+  set round_before [net_pins]
+  global_route -start_incremental
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_timing -setup -setup_margin $eco_setup_margin
+  size_path_drivers $eco_sizing_paths $eco_sizing_rounds
+  repair_timing -hold -hold_margin $eco_hold_margin
+  place_new_cells
+  global_route -end_incremental
+  set changed 0
+  dict for {name pins} [net_pins] {
+    if {[dict exists $round_before $name] && [dict get $round_before $name] eq $pins} continue
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+  puts "eco: timing round [expr {$round + 1}], $changed nets to route again"
+  route_until_clean
+  for {set pass 1} {$pass <= $eco_antenna_rounds} {incr pass} {
+    set count [check_antennas]
+    if {$count == 0} break
+    repair_antennas $antenna_cell -ratio_margin $antenna_margin
+    place_new_cells
+    route_until_clean
+  }
+}
+report_stage ${stage_output}_extracted
+set rerouted 0
+dict for {name pins} [net_pins] {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    incr rerouted
+  }
+}
+
 set antennas [check_antennas -report_file $build/reports/$stage_output.antenna.rpt]
 set violations [detailed_route_num_drvs]
 set count [open $build/reports/$stage_output.violations w]
