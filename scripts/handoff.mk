@@ -6,13 +6,22 @@ HANDOFF      ?= build/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_LOGS := $(HANDOFF_WORK)/logs
 
-# Sign-off runs of the layouts in TOP_FINAL and LANE_FINAL, where make
-# signoff leaves them. A layout is listed as the build in its folder, made
+# The top handed off is the discard-counter ECO's (HANDOFF_TOP_FINAL), with
+# its own flat sessions and budget table from make signoff-checks-eco; the
+# base top goes out with HANDOFF_TOP_FINAL=$(TOP_FINAL) HANDOFF_CHECKS=$(CHECKS)
+# HANDOFF_TOP_SIGNOFF=build/signoff/onehunga_bf HANDOFF_BUDGETS=doc/lane_budgets.rst.
+HANDOFF_TOP_FINAL ?= $(ECO)/final
+HANDOFF_CHECKS    ?= $(ECO_CHECKS)
+HANDOFF_BUDGETS   ?= $(ECO_CHECKS)/lane_budgets.rst
+HANDOFF_TOP_LABEL ?= $(if $(filter $(ECO)/final,$(HANDOFF_TOP_FINAL)),the top after the $(ECO_NAME) ECO on the routed base,the base top)
+
+# Sign-off runs of the layouts in HANDOFF_TOP_FINAL and LANE_FINAL, where
+# make signoff leaves them. A layout is listed as the build in its folder, made
 # from the checked-out commit, unless its run in runs/runs.csv is named
 # (onehunga_bf-r42 with top-full7, lane-r10 with lane-full3).
 HANDOFF_TOP_RUN      ?=
 HANDOFF_LANE_RUN     ?=
-HANDOFF_TOP_SIGNOFF  ?= build/signoff/onehunga_bf
+HANDOFF_TOP_SIGNOFF  ?= build/signoff/onehunga_bf-discard
 HANDOFF_LANE_SIGNOFF ?= build/signoff/lane
 
 HANDOFF_RECORDS = --runs runs/runs.csv --top-signoff $(HANDOFF_TOP_SIGNOFF) \
@@ -30,14 +39,14 @@ handoff:
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/sdc $(HANDOFF)/budgets $(HANDOFF_LOGS)
 	@python3 scripts/handoff.py constraints --out $(HANDOFF_WORK)/constraints $(HANDOFF_RECORDS)
 
-	@FLAT_OUT=$(CHECKS)/flat BUDGET_OUT=$(HANDOFF)/budgets BUDGET_TABLE=$(HANDOFF)/budgets/lane_budgets.rst \
+	@FLAT_OUT=$(HANDOFF_CHECKS)/flat BUDGET_OUT=$(HANDOFF)/budgets BUDGET_TABLE=$(HANDOFF)/budgets/lane_budgets.rst \
 	  BUDGET_LANE_SDC=$(HANDOFF_WORK)/constraints/lane.%s.sdc \
 	  BUDGET_TOP_SDC=$(HANDOFF_WORK)/constraints/onehunga_bf.%s.sdc \
 	  tclsh scripts/budget_table.tcl > $(HANDOFF_LOGS)/budgets.log 2>&1; \
 	  echo "budgets: $$(tail -n 1 $(HANDOFF_LOGS)/budgets.log)"
 
 	@for level in onehunga_bf lane; do \
-	  final=$(TOP_FINAL); [ $$level = lane ] && final=$(LANE_FINAL); \
+	  final=$(HANDOFF_TOP_FINAL); [ $$level = lane ] && final=$(LANE_FINAL); \
 	  for mode in func shift; do \
 	    sdc=$(HANDOFF)/sdc/$$level.$$mode.sdc; \
 	    views="HANDOFF_LEVEL=$$level HANDOFF_NETLIST=$$final/$$level.v \
@@ -55,8 +64,8 @@ handoff:
 
 	@python3 scripts/handoff.py collect --out $(HANDOFF) $(HANDOFF_RECORDS) \
 	  $(if $(HANDOFF_TOP_RUN),--top-run $(HANDOFF_TOP_RUN)) $(if $(HANDOFF_LANE_RUN),--lane-run $(HANDOFF_LANE_RUN)) \
-	  --top-final $(TOP_FINAL) --lane-final $(LANE_FINAL) \
-	  --flat $(CHECKS)/flat --budgets doc/lane_budgets.rst
+	  --top-final $(HANDOFF_TOP_FINAL) --top-label "$(HANDOFF_TOP_LABEL)" --lane-final $(LANE_FINAL) \
+	  --flat $(HANDOFF_CHECKS)/flat --budgets $(HANDOFF_BUDGETS)
 
 # Flat timing of the hand-off views with their own constraints, which fix
 # each port delay's reference register where the block's session chose it

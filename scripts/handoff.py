@@ -340,6 +340,7 @@ def main():
     parser.add_argument("--top-run")
     parser.add_argument("--lane-run")
     parser.add_argument("--top-final")
+    parser.add_argument("--top-label", default="", help="which top the hand-off takes, for the manifest")
     parser.add_argument("--lane-final")
     parser.add_argument("--flat")
     parser.add_argument("--budgets", help="committed budget table")
@@ -509,6 +510,7 @@ def collect(arguments, rows):
     lines = ["Onehunga-BF hand-off", "====================", ""]
     lines.append(f"hand-off commit   {git('rev-parse', 'HEAD').strip()}" + (" with uncommitted changes to " + ", ".join(changed) if changed else ""))
     lines.append(f"made              {datetime.datetime.now(datetime.timezone.utc):%Y-%m-%d %H:%M} UTC")
+    lines.append(f"top               {arguments.top_label or 'as named below'}, from {top}")
     lines.append("")
     name_width = max(16, *(len(name) for name, row in runs.values()))
     lines.append(f"{'level':<12} {'run':<{name_width}} {'stage':<8} {'commit':<8} {'sign-off run':<13} {'its commit':<10} verdict")
