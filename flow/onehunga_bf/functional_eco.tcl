@@ -37,11 +37,6 @@ set eco_rip_round     5
 set eco_antenna_rounds 4
 # Timing rounds on the stage's own extraction after the first route
 set eco_timing_rounds 3
-# Signal wire resistance and capacitance of the estimates (ohm and pF a
-# micron): twice the platform's resistance (2.07e-3 in its setRC.tcl) and
-# its capacitance
-set eco_wire_rc_estimate_r 4.15e-3
-set eco_wire_rc_estimate_c 1.73e-4
 # Sizing of the drivers on the worst paths after repair (flow/onehunga_bf/
 # sizing.tcl): paths a round and rounds; start cells keep their size
 set eco_sizing_paths  100
@@ -1069,6 +1064,18 @@ foreach name $held_nets {
   }
 }
 
+# Repair of the ECO's nets. Two further ways were tried and dropped: a
+# limit of 300 um on the length of every ECO net (ECO run e17: 263
+# buffers, -2.036 ns on estimates, 1,690 router violations), and a buffer
+# beside the driver of each long net on a failing path (e18: -7.446 ns
+# after repair).
+proc repair_eco_nets {} {
+  repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
+  repair_timing -setup -setup_margin $::eco_setup_margin
+  size_path_drivers $::eco_sizing_paths $::eco_sizing_rounds
+  repair_timing -hold -hold_margin $::eco_hold_margin
+}
+
 # A base net whose pins changed keeps no base parasitics: the base's
 # extraction describes its old wires, and in ECO run e11 such a net
 # (_03850_, whose driver _19377_ gained loads 400 um away) read 4 fF there
@@ -1091,12 +1098,9 @@ foreach corner $session_corners {
 }
 puts "eco: [llength $changed_nets] base nets changed pins and take estimates"
 
-# Estimates take twice the platform's signal wire resistance: the long
-# new nets read about twice the resistance on extraction that the estimate
-# gives them (flow/common/extract.tcl), and in ECO run e15 the stage's
-# repair on estimates ended at -0.276 ns where the first extraction found
-# -2.310 ns.
-set_wire_rc -signal -resistance $eco_wire_rc_estimate_r -capacitance $eco_wire_rc_estimate_c
+# Estimates at twice the platform's wire resistance were tried in ECO run
+# e16 and dropped: its first extraction read -2.855 ns, against -2.310 ns
+# in e15 at the platform's resistance.
 estimate_parasitics -placement
 read_base_parasitics $eco_spef
 report_parasitic_annotation
@@ -1108,10 +1112,7 @@ unset_dont_use [get_lib_cells [lmap cell $eco_scan_sizes {string cat */ $cell}]]
 if {[llength [info procs pnr_eco_settings]]} {
   pnr_eco_settings
 }
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $eco_setup_margin
-size_path_drivers $eco_sizing_paths $eco_sizing_rounds
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_eco_nets
 place_new_cells
 report_slacks repaired
 
@@ -1221,6 +1222,7 @@ proc limit_violations {} {
 for {set round 0} {1} {incr round} {
   extract_stage round$round
   report_slacks "extract$round"
+  report_stage ${stage_output}_extract$round
   set limits [limit_violations]
   puts [format "eco: extraction %d, setup %.3f ns, hold %.3f ns, %d limit violations" $round \
     [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}] $limits]
@@ -1228,10 +1230,7 @@ for {set round 0} {1} {incr round} {
       $round >= $eco_timing_rounds} break
   set round_before [net_pins]
   global_route -start_incremental
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  repair_timing -setup -setup_margin $eco_setup_margin
-  size_path_drivers $eco_sizing_paths $eco_sizing_rounds
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_eco_nets
   place_new_cells
   global_route -end_incremental
   set changed 0
