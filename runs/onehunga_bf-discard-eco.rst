@@ -1,5 +1,5 @@
 ==========================================
-Discard-counter ECO runs e1 to e11
+Discard-counter ECO runs e1 to e16
 ==========================================
 
 1. Start and change
@@ -88,8 +88,8 @@ decap cells are taken out for the placement and those whose sites stay
 free go back under their own names: e9 put back 46,459 and lost 808
 (638 decap cells, 21.2 pF of the base's 643 pF).
 
-3. State
-========
+3. State after e11
+==================
 
 e11 is the ECO layout of commit 32d4ba9 in build/onehunga_bf-discard: the
 further detailed-route calls took the violations from 40 to 21, 8, 6, 6
@@ -116,3 +116,75 @@ were read on the base's parasitics and missed these: its result needs a
 fresh extraction before it reports. The own checks on the ECO's top pass
 scan shift, four-state, budgets, flow gate and supply vias, and fail flat
 timing (skew 1.500 ns at slow).
+
+4. Runs e12 to e16
+==================
+
+e12 to e15 ran on copies of earlier base tops, to try the stage's
+changes while the base was closed again. e12 and e13 used r58, e14 r62
+and e15 r63; e16 ran on the base of r64. Slacks are at the slow corner.
+"Estimate" is the stage's own figure after its first repair. "Extracted"
+is the figure on the stage's own extraction (flow/common/extract.tcl), or
+for e12 on the extraction of make onehunga_bf-discard-report.
+
++------+--------------------------------+----------+----------------------+-----------+-------+
+| Run  | Change                         | Estimate | Extracted (ns)       | Router    | Cells |
+|      |                                | (ns)     |                      | viol.     | added |
++======+================================+==========+======================+===========+=======+
+| e12  | clock, reset and scan pins     | -0.217   | -1.510; 20 limit     | 0 at the  | 534   |
+|      | joined after placement; base   |          | violations           | first     |       |
+|      | nets with changed pins on      |          |                      | route     |       |
+|      | estimates; rip-up and antenna  |          |                      |           |       |
+|      | rounds                         |          |                      |           |       |
++------+--------------------------------+----------+----------------------+-----------+-------+
+| e13  | as e12, up to two timing       | -0.217   | -1.510, -1.430,      | 0         | 614   |
+|      | rounds on the stage's own      |          | -0.916; 4 limit      |           |       |
+|      | extraction                     |          | violations           |           |       |
++------+--------------------------------+----------+----------------------+-----------+-------+
+| e14  | as e13, selects placed beside  | -0.960   | not reached          | 1,779,    | -     |
+|      | their registers, scan stitches |          |                      | then      |       |
+|      | off SRAM pin nets, ECO repair  |          |                      | 1,087;    |       |
+|      | hook                           |          |                      | stopped   |       |
++------+--------------------------------+----------+----------------------+-----------+-------+
+| e15  | as e14, selects east again,    | -0.276   | -2.310 (30 limit     | 56 to 18  | -     |
+|      | macro nets tapped, driver      |          | violations), -0.938  | in the    |       |
+|      | sizing                         |          | (2); stopped         | first     |       |
+|      |                                |          |                      | round     |       |
++------+--------------------------------+----------+----------------------+-----------+-------+
+
+In e12 the new registers' pins were joined after the placer's solve.
+Seven registers moved to their clock leaves, by up to 343 um for
+``header_seen_q[0]``. The 36 registers whose reset leaves were all full
+(8 loads each) got 4 leaves of their own: 8 copies of the nearest leaf's
+buffer, sg13g2_buf_4, two levels deep from ``reset_tree_control_3_3_net``.
+The 181 base nets whose pins changed took placement estimates in place of
+the base's parasitics. The first detailed route was clean, with no
+antenna fault. On extraction, setup was -1.510 ns, from
+``u_element_loader.loader_header_error_count[1]`` to
+``u_control_regs.header_discards_q[11]``. On that path the new gate
+``eco_5`` (sg13g2_xnor2_1) drove the loader's toggle 2.296 ns up to the
+control registers.
+
+In e13 the stage timed its own extraction and repaired on it twice.
+This reached -1.430 ns and then -0.916 ns, on the AXI read data
+(``axi_rdata[3]``). There the select in front of the base's read mux
+stood east of the keepout, and the base's ``_30891_`` (a21oi_1) and
+``_30892_`` (o21ai_1) drove 0.11 and 0.09 pF to it. Three byte-mask pins
+of ``u_kernel_store.g_bank[2]``'s SRAM read a slew of 1.05 ns against
+0.6 ns. New registers had joined the scan chain on that SRAM's pin nets,
+and repair had hung a chain of buffers there.
+
+In e14 the 40 selects stood beside their registers, west of the keepout.
+The first detailed route then left 1,779 violations at x 0 to 400 um, and
+the second 1,087, so the selects went back east. From e14 on, scan
+stitches pass over flops whose scan input net drives a macro pin, and
+from e15 on, such a net reaches new cells through a tap buffer. The
+drivers on the worst paths are sized after repair, and the ECO's repair
+hook lets repair spend more area for each unit of slack.
+
+e15's repair on estimates read -0.276 ns, but its first extraction read
+-2.310 ns with 30 limit violations. The long new nets read about twice
+the resistance on extraction that the estimate gives. From e16 on, the
+estimates take twice the platform's wire resistance. e15's rip-up of the
+violating nets from the third route call took 32 violations to 66; from
+e16 on it starts at the fifth of up to eight calls.

@@ -202,3 +202,72 @@ The tree trials of section 4 ran only the tree stage. The top's full
 sign-off ran on r51 alone: SIGNOFF PASS in sign-off run top-full8, with
 setup +0.018 ns, hold +0.041 ns, IR drop 0.122% and 217.0 mW. The runs r43
 to r50 were trials on the working tree, with the settings named.
+
+7. Late leaves inside a gate's tree (r59 to r64)
+================================================
+
+Top run r58 gave SIGNOFF PASS but a flat skew of 0.804 ns at the slow
+corner against 0.6 ns. Eleven registers of the data path gate of
+``u_pass_sequencer.u_coefficients`` (``quotient_q``, ``carry_q`` and
+``sum_q``) reached their clock at 3.958 ns, against 3.70 ns or less for
+every other register and 3.154 ns for the earliest. The ECO rounds had
+already hung the gate from its channel's node. Inside the gate's tree,
+the leaf buffer ``clkbuf_leaf_22__01512_`` stood 288 um from the buffer
+that drove it, ``clkbuf_4_3__f__01512_`` (sg13g2_buf_8, 0.338 pF), and
+added 0.568 ns.
+
+From r59 the ECO rounds that may move gates also move the leaves of such
+a gate: a leaf whose registers lie past the band takes its input from a
+higher level of the gate's own tree. The runs below were made from
+nothing at 4 threads with the lane views of lane r15. Flat figures come
+from the project's flat check (make check-flat, check-budgets).
+
++------+-----------------------------------------+--------+---------+-----------+
+| Run  | Leaves moved                            | Skew   | Flow    | Budget    |
+|      |                                         | slow   | setup   | faults    |
++======+=========================================+========+=========+===========+
+| r59  | 21, 22, 23 to ``clknet_3_1_0``, aimed   | 0.617  | +0.039  | 0         |
+|      | at the band's top edge                  |        |         |           |
++------+-----------------------------------------+--------+---------+-----------+
+| r60  | as r59, aimed at the band's lower half  | 0.593  | +0.018  | 2         |
+|      | (``clknet_2_0_0``); the kernel bank 2   |        |         |           |
+|      | gate's leaves, 3 ps past, in eco1 too   |        |         |           |
++------+-----------------------------------------+--------+---------+-----------+
+| r61  | only leaves more than 0.05 ns past the  | 0.597  | -0.192  | not run   |
+|      | band: 22 and 23                         |        |         |           |
++------+-----------------------------------------+--------+---------+-----------+
+| r62  | as r61, with a third function round     | 0.593  | -0.187  | 2         |
+|      | (eco3) after the moves                  |        |         |           |
++------+-----------------------------------------+--------+---------+-----------+
+| r63  | as r62, with hold buffers trimmed on    | not run| -0.203  | not run   |
+|      | failing paths and lane output paths     |        |         |           |
+|      | sized                                   |        |         |           |
++------+-----------------------------------------+--------+---------+-----------+
+| r64  | every leaf past the band of a gate more | 0.592  | +0.038  | 0         |
+|      | than 0.05 ns past it: 20 to 23          |        |         |           |
++------+-----------------------------------------+--------+---------+-----------+
+
+The saving is read from the arrival at the drivers, while the leaf's
+long input wire stays: in r59 leaf 22 was to come 0.430 ns earlier and
+came 0.156 ns earlier, so r60 on aims at the band's lower half. In r60
+the leaves of the kernel bank 2 gate, only 3 ps past the band, moved in
+the first round too. The repairs of every later round then changed, and
+two lane output paths, ``u_lane3/out_data[6]`` and ``u_lane2/out_data[9]``
+into the transpose buffer's plane B, kept only 0.03 to 0.06 ns of flat
+slack. Their top part then ran to 5.189 ns against a budget of 5.060 ns.
+Leaves therefore move only for a gate whose registers lie more than
+0.05 ns past the band. r61 moved only the leaves more than 0.05 ns past
+it. ``carry_q`` then took its clock 0.45 ns before ``high_q[26]``, which
+stood on a leaf left in place, and the path between them missed setup by
+0.19 to 0.20 ns. The extra function round of r62 and the trims of r63
+could not mend it. r64 moves every leaf of that gate past the band, and
+it keeps the third round (eco3), the hold trim and the sizing of lane
+output paths to 0.17 ns of slack.
+
+In r64 the flat check passes in both modes, with a skew of 0.592 ns at
+slow and 0.330 ns at fast, and insertion of 3.934 ns. The budget table
+has no fault, and the flow's final setup is +0.038 ns, with hold of
++0.044 ns in function and +0.022 ns in scan shift. The latest registers
+are now those of ``u_control_regs.g_bin_word[0]`` (3.746 ns) and the
+earliest those of the transpose buffer's plane B hold registers (3.154 ns), so the
+margin to 0.6 ns is 8 ps.

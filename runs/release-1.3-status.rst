@@ -2,7 +2,7 @@
 Release 1.3: run status
 =======================
 
-The figures below come from runs of commits 5f02ad7 to 043e407 on this
+The figures below come from runs of commits 5f02ad7 to 1d2e76f on this
 machine, at 4 threads. Release 1.3 is not closed; signoff/pending lists
 each open item.
 
@@ -46,6 +46,27 @@ The deciding runs of the base levels are given in the following table.
 |                      | um2, 642.9 pF. Own checks: flat skew 0.804 ns at slow      |
 |                      | (open), all else passes                                    |
 +----------------------+------------------------------------------------------------+
+| top r59 to r63       | late leaves inside the u_coefficients data path gate's     |
+|                      | tree hang higher (runs/onehunga_bf-gate-split.rst, section |
+|                      | 7): flat skew 0.617 to 0.593 ns; r60 and r62 fail the      |
+|                      | budget table, r61 to r63 miss setup by 0.19 to 0.20 ns     |
++----------------------+------------------------------------------------------------+
+| top r64              | every late leaf of that gate moved, a third function       |
+|                      | round, hold trim and lane output sizing: flow setup +0.038 |
+|                      | ns, hold +0.044 ns, shift hold +0.022 ns; own checks all   |
+|                      | pass, flat skew 0.592 ns at slow; SIGNOFF PASS, 30 checks |
++----------------------+------------------------------------------------------------+
+| lane r15, again      | the lane's GDS was written again with the same layout (its |
+|                      | dates differ), so the lane was judged again on this build: |
+|                      | SIGNOFF PASS, 29 checks, r15's figures                     |
++----------------------+------------------------------------------------------------+
+
+Sign-off of r64 gave setup +0.038 ns, hold +0.024 ns (scan shift, fast),
+216.1 mW, IR 0.175%, port skew 0.142 ns, recovery +2.595 ns and removal
++0.217 ns, with DRC and LVS clean. Runs that were stopped on this build
+had rewritten the top's floorplan, place and cts databases with equal
+bytes. The flow gate orders stages by date, so their earlier copies were
+put back before it ran (README, Status).
 
 The reset trees of r58 are given in runs/onehunga_bf-reset-tree.rst,
 section 5: core 156 cells, depth 5 to 8; control 75 cells, depth 4 to 6;

@@ -152,3 +152,18 @@ onehunga_bf-r58,onehunga_bf,2026-12-22,043e407,signoff,0.039,0.00,0.011,0,0,7596
 lane-r15,lane,2026-12-22,96223db,signoff,0.072,0.00,0.021,0,0,622484,32713,lane rebuilt on this machine with the flow of r14 (the router hook's new design settings are called by the top alone); flow setup +0.050 ns; full sign-off SIGNOFF PASS (30 checks) with the figures of r14; lane views of top r58
 onehunga_bf-discard-e11,onehunga_bf-discard,2026-12-22,32d4ba9,final,0.040,,0.044,,4,,,discard-counter ECO on top r58 (runs/onehunga_bf-discard-eco.rst): 549 cells added and 25 removed; no start cell moved; 4 router shorts and 2 antenna faults left; slacks are the stage's own on the base's parasitics
 onehunga_bf-discard-e11,onehunga_bf-discard,2026-12-22,32d4ba9,signoff,-3.113,,-0.471,,,,,sign-off with signoff/onehunga_bf-discard.toml: frozen equiv placement bench crossings power and constraints pass; routing lvs antenna electrical clocks slack and record fail (listed in signoff/pending) while drc goals mutants and coverage pass; cells added 549 removed 25 moved 0; nets rerouted 4852; own equivalence job PASS in 18 s; own checks pass but flat timing
+onehunga_bf-r59,onehunga_bf,2026-12-23,87d5c1e,final,0.039,0.00,0.044,0,0,759691,38760,trial before the commit named: in eco2 the three late leaves of the u_coefficients data path gate hang higher in the gate's tree aimed at the band's top edge; shift hold +0.010 ns; own flat check: skew 0.617 ns at slow (leaf 22 came 0.156 ns earlier of 0.430 ns estimated)
+onehunga_bf-r60,onehunga_bf,2026-12-23,87d5c1e,final,0.018,0.00,0.044,0,0,759468,38737,as r59 with the leaves aimed at the lower half of the band (clknet_2_0_0__01512_) and the kernel bank 2 leaves moved in eco1; shift hold +0.014 ns and setup +15.854 ns; own flat check: skew 0.593 ns at slow and 0.330 ns at fast; flat setup +0.018 ns and hold +0.043 ns (func fast) and +0.028 ns (shift fast); budget table 2 faults (u_lane3/out_data[6] top part 5.189 ns over 5.060 ns, flat slack 0.030 ns): the kernel bank 2 leaves moved in eco1 changed the later repairs; r59 passes the table (4.974 ns)
+onehunga_bf-discard-e12,onehunga_bf-discard,2026-12-23,abc2f02,final,-1.510,-44.13,0.033,,0,,,trial before the commit named on top r58: clock reset and scan pins joined after placement (7 registers moved to their clock leaves; 8 reset leaf buffers for 36 registers); base nets with changed pins on estimates; 0 router and 0 antenna violations at the first route; 534 cells added and 25 removed; on the ECO's own extraction setup -1.510 ns (loader_header_error_count to header_discards_q through eco_5 at 2.3 ns)
+onehunga_bf-r61,onehunga_bf,2026-12-23,e68d375,final,-0.192,-0.19,0.044,0,0,759669,38760,trial before the commit named: as r60 with only leaves more than 0.05 ns past the band moved (leaves 22 and 23 of the u_coefficients gate to clknet_2_0_0__01512_); eco1 equal to r58's; flat skew 0.597 ns but setup -0.192 ns at u_pass_sequencer.u_coefficients.carry_q (its clock 0.4 ns earlier; the shift round after eco2 repairs no setup)
+onehunga_bf-r62,onehunga_bf,2026-12-23,e68d375,final,-0.187,-0.19,0.044,0,0,,,trial before the commit named: as r61 with a third function round (eco3) after the rounds that move clock gates; repair could not mend carry_q (a hold buffer of 0.333 ns on its path); flat skew 0.593 ns; budget table 2 faults (u_lane3/out_data[6] top part 5.175 ns)
+onehunga_bf-discard-e13,onehunga_bf-discard,2026-12-23,abc2f02,final,-0.916,,0.031,,0,,,trial before the commit named on top r58: as e12 with up to two timing rounds on the stage's own extraction (setup -1.510 then -1.430 then -0.916 ns); 614 cells added and 25 removed; 0 router and antenna violations; left: axi_rdata selects kept east of the keepout and scan stitches onto SRAM pin nets (slew 1.05 ns at u_kernel_store.g_bank[2] A_BM[43])
+onehunga_bf-discard-e14,onehunga_bf-discard,2026-12-23,abc2f02,route,-0.960,,,,1087,,,trial before the commit named on top r62 (stopped in the detailed route): as e13 with scan stitches kept off SRAM pin nets and the 40 new cells that drive start cells (the selects) placed beside their registers without the keepout; the first detailed route left 1779 violations at x 0 to 400 um and the second 1087; the selects go back east
+onehunga_bf-r63,onehunga_bf,2026-12-23,e68d375,final,-0.203,-0.20,0.044,0,0,,,trial before the commit named: as r62 with hold buffers trimmed on paths that miss setup and the drivers of lane output paths sized to 0.17 ns of slack; setup -0.203 ns at u_coefficients.carry_q from high_q[26] on a leaf of the same gate left in place (3.738 ns against 3.290 ns)
+onehunga_bf-r64,onehunga_bf,2026-12-23,e68d375,final,0.038,0.00,0.044,0,0,760386,38817,as r63 with every late leaf of a gate more than 0.05 ns past the band moved (leaves 20 to 23 of the u_coefficients gate to clknet_2_0_0__01512_) and eco1 equal to r58's; a third function round (eco3) before the shift round; shift hold +0.022 ns and setup +15.937 ns; own flat check: skew 0.592 ns at slow and 0.330 ns at fast; budget table without fault
+onehunga_bf-discard-e15,onehunga_bf-discard,2026-12-23,abc2f02,route,-0.938,,0.044,,,,,trial before the commit named on top r63 (stopped in its second timing round): the stage's repair on estimates read -0.276 ns and its first extraction -2.310 ns with 30 limit violations; the first timing round took it to -0.938 ns and 2 limit violations; ripping violating nets from the third route call took 32 violations to 66 before they fell to 18
+onehunga_bf-discard-e16,onehunga_bf-discard,2026-12-23,abc2f02,route,-2.855,,0.040,,,,,on top r64 (stopped in its first timing round): as e15 with estimates at twice the platform's wire resistance; repair on estimates read -0.304 ns and the first extraction -2.855 ns with 22 limit violations
+onehunga_bf-discard-e17,onehunga_bf-discard,2026-12-23,1d2e76f,route,-2.036,,,,1690,,,trial before the commit named on top r64 (stopped): repair of the ECO's nets alone with a 300 um limit on their length; 263 buffers; -2.036 ns on estimates; 1690 router violations at the first route
+onehunga_bf-discard-e18,onehunga_bf-discard,2026-12-23,1d2e76f,route,-7.446,,,,828,,,trial before the commit named on top r64 (stopped): a buffer beside the driver of each long net on a failing path (18 nets); -7.446 ns on estimates after repair
+lane-r15,lane,2026-12-23,96223db,signoff,0.072,0.00,0.021,0,0,622484,32713,the lane's GDS written again with the same layout (the lane stages ran again on content-equal stamps; only the GDS's dates differ): full sign-off again on this build, SIGNOFF PASS (29 checks) with r15's figures, so that the top's levels check finds the GDS judged
+onehunga_bf-r64,onehunga_bf,2026-12-23,e68d375,signoff,0.038,0.00,0.024,0,0,760386,38817,full sign-off after the lane's own run: SIGNOFF PASS (30 checks) recorded with --record; 216.1 mW; IR 0.175%; DRC and LVS clean; recovery +2.595 ns and removal +0.217 ns; own checks all pass (flat skew 0.592 ns at slow, budget table without fault, scan shift, four-state, flow gate, supply vias)
