@@ -122,7 +122,7 @@ timing (skew 1.500 ns at slow).
 
 e12 to e15 ran on copies of earlier base tops, to try the stage's
 changes while the base was closed again. e12 and e13 used r58, e14 r62
-and e15 r63; e16 ran on the base of r64. Slacks are at the slow corner.
+and e15 r63; e16 to e19 ran on the base of r64. Slacks are at the slow corner.
 "Estimate" is the stage's own figure after its first repair. "Extracted"
 is the figure on the stage's own extraction (flow/common/extract.tcl), or
 for e12 on the extraction of make onehunga_bf-discard-report.
@@ -150,6 +150,20 @@ for e12 on the extraction of make onehunga_bf-discard-report.
 |      | macro nets tapped, driver      |          | violations), -0.938  | in the    |       |
 |      | sizing                         |          | (2); stopped         | first     |       |
 |      |                                |          |                      | round     |       |
++------+--------------------------------+----------+----------------------+-----------+-------+
+| e16  | as e15 on top r64, estimates   | -0.304   | -2.855 (22 limit     | -         | -     |
+|      | at twice the wire resistance   |          | violations); stopped |           |       |
++------+--------------------------------+----------+----------------------+-----------+-------+
+| e17  | repair of the ECO nets alone,  | -2.036   | not reached          | 1,690;    | -     |
+|      | 300 um length limit            |          |                      | stopped   |       |
++------+--------------------------------+----------+----------------------+-----------+-------+
+| e18  | a buffer beside the driver of  | -7.446   | not reached          | 828;      | -     |
+|      | each long net on a failing     |          |                      | stopped   |       |
+|      | path                           |          |                      |           |       |
++------+--------------------------------+----------+----------------------+-----------+-------+
+| e19  | as e15 on top r64, up to three | -0.290   | -2.069 (28), -0.838  | 0 at the  | -     |
+|      | timing rounds                  |          | (2); unfinished      | first     |       |
+|      |                                |          |                      | route     |       |
 +------+--------------------------------+----------+----------------------+-----------+-------+
 
 In e12 the new registers' pins were joined after the placer's solve.
@@ -188,3 +202,22 @@ the resistance on extraction that the estimate gives. From e16 on, the
 estimates take twice the platform's wire resistance. e15's rip-up of the
 violating nets from the third route call took 32 violations to 66; from
 e16 on it starts at the fifth of up to eight calls.
+
+e16 to e19 ran on the base of top r64. Estimates at twice the platform's
+wire resistance (e16) made the first extraction worse, not better:
+-2.855 ns against e15's -2.310 ns. Repair limited to the ECO's own nets,
+with a buffer every 300 um (e17), added 263 buffers, read -2.036 ns on
+estimates and left 1,690 router violations. A buffer beside the driver of
+each long net on a failing path (e18) read -7.446 ns after repair. All
+three were stopped and dropped. e19 runs the stage of commit 1d2e76f: it
+adds the tap buffers, the scan stitches off SRAM pin nets and the driver
+sizing to e13's steps, with up to three timing rounds. Its first route
+was clean. Its first extraction read -2.069 ns and 28 limit violations,
+and after one timing round -0.838 ns and 2. The worst paths were the
+discard counters' increment chains on ``ctl_clk``, about 20 alternating
+nand2 and nor2 gates, and the AXI read data. Their start registers, such
+as ``u_control_regs.aw_addr_q[9]`` (sg13g2_sdfrbpq_1), drove 0.43 pF to
+the new cells 300 um east of the west keepout. The second timing round
+was still in its detailed route, at 16 violations after the fourth call,
+when this record was written. e19 therefore has no final layout, and
+sign-off has judged no ECO layout after e11.

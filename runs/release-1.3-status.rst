@@ -54,7 +54,7 @@ The deciding runs of the base levels are given in the following table.
 | top r64              | every late leaf of that gate moved, a third function       |
 |                      | round, hold trim and lane output sizing: flow setup +0.038 |
 |                      | ns, hold +0.044 ns, shift hold +0.022 ns; own checks all   |
-|                      | pass, flat skew 0.592 ns at slow; SIGNOFF PASS, 30 checks |
+|                      | pass, flat skew 0.592 ns at slow; SIGNOFF PASS, 30 checks  |
 +----------------------+------------------------------------------------------------+
 | lane r15, again      | the lane's GDS was written again with the same layout (its |
 |                      | dates differ), so the lane was judged again on this build: |

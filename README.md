@@ -1,6 +1,6 @@
 # Onehunga-BF
 
-**Release 1.3 is open.** Figures below come from the runs of commit 043e407 (lane run r15, top run r58) and are recorded at e839518. Both levels give SIGNOFF PASS with decap cells and the planned reset trees, and the router now keeps every port buffer. Open: the flat clock skew of top r58 (0.804 ns against 0.6 ns, own flat check) and the discard-counter ECO, whose latest layout (run e11) passes sign-off's frozen and equivalence checks but fails routing, antenna, electrical, clock and slack checks. See "Release 1.3" below, runs/release-1.3-status.rst and signoff/pending. Release 1.2 stays buildable at d98af31.
+**Release 1.3 is open.** Figures below come from lane run r15 (flow of 96223db, signed off again on this build) and top run r64 (flow of e68d375), and are recorded at the commit that records them (see `git log -- runs/signoff.csv`). Both levels give SIGNOFF PASS with decap cells and the planned reset trees, and the own checks on top r64 all pass: the flat clock skew is 0.592 ns against 0.6 ns (r58: 0.804 ns). Open: the discard-counter ECO. Its latest layout (run e19, on top r64) routes without violation, but on its own extraction it misses setup (see "Release 1.3" below), and sign-off has not judged it. The release bars and a clean-clone `make signoff` were not run. See runs/release-1.3-status.rst and signoff/pending. Release 1.2 stays buildable at d98af31.
 
 Onehunga-BF is the beamformer of a 3D imaging sonar. For each frequency bin
 it turns a 32 x 32 plane of complex element samples into a 32 x 32 grid of
@@ -10,56 +10,56 @@ lockstep; the top level holds the 20 shared SRAMs, the crossbar, the element
 loader, the beam output, the pass sequencer and the AXI4-Lite registers. It
 is built in IHP SG13G2 at 160 MHz, with an internal I/Q width of 14 bits.
 
-![Routed top of run r58: four lanes, the band of 20 SRAMs in five face pairs, the channels and the centre gap](runs/onehunga_bf-layout.png)
+![Routed top of run r64: four lanes, the band of 20 SRAMs in five face pairs, the channels and the centre gap](runs/onehunga_bf-layout.png)
 
-The picture shows the merged GDS of top run r58 one level deep: the four
+The picture shows the merged GDS of top run r64 one level deep: the four
 lanes (879.36 x 1,058.40 um), the SRAM band between them with its five
 channels, and the centre gap that carries the clock spine and the lane
 streams.
 
 **Both levels sign off with decap cells and planned reset trees.** The
-lane (run r15) and the top (run r58) each give SIGNOFF PASS in sign-off,
-30 checks each, recorded in `runs/signoff.csv`. The own checks on the same
-layouts pass except the flat clock skew: flat setup and hold in both
-modes, the lane port budget table with no fault, scan shift through all
-chains, the four-state check, the flow gate and the lanes' supply vias
-pass, while the skew across both levels is 0.804 ns at the slow corner
-against 0.6 ns (`signoff/pending`, row flat-timing). The release bars
+lane (run r15) and the top (run r64) each give SIGNOFF PASS in sign-off,
+29 and 30 checks, recorded in `runs/signoff.csv`. The own checks on the
+same layouts all pass: flat setup and hold in both modes, the clock skew
+across both levels (0.592 ns at slow against 0.6 ns), the lane port
+budget table with no fault, scan shift through all chains, the four-state
+check, the flow gate and the lanes' supply vias. The release bars
 (`signoff run --release`) were not run on these layouts.
 
 ## Targets and results
 
 Figures name the run that gave them; the runs are in `runs/runs.csv` and
 their records in `runs/`. Lane figures are from sign-off of lane run r15
-and top figures from sign-off of top run r58, both built by the flow of
-commit 043e407, and from the project's own checks on the same layouts
-(`make checks`).
+(flow of commit 96223db, judged again on this build) and top figures from
+sign-off of top run r64 (flow of commit e68d375), and from the project's
+own checks on the same layouts (`make checks`).
 
 | Target (slow corner, 1.08 V, 125 C, 5% OCV) | Specification | Lane | Top |
 | --- | --- | --- | --- |
-| setup slack at 6.25 ns | >= 0 | +0.072 ns | +0.039 ns |
-| hold slack, slow and fast corners | >= 0 | +0.021 ns | +0.011 ns (scan shift, fast); +0.044 ns in function |
+| setup slack at 6.25 ns | >= 0 | +0.072 ns | +0.038 ns |
+| hold slack, slow and fast corners | >= 0 | +0.021 ns | +0.024 ns (scan shift, fast); +0.043 ns in function |
 | control clock 12.5 ns, scan shift 40 ns | met | shift setup +15.4 ns | shift setup +15.9 ns |
-| element input 2.8 ns, beam output 3.1 ns, AXI 5.0 / 5.6 ns | in the SDC | - | met; port skew 0.173 ns (sign-off) |
-| flat timing of both levels, both RC corners | >= 0 | - | setup +0.057 ns; hold +0.107 ns at slow, +0.044 ns at fast in function, +0.018 ns in shift (own flat check) |
-| clock skew across both levels | <= 0.6 ns | 0.119 ns in the lane | **0.804 ns at slow** (open), 0.505 ns at fast (own flat check) |
-| insertion delay to any flop or SRAM | <= 5.1 ns | - | 4.156 ns at slow (own flat check) |
+| element input 2.8 ns, beam output 3.1 ns, AXI 5.0 / 5.6 ns | in the SDC | - | met; port skew 0.142 ns (sign-off) |
+| flat timing of both levels, both RC corners | >= 0 | - | setup +0.018 ns; hold +0.169 ns at slow, +0.005 ns at fast in function, +0.003 ns in shift (own flat check) |
+| clock skew across both levels | <= 0.6 ns | 0.119 ns in the lane | 0.592 ns at slow, 0.330 ns at fast (own flat check; r58: 0.804 ns) |
+| insertion delay to any flop or SRAM | <= 5.1 ns | - | 3.934 ns at slow (own flat check) |
 | lane port budgets (inputs 1.05 ns, outputs 1.00 ns of 6.06 ns), both corners | no fault | - | no fault over 1,216 lane pins |
 | routing layers, grid | lane Metal1-4, grid Metal5 and TopMetal1; top up to Metal5, grid TopMetal1-2 | met (sign-off routing, grid) | met (sign-off routing, grid) |
 | router and antenna violations | 0 | 0 and 0 | 0 and 0 |
 | DRC and LVS of the GDS | clean | clean | clean |
-| static IR drop per rail | 3%, 1.5% a level | 0.102% (sign-off) | 0.174% (sign-off) |
-| power at the workload | - | 44.0 mW | 215.9 mW (sign-off) |
+| static IR drop per rail | 3%, 1.5% a level | 0.102% (sign-off) | 0.175% (sign-off) |
+| power at the workload | - | 44.0 mW | 216.1 mW (sign-off) |
 | decoupling | decap cells in free sites before detailed routing | 10,694 cells, 121,028 um2, 331.6 pF | 19,627 cells, 232,748 um2, 642.9 pF |
-| reset distribution | planned tree from each synchronizer | - | core 156 cells, depth 5 to 8; control 75 cells, depth 4 to 6; recovery +2.604 ns, removal +0.216 ns (worst of both) |
+| reset distribution | planned tree from each synchronizer | - | core 156 cells, depth 5 to 8; control 75 cells, depth 4 to 6; recovery +2.595 ns, removal +0.217 ns (worst of both, sign-off of r64) |
 | die area | <= 7.0 mm2 (lane 935,000 um2) | 930,715 um2 per lane | 6.995 mm2 (1,819.68 x 3,844.26 um) |
 | throughput | one bin per 2,600 cycles | - | 2,236 cycles (bench workload) |
-| cells | lane about 28,000, top about 22,000 | 28,167 synthesized | 22,634 synthesized, 38,761 placed |
+| cells | lane about 28,000, top about 22,000 | 28,167 synthesized | 22,634 synthesized, 38,817 placed |
 | coverage | 90% of lines and branches | met (sign-off coverage) | met (sign-off coverage); patched RTL 100% of lines, 99.86% of branches |
 
-Decap figures are from the route stage's reports and the capacitance from
-`runs/decap-capacitance.txt` (typical corner); reset tree figures from
-`runs/onehunga_bf-reset-tree.rst`, section 5.
+Decap figures are from `runs/decap-capacitance.txt` (typical corner),
+written again from the layouts of lane r15 and top r64; the reset trees'
+cells and depths from `runs/onehunga_bf-reset-tree.rst`, section 5 (r64's
+placement stage is byte for byte that of r58, where the trees are built).
 
 ## Status
 
@@ -96,20 +96,23 @@ Open:
 - The copies of clock gates leave 16 of the 133 gates with registers on
   both sides of an SRAM row: the clock divider's gate, the twelve `ctl_clk`
   gates, the element feed's unpack gate and two gates of the pass
-  sequencer. Copies there
-  cost the tree builder's skew on purpose (runs/onehunga_bf-gate-split.rst,
-  section 4). In r58 one of them, the data path gate of
-  `u_pass_sequencer.u_coefficients`, reaches its registers between 3.296
-  and 3.958 ns at the slow corner, which takes the flat skew to 0.804 ns
-  against 0.6 ns. The ECO rounds already hang it from its channel's node,
-  the highest level of its branch; a copy per channel or a rebalance of
-  its own subtree is the next step. Open in `signoff/pending`.
+  sequencer. Copies there cost the tree builder's skew on purpose
+  (runs/onehunga_bf-gate-split.rst, section 4). From r64 on, the ECO
+  rounds also move the late leaves inside such a gate's own tree
+  (section 7 there). The flat skew is 0.592 ns against 0.6 ns, a margin
+  of 8 ps, set by `u_control_regs.g_bin_word[0]` at 3.746 ns.
 - The discard-counter ECO (below) is open.
-- `make signoff-checks-eco` writes the ECO top's budget table over
-  `doc/lane_budgets.rst`, which holds the base top's (r58); the check
-  needs an output path of its own.
-- Not run: the kit's extra DRC rules and density rules at the top, and the
-  release bars (`signoff run --release`) on the layouts of release 1.3.
+- The flow gate (`make check-flow-gate`) orders a level's stage databases
+  by their dates, while make redoes a stage by content. A stage that is
+  rerun with equal content therefore reads as out of order. On this
+  build, runs that were stopped had rewritten the top's floorplan, place
+  and cts databases, byte for byte equal (cmp), and the lane's stages.
+  The top's earlier copies of those three files were put back, and the
+  lane's gate reports were written again, before the flow gate passed
+  on r64. A gate that reads the stage stamps is not written.
+- Not run: the kit's extra DRC rules and density rules at the top, the
+  release bars (`signoff run --release`) and a clean-clone `make signoff`
+  on the layouts of release 1.3.
 
 The four mutants that survive the top's mutation check and five that
 survive the lane's change nothing at the ports, and `tb/README.rst` gives
@@ -127,7 +130,10 @@ in sign-off (`runs/decap-capacitance.txt`); the reset trees
 (`runs/onehunga_bf-reset-tree.rst`); the port buffers, which the router
 keeps by its own setting (`tools/README.rst`); the last ECO round's
 repair in scan shift, which mends the control interface's input hold;
-sign-off PASS of lane r15 and top r58; the patch, bench runs and model of
+sign-off PASS of lane r15 and top r64, whose flat clock skew across both
+levels meets 0.6 ns now that the ECO rounds move the late leaves inside a
+gate's own tree (`runs/onehunga_bf-gate-split.rst`, section 7); the patch,
+bench runs and model of
 the discard counters (`eco/discard_counters/`), reviewed in the design
 review (DR-38 to DR-47, with the bench's open weaknesses in its section 3).
 
@@ -136,34 +142,52 @@ The ECO stage (`make onehunga_bf-discard`, `flow/eco.mk`,
 finds the changed cones (`scripts/eco_cones.py`), takes nets that the
 routed base already computes, patches 36 of the 40 changed pins as a
 select in front of their base net, places the new cells alone with every
-start cell locked, repairs, and routes the changed nets. The two
-synthesized netlists differ by 1,461 cells (937 added, 524 gone, buffers
-not counted), so the ECO's sign-off bounds cells added and removed at
-2,922. Runs e1 to e10 are recorded in `runs/onehunga_bf-discard-eco.rst`.
-Open: the ECO is not signed off. Its latest layout, run e11 at commit
-32d4ba9, adds 549 cells and removes 25 (25 in the frozen exceptions,
-written by `make onehunga_bf-discard-except`), moves no start cell, and
-loses 638 decap cells (21.2 pF). In sign-off with
-`signoff/onehunga_bf-discard.toml`, the frozen check, equivalence with the
-resynthesized patched RTL, placement, the bench, crossings, power and
-constraints, DRC, mutants on the patched RTL and the goals pass (frozen
-figures: 549 cells added, 25 removed, 0 resized, 0 moved, 4,852 nets
-rerouted; eco_cells 574 against 2,922), and the project's own equivalence job proves the ECO
-netlist equal to the patched RTL (`make onehunga_bf-discard-equiv`, 18 s).
-It fails routing and LVS (4 router shorts on one net; DRC passes), antennas (2 nets),
-electrical and clock slew (new registers on clock and reset leaves chosen
-before the placer moved them up to 400 um), and slack (setup -3.113 ns,
-scan hold -0.471 ns on sign-off's extraction, where the stage's own report
-on the base's parasitics read +0.04 ns). Each stands in `signoff/pending`
-with its cause and next step. The own checks on the ECO's top (`make
-signoff-checks-eco`) pass scan shift through all 20 chains, the
-four-state check, the budget table, the flow gate and the supply vias,
-and fail flat timing (setup -3.100 ns, hold -0.472 ns, skew 1.500 ns at
-slow). `make handoff` still hands off the base top.
+start cell locked, joins the new registers to the clock, reset and scan
+nets, repairs, routes the changed nets, and repairs again on its own
+extraction (plan, section 12.1). The two synthesized netlists differ by
+1,461 cells (937 added, 524 gone, buffers not counted), so the ECO's
+sign-off bounds cells added and removed at 2,922. Runs e1 to e19 are
+recorded in `runs/onehunga_bf-discard-eco.rst`.
+Open: the ECO is not signed off. Sign-off last judged run e11 (commit
+32d4ba9, on top r58). In that run the frozen check, equivalence with the
+resynthesized patched RTL, placement, DRC, mutants, coverage and the goals
+passed: 549 cells added, 25 removed, 0 resized, 0 moved, 4,852 nets
+rerouted, and eco_cells 574 against 2,922. It failed routing, LVS,
+antenna, electrical, clocks and slack. Runs e12 to e19 (e19 at commit
+1d2e76f, on top r64) remove those causes one by one
+(`runs/onehunga_bf-discard-eco.rst`, section 4):
+
+- the new registers' clock, reset and scan pins are joined from their
+  legal places, with new reset leaves where every leaf is full;
+- base nets whose pins changed are timed on estimates, not on their old
+  parasitics;
+- the stage extracts its own routing and repairs on that extraction;
+- macro pin nets are kept out of the scan stitches and tapped.
+
+e12, e13 and e19 route with no router or antenna violation. In e19 the
+stage's own extraction still misses setup: -2.069 ns after the first
+route and -0.838 ns after the first timing round. Its second timing
+round was still routing (16 violations at the fourth call) when this was
+written, so e19 has no final layout. The worst
+paths are the discard counters' increment chains on `ctl_clk` and the
+AXI read data. There, start registers such as
+`u_control_regs.aw_addr_q[9]` (sg13g2_sdfrbpq_1) and base gates drive
+new loads 300 um east of the west keepout. Sign-off was not run on e12 to
+e19, and the ECO's own checks were not run on them. `signoff/pending`
+gives each open check with the latest cause.
+
+The rest of the ECO's work is in place:
+
+- `make signoff-checks-eco` now writes its budget table beside its logs;
+- `make handoff` takes the ECO'd top by default, and its manifest names
+  the top it took, but it stops while the ECO has no sign-off run;
+- `make onehunga_bf-discard-equiv` was last run on e11.
 
 CI runs the patched bench (`make bench-discard`) but not the ECO stage or
-its equivalence proof: the base top's build and checks already take about
-29 minutes of CI's 30-minute aim, so both are left to `make signoff`.
+its equivalence proof. The base top's build and checks alone took 50
+minutes in the last CI run (3,022 s), against the 30-minute aim,
+and the ECO stage takes 60 to 90 minutes with its timing rounds. Both
+are left to `make signoff`.
 
 RTL freeze: the RTL is frozen at commit bd58ab4. A later RTL change needs
 a reason from a report, a review or a failing test.
