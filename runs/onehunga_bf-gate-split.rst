@@ -48,8 +48,8 @@ at the slow corner unless marked.
 | r42  | r10         | none, 14 rehung        | 0.542  | 0.320  | +0.054  | +0.028  | 60 (old   | 6.988   |
 |      |             |                        |        |        |         | fast    | budgets)  |         |
 +------+-------------+------------------------+--------+--------+---------+---------+-----------+---------+
-| r43  | r10         | every gate, ctl_clk    | stopped at the tree: insertion 4.77 ns on the estimate      |
-|      |             | too (50)               |                                                              |
+| r43  | r10         | every gate, ctl_clk    | stopped at the tree: insertion 4.77 ns on the estimate    |
+|      |             | too (50)               |                                                           |
 +------+-------------+------------------------+--------+--------+---------+---------+-----------+---------+
 | r44  | r10         | every gate of clk (28) | 0.316  | 0.137  | +0.054  | -0.018  | 250 (lane | 6.988   |
 |      |             |                        |        |        |         | fast    | of r10)   |         |
