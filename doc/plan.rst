@@ -1150,8 +1150,7 @@ round, in the following steps:
    full scan holds.
 8. Timing and electrical rules are repaired with the new nets and every
    base net whose pins changed on placement estimates, and the other nets
-   on the base's extracted
-   parasitics of each corner. Repair may add buffers and resize cells, and
+   on the base's extracted parasitics of each corner. Repair may add buffers and resize cells, and
    the drivers on the worst paths are then sized one at a time. A base net
    that drives a macro pin reaches the new cells through a tap buffer, and
    no new register joins a scan chain on such a net.
