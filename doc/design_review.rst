@@ -253,12 +253,15 @@ The findings are listed in the following table.
 |       | write could be lost or counted into the       |          | of that cycle is added after it, as the      | of a clearing write).                    |
 |       | cleared value.                                |          | datasheet states.                            |                                          |
 +-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
-| DR-45 | The new registers' resets hang on leaves of   | medium   | Each new register joins the nearest leaf net | Sign-off's electrical check of ECO run   |
-|       | the planned reset tree, which could take a    |          | that has room under the fanout limit, and    | e11, which fails on it (open).           |
-|       | leaf past the fanout limit of 8.              |          | the nearest leaf when none within reach has  |                                          |
-|       |                                               |          | room. Open: on ECO run e11 two control       |                                          |
-|       |                                               |          | leaves carry 15 and 14 loads, so the         |                                          |
-|       |                                               |          | fallback needs a new leaf buffer.            |                                          |
+| DR-45 | The new registers' resets hang on leaves of   | medium   | Each new register joins the nearest leaf net | Sign-off's electrical check of an ECO    |
+|       | the planned reset tree, which could take a    |          | with room under the fanout limit, chosen     | run after e11, not yet run (open); the   |
+|       | leaf past the fanout limit of 8.              |          | from its legal place. Where every leaf of    | stage's log lists each new leaf.         |
+|       |                                               |          | its tree is full, the new registers get      |                                          |
+|       |                                               |          | leaves of their own, 8 loads at most, copies |                                          |
+|       |                                               |          | of the nearest leaf's buffer at the same     |                                          |
+|       |                                               |          | depth (ECO run e11 had put 15 and 14 loads   |                                          |
+|       |                                               |          | on two leaves; e12 to e19 add 8 copies for   |                                          |
+|       |                                               |          | 36 registers).                               |                                          |
 +-------+-----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
 | DR-46 | The plan did not tie the ECO's start to one   | medium   | The frozen start is the routed base of the   | Frozen check of the ECO's sign-off on    |
 |       | base layout, so a rebuilt base would change   |          | same build, which make rebuilds first.       | run e11 (passes).                        |
