@@ -217,7 +217,11 @@ and after one timing round -0.838 ns and 2. The worst paths were the
 discard counters' increment chains on ``ctl_clk``, about 20 alternating
 nand2 and nor2 gates, and the AXI read data. Their start registers, such
 as ``u_control_regs.aw_addr_q[9]`` (sg13g2_sdfrbpq_1), drove 0.43 pF to
-the new cells 300 um east of the west keepout. The second timing round
-was still in its detailed route, at 16 violations after the fourth call,
-when this record was written. e19 therefore has no final layout, and
-sign-off has judged no ECO layout after e11.
+the new cells 300 um east of the west keepout. In the second timing
+round the detailed route went from 95 violations to 29, 18, 16, 14 and 8
+in its first six calls. With the violating nets ripped up from the fifth
+call, the seventh and eighth calls ended with 16 and 49. e19 was stopped
+in the antenna round that followed, at 22 violations, so it has no final
+layout. Sign-off has judged no ECO layout after e11. Rip-up of the
+violating nets has now made the route worse twice (e15 and e19). The
+next run should call the router without it.

@@ -167,4 +167,4 @@ onehunga_bf-discard-e17,onehunga_bf-discard,2026-12-23,1d2e76f,route,-2.036,,,,1
 onehunga_bf-discard-e18,onehunga_bf-discard,2026-12-23,1d2e76f,route,-7.446,,,,828,,,trial before the commit named on top r64 (stopped): a buffer beside the driver of each long net on a failing path (18 nets); -7.446 ns on estimates after repair
 lane-r15,lane,2026-12-23,96223db,signoff,0.072,0.00,0.021,0,0,622484,32713,the lane's GDS written again with the same layout (the lane stages ran again on content-equal stamps; only the GDS's dates differ): full sign-off again on this build, SIGNOFF PASS (29 checks) with r15's figures, so that the top's levels check finds the GDS judged
 onehunga_bf-r64,onehunga_bf,2026-12-23,e68d375,signoff,0.038,0.00,0.024,0,0,760386,38817,full sign-off after the lane's own run: SIGNOFF PASS (30 checks) recorded with --record; 216.1 mW; IR 0.175%; DRC and LVS clean; recovery +2.595 ns and removal +0.217 ns; own checks all pass (flat skew 0.592 ns at slow, budget table without fault, scan shift, four-state, flow gate, supply vias); own equivalence job of the final netlist PASS in 17 s
-onehunga_bf-discard-e19,onehunga_bf-discard,2026-12-23,1d2e76f,route,-0.838,,0.013,,16,,,on top r64 (unfinished when recorded): 492 cells from the edit list plus repair; 5 registers moved to their clock leaves; 8 reset leaf buffers for 36 registers; first route clean with no antenna fault; on the stage's own extraction setup -2.069 ns (28 limit violations) and -0.838 ns (2) after the first timing round; the second timing round's detailed route at 16 violations after its fourth call
+onehunga_bf-discard-e19,onehunga_bf-discard,2026-12-23,1d2e76f,route,-0.838,,0.013,,16,,,on top r64 (stopped in its second timing round): 492 cells from the edit list plus repair; 5 registers moved to their clock leaves; 8 reset leaf buffers for 36 registers; first route clean with no antenna fault; on the stage's own extraction setup -2.069 ns (28 limit violations) and -0.838 ns (2) after the first timing round; the second timing round's detailed route went 95 29 18 16 14 8 and with rip-up from the fifth call 16 and 49; stopped in the antenna round at 22

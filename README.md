@@ -166,9 +166,11 @@ antenna, electrical, clocks and slack. Runs e12 to e19 (e19 at commit
 
 e12, e13 and e19 route with no router or antenna violation. In e19 the
 stage's own extraction still misses setup: -2.069 ns after the first
-route and -0.838 ns after the first timing round. Its second timing
-round was still routing (16 violations at the fourth call) when this was
-written, so e19 has no final layout. The worst
+route and -0.838 ns after the first timing round. In its second timing
+round the detailed route went from 95 violations to 8 in six calls. Then,
+with rip-up from the fifth call, it rose again to 16 and 49. e19 was
+stopped in the antenna round after that, so it has no final layout. The
+worst
 paths are the discard counters' increment chains on `ctl_clk` and the
 AXI read data. There, start registers such as
 `u_control_regs.aw_addr_q[9]` (sg13g2_sdfrbpq_1) and base gates drive
