@@ -1,6 +1,6 @@
 # Onehunga-BF
 
-**Release 1.3 is open.** Figures below come from lane run r15 (flow of 96223db, signed off again on this build) and top run r64 (flow of e68d375), and are recorded at the commit that records them (see `git log -- runs/signoff.csv`). Both levels give SIGNOFF PASS with decap cells and the planned reset trees, and the own checks on top r64 all pass: the flat clock skew is 0.592 ns against 0.6 ns (r58: 0.804 ns). Open: the discard-counter ECO. Its latest layout (run e19, on top r64) routes without violation, but on its own extraction it misses setup (see "Release 1.3" below), and sign-off has not judged it. The release bars and a clean-clone `make signoff` were not run. See runs/release-1.3-status.rst and signoff/pending. Release 1.2 stays buildable at d98af31.
+**Release 1.3 is open.** Figures below come from lane run r15 (flow of 96223db, signed off again on this build) and top run r64 (flow of e68d375), and are recorded at f41cea8. Both levels give SIGNOFF PASS with decap cells and the planned reset trees, and the own checks on top r64 all pass: the flat clock skew is 0.592 ns against 0.6 ns (r58: 0.804 ns). Open: the discard-counter ECO. Its latest layout (run e19, on top r64) routes without violation, but on its own extraction it misses setup (see "Release 1.3" below), and sign-off has not judged it. The release bars and a clean-clone `make signoff` were not run. See runs/release-1.3-status.rst and signoff/pending. Release 1.2 stays buildable at d98af31.
 
 Onehunga-BF is the beamformer of a 3D imaging sonar. For each frequency bin
 it turns a 32 x 32 plane of complex element samples into a 32 x 32 grid of
