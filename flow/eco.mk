@@ -19,6 +19,9 @@ ECO_LOGS       = $(ECO)/logs
 ECO_CHECKS    ?= build/checks-discard
 # Router settings of the ECO's repair, beside the flow's hook
 PNR_ECO_HOOK  ?= tools/pnr_eco_hook.tcl
+# Threads of the ECO stage alone, whose detailed-route calls take most of
+# its time; its result is repeatable at this count
+ECO_THREADS   ?= 8
 
 LEVELS     += onehunga_bf-discard
 ECO_LEVELS := onehunga_bf-discard
@@ -92,7 +95,7 @@ ECO_FLOW = $(TOP_FLOW) $(TOP_SCAN) flow/onehunga_bf/functional_eco.tcl $(ECO_SET
 
 $(ECO)/final.stamp: $(ECO)/cones/edits.tcl FORCE
 	@scripts/stamp.sh $@ $(ECO)/cones/edits.tcl $(ECO_BASE_FILES) $(ECO_FLOW) $(LANE_LEF) \
-	  $(LANE_VIEWS)/lane_slow.lib $(LANE_VIEWS)/lane_fast.lib -- "$(PNR_VERSION)" $(THREADS)
+	  $(LANE_VIEWS)/lane_slow.lib $(LANE_VIEWS)/lane_fast.lib -- "$(PNR_VERSION)" $(ECO_THREADS)
 
 $(ECO)/final.odb: $(ECO)/final.stamp
 	@mkdir -p $(ECO)/base
@@ -100,7 +103,7 @@ $(ECO)/final.odb: $(ECO)/final.stamp
 	@cp $(ECO_BASE)/final/parasitics/slow.spef $(ECO_BASE)/final/parasitics/fast.spef $(ECO)/base/
 	@scripts/timed.sh functional_eco $(ECO_LOGS) env TOP_BUILD=$(ECO) LANE_VIEWS=$(LANE_VIEWS) \
 	  LANE_LEF=$(LANE_LEF) PNR_HOOK=$(PNR_HOOK) PNR_ECO_HOOK=$(PNR_ECO_HOOK) ECO_EDITS=$(ECO)/cones/edits.tcl \
-	  ECO_PARASITICS=$(ECO)/base ECO_SETTINGS=$(ECO_SETTINGS) \
+	  ECO_PARASITICS=$(ECO)/base ECO_SETTINGS=$(ECO_SETTINGS) THREADS=$(ECO_THREADS) \
 	  $(PNR_RUN) flow/onehunga_bf/functional_eco.tcl
 	@rm -rf $(ECO)/base.odb $(ECO)/base
 	@grep '^eco:' $(ECO_LOGS)/functional_eco.log

@@ -29,9 +29,10 @@ set eco_place_density 0.55
 set eco_route_rounds  8
 # From this round of further detailed-route calls on, the nets named in the
 # router's violations lose their wires first (ECO run e11 kept 4 shorts on
-# net3828 through its last three calls; in e15 ripping from the third call
-# took 32 violations to 66)
-set eco_rip_round     5
+# net3828 through its last three calls). Past eco_route_rounds it is off:
+# in e15 ripping from the third call took 32 violations to 66, and in e19
+# from the fifth took 8 to 16 and 49.
+set eco_rip_round     9
 # Rounds of antenna repair, each followed by the detailed route's rounds
 # (ECO run e11 left 2 nets over the ratio after the flow's 2)
 set eco_antenna_rounds 4
@@ -44,6 +45,10 @@ set eco_sizing_rounds 3
 # A new register further than this from every clock leaf with room moves
 # beside one (um); reset and other pins take a net with room this near
 set eco_clock_reach   100.0
+# A start cell that drives new cells further than this drives them through
+# a tap buffer beside it (um), and the tap's cell
+set eco_tap_reach     120.0
+set eco_far_tap_cell  sg13g2_buf_4
 if {[info exists ::env(ECO_SETTINGS)] && $::env(ECO_SETTINGS) ne ""} {
   source $::env(ECO_SETTINGS)
 }
@@ -1049,6 +1054,66 @@ puts "eco: $stitched new registers stitched ahead of [dict size $groups] old one
 puts "eco: $moved_to_leaf registers moved to their clock leaves, $reset_leaves reset leaf buffers added"
 report_spread hooked
 
+# ----------------------------------------------------------------------------
+# Taps beside far drivers
+# ----------------------------------------------------------------------------
+
+# A base net whose driver, a start cell, now reaches new cells further than
+# eco_tap_reach drives those through a buffer placed beside the driver, so
+# that the driver, which is locked and keeps its size, sees a short net and
+# the buffer the long one. In ECO run e19 the base's read-data gates such as
+# _30892_ (sg13g2_o21ai_1) drove 0.08 pF to the selects 250 um east, with
+# 1.29 ns of delay, and the start register u_control_regs.aw_addr_q[9]
+# 0.43 pF to the counters; repair left -0.838 ns on the stage's extraction.
+# Clock nets, the reset trees' held nets and scan pins are left alone.
+proc far_tap_nets {} {
+  set nets {}
+  dict for {name inst} $::new_cells {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[[$iterm getMTerm] getName] in {SCD SCE CLK RESET_B}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+      if {[lsearch -exact $::held_nets [$net getName]] >= 0} continue
+      set driver [net_driver $net]
+      if {$driver eq "" || [dict exists $::new_cells [[$driver getInst] getName]]} continue
+      if {![dict exists $::start_cells [[$driver getInst] getName]]} continue
+      dict lappend nets [$net getName] $iterm
+    }
+  }
+  return $nets
+}
+
+set far_taps 0
+dict for {name loads} [far_tap_nets] {
+  set net [$block findNet $name]
+  set driver [net_driver $net]
+  set origin [pin_place $driver]
+  set far {}
+  foreach iterm $loads {
+    if {[distance $origin [pin_place $iterm]] > [ord::microns_to_dbu $eco_tap_reach]} {
+      lappend far $iterm
+    }
+  }
+  if {![llength $far]} continue
+  set buffer [new_inst $eco_far_tap_cell "$eco_prefix[format far_tap_%d [incr far_taps]]"]
+  [$buffer findITerm A] connect $net
+  set out [output_net [$buffer findITerm X] "$eco_prefix[format far_tap_net_%d $far_taps]"]
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  set master [$buffer getMaster]
+  $buffer setOrient R0
+  $buffer setLocation [expr {[lindex $origin 0] - [$master getWidth] / 2}] \
+    [expr {[lindex $origin 1] - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+}
+if {$far_taps} {
+  place_new_cells
+}
+puts "eco: $far_taps base nets drive their far new loads through a tap beside the driver"
+
 write_db $build/${stage_output}_placed.odb
 
 # ----------------------------------------------------------------------------
@@ -1189,6 +1254,9 @@ for {set round 1} {$round <= $eco_antenna_rounds} {incr round} {
   place_new_cells
   route_until_clean
 }
+# The first routed state, kept for trials of the timing rounds
+write_db $build/${stage_output}_routed.odb
+
 # ----------------------------------------------------------------------------
 # Timing rounds on the stage's own extraction
 # ----------------------------------------------------------------------------
