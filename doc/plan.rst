@@ -1134,8 +1134,11 @@ round, in the following steps:
 6. Only the new cells are placed: the placer solves them alone from the
    centroids of their pins at a target density of 0.55, east of a 300 um
    keepout along the west die edge, whose routing the control registers
-   and the north wires already fill. Every start instance is locked, so no
-   start cell moves.
+   and the north wires already fill. Each new cell keeps to one channel
+   between the SRAM rows: a register to the channel that holds most
+   registers of its module, a gate to the channel of the registers, macro
+   pins and ports that it feeds, so that the new nets do not run round
+   the SRAM rows. Every start instance is locked, so no start cell moves.
 7. The new registers' clock, reset and scan pins are joined from their
    legal places. Each hangs on the nearest leaf net of the existing clock
    tree that clocks its neighbours in function and has room under the
@@ -1148,22 +1151,29 @@ round, in the following steps:
    their neighbours. New registers are scan flops on an existing chain,
    inserted in location order ahead of the nearest old scan flop, so that
    full scan holds.
-8. Timing and electrical rules are repaired with the new nets and every
-   base net whose pins changed on placement estimates, and the other nets
-   on the base's extracted parasitics of each corner. Repair may add buffers and resize cells, and
-   the drivers on the worst paths are then sized one at a time. A base net
-   that drives a macro pin reaches the new cells through a tap buffer, and
-   no new register joins a scan chain on such a net.
+8. A base net whose driver, a start cell, now reaches new cells more than
+   120 um away drives them through a buffer placed beside the driver, and
+   a base net that drives a macro pin reaches the new cells through a tap
+   buffer; no new register joins a scan chain on such a net. Timing and
+   electrical rules are then repaired with the new nets and every base
+   net whose pins changed on placement estimates, and the other nets on
+   the base's extracted parasitics of each corner. Repair may add buffers
+   and resize new cells, and the drivers on the worst paths are then sized
+   one at a time. A start cell on a path that still misses takes a larger
+   size of its kind only where the wider cell fits on the free sites at
+   its own place, so that it does not move.
 9. The changed nets are routed incrementally. The detailed route is called
-   again while violations remain (up to eight times, the nets named in the
-   violations ripped up from the fifth call on), and antennas are repaired
-   in up to four rounds, each followed by the same detailed-route calls.
-10. The routed layout is extracted with the base's extractor and timed. If
-    a check misses, the stage repairs on that extraction, routes the nets
-    that changed in the same way, and extracts again, up to three rounds;
-    the last extraction is the one it reports. The free sites are then
-    filled. Extraction, the GDS merge, the reports and the hand-off views
-    follow as for the base.
+   again while violations remain, up to eight times, until two calls in a
+   row gain nothing; antennas are repaired in up to four rounds, each
+   followed by the same detailed-route calls. This ends the stage's first
+   step, which writes the routed database and a state file: the start
+   cells, the base's fill and the nets that the edits changed.
+10. The second step starts from them. The routed layout is extracted with
+    the base's extractor and timed. If a check misses, the step repairs on
+    that extraction as in step 8, routes the nets that changed in the same
+    way, and extracts again, up to three rounds; the last extraction is
+    the one it reports. The free sites are then filled. Extraction, the
+    GDS merge, the reports and the hand-off views follow as for the base.
 
 The four lanes and the 20 SRAMs are untouched.
 

@@ -88,25 +88,42 @@ $(ECO)/cones/edits.tcl: $(ECO)/cones.stamp
 # ECO on the routed base
 # ----------------------------------------------------------------------------
 
-# The stage reads a copy of the base database, so that a rebuild of the
-# base during the run cannot mix two layouts.
-ECO_FLOW = $(TOP_FLOW) $(TOP_SCAN) flow/onehunga_bf/functional_eco.tcl $(ECO_SETTINGS) $(PNR_HOOK) \
-  $(PNR_ECO_HOOK) flow/common/extract.tcl scripts/spef_drop.py flow/onehunga_bf/sizing.tcl
+# The stage runs in two steps, each with its own stamp. The first edits,
+# places, hooks, repairs and routes the changed nets; it reads a copy of
+# the base database, so that a rebuild of the base during the run cannot
+# mix two layouts. The second times its own extraction, repairs and routes
+# again, fills and writes the views, and starts from the first's routed
+# database and state file.
+ECO_COMMON = $(TOP_FLOW) $(TOP_SCAN) flow/onehunga_bf/eco_common.tcl $(ECO_SETTINGS) $(PNR_HOOK) \
+  $(PNR_ECO_HOOK) flow/onehunga_bf/sizing.tcl
+ECO_FLOW   = $(ECO_COMMON) flow/onehunga_bf/functional_eco.tcl scripts/spef_drop.py
+ECO_ROUNDS = $(ECO_COMMON) flow/onehunga_bf/functional_eco_rounds.tcl flow/common/extract.tcl
+ECO_ENV    = TOP_BUILD=$(ECO) LANE_VIEWS=$(LANE_VIEWS) LANE_LEF=$(LANE_LEF) PNR_HOOK=$(PNR_HOOK) \
+  PNR_ECO_HOOK=$(PNR_ECO_HOOK) ECO_SETTINGS=$(ECO_SETTINGS) THREADS=$(ECO_THREADS)
 
-$(ECO)/final.stamp: $(ECO)/cones/edits.tcl FORCE
+$(ECO)/routed.stamp: $(ECO)/cones/edits.tcl FORCE
 	@scripts/stamp.sh $@ $(ECO)/cones/edits.tcl $(ECO_BASE_FILES) $(ECO_FLOW) $(LANE_LEF) \
 	  $(LANE_VIEWS)/lane_slow.lib $(LANE_VIEWS)/lane_fast.lib -- "$(PNR_VERSION)" $(ECO_THREADS)
 
-$(ECO)/final.odb: $(ECO)/final.stamp
+$(ECO)/final_routed.odb: $(ECO)/routed.stamp
 	@mkdir -p $(ECO)/base
 	@cp $(ECO_BASE)/final.odb $(ECO)/base.odb
 	@cp $(ECO_BASE)/final/parasitics/slow.spef $(ECO_BASE)/final/parasitics/fast.spef $(ECO)/base/
-	@scripts/timed.sh functional_eco $(ECO_LOGS) env TOP_BUILD=$(ECO) LANE_VIEWS=$(LANE_VIEWS) \
-	  LANE_LEF=$(LANE_LEF) PNR_HOOK=$(PNR_HOOK) PNR_ECO_HOOK=$(PNR_ECO_HOOK) ECO_EDITS=$(ECO)/cones/edits.tcl \
-	  ECO_PARASITICS=$(ECO)/base ECO_SETTINGS=$(ECO_SETTINGS) THREADS=$(ECO_THREADS) \
-	  $(PNR_RUN) flow/onehunga_bf/functional_eco.tcl
+	@scripts/timed.sh functional_eco $(ECO_LOGS) env $(ECO_ENV) ECO_EDITS=$(ECO)/cones/edits.tcl \
+	  ECO_PARASITICS=$(ECO)/base $(PNR_RUN) flow/onehunga_bf/functional_eco.tcl
 	@rm -rf $(ECO)/base.odb $(ECO)/base
 	@grep '^eco:' $(ECO_LOGS)/functional_eco.log
+
+$(ECO)/final_routed.state.tcl: $(ECO)/final_routed.odb
+
+$(ECO)/final.stamp: $(ECO)/final_routed.odb FORCE
+	@scripts/stamp.sh $@ $(ECO)/final_routed.odb $(ECO)/final_routed.state.tcl $(ECO_ROUNDS) $(LANE_LEF) \
+	  $(LANE_VIEWS)/lane_slow.lib $(LANE_VIEWS)/lane_fast.lib -- "$(PNR_VERSION)" $(ECO_THREADS)
+
+$(ECO)/final.odb: $(ECO)/final.stamp
+	@scripts/timed.sh functional_eco_rounds $(ECO_LOGS) env $(ECO_ENV) \
+	  $(PNR_RUN) flow/onehunga_bf/functional_eco_rounds.tcl
+	@grep '^eco:' $(ECO_LOGS)/functional_eco_rounds.log
 
 $(ECO)/final.def $(ECO)/final/onehunga_bf.def $(ECO)/final/onehunga_bf.v: $(ECO)/final.odb
 
@@ -152,7 +169,7 @@ $(ECO)/equiv.final.pass: $(ECO)/final/onehunga_bf.v $(ECO)/synth/onehunga_bf.v
 # ----------------------------------------------------------------------------
 
 .PHONY: onehunga_bf-discard onehunga_bf-discard-rtl onehunga_bf-discard-synth \
-  onehunga_bf-discard-cones onehunga_bf-discard-eco onehunga_bf-discard-parasitics \
+  onehunga_bf-discard-cones onehunga_bf-discard-routed onehunga_bf-discard-eco onehunga_bf-discard-parasitics \
   onehunga_bf-discard-report onehunga_bf-discard-gds onehunga_bf-discard-equiv \
   onehunga_bf-discard-clean
 
@@ -160,6 +177,7 @@ onehunga_bf-discard-rtl:         $(ECO)/rtl/sources.txt
 onehunga_bf-discard-synth:       $(ECO)/synth/onehunga_bf.v
 onehunga_bf-discard-cones:       $(ECO)/cones/edits.tcl
 onehunga_bf-discard-eco:         $(ECO)/final.odb
+onehunga_bf-discard-routed:      $(ECO)/final_routed.odb
 onehunga_bf-discard-parasitics:  $(ECO)/final/parasitics/slow.spef
 onehunga_bf-discard-report:      $(ECO)/reports/final.metrics
 onehunga_bf-discard-gds:         $(ECO)/final/onehunga_bf.gds

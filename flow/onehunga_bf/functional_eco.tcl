@@ -11,81 +11,14 @@ if {[info exists ::env(PNR_ECO_HOOK)] && $::env(PNR_ECO_HOOK) ne ""} {
   source $::env(PNR_ECO_HOOK)
 }
 source flow/onehunga_bf/sizing.tcl
+source flow/onehunga_bf/eco_common.tcl
 
-set eco_prefix       eco_
-set eco_tap_cell     sg13g2_buf_2
-set eco_fanout       $clock_gate_fanout
-set eco_place_rounds 30
-# The new cells keep this far from the west die edge, whose strip carries
-# the north wires and whose routing the control registers already fill
-# (ECO run e7: 914 router violations, all but a few at x 0 to 300 um,
-# y 2100 to 2700 um)
-set eco_west_keepout 300.0
-# Target density of the placer's solve of the new cells: at the base's own
-# 0.75 the cells piled against the keepout's edge, where the incremental
-# global route left 1,014 tracks of overflow near (288, 2563) um and the
-# detailed route 866 violations (ECO run e8)
-set eco_place_density 0.55
-set eco_route_rounds  8
-# From this round of further detailed-route calls on, the nets named in the
-# router's violations lose their wires first (ECO run e11 kept 4 shorts on
-# net3828 through its last three calls). Past eco_route_rounds it is off:
-# in e15 ripping from the third call took 32 violations to 66, and in e19
-# from the fifth took 8 to 16 and 49.
-set eco_rip_round     9
-# Rounds of antenna repair, each followed by the detailed route's rounds
-# (ECO run e11 left 2 nets over the ratio after the flow's 2)
-set eco_antenna_rounds 4
-# Timing rounds on the stage's own extraction after the first route
-set eco_timing_rounds 3
-# Sizing of the drivers on the worst paths after repair (flow/onehunga_bf/
-# sizing.tcl): paths a round and rounds; start cells keep their size
-set eco_sizing_paths  100
-set eco_sizing_rounds 3
-# A new register further than this from every clock leaf with room moves
-# beside one (um); reset and other pins take a net with room this near
-set eco_clock_reach   100.0
-# A start cell that drives new cells further than this drives them through
-# a tap buffer beside it (um), and the tap's cell
-set eco_tap_reach     120.0
-set eco_far_tap_cell  sg13g2_buf_4
-if {[info exists ::env(ECO_SETTINGS)] && $::env(ECO_SETTINGS) ne ""} {
-  source $::env(ECO_SETTINGS)
-}
 
 # ----------------------------------------------------------------------------
 # Parasitics of the base, one file per corner
 # ----------------------------------------------------------------------------
 
-proc read_base_parasitics {{folder ""}} {
-  if {$folder eq ""} {
-    set folder $::env(ECO_PARASITICS)
-  }
-  foreach corner $::session_corners {
-    read_spef -corner $corner $folder/$corner.spef
-  }
-  read_sdc $::sdc_file
-}
-
 read_base_parasitics
-
-proc corner_slack {corner side} {
-  with_output_to_variable text {report_checks -path_delay $side -corner $corner -digits 3 -format end}
-  set worst ""
-  foreach {- slack} [regexp -all -inline -line {\s(-?[0-9]+\.[0-9]+)\s*\(?(?:MET|VIOLATED)} $text] {
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return [expr {$worst eq "" ? "none" : $worst}]
-}
-
-proc report_slacks {label} {
-  foreach corner $::session_corners {
-    puts [format "eco: %-8s %-5s setup %s ns, hold %s ns" $label $corner \
-      [corner_slack $corner max] [corner_slack $corner min]]
-  }
-}
 
 report_slacks base
 
@@ -95,60 +28,6 @@ report_slacks base
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-
-proc plain_name {name} {
-  string map {\\[ [ \\] ]} $name
-}
-
-proc db_name {name} {
-  string map {[ \\[ ] \\]} $name
-}
-
-proc register_key {name} {
-  regsub {\$_\w+_$} [plain_name $name] ""
-}
-
-proc is_sequential {master} {
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] eq "CLOCK"} {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc output_iterms {inst} {
-  set found {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend found $iterm
-    }
-  }
-  return $found
-}
-
-proc net_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-proc is_buffer {master} {
-  expr {[regexp {^sg13g2_(buf|dlygate)} [$master getName]] && [llength [$master getMTerms]] == 4}
-}
 
 # Registers and clock gates by key, macros by name
 set registers {}
@@ -180,7 +59,6 @@ proc find_element {key} {
 # go back under their own names wherever their sites stay free. The base
 # leaves too little free area near the control registers for the new
 # cones without the decap sites.
-set spacer_cells [concat $fill_cells [dict keys $decap_cells]]
 set base_fill {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -191,20 +69,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $base_fill] fill and decap cells taken out"
-
-proc net_pins {} {
-  set pins {}
-  foreach net [$::block getNets] {
-    if {[$net isSpecial]} continue
-    set names {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend names [$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]
-    }
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
-}
 
 set before [net_pins]
 set start_cells {}
@@ -694,10 +558,6 @@ proc settle_places {rounds} {
   }
 }
 
-proc distance {a b} {
-  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
-}
-
 settle_places $eco_place_rounds
 
 # ----------------------------------------------------------------------------
@@ -728,35 +588,155 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc place_new_cells {} {
-  detailed_placement
-  set moved 0
-  foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $::start_cells $name]} continue
-    if {[$inst getLocation] ne [lindex [dict get $::start_cells $name] 0]} {
-      puts "eco: start cell $name moved"
-      incr moved
-    }
-  }
-  if {$moved} {
-    error "eco: $moved start cells moved"
-  }
-}
-
 # The new cells keep to the die east of the west keepout, the selects in
 # front of the changed registers on the west edge too: placed beside their
 # registers (ECO run e14), those 40 cells left 1,779 router violations at
 # x 0 to 400 um, where the first route of e13, with every new cell east,
-# left none.
-set die [$block getDieArea]
-set eco_region [odb::dbRegion_create $block eco_new_cells]
-odb::dbBox_create $eco_region [ord::microns_to_dbu $eco_west_keepout] [$die yMin] [$die xMax] [$die yMax]
-$eco_region setRegionType INCLUSIVE
-dict for {name inst} $new_cells {
-  if {[$inst getRegion] eq "NULL"} {
-    $eco_region addInst $inst
+# left none. Each new cell also keeps to one channel between the SRAM
+# rows, that of the registers it feeds: spread over four channels in ECO
+# run e20, the counters' nets ran round the SRAM rows, up to 0.25 pF for
+# 260 um between two cells (eco_9 to eco_8), and missed setup by 1.48 ns
+# on the stage's extraction. A new register takes the channel that holds
+# most registers of its own module.
+proc macro_channels {} {
+  set spans {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend spans [list [$box yMin] [$box yMax]]
+    }
   }
+  set merged {}
+  foreach span [lsort -integer -index 0 $spans] {
+    if {[llength $merged] && [lindex $merged end 1] >= [lindex $span 0]} {
+      lset merged end 1 [expr {max([lindex $merged end 1], [lindex $span 1])}]
+    } else {
+      lappend merged $span
+    }
+  }
+  set channels {}
+  set least [ord::microns_to_dbu $::eco_channel_height]
+  for {set i 0} {$i < [llength $merged] - 1} {incr i} {
+    set bottom [lindex $merged $i 1]
+    set top [lindex $merged [expr {$i + 1}] 0]
+    if {$top - $bottom >= $least} {
+      lappend channels [list $bottom $top]
+    }
+  }
+  return $channels
+}
+
+proc channel_index {y} {
+  set best ""
+  set index 0
+  foreach channel $::channels {
+    lassign $channel bottom top
+    set gap [expr {$y < $bottom ? $bottom - $y : ($y > $top ? $y - $top : 0)}]
+    if {$best eq "" || $gap < $best} {
+      set best $gap
+      set found $index
+    }
+    incr index
+  }
+  return $found
+}
+
+proc module_channel {key} {
+  set module [join [lrange [split $key .] 0 end-1] .]
+  if {[dict exists $::module_channels $module]} {
+    return [dict get $::module_channels $module]
+  }
+  set votes {}
+  dict for {other inst} $::registers {
+    if {[dict exists $::new_cells [$inst getName]] || [string first $module. $other] != 0} continue
+    dict incr votes [channel_index [lindex [inst_place $inst] 1]]
+  }
+  set found ""
+  dict for {index count} $votes {
+    if {$found eq "" || $count > [dict get $votes $found]} {
+      set found $index
+    }
+  }
+  dict set ::module_channels $module $found
+  return $found
+}
+
+# The channel of a new cell: a register's by its module, a gate's by the
+# registers, macros and ports that its outputs reach through new gates
+proc cell_channel {inst} {
+  set name [$inst getName]
+  if {[dict exists $::cell_channels $name]} {
+    return [dict get $::cell_channels $name]
+  }
+  dict set ::cell_channels $name ""
+  set found ""
+  if {[is_sequential [$inst getMaster]]} {
+    set found [module_channel [register_key $name]]
+  } else {
+    set votes {}
+    foreach iterm [output_iterms $inst] {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      foreach load [net_loads $net] {
+        set other [$load getInst]
+        if {[dict exists $::new_cells [$other getName]]} {
+          set index [cell_channel $other]
+        } else {
+          set index [channel_index [lindex [inst_place $other] 1]]
+        }
+        if {$index ne ""} {
+          dict incr votes $index
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        dict incr votes [channel_index [[$bterm getBBox] yMin]]
+      }
+    }
+    dict for {index count} $votes {
+      if {$found eq "" || $count > [dict get $votes $found]} {
+        set found $index
+      }
+    }
+    if {$found eq "" && [dict exists $::places $name]} {
+      set found [channel_index [lindex [dict get $::places $name] 1]]
+    }
+  }
+  dict set ::cell_channels $name $found
+  return $found
+}
+
+# The region of a channel, made when first asked for
+proc channel_region {index} {
+  if {[dict exists $::channel_regions $index]} {
+    return [dict get $::channel_regions $index]
+  }
+  lassign [lindex $::channels $index] bottom top
+  set die [$::block getDieArea]
+  set region [odb::dbRegion_create $::block eco_channel_$index]
+  odb::dbBox_create $region [ord::microns_to_dbu $::eco_west_keepout] $bottom [$die xMax] $top
+  $region setRegionType INCLUSIVE
+  dict set ::channel_regions $index $region
+  return $region
+}
+
+set channels [macro_channels]
+set module_channels {}
+set cell_channels {}
+set channel_regions {}
+set channel_counts {}
+dict for {name inst} $new_cells {
+  if {[$inst getRegion] ne "NULL"} continue
+  set index [cell_channel $inst]
+  if {$index eq ""} {
+    error "eco: no channel for $name"
+  }
+  [channel_region $index] addInst $inst
+  dict incr channel_counts $index
+}
+dict for {index count} $channel_counts {
+  lassign [lindex $channels $index] bottom top
+  puts [format "eco: %d new cells in the channel at y %.1f to %.1f um" $count \
+    [ord::dbu_to_microns $bottom] [ord::dbu_to_microns $top]]
 }
 
 # The centroids start the placer's solve of the new cells alone, since
@@ -935,7 +915,7 @@ proc leaf_for_group {label members} {
     $buffer setLocation [expr {[lindex $place 0] - [$master getWidth] / 2}] \
       [expr {[lindex $place 1] - [$master getHeight] / 2}]
     $buffer setPlacementStatus PLACED
-    $::eco_region addInst $buffer
+    [channel_region [channel_index [lindex $place 1]]] addInst $buffer
   }
   foreach member $members {
     lassign $member inst pin
@@ -1129,18 +1109,6 @@ foreach name $held_nets {
   }
 }
 
-# Repair of the ECO's nets. Two further ways were tried and dropped: a
-# limit of 300 um on the length of every ECO net (ECO run e17: 263
-# buffers, -2.036 ns on estimates, 1,690 router violations), and a buffer
-# beside the driver of each long net on a failing path (e18: -7.446 ns
-# after repair).
-proc repair_eco_nets {} {
-  repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
-  repair_timing -setup -setup_margin $::eco_setup_margin
-  size_path_drivers $::eco_sizing_paths $::eco_sizing_rounds
-  repair_timing -hold -hold_margin $::eco_hold_margin
-}
-
 # A base net whose pins changed keeps no base parasitics: the base's
 # extraction describes its old wires, and in ECO run e11 such a net
 # (_03850_, whose driver _19377_ gained loads 400 um away) read 4 fF there
@@ -1201,50 +1169,6 @@ dict for {name pins} [net_pins] {
 }
 puts "eco: $rerouted nets to route again"
 
-# The router's search ends with the violations that its iterations left;
-# a further call starts again from the drawn wires and works on those
-# alone (ECO run e9 ended its first call with violations at the west
-# edge; e10 went from 40 to 21 to 8 in two further calls). At most
-# eco_route_rounds further calls run, and from round eco_rip_round on the
-# nets that the violations name lose their wires first.
-proc violation_nets {} {
-  set nets {}
-  set channel [open $::build/reports/$::stage_output.drc.rpt]
-  foreach line [split [read $channel] \n] {
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-    foreach word $sources {
-      if {[regexp {^net:(.+)$} $word -> name]} {
-        dict set nets $name 1
-      }
-    }
-  }
-  close $channel
-  return [dict keys $nets]
-}
-
-proc route_until_clean {} {
-  detailed_route -output_drc $::build/reports/$::stage_output.drc.rpt -verbose 1
-  for {set round 1} {$round <= $::eco_route_rounds && [detailed_route_num_drvs] > 0} {incr round} {
-    set ripped 0
-    if {$round >= $::eco_rip_round} {
-      foreach name [violation_nets] {
-        set net [$::block findNet $name]
-        if {$net eq "NULL"} {
-          set net [$::block findNet [db_name $name]]
-        }
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-          odb::dbWire_destroy $wire
-          incr ripped
-        }
-      }
-    }
-    puts "eco: [detailed_route_num_drvs] router violations, detailed route again ($round, $ripped nets ripped up)"
-    detailed_route -output_drc $::build/reports/$::stage_output.drc.rpt -verbose 1
-  }
-}
-
 route_until_clean
 for {set round 1} {$round <= $eco_antenna_rounds} {incr round} {
   set count [check_antennas]
@@ -1254,204 +1178,26 @@ for {set round 1} {$round <= $eco_antenna_rounds} {incr round} {
   place_new_cells
   route_until_clean
 }
-# The first routed state, kept for trials of the timing rounds
-write_db $build/${stage_output}_routed.odb
 
 # ----------------------------------------------------------------------------
-# Timing rounds on the stage's own extraction
+# Routed state for the timing rounds
 # ----------------------------------------------------------------------------
 
-# The repair above times the new nets on placement estimates, which in ECO
-# run e11 read +0.04 ns where sign-off's extraction found -3.113 ns. Each
-# round here extracts the routed layout with the extractor of the base's
-# parasitics (flow/common/extract.tcl) and times it. Where a check misses,
-# the round repairs on those parasitics, with the start cells still locked,
-# and routes what changed; the last extraction is the one reported.
-proc extract_stage {label} {
-  set folder $::build/eco_extract/$label
-  file mkdir $folder
-  write_def $folder/stage.def
-  exec env EXTRACT_LEFS=[join [list $::tech_lef $::cell_lef $::sram_lef [file normalize $::lane_lef]]] \
-    EXTRACT_DEF=$folder/stage.def EXTRACT_RULES=$::platform/IHP_rcx_patterns.rules \
-    EXTRACT_OUT=$folder THREADS=$::threads \
-    openroad -no_init -no_splash -exit flow/common/extract.tcl > $folder/extract.log 2>@1
-  foreach corner $::session_corners {
-    read_spef -corner $corner $folder/$corner.spef
-  }
-  read_sdc $::sdc_file
-  file delete $folder/stage.def $folder/nominal.spef
-}
-
-proc limit_violations {} {
-  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
-        [sta::max_fanout_violation_count]}
-}
-
-for {set round 0} {1} {incr round} {
-  extract_stage round$round
-  report_slacks "extract$round"
-  report_stage ${stage_output}_extract$round
-  set limits [limit_violations]
-  puts [format "eco: extraction %d, setup %.3f ns, hold %.3f ns, %d limit violations" $round \
-    [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}] $limits]
-  if {($limits == 0 && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0) ||
-      $round >= $eco_timing_rounds} break
-  set round_before [net_pins]
-  global_route -start_incremental
-  repair_eco_nets
-  place_new_cells
-  global_route -end_incremental
-  set changed 0
-  dict for {name pins} [net_pins] {
-    if {[dict exists $round_before $name] && [dict get $round_before $name] eq $pins} continue
-    set net [$block findNet $name]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr changed
-  }
-  puts "eco: timing round [expr {$round + 1}], $changed nets to route again"
-  route_until_clean
-  for {set pass 1} {$pass <= $eco_antenna_rounds} {incr pass} {
-    set count [check_antennas]
-    if {$count == 0} break
-    repair_antennas $antenna_cell -ratio_margin $antenna_margin
-    place_new_cells
-    route_until_clean
-  }
-}
-report_stage ${stage_output}_extracted
-set rerouted 0
+# The rounds (functional_eco_rounds.tcl) start from this database. They
+# also take the start cells and the base's fill, and the nets whose pins
+# the edits changed, from the state file beside it.
+set changed_nets {}
 dict for {name pins} [net_pins] {
   if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    incr rerouted
+    lappend changed_nets $name
   }
 }
-
-set antennas [check_antennas -report_file $build/reports/$stage_output.antenna.rpt]
-set violations [detailed_route_num_drvs]
-set count [open $build/reports/$stage_output.violations w]
-puts $count "router_violations $violations"
-close $count
-
-# ----------------------------------------------------------------------------
-# Fill and views
-# ----------------------------------------------------------------------------
-
-foreach name $locked {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-# Base fill back where no new or resized cell stands, new fill in the rest.
-# Cells that changed are looked up by row and by a 20 um column.
-set bin_width [expr {20 * [$block getDbUnitsPerMicron]}]
-set changed_boxes {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start_cells $name] && [[$inst getMaster] getName] eq [lindex [dict get $start_cells $name] 1]} continue
-  set box [$inst getBBox]
-  for {set bin [expr {[$box xMin] / $bin_width}]} {$bin <= [$box xMax] / $bin_width} {incr bin} {
-    dict lappend changed_boxes [$box yMin],$bin [list [$box xMin] [$box xMax]]
-  }
-}
-
-set fill_back 0
-set fill_gone {}
-foreach item $base_fill {
-  lassign $item name master_name location orient status
-  set master [$db findMaster $master_name]
-  lassign $location x y
-  set right [expr {$x + [$master getWidth]}]
-  set taken 0
-  for {set bin [expr {$x / $bin_width}]} {$bin <= $right / $bin_width && !$taken} {incr bin} {
-    if {![dict exists $changed_boxes $y,$bin]} continue
-    foreach span [dict get $changed_boxes $y,$bin] {
-      if {[lindex $span 0] < $right && [lindex $span 1] > $x} {
-        set taken 1
-        break
-      }
-    }
-  }
-  if {$taken} {
-    lappend fill_gone [list $name $master_name]
-    continue
-  }
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus $status
-  incr fill_back
-}
-filler_placement -prefix ${eco_prefix}FILLER_ $fill_cells
-set fill_new 0
-foreach inst [$block getInsts] {
-  if {[string match ${eco_prefix}FILLER_* [$inst getName]]} {
-    incr fill_new
-  }
-}
-set decap_gone 0
-set decap_lost_pf 0.0
-set channel [open $build/reports/$stage_output.spacers_removed.txt w]
-foreach item $fill_gone {
-  lassign $item name master_name
-  puts $channel "$name $master_name"
-  if {[dict exists $decap_cells $master_name]} {
-    incr decap_gone
-    set decap_lost_pf [expr {$decap_lost_pf + [dict get $decap_cells $master_name]}]
-  }
-}
+write_db $build/${stage_output}_routed.odb
+set channel [open $build/${stage_output}_routed.state.tcl w]
+puts $channel "# Generated by flow/onehunga_bf/functional_eco.tcl: start state of the ECO's timing rounds"
+puts $channel [list set start_cells $start_cells]
+puts $channel [list set base_fill $base_fill]
+puts $channel [list set edited_nets $changed_nets]
+puts $channel [list set last_route_violations $last_route_violations]
 close $channel
-puts [format "eco: spacer cells back %d, removed %d (decap %d, %.1f pF), new fill %d" \
-  $fill_back [llength $fill_gone] $decap_gone $decap_lost_pf $fill_new]
-global_connect
-check_placement -verbose
-
-save_stage $stage_output
-set views $build/$stage_output
-file mkdir $views
-write_def     $views/$design.def
-write_verilog $views/$design.v
-write_verilog -include_pwr_gnd $views/$design.pwr.v
-write_sdc     $views/$design.sdc
-
-# Counts of the logic, fill apart
-set resized 0
-set added 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[[$inst getMaster] getName] in $spacer_cells} continue
-  if {![dict exists $start_cells $name]} {
-    incr added
-    continue
-  }
-  set was [lindex [dict get $start_cells $name] 1]
-  if {[[$inst getMaster] getName] ne $was} {
-    puts "eco: resized $name $was to [[$inst getMaster] getName]"
-    incr resized
-  }
-}
-# Start cells that the ECO removed, one name a line, for the frozen check's
-# list of exceptions
-set removed 0
-set channel [open $build/reports/$stage_output.removed_cells.txt w]
-foreach name [lsort [dict keys $start_cells]] {
-  if {[$block findInst $name] eq "NULL"} {
-    puts $channel [plain_name $name]
-    incr removed
-  }
-}
-close $channel
-
-report_stage $stage_output
-report_slacks routed
-puts "eco: cells added $added, removed $removed, resized $resized"
-puts "eco: nets rerouted $rerouted, router violations $violations, antenna violations $antennas"
-# Violations that the router leaves are reported, and the layout is still
-# written, so that sign-off judges it (ECO runs e9 and e10 ended with a few
-# dozen at the west edge, on clock leaves that the new registers joined).
-if {$violations > 0} {
-  puts "eco: WARNING detailed route left $violations violations ($build/reports/$stage_output.drc.rpt)"
-}
+puts "eco: routed state written, [llength $changed_nets] nets changed since the base"
