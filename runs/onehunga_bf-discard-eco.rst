@@ -1,5 +1,5 @@
 ==========================================
-Discard-counter ECO runs e1 to e16
+Discard-counter ECO runs e1 to e22
 ==========================================
 
 1. Start and change
@@ -117,7 +117,7 @@ fresh extraction before it reports. The own checks on the ECO's top pass
 scan shift, four-state, budgets, flow gate and supply vias, and fail flat
 timing (skew 1.500 ns at slow).
 
-4. Runs e12 to e16
+4. Runs e12 to e19
 ==================
 
 e12 to e15 ran on copies of earlier base tops, to try the stage's
@@ -225,3 +225,93 @@ in the antenna round that followed, at 22 violations, so it has no final
 layout. Sign-off has judged no ECO layout after e11. Rip-up of the
 violating nets has now made the route worse twice (e15 and e19). The
 next run should call the router without it.
+
+5. Runs e20 to e22
+==================
+
+All three ran on the base of top run r64, with the ECO stage at eight
+threads. Slacks are at the slow corner on the stage's own extraction.
+
++------+-----------------------------------+-----------+------------------+--------------+
+| Run  | Change                            | First     | After timing     | Router viol. |
+|      |                                   | extraction| rounds (ns)      | at the end   |
+|      |                                   | (ns)      |                  |              |
++======+===================================+===========+==================+==============+
+| e20  | taps beside far start drivers (54 | -1.476    | stopped in its   | -            |
+|      | nets), rip-up off (c122e14)       |           | first round      |              |
++------+-----------------------------------+-----------+------------------+--------------+
+| e20r | trial of the second step on e20's | -1.476    | -1.888 after one | stopped at   |
+|      | routed database, start cells      |           | round            | 632          |
+|      | sized in place                    |           |                  |              |
++------+-----------------------------------+-----------+------------------+--------------+
+| e21  | new cells kept to the channel of  | -1.692    | -0.243, -0.260,  | 0, no        |
+|      | the registers they feed, two      |           | -0.254 (three    | antenna      |
+|      | steps (d003852)                   |           | rounds)          | fault        |
++------+-----------------------------------+-----------+------------------+--------------+
+| e21t | trial of the second step on e21's | -1.692    | -0.299 after one | 0            |
+|      | routed database, weak new gates   |           | round            |              |
+|      | buffered, one round               |           |                  |              |
++------+-----------------------------------+-----------+------------------+--------------+
+| e22  | as e21t with three rounds, by     | -1.692    | stopped in its   | 17 when      |
+|      | make                              |           | first round      | stopped      |
++------+-----------------------------------+-----------+------------------+--------------+
+
+In e20 the read-data paths of e19 were mended: each base net whose
+driver, a locked start cell, reached new cells more than 120 um away
+drove them through a buffer beside the driver, and repair on estimates
+met the base's own slack (+0.038 ns). The first extraction still read
+-1.476 ns, now on the counters. The new cells had spread over four
+channels between the SRAM rows (x 300 to 625 um, y 1935 to 2654 um), and
+a net between two of them ran round the SRAM rows: eco_9 to eco_8, 260 um
+apart, read 0.245 pF and 2.47 kohm, with 1.5 times its ground capacitance
+in coupling. The last router violations of e20 and e21 lay on Metal5 at
+y 2,564 to 2,569 um, over the top edge of u_kernel_store.g_bank[2], whose
+pins face the control registers' channel.
+
+From e21 on each new cell keeps to one channel: 467 cells went to the
+control registers' channel (y 2,569.1 to 2,662.4 um) and 25 to the
+loader's. Setup on estimates before repair rose from -2.283 ns (e20) to
+-0.249 ns. The first extraction read -1.692 ns: the start register
+u_control_regs.aw_addr_q[8] stands at x 32 um, its tap's net to the
+address decode at x 322 um read 0.476 pF (4.36 kohm) through the crowded
+west part of the channel, and the decode feeds the counters' 16-bit
+increment chain. One timing round took it to -0.243 ns. Rounds two and
+three held it at -0.260 and -0.254 ns, since repair left the new gate
+eco_3 (sg13g2_o21ai_1, no larger size in the kit) driving 0.116 pF with
+1.48 ns of delay. Three SRAM byte-mask pins, u_kernel_store.g_bank[2]
+A_BM[43] to [45], read 0.78 ns of slew against 0.6 ns. Their base
+driver, rebuffer8020 (sg13g2_buf_1), is a start cell whose net the ECO
+did not change; the new wires beside it add coupling. e21 added 649
+cells, removed 25, resized 6 start cells in place, moved none, rerouted
+887 nets, and ended with no router or antenna violation.
+
+e21t tried the second step alone on e21's routed database with a buffer
+after each new gate that has no larger size and takes over 0.8 ns
+(eco_3). Its one round read -0.299 ns, against e21's -0.243 ns after its
+first round, and routed clean. e22 ran the same change through make with
+three rounds and was stopped in its first round at 17 router violations,
+so e21 stays the ECO's layout.
+
+6. Sign-off of e21, in part
+===========================
+
+Sign-off ran on e21 with the ECO's configuration and
+``--only lock,frozen,placement,routing,antenna,slack,electrical,clocks``
+(build/signoff/discard-e21-partial), with the pending rows of e19 still
+in place. Lock, placement and frozen passed (7 of 7; the except list
+allows 25 placement changes and 44 in the clock tree). Routing, antenna,
+electrical and clocks failed only on those rows, since nothing failed
+under them: the checks themselves pass on e21, and the rows were taken
+out. Sign-off's electrical check finds no fault at the byte-mask pins
+that the stage's own extraction reads at 0.78 ns. Slack stays open:
+
+::
+
+  fail setup/func/slow_1p08V_125C: -0.2677 ns (at least 0),
+  u_core_reset.stage2_q$_DFF_P_/Q to u_control_regs.header_discards_q[4]$_DFF_PN0_/D;
+  16 of 16481 endpoints miss, by 1.603 ns in all
+  figures: ... setup_slack_ns=-0.2677 hold_slack_ns=0.017804
+
+DRC, LVS, the goals, equivalence and the other checks were not run on
+e21, nor the ECO's own checks and own equivalence job.
+

@@ -2,8 +2,8 @@
 Release 1.3: run status
 =======================
 
-The figures below come from runs of commits 5f02ad7 to 1d2e76f on this
-machine, at 4 threads. Release 1.3 is not closed; signoff/pending lists
+The figures below come from runs of commits 5f02ad7 to d003852 on this
+machine, at 4 threads (the ECO stage at 8 from c122e14 on). Release 1.3 is not closed; signoff/pending lists
 each open item.
 
 1. Base levels
@@ -75,7 +75,12 @@ worst recovery +2.604 ns and removal +0.216 ns after routing.
 2. Discard-counter ECO
 ======================
 
-Runs e1 to e10 are recorded in runs/onehunga_bf-discard-eco.rst. The
+Runs e1 to e22 are recorded in runs/onehunga_bf-discard-eco.rst. The
+latest layout, e21 (flow of d003852, on top r64), routes with no router
+or antenna violation; on the stage's own extraction it reads setup
+-0.254 ns and slew 0.78 ns against 0.6 ns at three SRAM byte-mask pins.
+It added 649 cells, removed 25, resized 6 start cells in place and moved
+none. Sign-off judged it only in part (section 6 of that record). The
 patched bench, with the 12 runs of eco/discard_counters/tests.txt, passes
 in CI (make bench-discard).
 

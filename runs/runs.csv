@@ -168,3 +168,8 @@ onehunga_bf-discard-e18,onehunga_bf-discard,2026-12-23,1d2e76f,route,-7.446,,,,8
 lane-r15,lane,2026-12-23,96223db,signoff,0.072,0.00,0.021,0,0,622484,32713,the lane's GDS written again with the same layout (the lane stages ran again on content-equal stamps; only the GDS's dates differ): full sign-off again on this build, SIGNOFF PASS (29 checks) with r15's figures, so that the top's levels check finds the GDS judged
 onehunga_bf-r64,onehunga_bf,2026-12-23,e68d375,signoff,0.038,0.00,0.024,0,0,760386,38817,full sign-off after the lane's own run: SIGNOFF PASS (30 checks) recorded with --record; 216.1 mW; IR 0.175%; DRC and LVS clean; recovery +2.595 ns and removal +0.217 ns; own checks all pass (flat skew 0.592 ns at slow, budget table without fault, scan shift, four-state, flow gate, supply vias); own equivalence job of the final netlist PASS in 17 s
 onehunga_bf-discard-e19,onehunga_bf-discard,2026-12-23,1d2e76f,route,-0.838,,0.013,,16,,,on top r64 (stopped in its second timing round): 492 cells from the edit list plus repair; 5 registers moved to their clock leaves; 8 reset leaf buffers for 36 registers; first route clean with no antenna fault; on the stage's own extraction setup -2.069 ns (28 limit violations) and -0.838 ns (2) after the first timing round; the second timing round's detailed route went 95 29 18 16 14 8 and with rip-up from the fifth call 16 and 49; stopped in the antenna round at 22
+onehunga_bf-discard-e20,onehunga_bf-discard,2026-12-23,c122e14,route,-1.476,,0.019,,3,,,on top r64 (stopped in its first timing round): 54 base nets drive far new loads through taps beside their drivers; rip-up off; eight threads; repair on estimates +0.038 ns; first route 1093 then 12 then 0; first extraction -1.476 ns with 13 limit violations (counters; new cells spread over four channels and nets run round the SRAM rows)
+onehunga_bf-discard-e20r,onehunga_bf-discard,2026-12-23,d003852,route,-1.888,,0.043,,632,,,trial of the second step on e20's routed database with start cells sized in place (3): extraction 1 -1.888 ns at axi_rresp[1]; the second round's route stuck at 632 violations; stopped
+onehunga_bf-discard-e21,onehunga_bf-discard,2026-12-23,d003852,final,-0.254,-1.41,0.039,,0,768957,39441,on top r64: new cells kept to the channel of the registers they feed (467 control 25 loader); two steps; extraction -1.692 then -0.243 -0.260 -0.254 ns; eco_3 (o21ai_1) 1.48 ns into 0.116 pF; A_BM[43..45] of kernel g_bank[2] slew 0.78 ns; 649 cells added 25 removed 6 resized 0 moved; 887 nets rerouted; 0 router and 0 antenna violations
+onehunga_bf-discard-e21t,onehunga_bf-discard,2026-12-23,d003852,final,-0.299,,0.032,,0,,,trial of the second step on e21's routed database by hand with one round and a buffer after each new gate without a larger size that takes over 0.8 ns (eco_3): extraction 1 -0.299 ns; 0 router violations
+onehunga_bf-discard-e22,onehunga_bf-discard,2026-12-23,uncommitted,route,,,,,17,,,as e21t with three rounds through make; stopped in its first round at 17 router violations; e21 stays the ECO layout

@@ -1,6 +1,6 @@
 # Onehunga-BF
 
-**Release 1.3 is open.** Figures below come from lane run r15 (flow of 96223db, signed off again on this build) and top run r64 (flow of e68d375), and are recorded at f41cea8. Both levels give SIGNOFF PASS with decap cells and the planned reset trees, and the own checks on top r64 all pass: the flat clock skew is 0.592 ns against 0.6 ns (r58: 0.804 ns). Open: the discard-counter ECO. Its latest layout (run e19, on top r64) routes without violation, but on its own extraction it misses setup (see "Release 1.3" below), and sign-off has not judged it. The release bars and a clean-clone `make signoff` were not run. See runs/release-1.3-status.rst and signoff/pending. Release 1.2 stays buildable at d98af31.
+**Release 1.3 is open.** Figures below come from lane run r15 (flow of 96223db, signed off again on this build) and top run r64 (flow of e68d375), and are recorded at f41cea8. Both levels give SIGNOFF PASS with decap cells and the planned reset trees, and the own checks on top r64 all pass: the flat clock skew is 0.592 ns against 0.6 ns (r58: 0.804 ns). Open: the discard-counter ECO. Its latest layout (run e21, flow of d003852, on top r64) routes with no router or antenna violation, and sign-off passes its frozen, routing, antenna, electrical and clock checks, but it misses setup by 0.268 ns (see "Release 1.3" below); the rest of its sign-off was not run. The release bars and a clean-clone `make signoff` were not run. See runs/release-1.3-status.rst and signoff/pending. Release 1.2 stays buildable at d98af31.
 
 Onehunga-BF is the beamformer of a 3D imaging sonar. For each frequency bin
 it turns a 32 x 32 plane of complex element samples into a 32 x 32 grid of
@@ -164,18 +164,27 @@ antenna, electrical, clocks and slack. Runs e12 to e19 (e19 at commit
 - the stage extracts its own routing and repairs on that extraction;
 - macro pin nets are kept out of the scan stitches and tapped.
 
-e12, e13 and e19 route with no router or antenna violation. In e19 the
-stage's own extraction still misses setup: -2.069 ns after the first
-route and -0.838 ns after the first timing round. In its second timing
-round the detailed route went from 95 violations to 8 in six calls. Then,
-with rip-up from the fifth call, it rose again to 16 and 49. e19 was
-stopped in the antenna round after that, so it has no final layout. The
-worst
-paths are the discard counters' increment chains on `ctl_clk` and the
-AXI read data. There, start registers such as
-`u_control_regs.aw_addr_q[9]` (sg13g2_sdfrbpq_1) and base gates drive
-new loads 300 um east of the west keepout. Sign-off was not run on e12 to
-e19, and the ECO's own checks were not run on them. `signoff/pending`
+e12, e13, e19 and e21 route with no router or antenna violation. From
+e20 on (`runs/onehunga_bf-discard-eco.rst`, section 5) a locked start
+cell that reaches new cells far away drives them through a tap buffer
+beside it, each new cell keeps to the channel between the SRAM rows of
+the registers it feeds, start cells on late paths are sized where the
+wider cell fits in place, the router is called without rip-up, and the
+stage runs in two steps: edits to the first route, then the timing
+rounds from the saved routed database. e21 reads -1.692 ns on its first
+extraction and -0.254 ns after three timing rounds. Its worst path runs
+from the core reset through the new gate eco_3 (sg13g2_o21ai_1, which has
+no larger size), with 1.48 ns of delay into 0.116 pF. Three SRAM
+byte-mask pins of u_kernel_store.g_bank[2] read 0.78 ns of slew against
+0.6 ns, from a start buffer beside the new wires. e21 added 649 cells,
+removed 25, resized 6 start cells in place and moved none, and rerouted
+887 nets. A buffer after such gates (trial e21t) read -0.299 ns after one
+round; its run through make (e22) was stopped. Sign-off judged e21 only
+in part (runs/onehunga_bf-discard-eco.rst, section 6): lock, placement,
+frozen, routing, antenna, electrical and clocks pass, and setup misses by
+0.268 ns at 16 endpoints (hold +0.018 ns). DRC, LVS, the goals and the
+rest were not run on it, nor the ECO's own checks and own equivalence
+job. `signoff/pending`
 gives each open check with the latest cause.
 
 The rest of the ECO's work is in place:
@@ -188,8 +197,8 @@ The rest of the ECO's work is in place:
 CI runs the patched bench (`make bench-discard`) but not the ECO stage or
 its equivalence proof. The base top's build and checks alone took 50
 minutes in the last CI run (3,022 s), against the 30-minute aim,
-and the ECO stage takes 60 to 90 minutes with its timing rounds. Both
-are left to `make signoff`.
+and the ECO stage takes about 110 minutes at eight threads with its
+timing rounds (e21). Both are left to `make signoff`.
 
 RTL freeze: the RTL is frozen at commit bd58ab4. A later RTL change needs
 a reason from a report, a review or a failing test.
@@ -209,7 +218,7 @@ a reason from a report, a review or a failing test.
 | the clock tree ahead of routing: gates across SRAM rows, flat skew at the tree and global route | `make onehunga_bf-tree` |
 | hand-off views and manifest, after `make signoff` | `make handoff` |
 | patched bench of the discard counters | `make bench-discard` |
-| discard-counter ECO on the routed base top | `make onehunga_bf-discard` (after `make onehunga_bf`) |
+| discard-counter ECO on the routed base top | `make onehunga_bf-discard` (after `make onehunga_bf`); `make onehunga_bf-discard-routed` runs its first step alone |
 | the ECO's removed cells against its frozen exceptions | `make check-eco-except` (`make onehunga_bf-discard-except` writes them) |
 | reference model check and cases | `python3 model/check_model.py`, `python3 model/make_cases.py --check` |
 
