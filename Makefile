@@ -10,7 +10,6 @@ include tools/tools.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 -include flow/onehunga_bf.mk
--include flow/eco.mk
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:

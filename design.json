@@ -74,7 +74,7 @@
       "+test=workload",
       "+test=core_reset",
       "+test=control_reset",
-      "+test=header_errors",
+      "+test=header_errors +then=discard",
       "+test=backpressure",
       "+test=corners",
       "+test=bin_edges",

@@ -25,8 +25,8 @@ module element_loader
   output logic [15:0] buf_range [2],
   input  logic [1:0]  buf_release,
 
-  output logic        loader_header_error_toggle,
-  output logic        loader_orphan_error_toggle
+  output logic [1:0]  loader_header_error_count,
+  output logic [1:0]  loader_orphan_error_count
 );
 
   localparam int BEATS = POINTS * POINTS / 2;
@@ -188,29 +188,32 @@ module element_loader
   // Error events
   // ==========================================================================
 
-  // The toggles change only at the end of even cycles, so ctl_clk, which
+  // The counts change only at the end of even cycles, so ctl_clk, which
   // samples every second edge, sees each change. An event in an odd cycle,
-  // possible only right after a core reset, waits one cycle and merges with
-  // the next.
+  // possible only right after a core reset, waits one cycle and is added
+  // with the next, so a count can step by 2. Bit 0 of a count flips on a
+  // single event, as the toggle it replaces did.
   logic header_event;
   logic orphan_event;
   logic header_pending_q;
   logic orphan_pending_q;
 
-  assign header_event = (header_beat & bin_active_q) | header_pending_q;
-  assign orphan_event = (sample_beat & ~bin_active_q) | orphan_pending_q;
+  assign header_event = header_beat & bin_active_q;
+  assign orphan_event = sample_beat & ~bin_active_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       header_pending_q <= 1'b0;
       orphan_pending_q <= 1'b0;
-      loader_header_error_toggle <= 1'b0;
-      loader_orphan_error_toggle <= 1'b0;
+      loader_header_error_count <= 2'd0;
+      loader_orphan_error_count <= 2'd0;
     end else begin
       header_pending_q <= header_event & cycle_odd;
       orphan_pending_q <= orphan_event & cycle_odd;
-      loader_header_error_toggle <= loader_header_error_toggle ^ (header_event & ~cycle_odd);
-      loader_orphan_error_toggle <= loader_orphan_error_toggle ^ (orphan_event & ~cycle_odd);
+      if (!cycle_odd) begin
+        loader_header_error_count <= loader_header_error_count + 2'(header_event) + 2'(header_pending_q);
+        loader_orphan_error_count <= loader_orphan_error_count + 2'(orphan_event) + 2'(orphan_pending_q);
+      end
     end
   end
 

@@ -113,8 +113,8 @@ module onehunga_bf
   logic [4:0]  status_bin;
   logic        beam_busy;
   logic [31:0] beam_count;
-  logic        loader_header_error_toggle;
-  logic        loader_orphan_error_toggle;
+  logic [1:0]  loader_header_error_count;
+  logic [1:0]  loader_orphan_error_count;
 
   control_regs u_control_regs (
     .clk                        (clk),
@@ -163,8 +163,8 @@ module onehunga_bf
     .status_bin                 (status_bin),
     .beam_busy                  (beam_busy),
     .beam_count                 (beam_count),
-    .loader_header_error_toggle (loader_header_error_toggle),
-    .loader_orphan_error_toggle (loader_orphan_error_toggle)
+    .loader_header_error_count  (loader_header_error_count),
+    .loader_orphan_error_count  (loader_orphan_error_count)
   );
 
   // ==========================================================================
@@ -201,8 +201,8 @@ module onehunga_bf
     .buf_bin                    (buf_bin),
     .buf_range                  (buf_range),
     .buf_release                (buf_release),
-    .loader_header_error_toggle (loader_header_error_toggle),
-    .loader_orphan_error_toggle (loader_orphan_error_toggle)
+    .loader_header_error_count  (loader_header_error_count),
+    .loader_orphan_error_count  (loader_orphan_error_count)
   );
 
   element_store u_element_store (

@@ -76,9 +76,6 @@ else
   tail -25 $OUT/function-top.log
 fi
 
-# Patched testbench of the discard counters
-step bench-discard make bench-discard
-
 # Lane: constraints, floorplan targets, layout checks, equivalence
 step lane-early signoff_partial build/signoff/ci-lane-early signoff/lane.toml --early build/lane/place.def
 step lane-floorplan make check-floorplan-lane

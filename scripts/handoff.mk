@@ -6,14 +6,10 @@ HANDOFF      ?= build/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_LOGS := $(HANDOFF_WORK)/logs
 
-# The top handed off is the discard-counter ECO's (HANDOFF_TOP_FINAL), with
-# its own flat sessions and budget table from make signoff-checks-eco; the
-# base top goes out with HANDOFF_TOP_FINAL=$(TOP_FINAL) HANDOFF_CHECKS=$(CHECKS)
-# HANDOFF_TOP_SIGNOFF=build/signoff/onehunga_bf HANDOFF_BUDGETS=doc/lane_budgets.rst.
-HANDOFF_TOP_FINAL ?= $(ECO)/final
-HANDOFF_CHECKS    ?= $(ECO_CHECKS)
-HANDOFF_BUDGETS   ?= $(ECO_CHECKS)/lane_budgets.rst
-HANDOFF_TOP_LABEL ?= $(if $(filter $(ECO)/final,$(HANDOFF_TOP_FINAL)),the top after the $(ECO_NAME) ECO on the routed base,the base top)
+HANDOFF_TOP_FINAL ?= $(TOP_FINAL)
+HANDOFF_CHECKS    ?= $(CHECKS)
+HANDOFF_BUDGETS   ?= doc/lane_budgets.rst
+HANDOFF_TOP_LABEL ?= the top
 
 # Sign-off runs of the layouts in HANDOFF_TOP_FINAL and LANE_FINAL, where
 # make signoff leaves them. A layout is listed as the build in its folder, made
@@ -21,7 +17,7 @@ HANDOFF_TOP_LABEL ?= $(if $(filter $(ECO)/final,$(HANDOFF_TOP_FINAL)),the top af
 # (onehunga_bf-r42 with top-full7, lane-r10 with lane-full3).
 HANDOFF_TOP_RUN      ?=
 HANDOFF_LANE_RUN     ?=
-HANDOFF_TOP_SIGNOFF  ?= build/signoff/onehunga_bf-discard
+HANDOFF_TOP_SIGNOFF  ?= build/signoff/onehunga_bf
 HANDOFF_LANE_SIGNOFF ?= build/signoff/lane
 
 HANDOFF_RECORDS = --runs runs/runs.csv --top-signoff $(HANDOFF_TOP_SIGNOFF) \
