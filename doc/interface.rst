@@ -302,7 +302,9 @@ long as needed without losing data.
 The AXI4-Lite ports belong to ``ctl_clk``, which is ``clk`` divided by
 two inside the block. Its rising edges are the ``clk`` edges that end a
 cycle with ``ctl_phase`` high. The block samples the AXI inputs only at
-those edges and changes its AXI outputs only just after them. A master
+those edges and changes its AXI outputs only just after them, except that
+a control reset clears them just after edge n + 1 of section 7, which need
+not be a ``ctl_clk`` edge. A master
 clocked by ``clk`` must therefore hold its AXI outputs for two cycles and
 can take a handshake only at an edge that ends a cycle with ``ctl_phase``
 high.
@@ -331,9 +333,10 @@ given in the following table.
 | rst_n alone     | Core state cleared, including the  | Registers keep their values and    | runs      |
 |                 | loader, the buffered bins and the  | register accesses work as usual.   |           |
 |                 | bins in flight, which are lost.    | Accesses to the sine and kernel    |           |
-|                 | elem_ready and beam_valid are low. | windows that are outstanding when  |           |
-|                 | BUSY, P1_BIN and BIN_COUNT read 0  | the reset starts, or that arrive   |           |
-|                 | and CORE_RESET reads 1.            | during it, complete with SLVERR.   |           |
+|                 | elem_ready and beam_valid are low. | windows whose response has not     |           |
+|                 | BUSY, P1_BIN and BIN_COUNT read 0  | risen by edge n + 1, or that       |           |
+|                 | and CORE_RESET reads 1.            | arrive during the reset, complete  |           |
+|                 |                                    | with SLVERR, a read with data 0.   |           |
 +-----------------+------------------------------------+------------------------------------+-----------+
 | axi_rst_n alone | Every bin whose P1 has started is  | Registers return to their reset    | runs      |
 |                 | finished and drained with the      | values. No AXI transfer is         |           |
@@ -520,9 +523,14 @@ strobes and write all 32 bits.
 A write to DISCARD_COUNT ignores ``axi_wdata``. A strobe on byte 0 or 1
 clears HEADER_DISCARDS, a strobe on byte 2 or 3 clears ORPHAN_DROPS, and a
 write with no strobe set clears nothing. Every write to 0x0018 is answered
-with OKAY. The write takes effect at the ``ctl_clk`` edge at which
-``axi_bvalid`` rises for it, which is the first ``ctl_clk`` edge after the
-later of its AW and W handshakes.
+with OKAY.
+
+A register read returns the fields as they stand in the ``clk`` cycle that
+ends at the ``ctl_clk`` edge where ``axi_rvalid`` rises, the first
+``ctl_clk`` edge after its AR handshake. Every register write, the W1C
+flags and the DISCARD_COUNT clears included, takes effect at the
+``ctl_clk`` edge at which ``axi_bvalid`` rises for it, the first
+``ctl_clk`` edge after the later of its AW and W handshakes.
 
 10. Ordering
 ============
@@ -584,9 +592,9 @@ is free.
 +--------------------------------+------------------------------------------------+
 | Loader event and a read of     | The read includes every event recorded at or   |
 | DISCARD_COUNT                  | before the ctl_clk edge of its AR handshake,   |
-|                                | and axi_rvalid rises at the next ctl_clk edge. |
-|                                | An event recorded at that next edge or later   |
-|                                | is left to the next read.                      |
+|                                | and a clear that takes effect at that edge.    |
+|                                | An event recorded at a later edge is left to   |
+|                                | the next read.                                 |
 +--------------------------------+------------------------------------------------+
 | Clearing write to a field at   | The field is cleared as from any other value,  |
 | 0xFFFF                         | to the number of events recorded at the same   |
@@ -605,6 +613,6 @@ is free.
 
 With ENABLE set, ``elem_valid`` high with bins back to back, ``beam_ready``
 high and no writes to the registers that feed the coefficients, the block
-completes one bin every 2,600 ``clk`` cycles or fewer. From the third bin
-of such a run on, consecutive ``beam_last`` transfers are at most 2,600
-cycles apart.
+completes one bin every 2,600 ``clk`` cycles or fewer. In such a run, the
+``beam_last`` of each bin from the third on comes at most 2,600 cycles
+after that of the bin before it.
