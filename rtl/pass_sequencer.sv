@@ -894,7 +894,8 @@ module pass_sequencer
       end else if (drain_trigger) begin
         bin_open_q <= 1'b0;
       end
-      status_busy <= bin_open_q | drain_active_q | drain_owed_q;
+      // BUSY rises with the launch, in the same edge that loads P1_BIN.
+      status_busy <= launch_first | bin_open_q | drain_active_q | drain_owed_q;
     end
   end
 
