@@ -4,7 +4,7 @@
 
 module clock_divider (
   input  logic clk,
-  input  logic reset_n,
+  input  logic clear_n,
   input  logic scan_en,
   output logic ctl_clk,
   output logic ctl_phase
@@ -13,10 +13,12 @@ module clock_divider (
   logic phase_q;
 
   // Phase register
-  // reset_n is low only while both resets are asserted, so a control
-  // reset alone leaves the 80 MHz phase running.
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
+  // The clear is synchronous because clear_n joins two resets that switch
+  // independently, and a glitch between them must not reach phase_q. It is
+  // low only while both resets are asserted, so a control reset alone
+  // leaves the 80 MHz phase running.
+  always_ff @(posedge clk) begin
+    if (!clear_n) begin
       phase_q <= 1'b0;
     end else begin
       phase_q <= ~phase_q;

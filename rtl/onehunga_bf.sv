@@ -57,7 +57,7 @@ module onehunga_bf
 
   logic core_reset_n;
   logic ctl_reset_n;
-  logic divider_reset_n;
+  logic divider_clear_n;
   logic ctl_clk;
 
   reset_sync u_core_reset (
@@ -75,11 +75,11 @@ module onehunga_bf
   );
 
   // The divider stops only while both resets are asserted
-  assign divider_reset_n = core_reset_n | ctl_reset_n;
+  assign divider_clear_n = core_reset_n | ctl_reset_n;
 
   clock_divider u_clock_divider (
     .clk       (clk),
-    .reset_n   (divider_reset_n),
+    .clear_n   (divider_clear_n),
     .scan_en   (scan_en),
     .ctl_clk   (ctl_clk),
     .ctl_phase (ctl_phase)
