@@ -140,6 +140,21 @@ module transpose_buffer
     end
   end
 
+  // Clock edges since rst_n was last seen low
+  // A check that looks back N edges with $past waits for more than N, so
+  // that its window holds nothing from before the release. The lanes enter
+  // reset later than this block and can present samples that the reset
+  // dropped.
+  int unsigned checks_history;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checks_history <= 0;
+    end else if (checks_history < 16) begin
+      checks_history <= checks_history + 1;
+    end
+  end
+
   // A lane output sample pair is written within LANE_TO_BANK_WRITE cycles of
   // its first sample at the lane pins, so with the lane's output register and
   // the write edge the bound is 4 cycles for the first sample and 3 for the
@@ -147,20 +162,20 @@ module transpose_buffer
   always_ff @(posedge clk) begin
     if (checks_armed && rst_n) begin
       for (int lane = 0; lane < 4; lane++) begin
-        if (cycle_odd) begin
+        if (cycle_odd && (checks_history > LANE_TO_BANK_WRITE)) begin
           assert (!($past(lane_out_valid[lane], LANE_TO_BANK_WRITE) && !(lane_written[0][lane] || lane_written[1][lane])))
             else $error("lane %0d first output sample not written within the bound", lane);
           assert (!($past(lane_out_valid[lane], LANE_TO_BANK_WRITE - 1) && !(lane_written[0][lane] || lane_written[1][lane])))
             else $error("lane %0d second output sample not written within the bound", lane);
         end
         for (int plane = 0; plane < 2; plane++) begin
-          assert (!(lane_written[plane][lane] && !($past(lane_out_valid[lane], LANE_TO_BANK_WRITE) && $past(lane_out_valid[lane], LANE_TO_BANK_WRITE - 1))))
+          assert (!((checks_history > LANE_TO_BANK_WRITE) && lane_written[plane][lane] && !($past(lane_out_valid[lane], LANE_TO_BANK_WRITE) && $past(lane_out_valid[lane], LANE_TO_BANK_WRITE - 1))))
             else $error("plane %0d write without a lane %0d output pair", plane, lane);
         end
       end
       assert (!(stream_valid[0] && stream_valid[1]))
         else $error("both planes feed the lanes in one cycle");
-      assert (!(drain_valid && !$past(drain_read, DRAIN_READ_LATENCY - 1) && !$past(drain_read, DRAIN_READ_LATENCY)))
+      assert (!((checks_history > DRAIN_READ_LATENCY) && drain_valid && !$past(drain_read, DRAIN_READ_LATENCY - 1) && !$past(drain_read, DRAIN_READ_LATENCY)))
         else $error("drain word without a read");
     end
   end

@@ -492,6 +492,21 @@ module transpose_slice
     end
   end
 
+  // Clock edges since rst_n was last seen low
+  // A check that looks back N edges with $past waits for more than N, so
+  // that its window holds nothing from before the release. The lanes enter
+  // reset later than this block and can present samples that the reset
+  // dropped.
+  int unsigned checks_history;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checks_history <= 0;
+    end else if (checks_history < 16) begin
+      checks_history <= checks_history + 1;
+    end
+  end
+
   // Bank and address of row r, word w for each request, worked out from the
   // mapping itself rather than from the selection above
   function automatic logic [1:0] bank_of(input logic [5:0] row, input logic [4:0] word);
@@ -551,11 +566,11 @@ module transpose_slice
         assert (!(bank_enable_q[bank] && bank_write_q[bank] && !cycle_odd))
           else $error("transpose bank %0d written in an even cycle", bank);
       end
-      assert (!($past(lane_read_pins, BANK_READ_TO_LANE) && !(stream_valid && second_q)))
+      assert (!((checks_history > BANK_READ_TO_LANE) && $past(lane_read_pins, BANK_READ_TO_LANE) && !(stream_valid && second_q)))
         else $error("first sample of a word not at the lane pins %0d cycles after the bank read", BANK_READ_TO_LANE);
-      assert (!($past(lane_read_pins, BANK_READ_TO_LANE + 1) && !stream_valid))
+      assert (!((checks_history > BANK_READ_TO_LANE + 1) && $past(lane_read_pins, BANK_READ_TO_LANE + 1) && !stream_valid))
         else $error("second sample of a word not at the lane pins %0d cycles after the bank read", BANK_READ_TO_LANE + 1);
-      assert (!(stream_valid && !$past(lane_read_pins, BANK_READ_TO_LANE) && !$past(lane_read_pins, BANK_READ_TO_LANE + 1)))
+      assert (!((checks_history > BANK_READ_TO_LANE + 1) && stream_valid && !$past(lane_read_pins, BANK_READ_TO_LANE) && !$past(lane_read_pins, BANK_READ_TO_LANE + 1)))
         else $error("lane sample without a bank read within the bound");
       assert (!(DRAIN && command_valid_q && drain_read))
         else $error("drain read and scheduled access meet at the bank pins");
