@@ -37,13 +37,11 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 # SRAMs
 # ----------------------------------------------------------------------------
 
-# The SRAM supply pins run upright on Metal4 across the macro. Metal5 straps
-# cross them and reach up to the TopMetal1 straps over the macro.
+# The SRAM supply pins run upright on Metal4 across the macro. Stacked vias
+# join them to the TopMetal2 straps that cross the macro, so the top lays no
+# supply strap below TopMetal1.
 define_pdn_grid -name sram -macro -cells $sram -grid_over_boundary
-add_pdn_stripe -grid sram -layer Metal5 -width $sram_m5_width -pitch $sram_m5_pitch \
-  -offset $sram_m5_offset
-add_pdn_connect -grid sram -layers {Metal4 Metal5}
-add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+add_pdn_connect -grid sram -layers {Metal4 TopMetal2}
 
 # ----------------------------------------------------------------------------
 # Lanes

@@ -90,10 +90,11 @@ set lane_places {
   u_lane3 south east R180
 }
 
-# Rows are cut this far around every macro, in x and in y. The y value
-# clears the rails at a lane edge, and the SRAMs stand pin_clearance off the
-# channel rows, so the channels keep all their rows.
-set macro_halo     {2.0 0.4}
+# Rows are cut this far around every macro, in x and in y. The power grid
+# takes TopMetal1 off the SRAMs and up to 8.2 um beyond their edges, so a
+# rail 1.26 um off an SRAM's pin edge would have no via up along the macro.
+# The y value cuts that row and clears the rails at a lane edge.
+set macro_halo     {2.0 1.4}
 
 # Tracks: 0.48 um in x and 0.42 um in y on Metal1 to Metal5
 set track_x_pitch  0.48
@@ -144,10 +145,6 @@ set top2_width     5.0
 set top2_pitch     75.6
 set top2_offset    20.0
 
-# Metal5 straps across each SRAM, over its Metal4 supply pins
-set sram_m5_width  2.0
-set sram_m5_pitch  40.0
-set sram_m5_offset 12.0
 
 # ----------------------------------------------------------------------------
 # Placement
