@@ -11,12 +11,14 @@ module clock_divider (
 );
 
   logic phase_q;
+  logic phase;
 
   // Phase register
-  // The clear is synchronous because clear_n joins two resets that switch
-  // independently, and a glitch between them must not reach phase_q. It is
-  // low only while both resets are asserted, so a control reset alone
-  // leaves the 80 MHz phase running.
+  // clear_n joins two resets that switch independently, so it clears
+  // phase_q synchronously and a glitch between them never reaches a clear
+  // pin. It is low only while both resets are asserted, so a control reset
+  // alone leaves the 80 MHz phase running. The phase is masked by clear_n as
+  // well, so that ctl_phase is low from the first cycle of the hold.
   always_ff @(posedge clk) begin
     if (!clear_n) begin
       phase_q <= 1'b0;
@@ -25,15 +27,17 @@ module clock_divider (
     end
   end
 
+  assign phase = phase_q & clear_n;
+
   // Gate open in every second cycle
   clock_gate u_gate (
     .clk         (clk),
-    .enable      (phase_q),
+    .enable      (phase),
     .test_enable (scan_en),
     .gated_clk   (ctl_clk)
   );
 
   // High in the clk cycle that ends with a ctl_clk rising edge
-  assign ctl_phase = phase_q;
+  assign ctl_phase = phase;
 
 endmodule
