@@ -85,7 +85,7 @@ block holds nothing but its straps, which leave 32.8 um free in every
 straps. The pins are reached from outside the outline on their own
 layers.
 
-Inside the outline, rows are cut 2.0 um in x and 0.4 um in y around every
+Inside the outline, rows are cut 2.0 um in x and 1.4 um in y around every
 SRAM and lane. In top run r51 the plain channel between the lanes
 (x 935.52 to 940.32 um, 4.80 um wide) and the strip beside the lanes at
 the west edge (x 0 to 56.16 um) hold no rows and carry wires only.
@@ -102,16 +102,18 @@ The supply pins of top run r51 are the TopMetal2 straps, 51 for VDD and
 51 for VSS, each 5.0 um wide and running the full width of the die. Each
 net has a 75.6 um pitch, with VSS centred at y = 20.0 + 75.6k um and VDD
 at y = 57.8 + 75.6k um (k = 0 to 50). The chip's grid joins the straps on
-TopMetal2. The final DEF also marks the ends of Metal1 rails, Metal5
-straps and TopMetal1 straps at the die edge as pin shapes. They are ends
+TopMetal2. The final DEF also marks the ends of Metal1 rails and
+TopMetal1 straps at the die edge as pin shapes. They are ends
 of the block's own grid and are not meant as supply points.
 
 Inside, the straps feed TopMetal1 straps of 2.2 um at a 75.6 um pitch,
 with VSS centred at x = 10.0 + 75.6k um and VDD at x = 47.8 + 75.6k um
-(k = 0 to 23). They run over the band and its channels, the pair in the
-west strip over the full height, and feed the Metal1 rails of the cells.
-Metal5 straps (2.0 um at a 40 um pitch) cross each SRAM's Metal4 supply
-pins and reach up to TopMetal1. The SRAMs' VDDARRAY! pins are on VDD. Each
+(k = 0 to 23). They run over the channels and the centre gap and stop
+about 8 um short of each SRAM, the pair in the west strip runs the full
+height, and they feed the Metal1 rails of the cells. Stacked vias join
+each SRAM's Metal4 supply pins to the TopMetal2 straps that cross the
+macro, so the top lays no supply strap on Metal2 to Metal5. The SRAMs'
+VDDARRAY! pins are on VDD. Each
 lane brings its own grid on Metal5 and TopMetal1 up to TopMetal1 strap
 pins (19 for VDD and 20 for VSS), and the block's TopMetal2 straps join
 them with vias where they cross.

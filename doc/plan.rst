@@ -42,10 +42,9 @@ Onehunga-BF interface (sections 3, 4 and 8). From release 1.3 the top also
 holds the read-only register DISCARD_COUNT at offset 0x0018, which counts
 the partial bins discarded by a header and the sample beats dropped as
 orphans, so that host software learns how much the element input lost and
-not only that it lost something. The RTL is frozen, so the register is
-built as the discard-counter ECO on the routed base top. The base layout,
-which make builds from the frozen RTL, has no register at 0x0018 and
-answers reads and writes there with DECERR.
+not only that it lost something. The RTL carries the register, and make
+lays the top out from it. The ECO that first added it to a routed top is
+described in section 12.
 
 2. Units
 ========
@@ -661,9 +660,12 @@ following table.
 
 Every ctl_clk edge is a clk edge, so paths between the two domains are
 timed as synchronous paths, and ``ctl_phase`` gives the divided clock's
-phase at the boundary. The divider's phase register is reset only while
+phase at the boundary. The divider's phase register is cleared only while
 both resets are asserted, so a control reset alone neither stops nor
-shifts the 80 MHz phase under a running AXI master.
+shifts the 80 MHz phase under a running AXI master. The clear joins two
+resets that switch independently, so it is synchronous and masks the
+phase at the gate's enable, and no asynchronous set or clear at either
+level is driven through logic that combines two reset sources.
 
 Both resets are asserted and released through two-stage synchronizers on
 clk, which never stops, so both edges are synchronous to every domain that
@@ -1093,12 +1095,13 @@ and passes the other three lanes.
 12. Discard-counter ECO
 =======================
 
-The register DISCARD_COUNT (Onehunga-BF interface, sections 3 and 8) is a
-change of function made after the RTL freeze, so it is built as an ECO on
-the routed base top. The frozen RTL and the flow stay as they are, and make
-still builds the base top, which is the ECO's start. The change itself is a
-patch to the RTL and the testbench in ``eco/discard_counters/``, which make
-applies to a copy under ``build/onehunga_bf-discard/``.
+The register DISCARD_COUNT (Onehunga-BF interface, sections 3 and 8) was
+first built as an ECO on the routed top run r64. The RTL and the testbench
+now carry the change, and the top is laid out from them, so the ECO stage
+is no longer part of the build or of CI. Its patch (``eco/discard_counters/``),
+its make file (``flow/eco.mk``), its scripts and its sign-off configuration
+stay in the tree and run at commit 8ec6b06, where the RTL is the base that
+the patch applies to. The rest of this section describes that stage.
 
 12.1 Procedure
 --------------

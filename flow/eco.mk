@@ -2,6 +2,8 @@
 # eco.mk  Functional ECO of the routed top from an RTL patch
 # ============================================================================
 
+# The Makefile includes this file only at commit 8ec6b06 and before, where
+# the RTL is the base that the patch applies to.
 # The frozen RTL is copied and patched under build/, synthesized with the
 # top's own settings, and the registers whose next state changed are copied
 # into the routed base. The base's files are read through content stamps

@@ -4,10 +4,12 @@ Discard-counter ECO: the patch
 
 The patch adds the DISCARD_COUNT register at offset 0x0018 of the control
 window, as the datasheet specifies it (Onehunga-BF Interface, sections 3,
-8 and 9). The frozen sources in rtl/ and tb/ stay as they are, so that the
-base top builds unchanged. Make copies both folders to
+8 and 9). It applies to rtl/ and tb/ as they stand at commit 8ec6b06,
+where ``make onehunga_bf-discard-rtl`` copies both folders to
 build/onehunga_bf-discard/, applies the patches and writes the copy's
-design description there (``make onehunga_bf-discard-rtl``).
+design description there. The RTL and the testbench now carry the change,
+so the patch and the ECO stage are kept for that commit only and are not
+part of the build.
 
 The files are listed in the following table.
 
