@@ -264,7 +264,8 @@ bench:
 # Own checks on the finished layouts, each with the key that lists its
 # miss in signoff/pending
 SIGNOFF_CHECKS := check-flat:flat-timing check-budgets:lane-budgets check-scan:scan-shift \
-  check-x:four-state check-flow-gate:flow-gate check-supply-vias:supply-vias
+  check-x:four-state check-flow-gate:flow-gate check-supply-vias:supply-vias \
+  check-reset-clears:reset-clears check-grid-layers:grid-layers
 
 SIGNOFF_RECORDS ?= build/signoff
 SIGNOFF_RESULTS  = $(CHECKS)/signoff

@@ -16,9 +16,11 @@ FLAT_SKEW_LIMIT      := 0.6
 CHECK_TIMEOUT ?= 600
 
 .PHONY: checks check-flat check-budgets check-scan check-scan-lane check-scan-top \
-  check-x check-x-rtl check-x-netlist check-flow-gate check-supply-vias
+  check-x check-x-rtl check-x-netlist check-flow-gate check-supply-vias \
+  check-reset-clears check-grid-layers
 
-checks: check-flat check-budgets check-scan check-x check-flow-gate check-supply-vias
+checks: check-flat check-budgets check-scan check-x check-flow-gate check-supply-vias \
+  check-reset-clears check-grid-layers
 
 # ----------------------------------------------------------------------------
 # Flat timing and lane port budgets
@@ -162,6 +164,38 @@ check-supply-vias:
 	if [ -s $(SUPPLY_REPORT) ]; then cat $(SUPPLY_REPORT); \
 	else echo "SUPPLY VIAS FAIL: the session ended early, see $(CHECKS)/supply/onehunga_bf.log"; status=1; fi; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Reset sources of asynchronous pins
+# ----------------------------------------------------------------------------
+
+# Each asynchronous set or clear must trace back to exactly one reset source,
+# in the synthesized and the final netlist of each level. The test-mode and
+# scan-enable ports only select the synchronizers' bypass and are no sources.
+LANE_SYNTH    ?= build/lane/synth
+TOP_SYNTH     ?= build/onehunga_bf/synth
+RESET_BYPASS   = --bypass test_mode --bypass scan_en
+
+RESET_LANE = scripts/check_reset_clears.py --level lane --reset rst_n $(RESET_BYPASS) \
+  --liberty $(CELL_SLOW) --liberty $(SINE_SLOW) $(LANE_SYNTH)/lane.v $(LANE_FINAL)/lane.v
+RESET_TOP  = scripts/check_reset_clears.py --level onehunga_bf --design design.json $(RESET_BYPASS) \
+  --liberty $(TOP_CELL_SLOW) --liberty $(TOP_SRAM_SLOW) --liberty $(LANE_FINAL)/lane_slow.lib \
+  $(TOP_SYNTH)/onehunga_bf.v $(TOP_FINAL)/onehunga_bf.v
+
+check-reset-clears:
+	@status=0; $(RESET_LANE) || status=1; $(RESET_TOP) || status=1; exit $$status
+
+# ----------------------------------------------------------------------------
+# Supply grid layers
+# ----------------------------------------------------------------------------
+
+# The lane's grid is on Metal5 and TopMetal1, the top's on TopMetal1 and
+# TopMetal2, and both keep their cell rails on Metal1.
+GRID_LANE = scripts/check_grid_layers.py --level lane --lef $(TECH_LEF) $(LANE_FINAL)/lane.def
+GRID_TOP  = scripts/check_grid_layers.py --level onehunga_bf --lef $(TOP_TECH_LEF) $(TOP_FINAL)/onehunga_bf.def
+
+check-grid-layers:
+	@status=0; $(GRID_LANE) || status=1; $(GRID_TOP) || status=1; exit $$status
 
 # ----------------------------------------------------------------------------
 # Crossings of the SRAM rows

@@ -88,6 +88,8 @@ step lane-equiv make THREADS=$THREADS lane-equiv-final
 step top-layout make THREADS=$THREADS onehunga_bf
 step top-early signoff_partial build/signoff/ci-onehunga_bf-early signoff/onehunga_bf.toml --early build/onehunga_bf/place.def
 step top-floorplan make check-floorplan-top
+step reset-clears make THREADS=$THREADS check-reset-clears
+step grid-layers make THREADS=$THREADS check-grid-layers
 step top-layout-checks signoff_partial build/signoff/ci-onehunga_bf-layout signoff/onehunga_bf.toml \
   --only placement,macros,grid,routing,antenna,slack -j 4
 step_or_open top-equivalence make THREADS=$THREADS onehunga_bf-equiv-final
