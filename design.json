@@ -78,9 +78,9 @@
       "+test=backpressure",
       "+test=corners",
       "+test=bin_edges",
-      "+test=table_writes",
+      "+test=table_writes +then=status_start",
       "+test=late_last",
-      "+test=registers",
+      "+test=registers +then=short_resets",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],

@@ -2895,6 +2895,210 @@ module onehunga_bf_tb;
   endtask
 
   // ==========================================================================
+  // Run: status_start
+  // ==========================================================================
+
+  // String literals of unequal length are padded by some simulators when
+  // they meet in a conditional, so the phase is spelled out here.
+  function automatic string phase_text(input longint edge_number);
+    if (is_ctl_edge(edge_number)) begin
+      return "a ctl_clk edge";
+    end
+    return "no ctl_clk edge";
+  endfunction
+
+  // Every write placed before beat 0, the sine table and kernels included
+  task automatic program_case();
+    for (int i = 0; i < write_count && write_beat(i) == 0; i++) begin
+      axi_write(write_address(i), write_data(i));
+    end
+  endtask
+
+  // Core reset alone of three or four cycles, first sampled high at edge m.
+  // m is a ctl_clk edge, or m + 1 is one (late_release). The beats pushed
+  // here wait in the reset, so the first one transfers at m + 2.
+  task automatic core_reset_before_beats(input bit late_release, input int first, input int end_beat,
+                                         output longint high_edge);
+    longint low_edge;
+
+    drive_core_reset(1'b0, low_edge);
+    if (!late_release) begin
+      wait_cycles(1);
+    end
+    u_axi.ctl_edge();
+    if (late_release) begin
+      wait_cycles(1);
+    end
+    play(first, end_beat, 1'b0);
+    drive_core_reset(1'b1, high_edge);
+    if (high_edge - low_edge < 3 || high_edge - low_edge > 4 || is_ctl_edge(high_edge) == late_release) begin
+      note_error($sformatf("core reset pin sampled low at edge %0d and high at %0d, not the timing meant",
+                           low_edge, high_edge));
+    end
+  endtask
+
+  // One bin from a core reset, with STATUS read back to back from lead
+  // cycles after its last sample beat until it has drained. A read that
+  // shows its bin in P1_BIN must show BUSY while the bin is in flight.
+  task automatic status_through_bin(input int k, input bit late_release, input int lead);
+    logic [31:0] status;
+    logic [4:0]  bin;
+    longint      high_edge;
+    longint      last_edge;
+    longint      first_shown = -1;
+    int          reads = 0;
+    int          busy_reads = 0;
+    int          end_beams;
+
+    bin = case_bin(k);
+    beam_next = BEATS * k;
+    beam_expected = beam_next;
+    end_beams = BEATS * (k + 1);
+    core_reset_before_beats(late_release, bin_header_beat[k], bin_last_beat[k] + 1, high_edge);
+    wait_source_idle();
+    last_edge = element_edges[element_edges.size() - 1];
+    if (first_element_edge_after(high_edge) != high_edge + 2) begin
+      note_error($sformatf("header after the core reset released at edge %0d taken at edge %0d, expected %0d",
+                           high_edge, first_element_edge_after(high_edge), high_edge + 2));
+    end
+
+    while (edge_count < last_edge + lead) begin
+      @(negedge clk);
+    end
+    while (beam_next < end_beams) begin
+      read_status(status);
+      reads++;
+      if (status[12:8] !== bin) begin
+        continue;
+      end
+      if (reads == 1) begin
+        note_error($sformatf("STATUS 0x%08h already shows P1_BIN %0d in the first read, %0d cycles after the last sample beat",
+                             status, bin, u_axi.read_accept_edge - last_edge));
+      end
+      if (first_shown < 0) begin
+        first_shown = u_axi.read_accept_edge;
+      end
+      if (status[BUSY] === 1'b1) begin
+        busy_reads++;
+      end else if (beam_next < end_beams) begin
+        note_error($sformatf("STATUS 0x%08h with P1_BIN %0d and BUSY 0 while the bin is in flight, AR handshake at edge %0d, %0d cycles after its last sample beat",
+                             status, bin, u_axi.read_accept_edge, u_axi.read_accept_edge - last_edge));
+      end
+    end
+
+    // After the last beat BUSY is 0 and P1_BIN keeps the bin
+    read_status(status);
+    if (status[12:8] !== bin) begin
+      note_error($sformatf("STATUS 0x%08h after bin %0d drained, expected P1_BIN %0d", status, bin, bin));
+    end
+    if (busy_reads == 0) begin
+      note_error($sformatf("no STATUS read showed bin %0d in P1_BIN with BUSY", bin));
+    end
+    $display("INFO: bin %0d, core reset released at edge %0d (m + 1 %s), last sample beat at edge %0d (%s): reads from %0d cycles after it, P1_BIN first shown %0d cycles after it, %0d reads with BUSY",
+             bin, high_edge, phase_text(high_edge + 1), last_edge, phase_text(last_edge), lead,
+             first_shown - last_edge, busy_reads);
+  endtask
+
+  // Back-to-back reads sample one ctl_clk edge in every stride cycles, so
+  // stride / 2 leads, two cycles apart, meet every edge around the start
+  // of P1. Both phases of the loader are taken.
+  task automatic run_status_start();
+    logic [31:0] status;
+    longint      first_accept;
+    int          stride;
+
+    watchdog_cycles = edge_count + 80000;
+    start_up();
+    u_axi.response_stall_percent = 0;
+    u_sink.stall_percent = 0;
+    u_source.gap_percent = 0;
+    load_case("sustained");
+    program_case();
+
+    read_status(status);
+    first_accept = u_axi.read_accept_edge;
+    read_status(status);
+    stride = int'(u_axi.read_accept_edge - first_accept);
+    if (stride < 2 || stride > 16) begin
+      finish_fail($sformatf("back-to-back STATUS reads %0d cycles apart", stride));
+    end
+
+    // Bin 8 of the case, with focus range 1,000
+    for (int late_release = 0; late_release < 2; late_release++) begin
+      for (int lead = 0; lead < stride; lead += 2) begin
+        status_through_bin(3, late_release[0], 300 + lead);
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: short_resets
+  // ==========================================================================
+
+  // Core resets of the shortest legal length, the pin low at edges n and
+  // n + 1, at offsets from the last sample beat of the first or the second
+  // of two bins, in turn. From the first the reset falls in its P1, and
+  // from the second where it passes from P2 to P3. Each one loses both
+  // bins. The pair is then played to the end and checked exactly.
+  task automatic run_short_resets();
+    int     offsets[$] = '{410, 431, 457, 478, 504, 525, 540, 563, 597, 610, 636, 648};
+    int     phases [2] = '{0, 0};
+    int     reference;
+    int     sent_first;
+    longint last_edge;
+    longint low_edge;
+    longint high_edge;
+
+    watchdog_cycles = edge_count + 80000;
+    start_up();
+    u_axi.response_stall_percent = 0;
+    u_sink.stall_percent = 0;
+    u_source.gap_percent = 0;
+    load_case("sustained");
+    program_case();
+
+    foreach (offsets[i]) begin
+      beam_next = 0;
+      beam_expected = 0;
+      sent_first = u_source.sent;
+      play(0, bin_last_beat[1] + 1, 1'b0);
+      reference = i % 2;
+      while (u_source.sent < sent_first + bin_last_beat[reference] + 1) begin
+        @(negedge clk);
+      end
+      last_edge = edge_count;
+
+      // Pin low at n and n + 1, high again at n + 2
+      while (edge_count < last_edge + offsets[i] - 2) begin
+        @(negedge clk);
+      end
+      drive_core_reset(1'b0, low_edge);
+      u_source.withdraw();
+      wait_cycles(1);
+      drive_core_reset(1'b1, high_edge);
+      if (low_edge != last_edge + offsets[i] || high_edge != low_edge + 2) begin
+        note_error($sformatf("core reset pin sampled low at edge %0d and high at %0d, expected %0d and %0d",
+                             low_edge, high_edge, last_edge + offsets[i], last_edge + offsets[i] + 2));
+      end
+      phases[is_ctl_edge(low_edge)]++;
+      $display("INFO: core reset pin low at edges %0d and %0d, %0d cycles after the last sample beat of bin %0d, edge n %s",
+               low_edge, low_edge + 1, offsets[i], case_bin(reference), phase_text(low_edge));
+      lose_bins_in_flight();
+    end
+    if (phases[0] == 0 || phases[1] == 0) begin
+      note_error("the short core resets did not start at both ctl_clk phases");
+    end
+
+    // Both bins to the end after the last reset
+    beam_next = 0;
+    beam_expected = 0;
+    play(0, bin_last_beat[1] + 1, 1'b0);
+    wait_drained();
+    check_bin_count(2);
+    check_status(32'h0, 32'h0000_000F, "after the bins that follow the short core resets");
+  endtask
+
+  // ==========================================================================
   // Dispatch
   // ==========================================================================
 
@@ -2915,6 +3119,8 @@ module onehunga_bf_tb;
       "discard_counts":     run_discard_counts();
       "discard_resets":     run_discard_resets();
       "discard_saturation": run_discard_saturation();
+      "status_start":       run_status_start();
+      "short_resets":       run_short_resets();
       "discard": begin
         run_discard_counts();
         run_discard_resets();
