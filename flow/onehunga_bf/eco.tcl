@@ -330,6 +330,74 @@ proc balance_lane_pins {apply} {
   return $count
 }
 
+# ----------------------------------------------------------------------------
+# Reset masks ahead of the trees
+# ----------------------------------------------------------------------------
+
+# ctl_phase is the divider's phase masked by both synchronized resets, and
+# has a 3.1 ns output budget. The gates of the mask hang at leaves of the
+# reset trees, about 1.2 ns behind the synchronizers, so in the rounds
+# named they take each reset from its synchronizer's own net instead. That
+# net is left free for the repair, which buffers the new way.
+set reset_direct_ports  {ctl_phase}
+set reset_direct_rounds {eco1}
+
+proc port_fanin_cells {port} {
+  set bterm [$::block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "eco: no port $port"
+  }
+  set cells {}
+  set nets [list [$bterm getNet]]
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} continue
+      lappend cells $inst
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend nets [$input getNet]
+        }
+      }
+    }
+  }
+  return $cells
+}
+
+proc direct_reset_sinks {ports} {
+  set cells [concat {*}[lmap port $ports {port_fanin_cells $port}]]
+  set moved 0
+  foreach {driver_pin prefix} $::reset_trees {
+    set root_net [[sta::sta_to_db_pin [get_pins $driver_pin]] getNet]
+    foreach inst $cells {
+      set tree_cell 0
+      foreach {pin name} $::reset_trees {
+        set tree_cell [expr {$tree_cell || [string match ${name}_* [$inst getName]]}]
+      }
+      if {$tree_cell} continue
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![string match ${prefix}_* [$net getName]]} continue
+        $net setDoNotTouch 0
+        $root_net setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $root_net
+        $net setDoNotTouch 1
+        puts "eco: [$inst getName]/[[$iterm getMTerm] getName] moved from [$net getName] to [$root_net getName]"
+        incr moved
+      }
+    }
+  }
+  return $moved
+}
+
 # A round whose input meets timing on its extracted wires, with a clean
 # route and no clock gate to move, hands that layout on unchanged, since
 # every round of rerouting moves other paths too.
@@ -342,8 +410,8 @@ if {[file exists $input_count]} {
 }
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
                       [sta::max_fanout_violation_count]}]
-set clock_gates_done [expr {$stage_output ni $clock_gate_rounds ||
-  ([rehang_late_gates $clock_gate_window 0] == 0 && [balance_lane_pins 0] == 0)}]
+set clock_gates_done [expr {$stage_output ni $reset_direct_rounds && ($stage_output ni $clock_gate_rounds ||
+  ([rehang_late_gates $clock_gate_window 0] == 0 && [balance_lane_pins 0] == 0))}]
 if {$clean_route && $electrical == 0 && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 &&
     $clock_gates_done} {
   puts "eco: $stage_input meets timing and limits, saved as $stage_output unchanged"
@@ -556,6 +624,9 @@ unset_dont_use [get_lib_cells [lmap cell $eco_scan_sizes {string cat */ $cell}]]
 
 routing_layers
 global_route -start_incremental
+if {$stage_output in $reset_direct_rounds && [direct_reset_sinks $reset_direct_ports] == 0} {
+  error "eco: no reset pin in the fan-in of $reset_direct_ports"
+}
 if {$stage_output in $clock_gate_rounds} {
   rehang_late_gates $clock_gate_window 1
   balance_lane_pins 1
