@@ -92,7 +92,7 @@ endef
 $(eval $(call top_stage,floorplan,floorplan,$(TOP)/synth/onehunga_bf.v,$(TOP_SCAN) flow/onehunga_bf/pdn.tcl))
 $(eval $(call top_stage,place,place,$(TOP)/floorplan.odb,$(TOP_SCAN) flow/common/reset_tree.tcl))
 $(eval $(call top_stage,cts,cts,$(TOP)/place.odb))
-$(eval $(call top_stage,route,route,$(TOP)/cts.odb))
+$(eval $(call top_stage,route,route,$(TOP)/cts.odb,flow/onehunga_bf/pdn.tcl))
 $(eval $(call top_stage,fill,finish,$(TOP)/route.odb))
 
 # Four rounds of repair on the extracted files, each on the extraction of

@@ -197,6 +197,29 @@ proc rehang_late_leaves {gate low high} {
   return $moved
 }
 
+# A clock net that the router leads far round gives its loads slow edges,
+# and the registers behind them come late, which no limit of the library
+# catches. The driver of such a net takes the largest clock buffer. With
+# apply 0 the procedure only counts those drivers.
+proc sharpen_clock_nets {limit cell apply} {
+  set sized 0
+  foreach driver [get_cells -quiet {clkbuf_* clock_*}] {
+    set out [get_pins -quiet [get_full_name $driver]/X]
+    if {$out eq "" || [get_property $driver ref_name] eq $cell} continue
+    set worst 0.0
+    foreach load [get_pins -of_objects [get_nets -of_objects $out] -filter "direction == input"] {
+      set worst [expr {max($worst, [get_property $load slew_max])}]
+    }
+    if {$worst <= $limit} continue
+    incr sized
+    if {!$apply} continue
+    puts [format "sharpen_clock_nets: %s %s to %s, load slew %.3f ns" [get_full_name $driver] \
+      [get_property $driver ref_name] $cell $worst]
+    replace_cell $driver $cell
+  }
+  return $sized
+}
+
 # With apply 0 the procedure only counts the gates above the band.
 proc rehang_late_gates {window apply} {
   set times {}
@@ -399,8 +422,10 @@ proc direct_reset_sinks {ports} {
 }
 
 # A round whose input meets timing on its extracted wires, with a clean
-# route and no clock gate to move, hands that layout on unchanged, since
-# every round of rerouting moves other paths too.
+# route, no clock gate to move and port_output_margin of slack on the
+# paths to the output ports (size_port_output_paths below), hands that
+# layout on unchanged, since every round of rerouting moves other paths too.
+set port_output_margin 0.12
 set input_count $build/reports/$stage_input.violations
 set clean_route 0
 if {[file exists $input_count]} {
@@ -411,9 +436,12 @@ if {[file exists $input_count]} {
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
                       [sta::max_fanout_violation_count]}]
 set clock_gates_done [expr {$stage_output ni $reset_direct_rounds && ($stage_output ni $clock_gate_rounds ||
-  ([rehang_late_gates $clock_gate_window 0] == 0 && [balance_lane_pins 0] == 0))}]
+  ([rehang_late_gates $clock_gate_window 0] == 0 && [balance_lane_pins 0] == 0 &&
+   [sharpen_clock_nets $clock_net_slew $clock_sharp_cell 0] == 0))}]
+set port_paths [find_timing_paths -path_delay max -through [all_outputs] -group_path_count 1]
+set port_slack [expr {[llength $port_paths] ? [get_property [lindex $port_paths 0] slack] : 1e9}]
 if {$clean_route && $electrical == 0 && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 &&
-    $clock_gates_done} {
+    $clock_gates_done && $port_slack >= $port_output_margin} {
   puts "eco: $stage_input meets timing and limits, saved as $stage_output unchanged"
   file copy -force $input_count $build/reports/$stage_output.violations
   file copy -force $build/reports/$stage_input.antenna.rpt $build/reports/$stage_output.antenna.rpt
@@ -614,6 +642,16 @@ proc size_lane_output_paths {margin paths_per_round rounds} {
   puts "size_lane_output_paths: $sized cells sized"
 }
 
+# The flow counts the port delays from the mean clock arrival at the top's
+# own registers, while the own flat timing counts them from the mean over
+# the registers of both levels, about 0.08 ns earlier at the slow corner.
+# The drivers of paths to the output ports are therefore sized up to
+# port_output_margin of slack.
+proc size_port_output_paths {margin paths_per_round rounds} {
+  set sized [size_path_drivers $paths_per_round $rounds $margin [all_outputs]]
+  puts "size_port_output_paths: $sized cells sized"
+}
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
@@ -630,6 +668,7 @@ if {$stage_output in $reset_direct_rounds && [direct_reset_sinks $reset_direct_p
 if {$stage_output in $clock_gate_rounds} {
   rehang_late_gates $clock_gate_window 1
   balance_lane_pins 1
+  sharpen_clock_nets $clock_net_slew $clock_sharp_cell 1
 }
 if {[info exists sdc_mode] && $sdc_mode eq "shift"} {
   pad_input_hold $eco_hold_margin $shift_hold_sizes
@@ -641,6 +680,7 @@ if {[info exists sdc_mode] && $sdc_mode eq "shift"} {
   trim_port_hold $eco_hold_margin $eco_setup_margin
   trim_path_hold $eco_hold_margin $eco_setup_margin
   size_lane_output_paths $lane_output_margin $eco_sizing_paths $eco_sizing_rounds
+  size_port_output_paths $port_output_margin $eco_sizing_paths $eco_sizing_rounds
   balance_port_hold $port_hold_sizes $eco_setup_margin
 }
 detailed_placement

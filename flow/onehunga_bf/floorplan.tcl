@@ -249,6 +249,7 @@ place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -corner_avoid
 
 # The swap comes before the power grid, which the swap does not survive.
 scan_swap $scan_map scan_en
+set pdn_band_straps {}
 source flow/onehunga_bf/pdn.tcl
 
 # ----------------------------------------------------------------------------

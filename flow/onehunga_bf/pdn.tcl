@@ -23,13 +23,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails on Metal1 in the channels and gaps, TopMetal1 upright and TopMetal2
 # across the whole die. TopMetal2 is the top supply layer and carries the
-# pins.
+# pins. The VDD straps along the SRAMs' periphery bands (pdn_band_straps)
+# are added only when the grid is built again ahead of global routing.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $top1_width -pitch $top1_pitch \
   -offset $top1_offset -extend_to_boundary
 add_pdn_stripe -grid core -layer TopMetal2 -width $top2_width -pitch $top2_pitch \
   -offset $top2_offset -extend_to_boundary
+foreach y $pdn_band_straps {
+  add_pdn_stripe -grid core -layer TopMetal2 -nets VDD -width $top2_width -pitch $top2_pitch \
+    -offset $y -number_of_straps 1 -extend_to_boundary
+}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

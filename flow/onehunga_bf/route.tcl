@@ -8,6 +8,19 @@ source flow/onehunga_bf/setup.tcl
 source flow/onehunga_bf/channels.tcl
 
 # ----------------------------------------------------------------------------
+# Power grid with the SRAM band straps
+# ----------------------------------------------------------------------------
+
+# The grid is built again with the VDD straps along the SRAMs' periphery
+# bands. They come after the clock tree, so that placement and the tree
+# are built on the floorplan's grid: the Metal5 pads of their vias over the
+# SRAMs count as lost routing room in the placer's congestion estimate.
+pdngen -ripup
+pdngen -reset
+set pdn_band_straps $sram_band_straps
+source flow/onehunga_bf/pdn.tcl
+
+# ----------------------------------------------------------------------------
 # Diodes at the lane pins
 # ----------------------------------------------------------------------------
 

@@ -145,6 +145,22 @@ set top2_width     5.0
 set top2_pitch     75.6
 set top2_offset    20.0
 
+# VDD straps on TopMetal2 along the periphery band of the SRAMs in rows
+# that no VDD strap of the pitch above crosses there (centres in um). An
+# SRAM's VDD! pins cover only the band within 38.825 um of its pin edge,
+# at the bottom of an unmirrored SRAM and at the top of a mirrored one,
+# and VDDARRAY! the rest. Each strap lies inside its band and at least
+# 3 um clear of the VSS straps; it crosses both SRAMs of its row, and the
+# TopMetal1 VDD straps of the west strip and the centre gap.
+#   row at y (orientation)   band (um)            centre
+#   1066.88 (FS)             1146.84 to 1185.66   1172.0
+#   1294.02 (N)              1294.02 to 1332.85   1320.0
+#   1656.90 (N)              1656.90 to 1695.73   1667.0
+#   2117.72 (FS)             2197.68 to 2236.50   2227.0
+#   2329.74 (N)              2329.74 to 2368.56   2345.0
+#   2662.38 (N)              2662.38 to 2701.20   2685.0
+set sram_band_straps {1172.0 1320.0 1667.0 2227.0 2345.0 2685.0}
+
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -260,6 +276,12 @@ set clock_gate_window  0.25
 set clock_gate_corner  slow
 set clock_gate_fanout  8
 set clock_gate_rounds  {eco1 eco2}
+
+# Slew at the loads of a clock buffer, at the slow corner, above which the
+# timing rounds give the buffer the largest size (the tree aims at about
+# 0.08 ns at the registers)
+set clock_net_slew     0.3
+set clock_sharp_cell   sg13g2_buf_16
 
 # The lanes' registers are brought to the mean of the top's registers, at
 # the same corner and in the same rounds, by buffers of this cell ahead of
