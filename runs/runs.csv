@@ -173,3 +173,12 @@ onehunga_bf-discard-e20r,onehunga_bf-discard,2026-12-23,d003852,route,-1.888,,0.
 onehunga_bf-discard-e21,onehunga_bf-discard,2026-12-23,d003852,final,-0.254,-1.41,0.039,,0,768957,39441,on top r64: new cells kept to the channel of the registers they feed (467 control 25 loader); two steps; extraction -1.692 then -0.243 -0.260 -0.254 ns; eco_3 (o21ai_1) 1.48 ns into 0.116 pF; A_BM[43..45] of kernel g_bank[2] slew 0.78 ns; 649 cells added 25 removed 6 resized 0 moved; 887 nets rerouted; 0 router and 0 antenna violations
 onehunga_bf-discard-e21t,onehunga_bf-discard,2026-12-23,d003852,final,-0.299,,0.032,,0,,,trial of the second step on e21's routed database by hand with one round and a buffer after each new gate without a larger size that takes over 0.8 ns (eco_3): extraction 1 -0.299 ns; 0 router violations
 onehunga_bf-discard-e22,onehunga_bf-discard,2026-12-23,uncommitted,route,,,,,17,,,as e21t with three rounds through make; stopped in its first round at 17 router violations; e21 stays the ECO layout
+onehunga_bf-r65,onehunga_bf,2026-12-23,97add1e,final,0.012,,0.044,0,0,,,first layout of the RTL with DISCARD_COUNT and the four release 1.3 repairs (TopMetal2-only SRAM grid; macro y halo 1.4 um); own flat check -0.027 ns at the ctl_phase port through the whole core reset tree
+onehunga_bf-r66,onehunga_bf,2026-12-23,uncommitted,final,-0.395,,,0,0,,,trial: the ctl_phase mask's reset pins taken off the reset trees where the trees are built; placement moved and the own flat check read 1.377 ns of clock skew; rejected
+onehunga_bf-r67,onehunga_bf,2026-12-23,25c7b95,final,0.047,0.00,0.044,0,0,770260,39625,as r65 with the mask's reset pins moved to the synchronizers' own nets in timing round eco1; own flat check setup +0.060 hold +0.047 ns; skew 0.471 ns at slow and 0.262 ns at fast; insertion 3.847 ns; flow gate FAIL: 12 SRAM VDD! pins (periphery band y 0 to 38.8 um) not joined to a source (PSM-9101)
+onehunga_bf-r67,onehunga_bf,2026-12-23,25c7b95,signoff,0.047,0.00,0.030,0,0,770260,39625,full sign-off after the lane's own run: SIGNOFF PASS (30 checks) recorded with --record; 218.0 mW; synthesized 23129 cells; own checks pass but the flow gate (PSM-9101 above)
+onehunga_bf-r68,onehunga_bf,2026-12-24,uncommitted,final,-3.714,-88.41,,0,56,781208,40515,trial (figures at the last timing round eco3): SRAM grid of TopMetal1 straps over every fifth supply pin column of each SRAM (seven pairs a half; Metal4 to TopMetal1 stacks of six rows) joined to TopMetal2; global route repair -1.183 ns (r67 -0.162) at u_beam_output.read_pointer_q; timing rounds -1.215 then -1.534 then -3.714 ns with hold buffers on long wires; eco2 routing stuck at 5 Metal5 shorts over kernel bank 2; final 56 router violations; rejected (and it joins only 14 of the 64 periphery VDD! pins of each SRAM)
+onehunga_bf-r69,onehunga_bf,2026-12-24,uncommitted,final,0.010,0.00,-0.025,0,0,791316,40306,trial: TopMetal2 straps at a 68.9 um pitch (VSS at 43.15 um) so that a VDD strap crosses every SRAM periphery band; no PSM-9101; placement moved (place -0.400 ns) and the tree came 0.9 ns deeper (top registers 4.2 ns at slow); sign-off slack on it: hold -0.0257 ns at fast from axi_rst_n to u_ctl_reset.stage1_q (setup +0.0096 ns); own flat skew 0.347 ns; rejected
+onehunga_bf-r70,onehunga_bf,2026-12-24,uncommitted,final,0.052,0.00,0.039,0,0,770398,39624,trial: r67's grid on the floorplan and VDD straps along the six unjoined SRAM periphery bands added when the grid is built again ahead of global routing; placement and tree equal to r67; no PSM-9101; own flat skew 0.772 ns from clkbuf_2_0_0 of tap 1 west (buf_4 into 0.34 pF of a rerouted net; 0.76 ns of slew)
+onehunga_bf-r71,onehunga_bf,2026-12-24,uncommitted,final,0.070,0.00,0.033,0,0,769988,39591,trial: as r70 with clock buffers over 0.3 ns of load slew sized to buf_16 in the clock-gate rounds; flat skew 0.518 ns; own flat setup -0.027 ns at elem_ready (flow +0.070 ns)
+onehunga_bf-r72,onehunga_bf,2026-12-24,d5c503a,final,0.056,0.00,0.041,0,0,770167,39615,as r71 with the drivers of output port paths sized to 0.12 ns of slack in the timing rounds; own checks all pass: flat setup +0.131 hold +0.035 ns; skew 0.518 ns at slow and 0.292 ns at fast; insertion 3.800 ns; no PSM-9101

@@ -13,15 +13,15 @@ lane,synth_cells,28167
 lane,timed_endpoints,23686
 lane,wire_length_um,1.16513e+06
 onehunga_bf,bench_bin_cycles,2236
-onehunga_bf,cell_area_um2,760386
+onehunga_bf,cell_area_um2,770167
 onehunga_bf,core_area_um2,3.14342e+06
 onehunga_bf,die_area_um2,6.99532e+06
 onehunga_bf,excepted_endpoints,40
 onehunga_bf,exceptions,8
-onehunga_bf,hold_slack_ns,0.023932
+onehunga_bf,hold_slack_ns,0.04131
 onehunga_bf,period_ns,6.25
-onehunga_bf,power_mw,216.053
-onehunga_bf,setup_slack_ns,0.037713
-onehunga_bf,synth_cells,22634
-onehunga_bf,timed_endpoints,34085
-onehunga_bf,wire_length_um,4.29416e+06
+onehunga_bf,power_mw,218.006
+onehunga_bf,setup_slack_ns,0.055843
+onehunga_bf,synth_cells,23129
+onehunga_bf,timed_endpoints,34274
+onehunga_bf,wire_length_um,4.30528e+06
