@@ -69,8 +69,8 @@ sign-off run top-full8.
 +-----------+----------------------------------------------------+------------------------+
 | Metal4    | signals (0.871 m), north pins, SRAM supply pins    | closed                 |
 +-----------+----------------------------------------------------+------------------------+
-| Metal5    | signals (1.373 m), west and east pins, SRAM supply | closed                 |
-|           | straps (2.0 um)                                    |                        |
+| Metal5    | signals (1.373 m), west and east pins, via pads of | closed                 |
+|           | the SRAM supply stacks                             |                        |
 +-----------+----------------------------------------------------+------------------------+
 | TopMetal1 | grid straps (2.2 um), the lanes' own straps        | closed                 |
 +-----------+----------------------------------------------------+------------------------+
@@ -81,7 +81,8 @@ The lanes obstruct Metal1 to TopMetal1 over their whole outline, and the
 SRAMs obstruct Metal1 to Metal4. The chip therefore places no cell inside
 the outline and routes no wire across it below TopMetal2. On TopMetal2 the
 block holds nothing but its straps, which leave 32.8 um free in every
-37.8 um, so chip wires may cross there at the kit's spacing from the
+37.8 um, and 9.6 um or more beside the six straps of section 4 that lie
+between them, so chip wires may cross there at the kit's spacing from the
 straps. The pins are reached from outside the outline on their own
 layers.
 
@@ -98,10 +99,12 @@ keep 2.4 um beside the east edge clear of its own cells and N-well.
 4. Power
 ========
 
-The supply pins of top run r51 are the TopMetal2 straps, 51 for VDD and
-51 for VSS, each 5.0 um wide and running the full width of the die. Each
-net has a 75.6 um pitch, with VSS centred at y = 20.0 + 75.6k um and VDD
-at y = 57.8 + 75.6k um (k = 0 to 50). The chip's grid joins the straps on
+The supply pins are the TopMetal2 straps, 57 for VDD and 51 for VSS,
+each 5.0 um wide and running the full width of the die. Each net has a
+75.6 um pitch, with VSS centred at y = 20.0 + 75.6k um and VDD at
+y = 57.8 + 75.6k um (k = 0 to 50). Six more VDD straps, at y = 1172.0,
+1320.0, 1667.0, 2227.0, 2345.0 and 2685.0 um, cross the periphery band of
+the SRAMs in the rows that no strap of the pitch crosses there. The chip's grid joins the straps on
 TopMetal2. The final DEF also marks the ends of Metal1 rails and
 TopMetal1 straps at the die edge as pin shapes. They are ends
 of the block's own grid and are not meant as supply points.
@@ -112,7 +115,9 @@ with VSS centred at x = 10.0 + 75.6k um and VDD at x = 47.8 + 75.6k um
 about 8 um short of each SRAM, the pair in the west strip runs the full
 height, and they feed the Metal1 rails of the cells. Stacked vias join
 each SRAM's Metal4 supply pins to the TopMetal2 straps that cross the
-macro, so the top lays no supply strap on Metal2 to Metal5. The SRAMs'
+macro, so the top lays no supply strap on Metal2 to Metal5. The VDD!
+pins cover only the band within 38.825 um of an SRAM's pin edge, and the
+six straps above join them where no strap of the pitch does. The SRAMs'
 VDDARRAY! pins are on VDD. Each
 lane brings its own grid on Metal5 and TopMetal1 up to TopMetal1 strap
 pins (19 for VDD and 20 for VSS), and the block's TopMetal2 straps join

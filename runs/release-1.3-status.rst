@@ -2,9 +2,12 @@
 Release 1.3: run status
 =======================
 
-The figures below come from runs of commits 5f02ad7 to d003852 on this
-machine, at 4 threads (the ECO stage at 8 from c122e14 on). Release 1.3 is not closed; signoff/pending lists
-each open item.
+The figures of sections 1 and 2 come from runs of commits 5f02ad7 to
+d003852 on an earlier machine, at 4 threads (the ECO stage at 8 from
+c122e14 on), on the RTL before the DISCARD_COUNT register and the repairs
+of release 1.3 were folded into it. The top of release 1.3 is now top run
+r72 (section 3 and runs/release-1.3-repairs.rst). Release 1.3 is not
+closed; signoff/pending lists each open item.
 
 1. Base levels
 ==============
@@ -81,10 +84,21 @@ or antenna violation; on the stage's own extraction it reads setup
 -0.254 ns and slew 0.78 ns against 0.6 ns at three SRAM byte-mask pins.
 It added 649 cells, removed 25, resized 6 start cells in place and moved
 none. Sign-off judged it only in part (section 6 of that record). The
-patched bench, with the 12 runs of eco/discard_counters/tests.txt, passes
-in CI (make bench-discard).
+RTL now carries the counters, the bench's 12 runs in design.json are
+those of eco/discard_counters/tests.txt with test=status_start and
+test=short_resets added behind two of them, and the ECO stage and its
+patched bench run at commit 8ec6b06 only.
 
-3. Not run
+3. Top of the repairs
+=====================
+
+Top run r72 (flow of d5c503a, on lane r15) carries the RTL with the
+DISCARD_COUNT register and the four repairs: SIGNOFF PASS, 30 checks (setup
++0.056 ns, hold +0.041 ns, 218.0 mW, IR 0.131%, DRC and LVS clean). The own checks
+all pass on it. Runs r65 to r72 are in runs/release-1.3-repairs.rst,
+section 5.
+
+4. Not run
 ==========
 
 The release bars (signoff run --release) and a clean-clone make signoff
