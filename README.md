@@ -38,7 +38,7 @@ own checks on the same layouts (`make checks`).
 | Target (slow corner, 1.08 V, 125 C, 5% OCV) | Specification | Lane | Top |
 | --- | --- | --- | --- |
 | setup slack at 6.25 ns | >= 0 | +0.072 ns | +0.056 ns |
-| hold slack, slow and fast corners | >= 0 | +0.021 ns | +0.041 (function, fast); +0.050 in scan shift ns |
+| hold slack, slow and fast corners | >= 0 | +0.021 ns | +0.041 ns in function, +0.050 ns in scan shift (both at fast) |
 | control clock 12.5 ns, scan shift 40 ns | met | shift setup +15.4 ns | shift setup +16.381 ns, hold +0.050 ns (flow) |
 | element input 2.8 ns, beam output 3.1 ns, AXI 5.0 / 5.6 ns | in the SDC | - | met; port skew 0.301 ns (sign-off) |
 | flat timing of both levels, both RC corners | >= 0 | - | setup +0.131 ns; hold +0.091 ns at slow, +0.035 ns at fast in function; shift hold +0.050 ns at fast (own flat check) |
@@ -46,14 +46,14 @@ own checks on the same layouts (`make checks`).
 | insertion delay to any flop or SRAM | <= 5.1 ns | - | 3.800 ns at slow (own flat check) |
 | lane port budgets (inputs 1.05 ns, outputs 1.00 ns of 6.06 ns), both corners | no fault | - | no fault over 1,216 lane pins |
 | routing layers | lane Metal1-4; top signals up to Metal5 | met (sign-off routing) | met (sign-off routing) |
-| grid layers | lane Metal5 and TopMetal1; top TopMetal1 and TopMetal2 | met (own grid-layer check; Metal1 rails) | met: no supply wire on Metal2 to Metal5, 4,481 via stacks (own grid-layer check); every SRAM supply pin joined (flow gate) |
+| grid layers | lane Metal5 and TopMetal1; top TopMetal1 and TopMetal2 | met (own grid-layer check; Metal1 rails) | met: no supply wire on Metal2 to Metal5, 4,481 via patches (own grid-layer check); every SRAM supply pin joined (flow gate) |
 | router and antenna violations | 0 | 0 and 0 | 0 and 0 |
 | DRC and LVS of the GDS | clean | clean | clean |
 | static IR drop per rail | 3%, 1.5% a level | 0.102% (sign-off) | 0.131% (sign-off) |
 | power at the workload | - | 44.0 mW | 218.0 mW (sign-off) |
 | decoupling | decap cells in free sites before detailed routing | 10,694 cells, 121,028 um2, 331.7 pF | 16,775 cells, 197,298 um2, 544.3 pF |
 | reset distribution | planned tree from each synchronizer | - | core 155 cells, depth 6 to 9; control 82 cells, depth 4 to 6; recovery +2.811 ns, removal +0.361 ns (worst of both, sign-off) |
-| asynchronous set and clear | one reset source each | 5,555 pins | 7,025 pins (own reset-source check) |
+| asynchronous set and clear | one reset source each (design rule) | 5,555 pins | 7,025 pins (own reset-source check) |
 | die area | <= 7.0 mm2 (lane 935,000 um2) | 930,715 um2 per lane | 6.995 mm2 (1,819.68 x 3,844.26 um) |
 | throughput | one bin per 2,600 cycles | - | 2,236 cycles (bench workload) |
 | cells | lane about 28,000, top about 22,000 | 28,167 synthesized | 23,129 synthesized, 39,615 placed |
