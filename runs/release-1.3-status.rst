@@ -98,9 +98,21 @@ DISCARD_COUNT register and the four repairs: SIGNOFF PASS, 30 checks (setup
 all pass on it. Runs r65 to r72 are in runs/release-1.3-repairs.rst,
 section 5.
 
-4. Not run
-==========
+4. Release bars, clean clone and hand-off
+=========================================
 
-The release bars (signoff run --release) and a clean-clone make signoff
-were not run on the layouts of release 1.3, and make handoff has not
-collected them.
+On lane r15 and top r72 of this build at commit 6d4b7b4, the release
+bars passed at both levels::
+
+   SIGNOFF PASS lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS onehunga_bf: 31 passed; not applicable: frozen, rebuilt, faults
+
+The top's run notes that the kit's extra rules were not run, since the
+release has over 10,000 cells; they and the density rules stay not run at
+the top. A clean clone of commit a28400b, whose files differ from it only
+in the README, rebuilt both levels with equal
+figures (top: setup +0.056 ns, hold +0.041 ns, 39,615 cells), and its
+``make signoff`` ended with SIGNOFF PASS at both levels and 8 of 8 own
+checks; ``make ci`` in another clean clone passed 15 of 15 steps.
+``make handoff`` then collected 36 files into build/handoff with its
+manifest.

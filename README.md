@@ -1,6 +1,6 @@
 # Onehunga-BF
 
-**Release 1.3 is open.** Figures below come from lane run r15 (flow of 96223db, signed off again on this build) and top run r72 (flow of d5c503a), and are recorded at 576d43a. Both levels give SIGNOFF PASS (30 checks at the top), and the project's own checks all pass on the same layouts. The RTL carries the DISCARD_COUNT register and the four repairs of release 1.3: STATUS shows BUSY with a new P1_BIN, the transpose checks hold off across a short core reset, the clock divider clears synchronously, and the top lays no supply strap on Metal5. The release bars and a clean-clone `make signoff` were not run. See runs/release-1.3-repairs.rst; signoff/pending lists no open item. Release 1.2 stays buildable at d98af31.
+**Release 1.3 is closed.** Figures below come from lane run r15 (flow of 96223db, signed off again on this build) and top run r72 (flow of d5c503a), and are recorded at 576d43a. Both levels give SIGNOFF PASS (30 checks at the top), and the project's own checks all pass on the same layouts. The RTL carries the DISCARD_COUNT register and the four repairs of release 1.3: STATUS shows BUSY with a new P1_BIN, the transpose checks hold off across a short core reset, the clock divider clears synchronously, and the top lays no supply strap on Metal5. The release bars (`signoff run --release`) pass at both levels, a clean-clone `make signoff` gives SIGNOFF PASS at both levels and 8 of 8 own checks with the same top figures, and `make handoff` collects the views (runs/release-1.3-status.rst, section 4). The kit's extra DRC rules and density rules were not run at the top. See runs/release-1.3-repairs.rst; signoff/pending lists no open item. Release 1.2 stays buildable at d98af31.
 
 Onehunga-BF is the beamformer of a 3D imaging sonar. For each frequency bin
 it turns a 32 x 32 plane of complex element samples into a 32 x 32 grid of
@@ -25,7 +25,7 @@ setup and hold in both modes, the clock skew across both levels
 fault, scan shift through all chains, the four-state check, the flow
 gate, the lanes' supply vias, one reset source at every asynchronous pin
 and the supply layers of each level's grid. The release bars
-(`signoff run --release`) were not run on these layouts.
+(`signoff run --release`) pass on these layouts at both levels.
 
 ## Targets and results
 
@@ -135,9 +135,8 @@ Open:
   make redoes a stage by content, so a stage rerun with equal content
   reads as out of order. On this build it passed as built. A gate that
   reads the stage stamps is not written.
-- Not run: the kit's extra DRC rules and density rules at the top, the
-  release bars (`signoff run --release`) and a clean-clone `make signoff`
-  on the layouts of release 1.3.
+- Not run: the kit's extra DRC rules and density rules at the top
+  (sign-off leaves them out of a release over 10,000 cells).
 
 The four mutants that survive the top's mutation check and five that
 survive the lane's change nothing at the ports, and `tb/README.rst` gives
